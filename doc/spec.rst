@@ -1,0 +1,230 @@
+Veery-VRD specification
+=======================
+
+Veery-VRD is one channel of a CCSDS telemetry decoder. It takes the soft symbol pairs of one concatenated-code frame, decodes the rate-1/2, K = 7 convolutional code with several Viterbi engines in parallel, derandomizes and decodes the RS(255,223) codewords, and decodes the frame again with every bit of the corrected codewords pinned, until all codewords are corrected or the pass limit is reached. You connect it to a demodulator on the west, a frame processor on the east, and a register fabric, a test access port and scan on the south.
+
+The code is the one of CCSDS TM Synchronization and Channel Coding (the Blue Book), sections 3 (convolutional coding), 4 (Reed-Solomon coding), 9 (frame synchronization) and 10 (pseudo-randomizer). This page gives every number that an implementation or a testbench needs. Ports and registers are listed in the interface description (doc/interface.rst).
+
+Parameters
+----------
+
+======================  ===========  ==============================================================
+name                    value        meaning
+======================  ===========  ==============================================================
+``NUM_ENGINES`` (E)     3            Viterbi engines, 2 to 4, set from the first synthesis
+I                       1 to 5       interleave depth, taken per frame from the ``CTRL`` register
+N                       32 + 2040·I  bits (and soft symbol pairs) in a frame, 10,232 at I = 5
+L                       ceil(N/128)  128-bit words of decoded bits in a frame, 80 at I = 5
+W                       48           warm-up steps ahead of an inner segment
+T                       48           convergence depth of the traceback
+B                       32           bits decoded per traceback block
+S                       2            trace-forward pointer sets per engine
+P                       128          branch penalty for disagreeing with a pinned bit
+metric width            11 bits      modulo path metrics
+======================  ===========  ==============================================================
+
+The code
+--------
+
+Attached sync marker
+   The 32-bit marker ``1ACFFC1D`` (hex), sent first bit first, starts every frame. It is convolutionally encoded with the rest of the frame and is never randomized.
+
+Reed-Solomon code
+   RS(255,223) over GF(2^8) with field polynomial x^8 + x^7 + x^2 + x + 1, code generator roots α^(11j) for j = 112 to 143, and symbols sent in Berlekamp's dual basis. A codeword is sent highest-degree symbol first, 223 information symbols followed by 32 check symbols. At depth I the code block holds I codewords interleaved symbol by symbol: code byte k belongs to codeword k mod I at symbol position k div I. The first 223·I bytes of the code block are the transfer frame.
+
+Pseudo-randomizer
+   The sequence of h(x) = x^8 + x^7 + x^5 + x^3 + 1, started from all ones at the first bit after the sync marker, is added to every bit of the code block. Its first bytes are ``FF 48 0E C0 9A 0D 70 BC``.
+
+Convolutional code
+   Rate 1/2, K = 7, G1 = 1111001 and G2 = 1011011 (octal 171 and 133). For input bit b(t) the encoder sends c1 = b(t) ⊕ b(t-1) ⊕ b(t-2) ⊕ b(t-3) ⊕ b(t-6) first and then c2 = NOT(b(t) ⊕ b(t-2) ⊕ b(t-3) ⊕ b(t-5) ⊕ b(t-6)). The G2 symbol arrives inverted, as transmitted, and the decoder takes that into account. The encoder runs continuously across frames, so the decoder knows neither the start nor the end state of a frame. For an all-zero encoder state and input bits 1, 0, 0, the channel carries the pairs (1, 0), (1, 1), (1, 0).
+
+Soft symbols
+   Each channel bit is received as a 3-bit unsigned value q: 0 is the most confident 0 and 7 the most confident 1. A pair is six bits: the G1 symbol in bits 5:3 and the G2 symbol in bits 2:0. Bits 7:6 of each input byte are ignored.
+
+Frame format
+------------
+
+A frame at depth I is the sync marker followed by the 255·I code bytes, N = 32 + 2040·I bits in all. Bit t of the frame is sync marker bit t for t < 32, and bit 7 - ((t - 32) mod 8) of code byte (t - 32) div 8 otherwise, so every byte is sent most significant bit first. The demodulator sends one soft pair per bit, four pairs per 32-bit beat: beat b carries pairs 4b to 4b + 3 in byte lanes 0 to 3. A frame is N/4 beats (518 at I = 1, 2,558 at I = 5), and ``s_axis_sym_tlast`` marks its last beat.
+
+The frame processor receives the transfer frame, the first 223·I code bytes after derandomization and correction, eight bytes per 64-bit beat with the first byte in bits 7:0. The last data beat has ``m_axis_dec_tkeep`` set for its valid bytes only (223·I mod 8 of them, or all eight). One status beat follows, with ``m_axis_dec_tuser`` and ``m_axis_dec_tlast`` high and all of ``tkeep`` set.
+
+===========  ==================================================================================
+bits         status beat field
+===========  ==================================================================================
+4:0          corrected flag of codeword c in bit c (0 for c ≥ I)
+7:5          depth I
+10:8         passes run, 1 to 4
+15:11        zero
+40:16        symbols corrected in codeword c in bits 16 + 5c + 4 : 16 + 5c (zero if it failed)
+47:41        zero
+63:48        frame sequence number: frames accepted since the core reset, modulo 2^16, from 0
+===========  ==================================================================================
+
+A codeword is corrected when the decoder found at most 16 symbol errors and corrected them, or found none. Its data leaves as corrected. A codeword that failed in every pass leaves as the last pass decoded it.
+
+Storage layout
+--------------
+
+Soft-symbol store
+   Four banks of 256 words of 128 bits. A soft word holds 20 pairs: word w of a frame holds pairs 20w to 20w + 19, pair 20w + l in bits 6l + 5 : 6l, and bits 127:120 are zero. Word w of frame slot s lies in bank w mod 4 at address 128s + w div 4. A frame at I = 5 uses 512 words. The lanes of the last word beyond pair N - 1 are zero and never read.
+
+Decoded-bit store
+   One 256 x 128 macro in two halves. Word w of half h lies at address 128h + w, for w < L. Frame bit t lies in word t div 128 at bit 127 - (t mod 128), so the first bit of a word is its most significant, and code byte k occupies bits 127 - p to 120 - p of its word with p = (32 + 8k) mod 128. Bits at t ≥ N in the last word are zero. The store holds channel-domain bits: randomized, dual basis.
+
+Mask store
+   One 256 x 128 macro. Mask word m (m < 2L, at address m) covers frame bits 64m to 64m + 63: the known flag of bit 64m + i is bit 63 - i and its known value bit 127 - i.
+
+Frame and pass sequence
+-----------------------
+
+The input stage fills one of two frame slots while the other is decoded. It takes the depth, the pass limit and the enable from ``CTRL`` when it accepts the first beat of a frame, and keeps them with the slot, so a register write never changes a frame that has started. It starts a frame only while ``CTRL.ENABLE`` is set, and only into an empty slot. It checks the length: a beat with ``tlast`` before beat N/4 ends the frame as a length error, and so does beat N/4 without ``tlast``, after which every beat up to and including the next ``tlast`` is dropped. A frame with a length error is discarded, its slot stays empty, ``LEN_ERRORS`` counts it and ``IRQ_STATUS.LEN_ERR`` is set.
+
+The input stage holds ``s_axis_sym_tready`` low on a frame's last beat until the pass controller starts that frame's first pass. It starts a pass when no pass is running and a half of the decoded-bit store is free. A frame therefore never waits for another after its last symbol is accepted, and the latency bound holds for back-to-back four-pass frames.
+
+A pass runs the engines on E segments of the frame (see Viterbi engines). When every engine has finished, the RS decoder runs over the decoded bits. If every codeword is corrected, or the pass count has reached the frame's pass limit, the frame's slot is released and the frame is queued for output. Otherwise the pin builder rewrites the whole mask of the frame and the next pass starts. The first pass ignores the mask store, so a mask left by an earlier frame, a reset or a BIST run never reaches a new frame. In later passes the RS decoder decodes only the codewords that are still uncorrected, and checks that every corrected codeword still has zero syndromes (an RTL assertion).
+
+The output stage sends queued frames in order. It derandomizes 64 bits per cycle with its own generator, converts no basis, and frees the frame's half after the status beat.
+
+Viterbi engines
+---------------
+
+Trellis
+   The state before input bit t is s = {b(t-1), ..., b(t-6)}, with b(t-1) in bit 5. The branch from state p with input bit b goes to state n = {b, p[5:1]}, so the two predecessors of n are {n[4:0], 0} and {n[4:0], 1}, and the input bit of every branch into n is n[5]. The decision bit of n at step t is the low bit of its chosen predecessor.
+
+Branch metric
+   For expected channel bits (c1, c2), computed with the G2 inversion, the branch metric is d(q1, c1) + d(q2, c2) with d(q, 0) = q and d(q, 1) = 7 - q, from 0 to 14. The smaller path metric wins. A branch whose input bit disagrees with a pinned bit gets P = 128 more.
+
+Add-compare-select
+   Path metrics are 11-bit and wrap around. Candidate a1 (from predecessor {n[4:0], 1}) wins over a0 only if (a1 - a0) mod 2048, read as a signed number, is negative, so a tie goes to the predecessor ending in 0.
+
+Metric width
+   The spread of the unforced metrics is at most D = 6 x 14 = 84, because every state can be reached from the best state of six steps earlier in six branches. P = 128 > D, so a path that contradicts a pin loses to every path that does not. A path can contradict at most six pins inside the constraint window, so the spread with pins is at most D + 6P = 852, and a candidate differs from its rival by less than 852 + 14 + 128 = 994 < 1024, half the modulo range of 11 bits. Modulo comparison is then exact.
+
+Pinned bits
+   Bit t is pinned for t < 32 to the sync marker, in every pass. In passes after the first, bit t ≥ 32 is pinned when its known flag in the mask store is set, to its known value. The engine writes the known value of every pinned bit into the decoded-bit store, whatever the traceback gives.
+
+Segments
+   A pass splits the L words of a frame into E segments in order, segment e taking L div E words, one more for e < L mod E (27, 27 and 26 at I = 5 and E = 3). Segment e outputs frame bits from start(e) = 128 x (its first word) to end(e) = min(128 x (its last word + 1), N). Engine e runs trellis steps from t0(e) to t1(e): t0 = 0 for segment 0 and start(e) - W otherwise; t1 = N for the last segment and end(e) + T otherwise. It starts from equal (zero) metrics at t0. No engine reads a pair at or beyond N.
+
+Traceback
+   Output bits come in blocks of B = 32. Block j of a segment covers bits [start + 32j, min(start + 32(j + 1), end)). A block ending at bit u is decoded by tracing back from time τ = min(u + T, t1) to the block's first bit, starting from the state with the smallest path metric at τ (the lowest-numbered one on a tie). The engine finds that start state with S = 2 trace-forward pointer sets, each a 64 x 6-bit map from a state at the current step to the state it passed at the block end u, and reads the block's decisions from its own 128 x 64 survivor memory, one per cycle, so that decoded bits leave at one bit per cycle. Decisions of step t are stored at address t mod 128. The memory holds 2B + T = 112 steps plus 16 of pipeline slack. The two pointer sets take 768 flip-flops per engine.
+
+Choice of T, B and W
+   The model compares this traceback with an unbounded one (the whole frame traced back from the best final state) over random frames at a channel bit error rate of about 2% before decoding. The results are in the model's record (``model/README.rst``); T = W = 48 (about 7 constraint lengths) added no measurable error at that rate.
+
+Cycle count
+   An engine takes t1 - t0 steps plus about 100 cycles of prefetch, pipeline and final traceback. At I = 5 and E = 3 the longest segment takes W + 3,456 + T = 3,552 steps.
+
+RS decoder
+----------
+
+The RS decoder reads the decoded-bit store once per pass, four code bytes (32 bits) per cycle, derandomizes them with its own generator, converts them from the dual basis to the conventional one, and updates the 32 syndromes of every codeword of the frame in one sweep. It then runs, for each codeword that it decodes and whose syndromes are not all zero, an inversionless Berlekamp-Massey key equation, a Chien search of four positions per cycle and Forney's formula, overlapping one codeword's key equation with the previous one's Chien search. A codeword fails when its locator has degree over 16 or fewer roots than its degree. The decoder writes each correction back as a read-modify-write of one store word, with the error value converted back to the dual basis.
+
+================================================  ==========================  ==============
+step                                              cycles at I = 5             budget
+================================================  ==========================  ==============
+sweep of 1,275 bytes at 4 bytes per cycle         319 plus 8 of pipeline
+key equation, 32 iterations, per codeword         34
+Chien and Forney, 64 cycles per codeword          5 x 64, overlapped
+write-back, up to 80 read-modify-writes           2 to 3 per correction
+one RS run, 16 errors in every codeword           about 1,000                 1,600
+================================================  ==========================  ==============
+
+Pin builder
+-----------
+
+Between passes the pin builder writes mask words 0 to 2L - 1 of the frame. Bit t gets the flag 1 and the decoded value when t < 32, or when t < N and its byte belongs to a corrected codeword. Every other bit gets flag and value 0. It writes whole words, because the macro has no write mask.
+
+Pass and latency budget
+-----------------------
+
+=======================================================  ================
+step at I = 5, E = 3                                     cycles
+=======================================================  ================
+Viterbi, 3,552 steps and about 100 of pipeline           3,700 or less
+RS                                                       1,600 or less
+pass start and end                                       200 or less
+one pass                                                 5,500 or less
+four passes, three mask builds and 141 output beats      24,000 or less
+=======================================================  ================
+
+The workload test measures ``pass_cycles`` (the first pass over a depth-5 frame with 16 symbol errors in each codeword, from pass start to the end of RS) and ``frame_latency_cycles`` (a four-pass frame that directly follows another four-pass frame at full input rate, from the acceptance of its last symbol to its last output beat, with the output always ready).
+
+Registers
+---------
+
+The registers sit in the ctrl domain behind the AXI4-Lite port. They are listed with every field in the interface description. ``CTRL`` holds the enable (reset 0), the depth (reset 5) and the pass limit (reset 4). A write that would set a depth outside 1 to 5 or a pass limit outside 1 to 4 changes nothing and answers SLVERR. The counters and status live in the core domain and are read by the ctrl domain directly, which is safe because the two clocks are synchronous. Events cross from core to ctrl as toggles.
+
+Test access port and memory BIST
+--------------------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register:
+
+=============  ========  ==========================================================================
+instruction    code      data register
+=============  ========  ==========================================================================
+IDCODE         0001      32 bits, ``1A5D0001`` (hex); selected after reset
+BIST_CTRL      1000      1 bit: an Update-DR with 1 makes a new BIST request
+BIST_STATUS    1001      11 bits: bit 0 accepted, bit 1 done, bits 10:2 pass of macro 0 to 8
+BYPASS         1111      1 bit; every other code selects it too
+=============  ========  ==========================================================================
+
+``trst_n`` resets the TAP controller, the instruction register and the BIST request and status registers asynchronously, in assertion and release. You hold TMS at 1 while you release ``trst_n``, as IEEE 1149.1 recommends, so that the next state is Test-Logic-Reset whatever edge first sees the release. These flip-flops are non-scan, because no ASAP7 scan flip-flop has an asynchronous reset. ``tdo`` changes on the falling edge of TCK, from a non-scan falling-edge flip-flop, and ``tdo_en`` is high in Shift-DR and Shift-IR.
+
+A BIST request is a four-phase handshake. The TAP raises ``req``. The core answers by raising ``ack`` with its result held stable, the TAP takes the result and lowers ``req``, and the core lowers ``ack``. The core starts a run only on a rising edge of ``req`` seen after its own reset and only when it is idle: both soft-symbol slots empty, no frame being received, no pass running, no frame queued or being sent. Otherwise it refuses, and answers at once with accepted 0 and done 1. A run takes about 2,600 cycles. A request made while one is outstanding waits and is sent after it. From the Update-DR of a request until its answer, BIST_STATUS reads all zero, so a status can never belong to an earlier run.
+
+During a run, ``s_axis_sym_tready`` is low and the BIST-active register (``bist_active`` in ``vrd_mbist_ctrl``) owns every macro port. March C- runs on all nine macros in parallel: ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0), with all-zero and all-one words. The 128-word memories take part only in steps whose address is below 128. Macro numbers are 0 to 3 for the soft-symbol banks, 4 for the decoded-bit store, 5 for the mask store, and 6 to 8 for the survivor memories of engines 0 to 2. After a run both slots and both halves are empty, and the mask is ignored by the next frame's first pass.
+
+Resets
+------
+
+``core_rst_n``, ``ctrl_rst_n`` and ``trst_n`` are independent. No port accepts a transfer while the logic behind it is in reset.
+
+core reset
+   Every frame in the block is dropped: the slots and halves are emptied and a frame on the output stops without ``tlast``. The frame processor must discard a partial frame when it sees the channel's core reset. A BIST run stops, and an outstanding request is answered as refused once the reset ends. The counters and ``IRQ_STATUS`` events restart from zero. Registers in the ctrl domain keep their values.
+ctrl reset
+   The registers return to their reset values, so ``CTRL.ENABLE`` is 0 and no new frame starts. Frames already started finish with the settings they captured. ``irq`` is low. AXI4-Lite transfers in flight are lost.
+TAP reset
+   The TAP returns to Test-Logic-Reset with IDCODE selected, and its request and status are cleared. A BIST run in progress finishes, and its answer is ignored.
+
+Clocks and modes
+----------------
+
+=========  ==========  ==============  ========================================================================
+clock      port        period          notes
+=========  ==========  ==============  ========================================================================
+core       core_clk    1,111 ps        all datapath, engines, RS, stores and BIST
+ctrl       ctrl_clk    2,222 ps        registers; divided from core outside the block, rising edges aligned
+TCK        tck         20 ns           TAP only, asynchronous to core and ctrl
+=========  ==========  ==============  ========================================================================
+
+Paths between core and ctrl are timed as synchronous. Crossings to and from TCK pass through ``vrd_sync`` two-stage synchronizers: the BIST request into core, and the acknowledge into TCK, whose result bits are then sampled while ``ack`` is stable.
+
+=========  ===============================  =====================================================
+mode       clocks                           case analysis
+=========  ===============================  =====================================================
+func       as above                         ``test_mode`` 0, ``scan_en`` 0, BIST-active 0
+shift      all three at 10 ns, aligned      ``test_mode`` 1, ``scan_en`` free
+capture    as func                          ``test_mode`` 1, ``scan_en`` 0
+mbist      as func                          ``test_mode`` 0, ``scan_en`` 0, BIST-active 1
+=========  ===============================  =====================================================
+
+Every flip-flop is a scan flip-flop except the TAP's asynchronously reset ones and the TDO flip-flop. With ``test_mode`` high each macro wrapper returns a registered copy of the macro's write data in place of the read data, so capture sees no unknown values. Every clock gate (``vrd_clock_gate``) is enabled by ``scan_en``. The chains are stitched by location after the first global placement: 16 chains balanced within one flip-flop, with a lockup latch wherever a chain passes from one clock to another.
+
+Micro-architecture
+------------------
+
+Every unit runs on ``core_clk`` through its own clock gate and takes the synchronous, active-high core reset from the reset synchronizer. A unit's clock gate is enabled while the unit is busy, while it is being started, and during reset. Internal request ports follow one rule: a client holds ``req`` (with address and write data) until it sees ``gnt``, and read data comes back later with a one-cycle ``rvalid`` for that client. The module ports are those of ``rtl/vrd.sv``.
+
+=====================  ==================================================================================
+store                  clients, highest priority first
+=====================  ==================================================================================
+soft-symbol banks      input stage writes (never stalled), then engine reads in rotating order, one read a cycle
+mask store             pin builder writes, then engine reads in rotating order, one read a cycle
+decoded-bit store      engine writes, RS, pin builder, output stage, one access a cycle
+=====================  ==================================================================================
+
+Floorplan and power
+-------------------
+
+The outline and power plan are derived in the floorplan scripts and recorded in the runs. The core is a rectangle 1.6 times as tall as it is wide, at 54% utilization from the first scan-inserted netlist, counted as cell and macro area over the core less the keep-out. The northeast keep-out is 20% of the width by 25% of the height, with no cells and no routing on M1 to M7. The supply bumps form one array at a 50 um pitch over the block, with VDD and VSS alternating, so each rail has a bump every 70.7 um on the diagonal and half the bump sites of the array.

@@ -1,0 +1,110 @@
+# Veery-VRD sign-off limits
+
+kind = "block"
+kit = "asap7"
+
+# Twice the planned 50,000 standard cells
+cells = 100000
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+# The specification allows 3% per rail at 1.25 times the power of four-pass redecoding
+# with every engine busy. Static drop is linear in load current, so the limit at the
+# power of that window itself is 3% / 1.25 = 2.4%.
+[limits]
+ir_drop_pct = 2.4
+
+# Signals on M1 to M7, M8 and M9 for power only
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Power and IR at the targets' corner, over the window in which every engine runs
+# Memory power for IR analysis (estimates)
+[power]
+mode = "func"
+corner = "SS"
+from_ns = "busy_from_ns"
+to_ns = "busy_to_ns"
+macro_mw = { fakeram_256x128 = 5.0, fakeregfile_128x64 = 3.0 }
+
+# Functional clocks
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func", "capture", "mbist"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = ["ctrl_clk"]
+modes = ["func", "capture", "mbist"]
+period_ns = 2.222
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = ["tck"]
+modes = ["func", "capture", "mbist"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.033]
+
+# Scan shift at 100 MHz on every clock
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+# Symbol input from the adjacent demodulator
+[[timing.port]]
+name = ["s_axis_sym_*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Decoded output to the frame processor across a channel
+[[timing.port]]
+name = ["m_axis_dec_*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Control and status to the distant fabric
+[[timing.port]]
+name = ["s_axil_*", "irq"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 1.22]
+output_ns = [0.0, 1.22]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# TAP, test and every port in shift mode
+[[timing.port]]
+name = ["*"]
+modes = ["func", "capture", "mbist", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Throughput at 3 engines and interleave depth 5
+[[goal]]
+figure = "bench_pass_cycles"
+max = 5500
+
+[[goal]]
+figure = "bench_frame_latency_cycles"
+max = 24000
