@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, by reading. Each row below is a failing case that held for the plan, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``). A cover marked "not run yet" belongs to a later stage of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Only the pin builder writes the mask, between passes. A two-pass frame leaves its flags, and the next frame's first pass forces the old values into it. After reset the mask is unknown.
+     - high
+     - The sync marker is pinned from constants. The first pass ignores the mask store. Each mask build writes every mask word of the frame.
+     - ``test=redecode`` (a two-pass frame followed by other data), ``test=limits`` (first frame after reset at pass limit 1), ``test=resets`` (core reset during a mask build)
+   * - DR-2
+     - A four-pass frame whose last symbol arrives while the previous frame is still decoded waits for it, and leaves about 25,600 cycles after its last symbol.
+     - high
+     - The input stage holds ``s_axis_sym_tready`` low on a frame's last beat until its first pass starts.
+     - ``test=workload``: ``frame_latency_cycles``
+   * - DR-3
+     - A strong wrong path outweighs a fixed pin penalty, re-emits a burst over corrected codewords, and the whole-word write overwrites them.
+     - high
+     - P = 128 exceeds the unforced spread of 84, an 11-bit metric holds D + 6P, and engines write the known value of every pinned bit. An RTL assertion requires zero syndromes on corrected codewords.
+     - ``test=redecode`` (confident wrong symbols under a corrected codeword over four passes), assertion in ``vrd_rs_ctrl``
+   * - DR-4
+     - ``trst_n`` held low while TCK is parked does nothing to a synchronously reset TAP, so the BIST request powers up at random and can seize the macros in traffic.
+     - high
+     - ``trst_n`` resets the TAP controller, instruction register and BIST request and status asynchronously. The core starts BIST only on a rising request seen after its own reset.
+     - Four-state simulation with TCK stopped while ``trst_n`` is low (not run yet)
+   * - DR-5
+     - The last engine's tail reads past the frame's end, and engine 0's warm-up would need the previous frame.
+     - high
+     - Segment 0 starts at the sync marker with equal metrics. The last segment ends at bit N - 1 with a best-state traceback and no tail. No engine reads a pair at or beyond N.
+     - ``test=depths`` (depth 1 over an older depth-5 frame, a long idle gap after the last frame)
+   * - DR-6
+     - An 8-bit syndrome sweep and a one-position Chien search make a pass about 6,500 cycles.
+     - high
+     - A sweep of 32 bits per cycle, a Chien search of four positions per cycle, overlapped key equations, and a cycle table for each RS step.
+     - ``test=workload``: ``pass_cycles`` against the goal of 5,500
+   * - DR-7
+     - The output stage sends the store's randomized bytes.
+     - medium
+     - The output stage derandomizes 64 bits per cycle with its own generator.
+     - Every bench run compares output bytes with the model's transfer frame
+   * - DR-8
+     - BIST started in mid-traffic corrupts both frames and leaves the stores dirty.
+     - medium
+     - The core starts BIST only when idle, holds the input not ready during a run, leaves both slots and halves empty, and reports accepted in the TAP status.
+     - ``test=bist`` (a request during traffic, a frame straight after a run)
+   * - DR-9
+     - One trace-forward pointer set caps the convergence depth at about 40.
+     - medium
+     - Two pointer sets with B = 32 allow T = 48. The model's traceback study compares this with an unbounded traceback.
+     - Traceback study in the model's record
+   * - DR-10
+     - The kit's fakeram model ORs writes, so March C- fails on fault-free memories in the project's own netlist simulation.
+     - medium
+     - The project's own models of both macros, with plain writes and a fault option, are named in the sign-off configuration.
+     - ``test=bist`` (clean and faulty memory), BIST simulation on the routed netlist (not run yet)
+   * - DR-11
+     - The mbist SDC held BIST select on module pins, which the flat layout does not have.
+     - medium
+     - Case analysis on the output pin of the ``bist_active`` register, found by query, 0 in func and 1 in mbist.
+     - ``signoff run --early`` in every mode
+   * - DR-12
+     - Power averaged over a whole four-pass run includes idle engines, at the typical corner.
+     - medium
+     - Power and IR are taken in func mode at SS over the window in which every engine runs.
+     - Sign-off power and ir checks (not run yet)
+   * - DR-13
+     - The macros' Liberty clock energy is added to the locked macro power, so the macros count 68 mW instead of 39 mW.
+     - medium
+     - Run-time copies of the macro views without power groups for the power run.
+     - Sign-off power: ``macro_power_mw`` (not run yet)
+   * - DR-14
+     - The bank area draws about 2.5 W/mm2 and the grid is weakest over the ACS logic, so the drop scales to about 4%.
+     - medium
+     - M5 and M6 straps across the whole core, M7 straps reserved before routing, M8 and M9 on the bump grid, bumps modelled as pads.
+     - IR analysis after the grid is built and at sign-off (not run yet)
+   * - DR-15
+     - Separate clock trees leave ctrl about 200 ps earlier than core, so ctrl-to-core bits miss hold at FF.
+     - medium
+     - The ctrl tree's insertion is matched to the core mean, the clocks are related, and the allowed port offset is an inter-clock uncertainty.
+     - Skew report at every corner after the tree, hold at FF at sign-off (not run yet)
+   * - DR-16
+     - Both east stores faced the engines, so RS, pin-builder and output traffic crossed the macros.
+     - medium
+     - The two stores face a shared channel that holds the arbitration, RS and pin builder.
+     - Placement congestion map and global-route overflow in the floorplan run record
+   * - DR-17
+     - The segment budget and the east edge length were misstated.
+     - low
+     - Corrected in the cycle budget and the floorplan.
+     - ``test=workload``: ``pass_cycles``
+   * - R2-1
+     - Each rail was given its own 50 um bump grid, twice the bumps that a 50 um array provides, which understates the drop by about a factor of two.
+     - high
+     - One bump array at a 50 um pitch with VDD and VSS alternating, and only those pads as sources in the IR run.
+     - IR analysis with the bump list from the floorplan (not run yet)
+   * - R2-2
+     - The inversion of the G2 symbol was not stated, so model and RTL could agree and both be wrong.
+     - high
+     - G2 arrives inverted, as transmitted, and the specification gives the soft coding and a hand-worked encoder example.
+     - The model's self-test checks the encoder against the hand-worked example
+   * - R2-3
+     - A second BIST start finds the start bit already set, runs nothing, and the status still shows the first run's pass.
+     - high
+     - A four-phase request per Update-DR. BIST_STATUS reads zero from the request until its answer.
+     - ``test=bist`` (a second request gets a fresh answer)
+   * - R2-4
+     - A synchronized release of ``trst_n`` keeps the TAP in reset for two edges, so a TMS sequence that starts on the first edge ends in the wrong state.
+     - medium
+     - ``trst_n`` asserts and releases the TAP's resets directly, and TMS is held at 1 around the release.
+     - ``test=bist`` (a TMS sequence that starts on the first edge after release)
+   * - R2-5
+     - No point was defined at which a frame takes its depth and pass limit, so a register write during decoding splits a frame wrongly.
+     - high
+     - The input stage takes depth, pass limit and enable at a frame's first beat and keeps them with the slot.
+     - ``test=axil`` (a depth change with frames in every stage)

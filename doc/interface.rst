@@ -1,0 +1,168 @@
+Veery-VRD interface
+===================
+
+This page lists what you see at the ports and registers of ``vrd``, fully enough to verify the block from. The behaviour behind it (code, frame format, passes, BIST) is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 10 54
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 900 MHz
+   * - ``core_rst_n``
+     - in
+     - core
+     - core reset, active low, synchronized inside; hold it low for at least 4 core cycles
+   * - ``ctrl_clk``
+     - in
+     -
+     - register clock, 450 MHz, divided from ``core_clk`` with rising edges aligned to every other core edge
+   * - ``ctrl_rst_n``
+     - in
+     - ctrl
+     - register reset, active low, synchronized inside; hold it low for at least 4 ctrl cycles
+   * - ``s_axis_sym_tdata[31:0]``
+     - in
+     - core
+     - four soft pairs, pair k of the beat in byte lane k: bits 5:3 the G1 symbol, 2:0 the G2 symbol (inverted, as transmitted), 7:6 ignored
+   * - ``s_axis_sym_tvalid``, ``s_axis_sym_tready``, ``s_axis_sym_tlast``
+     - in, out, in
+     - core
+     - AXI4-Stream handshake; ``tlast`` on beat N/4 of each frame
+   * - ``m_axis_dec_tdata[63:0]``
+     - out
+     - core
+     - eight bytes of the transfer frame, the first in bits 7:0; or the status beat
+   * - ``m_axis_dec_tkeep[7:0]``
+     - out
+     - core
+     - valid bytes; all set except on the last data beat
+   * - ``m_axis_dec_tvalid``, ``m_axis_dec_tready``
+     - out, in
+     - core
+     - AXI4-Stream handshake; data holds while ``tvalid`` is high and ``tready`` low
+   * - ``m_axis_dec_tlast``, ``m_axis_dec_tuser``
+     - out
+     - core
+     - both high on the status beat, which ends every frame
+   * - ``s_axil_*``
+     - 
+     - ctrl
+     - AXI4-Lite slave, 8-bit byte address, 32-bit data, one outstanding transfer per channel
+   * - ``irq``
+     - out
+     - ctrl
+     - high while any enabled bit of ``IRQ_STATUS`` is set
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``
+     - 
+     - TCK
+     - IEEE 1149.1 test access port; ``tdo`` changes on the falling edge of ``tck``, ``tdo_en`` is high in Shift-DR and Shift-IR
+   * - ``test_mode``
+     - in
+     -
+     - 1 in scan shift and capture; the macro wrappers return a copy of their write data
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     -
+     - the 16 scan chains; ``scan_out`` is low until the chains are stitched
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses. Unlisted bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - ``56524401`` (hex)
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - [0] ``ENABLE``, reset 0: start new frames; [3:1] ``DEPTH``, reset 5: interleave depth 1 to 5; [6:4] ``PASS_LIMIT``, reset 4: passes 1 to 4
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - [0] ``INPUT_BUSY``: a frame is being received or a slot is full; [1] ``DECODING``: a pass is running; [2] ``OUTPUT_BUSY``: a frame is queued or being sent; [3] ``BIST_ACTIVE``
+   * - 0x0C
+     - ``IRQ_STATUS``
+     - W1C
+     - [0] ``FRAME_DONE``: a frame was sent; [1] ``FRAME_FAILED``: a frame was sent with a codeword not corrected; [2] ``LEN_ERR``: a frame was discarded for its length
+   * - 0x10
+     - ``IRQ_ENABLE``
+     - RW
+     - [2:0], reset 0, one enable for each bit of ``IRQ_STATUS``
+   * - 0x14
+     - ``FRAMES_IN``
+     - RO
+     - frames accepted since the core reset
+   * - 0x18
+     - ``FRAMES_OUT``
+     - RO
+     - frames sent since the core reset
+   * - 0x1C
+     - ``FRAMES_FAILED``
+     - RO
+     - frames sent with a codeword not corrected
+   * - 0x20
+     - ``LEN_ERRORS``
+     - RO
+     - frames discarded for their length
+   * - 0x24, 0x28
+     - ``LAST_STATUS_LO``, ``LAST_STATUS_HI``
+     - RO
+     - bits 31:0 and 63:32 of the last status beat sent
+
+A write that would set ``DEPTH`` outside 1 to 5 or ``PASS_LIMIT`` outside 1 to 4 changes nothing and answers SLVERR. A write to a read-only or unmapped address changes nothing and answers SLVERR. A read of an unmapped address returns 0 with SLVERR. Bytes whose ``WSTRB`` bit is low keep their value. The counters, ``STATUS`` and ``LAST_STATUS`` belong to the core domain and restart at a core reset. ``CTRL``, ``IRQ_ENABLE`` and ``IRQ_STATUS`` belong to the ctrl domain and restart at a ctrl reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - AXI4-Lite write and read in the same cycle
+     - Both complete. A read of the register being written returns the old value.
+   * - Write address and write data
+     - May arrive in either order or together. The write takes effect when both have arrived.
+   * - An event and a clearing write to ``IRQ_STATUS`` in the same cycle
+     - The event's bit stays set.
+   * - ``CTRL`` written while frames are in the block
+     - Each frame keeps the depth, pass limit and enable taken at its first beat. Only frames whose first beat comes later see the new value.
+   * - Input stage and engines on one soft-symbol bank
+     - The input stage's write goes first. The engine's read waits a cycle. The order of reads among engines rotates and is not visible at the ports.
+   * - Engines, RS decoder, pin builder and output stage on the decoded-bit store
+     - Fixed priority in that order. The output stage fills the gaps, so ``m_axis_dec_tvalid`` may drop between beats of a frame while a pass runs. The data sent does not depend on the order.
+   * - Pin builder and engines on the mask store
+     - They never run together. The pin builder's writes would go first.
+   * - BIST request through the TAP while a frame is in the block
+     - Refused: BIST_STATUS reads accepted 0, done 1, pass 0. The traffic is not disturbed.
+   * - BIST request while idle
+     - Accepted: ``s_axis_sym_tready`` stays low until the run ends, then BIST_STATUS reads accepted 1, done 1 and the pass bit of each macro.
+   * - A new BIST request before the last one was answered
+     - It waits and is sent after the answer. BIST_STATUS reads 0 until its own answer.
+   * - Symbol beats offered during a core reset
+     - Not accepted: ``s_axis_sym_tready`` is low during reset and in the first cycles after it.
