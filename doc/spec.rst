@@ -46,7 +46,7 @@ Frame format
 
 A frame at depth I is the sync marker followed by the 255·I code bytes, N = 32 + 2040·I bits in all. Bit t of the frame is sync marker bit t for t < 32, and bit 7 - ((t - 32) mod 8) of code byte (t - 32) div 8 otherwise, so every byte is sent most significant bit first. The demodulator sends one soft pair per bit, four pairs per 32-bit beat: beat b carries pairs 4b to 4b + 3 in byte lanes 0 to 3. A frame is N/4 beats (518 at I = 1, 2,558 at I = 5), and ``s_axis_sym_tlast`` marks its last beat.
 
-The frame processor receives the transfer frame, the first 223·I code bytes after derandomization and correction, eight bytes per 64-bit beat with the first byte in bits 7:0. The last data beat has ``m_axis_dec_tkeep`` set for its valid bytes only (223·I mod 8 of them, or all eight). One status beat follows, with ``m_axis_dec_tuser`` and ``m_axis_dec_tlast`` high and all of ``tkeep`` set.
+The frame processor receives the transfer frame, the first 223·I code bytes after derandomization and correction, eight bytes per 64-bit beat with the first byte in bits 7:0. The last data beat has ``m_axis_dec_tkeep`` set for its valid bytes only (223·I mod 8 of them, or all eight), and its other bytes are undefined. One status beat follows, with ``m_axis_dec_tuser`` and ``m_axis_dec_tlast`` high and all of ``tkeep`` set.
 
 ===========  ==================================================================================
 bits         status beat field
@@ -81,7 +81,7 @@ The input stage fills one of two frame slots while the other is decoded. It take
 
 The input stage holds ``s_axis_sym_tready`` low on a frame's last beat until the pass controller starts that frame's first pass. It starts a pass when no pass is running and a half of the decoded-bit store is free. A frame therefore never waits for another after its last symbol is accepted, and the latency bound holds for back-to-back four-pass frames.
 
-A pass runs the engines on E segments of the frame (see Viterbi engines). When every engine has finished, the RS decoder runs over the decoded bits. If every codeword is corrected, or the pass count has reached the frame's pass limit, the frame's slot is released and the frame is queued for output. Otherwise the pin builder rewrites the whole mask of the frame and the next pass starts. The first pass ignores the mask store, so a mask left by an earlier frame, a reset or a BIST run never reaches a new frame. In later passes the RS decoder decodes only the codewords that are still uncorrected, and checks that every corrected codeword still has zero syndromes (an RTL assertion).
+A pass runs the engines on E segments of the frame (see Viterbi engines). When every engine has finished, the RS decoder runs over the decoded bits. If every codeword is corrected, or the pass count has reached the frame's pass limit, the frame's slot is released and the frame is queued for output. Otherwise the pin builder rewrites the whole mask of the frame and the next pass starts. The first pass ignores the mask store, so a mask left by an earlier frame, a reset or a BIST run never reaches a new frame. At depth 1 the only pins are the sync marker's, so a depth-1 frame takes one pass or runs to its pass limit. In later passes the RS decoder decodes only the codewords that are still uncorrected, and checks that every corrected codeword still has zero syndromes (an RTL assertion).
 
 The output stage sends queued frames in order. It derandomizes 64 bits per cycle with its own generator, converts no basis, and frees the frame's half after the status beat.
 
@@ -107,10 +107,10 @@ Segments
    A pass splits the L words of a frame into E segments in order, segment e taking L div E words, one more for e < L mod E (27, 27 and 26 at I = 5 and E = 3). Segment e outputs frame bits from start(e) = 128 x (its first word) to end(e) = min(128 x (its last word + 1), N). Engine e runs trellis steps from t0(e) to t1(e): t0 = 0 for segment 0 and start(e) - W otherwise; t1 = N for the last segment and end(e) + T otherwise. It starts from equal (zero) metrics at t0. No engine reads a pair at or beyond N.
 
 Traceback
-   Output bits come in blocks of B = 32. Block j of a segment covers bits [start + 32j, min(start + 32(j + 1), end)). A block ending at bit u is decoded by tracing back from time τ = min(u + T, t1) to the block's first bit, starting from the state with the smallest path metric at τ (the lowest-numbered one on a tie). The engine finds that start state with S = 2 trace-forward pointer sets, each a 64 x 6-bit map from a state at the current step to the state it passed at the block end u, and reads the block's decisions from its own 128 x 64 survivor memory, one per cycle, so that decoded bits leave at one bit per cycle. Decisions of step t are stored at address t mod 128. The memory holds 2B + T = 112 steps plus 16 of pipeline slack. The two pointer sets take 768 flip-flops per engine.
+   Output bits come in blocks of B = 32. Block j of a segment covers bits [start + 32j, min(start + 32(j + 1), end)). A block that ends before bit u (u is one past its last bit) is decoded by tracing back from time τ = min(u + T, t1) to the block's first bit, starting from the state with the smallest path metric at τ (the lowest-numbered one on a tie). The engine finds that start state with S = 2 trace-forward pointer sets, each a 64 x 6-bit map from a state at the current step to the state it passed at the block end u, and reads the block's decisions from its own 128 x 64 survivor memory, one per cycle, so that decoded bits leave at one bit per cycle. Decisions of step t are stored at address t mod 128. The memory holds 2B + T = 112 steps plus 16 of pipeline slack. The two pointer sets take 768 flip-flops per engine.
 
 Choice of T, B and W
-   The model compares this traceback with an unbounded one (the whole frame traced back from the best final state) over random frames at a channel bit error rate of about 2% before decoding. The results are in the model's record (``model/README.rst``); T = W = 48 (about 7 constraint lengths) added no measurable error at that rate.
+   The model compares this traceback with an unbounded one (the whole frame traced back from the best final state) over 160 random depth-5 frames at each of three channel bit error rates. At 2.0% and 5.7% both made the same errors (none and 96 bits), and at 7.9% the block traceback made 0.9% more (1,609 against 1,594 bits). T = W = 48, about seven constraint lengths, therefore costs nothing measurable at the operating point. The study and its figures are in the model's record (``model/README.rst``).
 
 Cycle count
    An engine takes t1 - t0 steps plus about 100 cycles of prefetch, pipeline and final traceback. At I = 5 and E = 3 the longest segment takes W + 3,456 + T = 3,552 steps.
@@ -118,7 +118,7 @@ Cycle count
 RS decoder
 ----------
 
-The RS decoder reads the decoded-bit store once per pass, four code bytes (32 bits) per cycle, derandomizes them with its own generator, converts them from the dual basis to the conventional one, and updates the 32 syndromes of every codeword of the frame in one sweep. It then runs, for each codeword that it decodes and whose syndromes are not all zero, an inversionless Berlekamp-Massey key equation, a Chien search of four positions per cycle and Forney's formula, overlapping one codeword's key equation with the previous one's Chien search. A codeword fails when its locator has degree over 16 or fewer roots than its degree. The decoder writes each correction back as a read-modify-write of one store word, with the error value converted back to the dual basis.
+The RS decoder reads the decoded-bit store once per pass, four code bytes (32 bits) per cycle, derandomizes them with its own generator, converts them from the dual basis to the conventional one, and updates the 32 syndromes of every codeword of the frame in one sweep. It then runs, for each codeword that it decodes and whose syndromes are not all zero, an inversionless Berlekamp-Massey key equation, a Chien search of four positions per cycle and Forney's formula, overlapping one codeword's key equation with the previous one's Chien search. A codeword fails when the register length L of its Berlekamp-Massey run exceeds 16, or when the Chien search finds a number of roots other than L. The status beat counts the roots found as the symbols corrected, and 0 for a codeword whose syndromes were already zero. The decoder writes each correction back as a read-modify-write of one store word, with the error value converted back to the dual basis.
 
 ================================================  ==========================  ==============
 step                                              cycles at I = 5             budget
