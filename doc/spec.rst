@@ -181,7 +181,7 @@ Resets
 ``core_rst_n``, ``ctrl_rst_n`` and ``trst_n`` are independent. No port accepts a transfer while the logic behind it is in reset.
 
 core reset
-   Every frame in the block is dropped: the slots and halves are emptied and a frame on the output stops without ``tlast``. The frame processor must discard a partial frame when it sees the channel's core reset. A BIST run stops, and an outstanding request is answered as refused once the reset ends. The counters and ``IRQ_STATUS`` events restart from zero. Registers in the ctrl domain keep their values.
+   Every frame in the block is dropped: the slots and halves are emptied and a frame on the output stops without ``tlast``. The frame processor must discard a partial frame when it sees the channel's core reset. A BIST run stops, and an outstanding request is answered as refused once the reset ends. The counters restart from zero. Registers in the ctrl domain, ``IRQ_STATUS`` among them, keep their values, and the reset raises no event.
 ctrl reset
    The registers return to their reset values, so ``CTRL.ENABLE`` is 0 and no new frame starts. Frames already started finish with the settings they captured. ``irq`` is low. AXI4-Lite transfers in flight are lost.
 TAP reset
@@ -209,7 +209,7 @@ capture    as func                          ``test_mode`` 1, ``scan_en`` 0
 mbist      as func                          ``test_mode`` 0, ``scan_en`` 0, BIST-active 1
 =========  ===============================  =====================================================
 
-Every flip-flop is a scan flip-flop except the TAP's asynchronously reset ones and the TDO flip-flop. With ``test_mode`` high each macro wrapper returns a registered copy of the macro's write data in place of the read data, so capture sees no unknown values. Every clock gate (``vrd_clock_gate``) is enabled by ``scan_en``. The chains are stitched by location after the first global placement: 16 chains balanced within one flip-flop, with a lockup latch wherever a chain passes from one clock to another.
+Every flip-flop is a scan flip-flop except the TAP's asynchronously reset ones and the TDO flip-flop. With ``test_mode`` high each macro wrapper returns a registered copy of the macro's write data in place of the read data, so capture sees no unknown values. Every clock gate (``vrd_clock_gate``) in a unit is enabled by ``scan_en``, and the one in each macro wrapper by ``test_mode``, which keeps the wrapper's bypass register clocked through shift and capture. The chains are stitched by location after the first global placement: 16 chains balanced within one flip-flop, with a lockup latch wherever a chain passes from one clock to another.
 
 Micro-architecture
 ------------------

@@ -480,7 +480,8 @@ module vrd
     .last_status          (last_status),
     .frame_done_toggle    (frame_done_toggle),
     .frame_failed_toggle  (frame_failed_toggle),
-    .len_error_toggle     (len_error_toggle)
+    .len_error_toggle     (len_error_toggle),
+    .core_rst             (core_rst)
   );
 
   // Test access port
