@@ -52,7 +52,7 @@ module vrd_mbist_ctrl
   // Gate the clock while idle and no request is raised
   vrd_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      ((state != IDLE) | req | rst),
+    .enable      ((state != IDLE) | req | bist_active | rst),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
