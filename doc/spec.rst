@@ -120,15 +120,17 @@ RS decoder
 
 The RS decoder reads the decoded-bit store once per pass, four code bytes (32 bits) per cycle, derandomizes them with its own generator, converts them from the dual basis to the conventional one, and updates the 32 syndromes of every codeword of the frame in one sweep. It then runs, for each codeword that it decodes and whose syndromes are not all zero, an inversionless Berlekamp-Massey key equation, a Chien search of four positions per cycle and Forney's formula, overlapping one codeword's key equation with the previous one's Chien search. A codeword fails when the register length L of its Berlekamp-Massey run exceeds 16, or when the Chien search finds a number of roots other than L. The status beat counts the roots found as the symbols corrected, and 0 for a codeword whose syndromes were already zero. The decoder writes each correction back as a read-modify-write of one store word, with the error value converted back to the dual basis.
 
-================================================  ==========================  ==============
-step                                              cycles at I = 5             budget
-================================================  ==========================  ==============
-sweep of 1,275 bytes at 4 bytes per cycle         319 plus 8 of pipeline
-key equation, 32 iterations, per codeword         34
-Chien and Forney, 64 cycles per codeword          5 x 64, overlapped
-write-back, up to 80 read-modify-writes           2 to 3 per correction
-one RS run, 16 errors in every codeword           about 1,000                 1,600
-================================================  ==========================  ==============
+The sweep appends a zero symbol to every codeword, so the syndromes belong to the codeword rotated by one position and the Chien search starts at the first root. The key equation runs two cycles per iteration with one bank of multipliers shared between the discrepancy and the update. Corrections wait in a 16-entry queue and are written back only when their codeword succeeds, each as a three-cycle read-modify-write that overlaps the next codeword's key equation.
+
+=================================================  ==========================  ==============
+step                                               cycles at I = 5             budget
+=================================================  ==========================  ==============
+sweep of 1,275 bytes at 4 bytes per cycle          320 groups, done at 333
+key equation, 32 iterations and Ω, per codeword    81, one every 82
+Chien and Forney, 64 groups per codeword           67 to 69, overlapped
+write-back after the last search                   49 to 51
+one RS run, 16 errors in every codeword            861 to 864                  1,600
+=================================================  ==========================  ==============
 
 Pin builder
 -----------
