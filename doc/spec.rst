@@ -101,13 +101,13 @@ Metric width
    The spread of the unforced metrics is at most D = 6 x 14 = 84, because every state can be reached from the best state of six steps earlier in six branches. P = 128 > D, so a path that contradicts a pin loses to every path that does not. A path can contradict at most six pins inside the constraint window, so the spread with pins is at most D + 6P = 852, and a candidate differs from its rival by less than 852 + 14 + 128 = 994 < 1024, half the modulo range of 11 bits. Modulo comparison is then exact.
 
 Pinned bits
-   Bit t is pinned for t < 32 to the sync marker, in every pass. In passes after the first, bit t ≥ 32 is pinned when its known flag in the mask store is set, to its known value. The engine writes the known value of every pinned bit into the decoded-bit store, whatever the traceback gives.
+   Bit t is pinned for t < 32 to the sync marker, in every pass, and the mask's flags for those bits are ignored. In passes after the first, bit t ≥ 32 is pinned when its known flag in the mask store is set, to its known value. The engine writes the known value of every pinned bit into the decoded-bit store, whatever the traceback gives. With P = 128 the traceback never contradicts a pin, so this forcing does not change the output of any frame at the top level. It is there for safety, and it is shown working only in a unit test with a smaller penalty.
 
 Segments
    A pass splits the L words of a frame into E segments in order, segment e taking L div E words, one more for e < L mod E (27, 27 and 26 at I = 5 and E = 3). Segment e outputs frame bits from start(e) = 128 x (its first word) to end(e) = min(128 x (its last word + 1), N). Engine e runs trellis steps from t0(e) to t1(e): t0 = 0 for segment 0 and start(e) - W otherwise; t1 = N for the last segment and end(e) + T otherwise. It starts from equal (zero) metrics at t0. No engine reads a pair at or beyond N.
 
 Traceback
-   Output bits come in blocks of B = 32. Block j of a segment covers bits [start + 32j, min(start + 32(j + 1), end)). A block that ends before bit u (u is one past its last bit) is decoded by tracing back from time τ = min(u + T, t1) to the block's first bit, starting from the state with the smallest path metric at τ (the lowest-numbered one on a tie). The engine finds that start state with S = 2 trace-forward pointer sets, each a 64 x 6-bit map from a state at the current step to the state it passed at the block end u, and reads the block's decisions from its own 128 x 64 survivor memory, one per cycle, so that decoded bits leave at one bit per cycle. Decisions of step t are stored at address t mod 128. The memory holds 2B + T = 112 steps plus 16 of pipeline slack. The two pointer sets take 768 flip-flops per engine.
+   Output bits come in blocks of B = 32. Block j of a segment covers bits [start + 32j, min(start + 32(j + 1), end)). A block that ends before bit u (u is one past its last bit) is decoded by tracing back from time τ = min(u + T, t1) to the block's first bit, starting from the state with the smallest path metric at τ (the lowest-numbered one on a tie). The engine finds that start state with S = 2 trace-forward pointer sets, each a 64 x 6-bit map from a state at the current step to the state it passed at the block end u, and reads the block's decisions from its own 128 x 64 survivor memory, one per cycle, so that decoded bits leave at one bit per cycle. Decisions of step t are stored at address t mod 128. The memory holds 2B + T = 112 steps plus 16 of pipeline slack. The two pointer sets take 768 flip-flops per engine. In the last segment up to three blocks share τ = t1, and the one that ends at t1 starts from the best state directly, so two pointer sets suffice. If the decoded-bit store does not grant a finished word before the next one is complete, the trellis waits, so a slow grant costs time and never data.
 
 Choice of T, B and W
    The model compares this traceback with an unbounded one (the whole frame traced back from the best final state) over 160 random depth-5 frames at each of three channel bit error rates. At 2.0% and 5.7% both made the same errors (none and 96 bits), and at 7.9% the block traceback made 0.9% more (1,609 against 1,594 bits). T = W = 48, about seven constraint lengths, therefore costs nothing measurable at the operating point. The study and its figures are in the model's record (``model/README.rst``).
