@@ -50,7 +50,8 @@ module vrd_pass_ctrl
 
   localparam int E = NUM_ENGINES;
 
-  typedef logic [MAX_DEPTH:1][E-1:0][BIT_INDEX_WIDTH-1:0] segment_table_t;
+  // Eight rows so that every depth code reads a defined entry; rows 0, 6 and 7 stay zero
+  typedef logic [7:0][E-1:0][BIT_INDEX_WIDTH-1:0] segment_table_t;
 
   // Segment bounds of every engine at every depth
   function automatic segment_table_t segment_table(input bit upper);
