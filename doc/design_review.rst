@@ -16,7 +16,7 @@ The plan was reviewed twice against the requirements, by reading. Each row below
      - Only the pin builder writes the mask, between passes. A two-pass frame leaves its flags, and the next frame's first pass forces the old values into it. After reset the mask is unknown.
      - high
      - The sync marker is pinned from constants. The first pass ignores the mask store. Each mask build writes every mask word of the frame.
-     - ``test=redecode`` (a two-pass frame followed by other data), ``test=limits`` (first frame after reset at pass limit 1), ``test=resets`` (core reset during a mask build)
+     - ``test=redecode`` (a two-pass frame followed by other data, and a core reset timed into a mask build), ``test=limit1`` (first frame after reset at pass limit 1)
    * - DR-2
      - A four-pass frame whose last symbol arrives while the previous frame is still decoded waits for it, and leaves about 25,600 cycles after its last symbol.
      - high
@@ -31,7 +31,7 @@ The plan was reviewed twice against the requirements, by reading. Each row below
      - ``trst_n`` held low while TCK is parked does nothing to a synchronously reset TAP, so the BIST request powers up at random and can seize the macros in traffic.
      - high
      - ``trst_n`` resets the TAP controller, instruction register and BIST request and status asynchronously. The core starts BIST only on a rising request seen after its own reset.
-     - Four-state simulation with TCK stopped while ``trst_n`` is low (not run yet)
+     - ``make xcheck``: four-state simulation with TCK stopped while ``trst_n`` is low
    * - DR-5
      - The last engine's tail reads past the frame's end, and engine 0's warm-up would need the previous frame.
      - high
@@ -111,14 +111,14 @@ The plan was reviewed twice against the requirements, by reading. Each row below
      - A second BIST start finds the start bit already set, runs nothing, and the status still shows the first run's pass.
      - high
      - A four-phase request per Update-DR. BIST_STATUS reads zero from the request until its answer.
-     - ``test=bist`` (a second request gets a fresh answer)
+     - ``test=bist`` and ``test=resets`` (status reads zero until each request is answered, and a request after a TAP reset gets a fresh run)
    * - R2-4
      - A synchronized release of ``trst_n`` keeps the TAP in reset for two edges, so a TMS sequence that starts on the first edge ends in the wrong state.
      - medium
      - ``trst_n`` asserts and releases the TAP's resets directly, and TMS is held at 1 around the release.
-     - ``test=bist`` (a TMS sequence that starts on the first edge after release)
+     - ``test=resets`` (IDCODE read with a TMS sequence that starts on the first edge after release)
    * - R2-5
      - No point was defined at which a frame takes its depth and pass limit, so a register write during decoding splits a frame wrongly.
      - high
      - The input stage takes depth, pass limit and enable at a frame's first beat and keeps them with the slot.
-     - ``test=axil`` (a depth change with frames in every stage)
+     - ``test=depths`` (CTRL is rewritten for each frame while the frames before it fill, decode and leave)
