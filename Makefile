@@ -1,0 +1,83 @@
+# Veery-VRD build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+BUILD := build
+THREADS := 4
+
+# Sign-off runs a session per mode and corner; CI has the machine to itself
+SIGNOFF_JOBS := $(if $(CI),12,$(THREADS))
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(RTL_FILES),)
+$(error design.json names no RTL files)
+endif
+
+# Layout after global placement, from the layout flow
+PLACED_DEF := $(BUILD)/flow/results/asap7/vrd/base/3_3_place_gp.def
+
+# Make the build folder when no link stands in its place
+$(BUILD):
+	mkdir -p $@
+
+include tools/synth.mk
+
+synth: $(SYNTH_DIR)/vrd.v
+
+bench:
+	bash tb/run.sh
+
+model:
+	python3 model/gen_cases.py
+
+# Steps after placement place first, unless the CI run has just done so
+PLACE_FIRST := $(if $(ALREADY_PLACED),,place)
+
+place: synth
+	$(MAKE) -f tools/pnr.mk place
+
+eqcheck: $(if $(filter %.def,$(EQCHECK_DESIGN)),$(PLACE_FIRST)) $(EQCHECK_DIR)/passed
+
+early: $(PLACE_FIRST)
+	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF)
+
+check-floorplan: $(PLACE_FIRST)
+	$(MAKE) -f tools/pnr.mk floorplan-check
+
+layout: synth
+	$(MAKE) -f tools/pnr.mk final
+
+signoff: layout
+	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS)
+
+signoff-quick:
+	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench
+
+# Run every CI step, count the results, and fail if any step failed
+CI_STEPS := signoff-quick place eqcheck early check-floorplan
+
+ci: | $(BUILD)
+	@passed=0; failed=0; failures=""; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step started at $$(date +%T)"; \
+	  if $(MAKE) --no-print-directory $$step ALREADY_PLACED=1 EQCHECK_DESIGN=$(PLACED_DEF); then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:
+
+.PHONY: synth eqcheck bench model place early check-floorplan layout signoff signoff-quick ci clean FORCE

@@ -1,0 +1,32 @@
+# Veery-VRD memory BIST mode
+
+set timing_mode mbist
+
+# Clocks
+set core_period 1111
+set ctrl_period 2222
+set tck_period 20000
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ctrl_clk -period $ctrl_period [get_ports ctrl_clk]
+create_clock -name tck -period $tck_period [get_ports tck]
+
+# Test mode is off while BIST runs
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan shift is off while BIST runs
+set_case_analysis 0 [get_ports scan_en]
+
+# Find the BIST-active register by its RTL name
+set bist_active_register [get_cells -hierarchical -filter "full_name =~ u_mbist?bist_active*" *bist_active*]
+set bist_active_output [get_pins -of_objects $bist_active_register -filter "direction == output"]
+
+# The BIST-active register is high while BIST runs, so every macro takes its BIST ports.
+# Its flip-flop drives QN, which holds the complement.
+set_case_analysis [expr {![string match *QN [get_full_name $bist_active_output]]}] $bist_active_output
+
+# Read the shared part from beside this file, or from the project when the flow reads a copy
+set constraints_dir [file dirname [info script]]
+if {![file exists [file join $constraints_dir common.tcl]]} {
+  set constraints_dir [file join $::env(DESIGN_DIR) .. constraints]
+}
+source [file join $constraints_dir common.tcl]
