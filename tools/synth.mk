@@ -1,0 +1,73 @@
+# Synthesis and equivalence steps
+
+SYNTH_DIR := $(BUILD)/synth
+EQCHECK_DIR := $(BUILD)/eqcheck
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+
+SYNTH_KIT_FILES := $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*) \
+                   $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                   $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*[LR]_1x_220121a.lef) \
+                   $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/setRC.tcl
+SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.tcl
+
+# Record the content of the inputs and the tool's version, and touch the record only when it changes
+$(SYNTH_DIR)/inputs.sha256: FORCE | $(SYNTH_DIR)
+	@sha256sum $(SYNTH_INPUTS) $(SYNTH_KIT_FILES) > $@.new
+	@gatesyn --version >> $@.new
+	@echo "threads $(THREADS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/vrd.v: $(SYNTH_DIR)/inputs.sha256
+	@echo "synth: gatesyn on $(words $(RTL_FILES)) sources, $(THREADS) threads, log in $(SYNTH_DIR)/synth.log"
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	@rm -rf $(SYNTH_DIR)/stages
+	@gatesyn tools/synth.tcl files $(SYNTH_DIR)/files.f out $(SYNTH_DIR) threads $(THREADS) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "^synthesis:\|FLOW-04[0-2]" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/reports/units.txt $(SYNTH_DIR)/reports/vt.txt
+
+$(SYNTH_DIR):
+	mkdir -p $@
+
+# Synthesize once at each engine count, from copies of the package, to choose NUM_ENGINES
+ENGINE_COUNTS := 2 3 4
+
+synth-engines: $(foreach count,$(ENGINE_COUNTS),$(SYNTH_DIR)/engines_$(count)/vrd.v)
+	@for count in $(ENGINE_COUNTS); do \
+	  printf 'NUM_ENGINES %s: ' $$count; grep -h "^synthesis:" $(SYNTH_DIR)/engines_$$count/synth.log; \
+	done
+
+$(SYNTH_DIR)/engines_%/vrd.v: $(SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(@D)
+	@sed 's/NUM_ENGINES = [0-9]*;/NUM_ENGINES = $*;/' rtl/vrd_pkg.sv > $(@D)/vrd_pkg.sv
+	@grep -q "NUM_ENGINES = $*;" $(@D)/vrd_pkg.sv
+	@printf '%s\n' $(patsubst rtl/vrd_pkg.sv,$(@D)/vrd_pkg.sv,$(RTL_FILES)) > $(@D)/files.f
+	@echo "synth: NUM_ENGINES $*"
+	@gatesyn tools/synth.tcl files $(@D)/files.f out $(@D) threads $(THREADS) slvt_cap 100 \
+	  > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+
+# Prove the flow's last netlist (the placed DEF) equal to the RTL, or the synthesized one before there is a flow
+EQCHECK_DESIGN ?= $(if $(wildcard tools/pnr.mk),$(PLACED_DEF),$(SYNTH_DIR)/vrd.v)
+EQCHECK_KIND := $(if $(filter %.def,$(EQCHECK_DESIGN)),def,netlist)
+
+$(EQCHECK_DIR)/inputs.sha256: FORCE $(EQCHECK_DESIGN) $(SYNTH_DIR)/vrd.v | $(EQCHECK_DIR)
+	@sha256sum $(EQCHECK_DESIGN) $(RTL_FILES) tools/eqcheck.tcl $(SYNTH_DIR)/inputs.sha256 > $@.new
+	@eqcheck --version >> $@.new
+	@gatesyn --version >> $@.new
+	@echo "threads $(THREADS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
+	@rm -f $@
+	@echo "eqcheck: $(EQCHECK_DESIGN) against the RTL, log in $(EQCHECK_DIR)/eqcheck.log"
+	@printf '%s\n' $(RTL_FILES) > $(EQCHECK_DIR)/files.f
+	@tclsh tools/eqcheck.tcl $(EQCHECK_KIND) $(EQCHECK_DESIGN) files $(EQCHECK_DIR)/files.f \
+	  stages $(SYNTH_DIR)/stages out $(EQCHECK_DIR) threads $(THREADS) wall 3600 \
+	  > $(EQCHECK_DIR)/run.log 2>&1 || { tail -20 $(EQCHECK_DIR)/run.log; exit 1; }
+	@grep -h "Verdict" $(EQCHECK_DIR)/run.log
+	@cp $(EQCHECK_DIR)/inputs.sha256 $@
+
+$(EQCHECK_DIR):
+	mkdir -p $@
+
+.PHONY: synth-engines
