@@ -1,0 +1,72 @@
+# Veery-VRD layout settings
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = vrd
+export DESIGN_NICKNAME = vrd
+
+# Netlist from synthesis, so the flow does not synthesize. The constraints
+# carry the uncertainty and the 5% on-chip variation derate.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/vrd.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+export CAPTURE_SDC_FILE ?= $(PROJECT_DIR)/constraints/capture.sdc
+
+# Libraries: synthesis maps to LVT, RVT and SLVT
+# Repair reads the slow and the fast corner, macros' typical views in both
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+MACRO_NAMES = fakeram_256x128 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Outline, derived from the netlist in the floorplan hook
+export VRD_UTILIZATION = 54
+export VRD_ASPECT_RATIO = 1.6
+export VRD_CORE_MARGIN = 2.16
+export VRD_KEEPOUT_WIDTH = 0.20
+export VRD_KEEPOUT_HEIGHT = 0.25
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER_FILE = $(RESULTS_DIR)/pin_order.rst
+
+# Macros
+export VRD_MACRO_CHANNEL = 20
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/bumps.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+export VRD_BUMP_PITCH = 50
+export VRD_BUMP_PAD = 16
+export POWER_SOURCES_FILE = $(RESULTS_DIR)/power_sources.toml
+
+# Scan
+export VRD_SCAN_CHAINS = 16
+export VRD_SYNC_PATTERN = _sync[./]
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_scan.tcl
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.tsv
+export SCAN_SUMMARY_FILE = $(RESULTS_DIR)/scan_summary.tsv
+
+# Placement: timing-driven, since the port budgets and the engines' one-cycle
+# loops set the clock, and routability-driven for the buses that cross the
+# bank and store channels. A target density of 0.6 keeps each unit near its
+# macros and leaves room for repair buffers and the clock tree.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# Routing layers: M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
