@@ -1,0 +1,94 @@
+# Layout flow through global placement, run with laypnr
+
+FLOW_HOME ?= /opt/orfs/flow
+PNR_EXE ?= /usr/local/bin/laypnr
+PNR_THREADS ?= 8
+PNR_WORK ?= $(CURDIR)/build/flow
+PNR_NETLIST ?= $(CURDIR)/build/synth/vrd.v
+PNR_SDC ?= $(CURDIR)/constraints/func.sdc
+PNR_CAPTURE_SDC ?= $(CURDIR)/constraints/capture.sdc
+PNR_PIN_ORDER ?= $(CURDIR)/doc/pin_order.rst
+PNR_OPENROAD ?= openroad
+PNR_RESULTS = $(PNR_WORK)/results/asap7/vrd/base
+PNR_LOGS = $(PNR_WORK)/logs/asap7/vrd/base
+PNR_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
+
+# The stock flow's make, with the project's settings and the steps of tools/pnr_steps.mk
+PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/pnr_steps.mk \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(PNR_WORK) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) CAPTURE_SDC_FILE=$(PNR_CAPTURE_SDC)
+
+PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CAPTURE_SDC) $(CURDIR)/constraints/common.tcl \
+  $(sort $(wildcard $(CURDIR)/flow/*.tcl)) $(CURDIR)/flow/config.mk \
+  $(CURDIR)/tools/pnr.mk $(CURDIR)/tools/pnr_steps.mk
+
+.PHONY: place place-checks place-checks-bad floorplan-check floorplan-check-bad layout-images FORCE
+
+# One layout run at a time, at the pinned thread count
+.NOTPARALLEL:
+
+place: $(PNR_RESULTS)/3_3_place_gp.def place-checks
+
+# Record the content of the inputs, the tool's version and the thread count, and touch the record
+# only when it changes
+$(PNR_WORK)/inputs.sha256: FORCE
+	@mkdir -p $(PNR_WORK)
+	@sha256sum $(PNR_INPUTS) > $@.new
+	@$(PNR_EXE) -version >> $@.new
+	@echo "threads $(PNR_THREADS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Run the stock flow from the netlist, from a clean folder, so that every hook takes effect
+$(PNR_RESULTS)/3_3_place_gp.odb: $(PNR_WORK)/inputs.sha256
+	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/objects $(PNR_WORK)/reports $(PNR_WORK)/images
+	mkdir -p $(PNR_RESULTS)
+	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
+	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
+	$(PNR_MAKE) -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc $@
+
+# Save a DEF of every stage, since OpenROAD cannot read the router's odb
+$(PNR_RESULTS)/3_3_place_gp.def: $(PNR_RESULTS)/3_3_place_gp.odb
+	for stage in $(PNR_STAGES); do \
+	  ODB_FILE=$(PNR_RESULTS)/$$stage.odb DEF_FILE=$(PNR_RESULTS)/$$stage.def \
+	    $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(FLOW_HOME)/scripts/write_def.tcl \
+	    > $(PNR_LOGS)/$$stage.write_def.log 2>&1 || exit 1; \
+	done
+	cp $(PNR_RESULTS)/pin_order.rst $(PNR_PIN_ORDER)
+
+# Stop on unconstrained endpoints, unmatched constraints, illegal macros and open supplies
+place-checks: $(PNR_RESULTS)/3_3_place_gp.odb place-checks-bad
+	$(PNR_MAKE) STEP_SCRIPT=$(CURDIR)/flow/check_place.tcl CHECK_MODE=func CHECK_SDC=$(PNR_SDC) \
+	  do-place-checks
+	$(PNR_MAKE) STEP_SCRIPT=$(CURDIR)/flow/check_place.tcl CHECK_MODE=capture CHECK_SDC=$(PNR_CAPTURE_SDC) \
+	  do-place-checks
+
+# The gate must fail on a placed layout and constraints with known faults
+PNR_BAD = $(PNR_WORK)/bad
+place-checks-bad: $(PNR_RESULTS)/3_3_place_gp.odb
+	rm -rf $(PNR_BAD)
+	mkdir -p $(PNR_BAD)/results/asap7/vrd/base $(PNR_BAD)/logs/asap7/vrd/base $(PNR_BAD)/reports/asap7/vrd/base
+	cp $(PNR_RESULTS)/*.vsrc $(PNR_BAD)/results/asap7/vrd/base/
+	GOOD_DB=$(PNR_RESULTS)/3_3_place_gp.odb BAD_DB=$(PNR_BAD)/results/asap7/vrd/base/3_3_place_gp.odb \
+	  $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(CURDIR)/tests/cases/place_gate_bad/break.tcl
+	$(PNR_MAKE) WORK_HOME=$(PNR_BAD) STEP_SCRIPT=$(CURDIR)/flow/check_place.tcl CHECK_MODE=func \
+	  CHECK_SDC=$(CURDIR)/tests/cases/place_gate_bad/constraints.sdc do-place-checks-bad
+
+# Floorplan and scan targets: utilization on the scan-inserted netlist, the rest on the placed DEF
+floorplan-check: $(PNR_RESULTS)/3_3_place_gp.def floorplan-check-bad
+	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_RESULTS)/3_1_place_gp_skip_io.def CHECK_SCOPE=utilization \
+	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check
+	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_RESULTS)/3_3_place_gp.def SCAN_CHAIN_FILE=$(PNR_RESULTS)/scan_chains.tsv \
+	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check
+
+# The check must fail on a deliberately bad floorplan
+floorplan-check-bad:
+	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(CURDIR)/tests/cases/floorplan_bad/vrd_bad.def \
+	  SCAN_CHAIN_FILE=$(CURDIR)/tests/cases/floorplan_bad/scan_chains.tsv \
+	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check-bad
+
+# Placement, density, congestion and grid pictures from the placed DEF
+layout-images: $(PNR_RESULTS)/3_3_place_gp.def
+	$(PNR_MAKE) LAYOUT_DEF_FILE=$(PNR_RESULTS)/3_3_place_gp.def IMAGE_DIR=$(PNR_WORK)/images \
+	  STEP_SCRIPT=$(CURDIR)/scripts/layout_images.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-layout-images
