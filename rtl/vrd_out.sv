@@ -64,7 +64,6 @@ module vrd_out
   logic [7:0]                beats_left;
   logic                      status_loaded;
 
-  logic                      load_slot;
   logic                      load_data;
   logic                      load_status;
   logic                      pop;
@@ -75,7 +74,21 @@ module vrd_out
   logic [63:0]               plain;
   logic [63:0]               sequence_bits;
   logic [7:0]                keep;
+  logic [63:0]               data_bytes;
+
+  logic                      beat_valid;
   logic [63:0]               beat_data;
+  logic [7:0]                beat_keep;
+  logic                      beat_status;
+  logic                      skid_valid;
+  logic [63:0]               skid_data;
+  logic [7:0]                skid_keep;
+  logic                      skid_status;
+  logic                      send;
+  logic                      fill;
+  logic                      from_skid;
+  logic [7:0]                lane_valid;
+  logic [7:0]                lane_send;
 
   assign idle = ~active & ~frame_done;
   assign busy = ~idle;
@@ -173,11 +186,10 @@ module vrd_out
     end
   end
 
-  // Choose the next beat
-  assign load_slot = ~m_axis_tvalid | m_axis_tready;
+  // Choose the next beat while the skid register is empty
   assign last_data = (beats_left == 8'd1);
-  assign load_data = load_slot & active & (beats_left != 8'd0) & (count >= (first_beat ? 3'd2 : 3'd1));
-  assign load_status = load_slot & active & (beats_left == 8'd0) & ~status_loaded;
+  assign load_data = ~skid_valid & active & (beats_left != 8'd0) & (count >= (first_beat ? 3'd2 : 3'd1));
+  assign load_status = ~skid_valid & active & (beats_left == 8'd0) & ~status_loaded;
   assign pop = load_data & (phase | last_data);
 
   // Entry 0 holds only beat 0 in its lower half. The first beat waits for entry 1 as well,
@@ -223,32 +235,78 @@ module vrd_out
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      beat_data[8*i +: 8] = plain[63 - 8*i -: 8] & {8{keep[i]}};
+      data_bytes[8*i +: 8] = plain[63 - 8*i -: 8] & {8{keep[i]}};
     end
   end
 
-  // Output register
+  // Form the beat, data or status
+  assign beat_valid = load_data | load_status;
+  assign beat_data = load_status ? status : data_bytes;
+  assign beat_keep = load_status ? 8'hFF : keep;
+  assign beat_status = load_status;
+
+  // Hold one beat in the skid register while the port stalls.
+  // Every beat is also copied into the skid register, so with skid_valid low it equals the
+  // output register. The output register can then load in every cycle that the port allows,
+  // and tready reaches it through one gate and the load mux, within the port's input budget.
+  assign send = ~m_axis_tvalid | m_axis_tready;
+  assign fill = skid_valid | beat_valid;
+  assign from_skid = skid_valid | ~beat_valid;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= ~send & fill;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      skid_data <= '0;
+      skid_keep <= '0;
+      skid_status <= 1'b0;
+    end else if (beat_valid) begin
+      skid_data <= beat_data;
+      skid_keep <= beat_keep;
+      skid_status <= beat_status;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       m_axis_tvalid <= 1'b0;
-      m_axis_tdata <= '0;
-      m_axis_tkeep <= '0;
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= 1'b0;
-    end else if (load_data) begin
-      m_axis_tvalid <= 1'b1;
-      m_axis_tdata <= beat_data;
-      m_axis_tkeep <= keep;
-      m_axis_tlast <= 1'b0;
-      m_axis_tuser <= 1'b0;
-    end else if (load_status) begin
-      m_axis_tvalid <= 1'b1;
-      m_axis_tdata <= status;
-      m_axis_tkeep <= 8'hFF;
-      m_axis_tlast <= 1'b1;
-      m_axis_tuser <= 1'b1;
-    end else if (load_slot) begin
-      m_axis_tvalid <= 1'b0;
+    end else if (send) begin
+      m_axis_tvalid <= fill;
+      m_axis_tlast <= from_skid ? skid_status : beat_status;
+      m_axis_tuser <= from_skid ? skid_status : beat_status;
+    end
+  end
+
+  // Keep a copy of tvalid in every byte lane, so that tready drives eight small load enables
+  // instead of one with 72 flip-flops behind it. The copies stay apart only because synthesis
+  // keeps every register.
+  assign lane_send = ~lane_valid | {8{m_axis_tready}};
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      lane_valid <= '0;
+    end else if (send) begin
+      lane_valid <= {8{fill}};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (rst) begin
+        m_axis_tdata[8*i +: 8] <= '0;
+        m_axis_tkeep[i] <= 1'b0;
+      end else if (lane_send[i]) begin
+        m_axis_tdata[8*i +: 8] <= from_skid ? skid_data[8*i +: 8] : beat_data[8*i +: 8];
+        m_axis_tkeep[i] <= from_skid ? skid_keep[i] : beat_keep[i];
+      end
     end
   end
 
