@@ -43,9 +43,10 @@ module vrd_mbist_collar
 
   assign mem_wdata = {WIDTH{op_data}};
 
-  // Expect the read one cycle after the macro takes it
+  // Expect the read one cycle after the macro takes it. The operation registers
+  // hold stale values when the gate opens, so no read is checked before the run.
   always_ff @(posedge clk) begin
-    check <= mem_enable & ~mem_write;
+    check <= mem_enable & ~mem_write & running;
     expected <= op_data;
   end
 

@@ -246,8 +246,18 @@ module vrd_rs_ctrl
     end
   end
 
+  // Arm the check at the first reset. The state is arbitrary until the
+  // synchronized reset arrives, which takes two cycles after power-up.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge gated_clk) begin
-    if (!rst && walk_active && !walk_decode) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst && checks_armed && walk_active && !walk_decode) begin
       assert (syndromes_zero)
         else $error("RS codeword %0d is not decoded but its syndromes are not zero", walk_codeword);
     end
@@ -531,9 +541,16 @@ module vrd_rs_ctrl
       if (walk_active && walk_decode && syndromes_zero) begin
         cw_ok[walk_codeword] <= 1'b1;
       end
+      // Select the count field by a constant index. A part-select written at
+      // 5 x chain_codeword becomes a shift by a negative offset in synthesis, which
+      // the simulator reads as unknown for every codeword but the first.
       if (chain_finish && chain_ok) begin
         cw_ok[chain_codeword] <= 1'b1;
-        cw_errors[5 * chain_codeword +: 5] <= root_count;
+        for (int c = 0; c < 5; c++) begin
+          if (chain_codeword == 3'(c)) begin
+            cw_errors[5 * c +: 5] <= root_count;
+          end
+        end
       end
     end
   end

@@ -502,9 +502,19 @@ module vrd_traceback
 
   assign finished = dec_req && dec_gnt && last_word;
 
+  // Arm the checks at the first reset. The state is arbitrary until the
+  // synchronized reset arrives, which takes two cycles after power-up.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the queue and the holding register
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed) begin
       assert (!(job_push && job_count == 3'(JOB_SLOTS)));
       assert (!(deposit && dec_req));
     end
