@@ -32,7 +32,12 @@ bench:
 	bash tb/run.sh
 
 model:
+	python3 model/test_model.py
 	python3 model/gen_cases.py
+
+# Four-state simulation from an unknown start: no control output unknown after reset
+xcheck:
+	bash tools/xcheck.sh
 
 # Steps after placement place first, unless the CI run has just done so
 PLACE_FIRST := $(if $(ALREADY_PLACED),,place)
@@ -58,7 +63,7 @@ signoff-quick:
 	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench
 
 # Run every CI step, count the results, and fail if any step failed
-CI_STEPS := signoff-quick place eqcheck early check-floorplan
+CI_STEPS := signoff-quick xcheck place eqcheck early check-floorplan
 
 ci: | $(BUILD)
 	@passed=0; failed=0; failures=""; start=$$(date +%s); \
@@ -80,4 +85,4 @@ clean:
 
 FORCE:
 
-.PHONY: synth eqcheck bench model place early check-floorplan layout signoff signoff-quick ci clean FORCE
+.PHONY: synth eqcheck bench model xcheck place early check-floorplan layout signoff signoff-quick ci clean FORCE

@@ -9,7 +9,11 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(LAYOUT_DEF_FILE)
 
 set directory $::env(IMAGE_DIR)
+# Draw at 0.1 um a pixel unless the caller asks for a smaller picture
 set resolution 0.1
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
 
 # Draw the placement without the supply straps
 set no_supply [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]

@@ -1,0 +1,49 @@
+Integration notes
+=================
+
+These notes are for you if you place ``vrd`` in the gateway chip. The chip holds four copies, one per downlink, and each copy is the same hardened block.
+
+Clocks
+------
+
+``core_clk`` runs at 900 MHz and ``ctrl_clk`` at 450 MHz. You divide ``ctrl_clk`` from ``core_clk`` outside the block, so that every other rising core edge coincides with a rising ctrl edge. Paths between the two are timed as synchronous, and the block's constraints allow an offset of at most 30 ps between the two clock ports, in either direction, as inter-clock uncertainty. Your clock tree must hold the two ports within that offset at every corner.
+
+``tck`` is asynchronous to both and may be stopped at any time, also while ``trst_n`` is low.
+
+Resets
+------
+
+``core_rst_n`` and ``ctrl_rst_n`` are synchronized inside the block, and may be asserted and released at any time. Hold each low for at least four cycles of its clock. The two resets are independent, and the specification lists what each does alone. A core reset drops the frames in the block, and a frame on the output stops without ``tlast``, so the frame processor must discard a partial frame when it sees the channel's core reset.
+
+``trst_n`` resets the TAP asynchronously, in assertion and in release. Hold ``tms`` at 1 while you release it.
+
+Ports and pins
+--------------
+
+The symbol input pins are on the west edge, the decoded output on the east edge below the keep-out, and AXI4-Lite, TAP, clocks, resets and scan on the south edge. The pin order is in ``doc/pin_order.rst``. No pin lies on the keep-out's edges.
+
+===================  =================================  ==========================
+interface            budget outside the block           driver and load assumed
+===================  =================================  ==========================
+symbol input         445 ps of 1,111 ps, in and out     BUFx4, 5 fF
+decoded output       500 ps of 1,111 ps, in and out     BUFx4, 10 fF
+AXI4-Lite, irq       1,220 ps of 2,222 ps               BUFx4, 10 fF
+TAP, scan, resets    40% of their clock's period        BUFx4, 5 fF
+===================  =================================  ==========================
+
+Budgets count from the mean clock arrival at the block's registers.
+
+Keep-out
+--------
+
+The northeast corner, 20% of the block's width by 25% of its height, holds the chip's process and thermal monitor. The block has no cells there and no routing on M1 to M7. Only its M8 and M9 power straps cross it.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, fed from bumps in one array at a 50 um pitch over the block with VDD and VSS alternating. M8 and M9 carry power only. The block's share of the static drop is 2.4% per rail at the power of four-pass redecoding with every engine busy, which is 3% at 1.25 times that power. The macros count 5 mW for each 256 x 128 and 3 mW for each 128 x 64 in that figure, and both numbers are estimates.
+
+Test
+----
+
+Scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, enabled by ``scan_en`` with ``test_mode`` high. Chains 0 to 4 hold 1,069 flip-flops and come out inverted, chains 5 to 15 hold 1,068 and come out true. Shift at 100 MHz. Memory BIST is started and read through the TAP (BIST_CTRL and BIST_STATUS, specification section "Test access port and memory BIST"), with ``test_mode`` low and the core clock running at speed.
