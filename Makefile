@@ -60,7 +60,7 @@ signoff: layout
 	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS)
 
 signoff-quick:
-	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench
+	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants
 
 # Run every CI step, count the results, and fail if any step failed
 CI_STEPS := signoff-quick xcheck place eqcheck early check-floorplan

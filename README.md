@@ -47,7 +47,7 @@ You need the installed tools named in `tools/README.rst` and the sign-off comman
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, the reset check, the flow through global placement, the equivalence check, the early sign-off check and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the reset check, the flow through global placement, the equivalence check, the early sign-off check and the floorplan check |
 | `make bench` | the testbench's runs in Verilator |
 | `make model` | the model's self-test, then the test cases in `tests/cases/` |
 | `make synth`, `make place` | synthesis, and the layout through global placement |
