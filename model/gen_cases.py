@@ -30,12 +30,13 @@ BACKGROUND_EBN0 = 5.0
 class Recipe:
     """How one frame is made: data, code-block corruption and channel."""
 
-    def __init__(self, depth, ebn0=None, bursts=0, corrupt=None, wrong_bytes=None):
+    def __init__(self, depth, ebn0=None, bursts=0, corrupt=None, wrong_bytes=None, corrupt_at=None):
         self.depth = depth
         self.ebn0 = ebn0
         self.bursts = bursts
         self.corrupt = corrupt or {}
         self.wrong_bytes = wrong_bytes or {}
+        self.corrupt_at = corrupt_at or {}
 
     def describe(self):
         parts = []
@@ -50,6 +51,13 @@ class Recipe:
                 parts.append("%d bytes of codeword %d corrupted before encoding" % (count, c))
         for c, count in sorted(self.wrong_bytes.items()):
             parts.append("confident wrong symbols over one bit in each of %d bytes of codeword %d" % (count, c))
+        runs = set((min(p), max(p)) for p in self.corrupt_at.values())
+        if len(self.corrupt_at) == self.depth and len(runs) == 1:
+            parts.append("symbols %d to %d of every codeword corrupted before encoding" % runs.pop())
+        else:
+            for c, positions in sorted(self.corrupt_at.items()):
+                parts.append("symbols %d to %d of codeword %d corrupted before encoding"
+                             % (min(positions), max(positions), c))
         return ", ".join(parts)
 
 
@@ -60,6 +68,8 @@ def build_frame(recipe, state, rng):
     block = ccsds.code_block(data, depth)
     for c, count in sorted(recipe.corrupt.items()):
         block = ccsds.corrupt_codeword(block, depth, c, rng.choice(255, count, replace=False), rng)
+    for c, positions in sorted(recipe.corrupt_at.items()):
+        block = ccsds.corrupt_codeword(block, depth, c, positions, rng)
     bits = ccsds.frame_bits(ccsds.randomize(block, depth))
     c1, c2, end_state = ccsds.conv_encode(bits, state)
     channel = ccsds.Channel(c1, c2)
@@ -249,7 +259,46 @@ def case_lenerr():
     return case
 
 
-CASES = (case_workload, case_depths, case_redecode, case_limit1, case_short, case_lenerr)
+# Sixteen errors in a run of sent symbols fill the correction queue within four Chien groups, and
+# the queue empties only three cycles a correction after the codeword has passed. A codeword whose
+# run comes first therefore waits in the search for the previous codeword's write-back and stays
+# in the search longer than the next key equation takes.
+def case_clusters():
+    case = Case("clusters", 107)
+    first = list(range(16))
+    last = list(range(239, 255))
+    case.add(Recipe(5, corrupt_at={c: first for c in range(5)}), 4,
+             "16 symbol errors at the first symbols of every codeword",
+             lambda r, pairs: r.passes == 1 and r.symbol_counts == [16] * 5)
+    case.add(Recipe(5, corrupt_at={c: last if c % 2 == 0 else first for c in range(5)}), 4,
+             "16 symbol errors at the last symbols of even codewords and the first of odd ones",
+             lambda r, pairs: r.passes == 1 and r.symbol_counts == [16] * 5)
+    case.add(Recipe(3, corrupt_at={0: last, 1: first, 2: first[:4]}), 1,
+             "depth 3, a short run of errors after two full ones",
+             lambda r, pairs: r.passes == 1 and r.symbol_counts == [16, 16, 4])
+    return case
+
+
+# At depth 4 the frame ends on a mask-word boundary, so the last mask word that engine 2 reads in
+# one pass is full of pins, and its warm-up in the next pass starts 16 bits into a mask word and
+# runs to the segment start. Pins of codewords 2 and 3 from pass 1 and an open codeword 0 in pass 2
+# put stale pins there right before bits that the engine decodes unpinned.
+def opens_codeword0_late(result, pairs):
+    first = result.records[0].results
+    return (result.passes >= 2 and all(result.corrected) and first[2].ok and first[3].ok
+            and not first[0].ok)
+
+
+def case_carryover():
+    case = Case("carryover", 108)
+    for index in range(4):
+        case.add(bursts(4), 4, "depth 4 multi-pass frame %d, codeword 0 corrected after pass 1" % index,
+                 opens_codeword0_late)
+    return case
+
+
+CASES = (case_workload, case_depths, case_redecode, case_limit1, case_short, case_lenerr, case_clusters,
+         case_carryover)
 
 
 # File writers

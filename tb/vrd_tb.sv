@@ -1118,6 +1118,122 @@ module vrd_tb;
     progress("TAP reset released, IDCODE read from the first TCK edge");
   endtask
 
+  // IEEE 1149.1 controller states as the bench follows them
+  typedef enum logic [3:0] {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
+    TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR, TAP_PAUSE_IR, TAP_EXIT2_IR,
+    TAP_UPDATE_IR
+  } tap_state_t;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input logic tms_bit);
+    case (state)
+      TAP_RESET:      return tms_bit ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE:       return tms_bit ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR:  return tms_bit ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms_bit ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR:   return tms_bit ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR:   return tms_bit ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR:   return tms_bit ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR:   return tms_bit ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR:  return tms_bit ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR:  return tms_bit ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms_bit ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR:   return tms_bit ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR:   return tms_bit ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR:   return tms_bit ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR:   return tms_bit ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default:        return tms_bit ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  // Walk the controller at random from Run-Test/Idle, following it with the bench's own state,
+  // instruction and data registers, and check tdo_en in every state and tdo in every shift. The
+  // walk never updates a code 100x, so it makes no BIST request. Five steps with TMS high end it
+  // in Test-Logic-Reset, which must select IDCODE again.
+  task automatic tap_walk(input int steps);
+    tap_state_t  state;
+    logic [3:0]  ir;
+    logic [3:0]  ir_shift;
+    logic [31:0] dr_shift;
+    int          dr_length;
+    logic [31:0] walk_rng;
+    logic [31:0] covered;
+    logic        tms_bit;
+    logic        tdi_bit;
+    int          shifts;
+    int          mismatches;
+
+    state = TAP_IDLE;
+    ir = tap_ir;
+    ir_shift = '0;
+    dr_shift = '0;
+    dr_length = 1;
+    walk_rng = 32'h6C07_8965;
+    covered = '0;
+    shifts = 0;
+    mismatches = 0;
+    for (int s = 0; s < steps + 6; s++) begin
+      // Choose TMS and TDI
+      walk_rng = walk_rng ^ (walk_rng << 13);
+      walk_rng = walk_rng ^ (walk_rng >> 17);
+      walk_rng = walk_rng ^ (walk_rng << 5);
+      if (s < steps) tms_bit = walk_rng[2:0] < 3'd3;
+      else tms_bit = s < steps + 5;
+      tdi_bit = walk_rng[8];
+      if (state == TAP_SHIFT_IR && ir_shift[3:2] == 2'b00) tdi_bit = 1'b0;
+
+      // Drive on the falling edge, sample just before the rising edge
+      @(negedge tck);
+      tms = tms_bit;
+      tdi = tdi_bit;
+      #(TCK_HALF_NS - 2.0);
+      if (tdo_en !== (state == TAP_SHIFT_DR || state == TAP_SHIFT_IR)) begin
+        mismatches = mismatches + 1;
+        error($sformatf("TAP walk step %0d: tdo_en %b in %s", s, tdo_en, state.name()));
+      end
+      else if (state == TAP_SHIFT_DR && tdo !== dr_shift[0]) begin
+        mismatches = mismatches + 1;
+        error($sformatf("TAP walk step %0d: tdo %b in Shift-DR with instruction %04b, expected %b",
+                        s, tdo, ir, dr_shift[0]));
+      end
+      else if (state == TAP_SHIFT_IR && tdo !== ir_shift[0]) begin
+        mismatches = mismatches + 1;
+        error($sformatf("TAP walk step %0d: tdo %b in Shift-IR, expected %b", s, tdo, ir_shift[0]));
+      end
+      if (mismatches > 0) break;
+      @(posedge tck);
+
+      // Follow the registers and the state
+      case (state)
+        TAP_RESET: ir = IR_IDCODE;
+        TAP_CAPTURE_DR: begin
+          dr_length = (ir == IR_IDCODE) ? 32 : 1;
+          dr_shift = (ir == IR_IDCODE) ? IDCODE_VALUE : 32'h0;
+        end
+        TAP_SHIFT_DR: begin
+          dr_shift = dr_shift >> 1;
+          dr_shift[dr_length - 1] = tdi_bit;
+          shifts = shifts + 1;
+        end
+        TAP_CAPTURE_IR: ir_shift = 4'b0001;
+        TAP_SHIFT_IR: begin
+          ir_shift = {tdi_bit, ir_shift[3:1]};
+          shifts = shifts + 1;
+        end
+        TAP_UPDATE_IR: ir = ir_shift;
+        default: ;
+      endcase
+      covered[2 * int'(state) + int'(tms_bit)] = 1'b1;
+      state = tap_next(state, tms_bit);
+    end
+    tap_ir = IR_IDCODE;
+    if (mismatches == 0 && state != TAP_IDLE) error("TAP walk did not end in Run-Test/Idle");
+    if (mismatches == 0 && covered != 32'hFFFF_FFFF)
+      error($sformatf("TAP walk left transitions untaken (map %08h); lengthen the walk", covered));
+    progress($sformatf("TAP walk: %0d steps, %0d shifts, transition map %08h", steps + 6, shifts, covered));
+    tap_read_idcode();
+  endtask
+
   task automatic bist_request();
     logic [31:0] unused;
     tap_select(IR_BIST_CTRL);
@@ -1286,7 +1402,8 @@ module vrd_tb;
     $display("FIGURE busy_to_ns %0d", longint'($floor(to_ns)));
   endtask
 
-  // Depths 1 to 5, a depth-1 frame over an older deeper frame, then a long idle gap
+  // Depths 1 to 5, a depth-1 frame over an older deeper frame, a long idle gap, then depth-4
+  // multi-pass frames back to back
   task automatic run_depths();
     logic [31:0] value;
     longint gap_end;
@@ -1305,6 +1422,13 @@ module vrd_tb;
     read_status(value);
     if (value[3:0] != 4'b0) error($sformatf("STATUS reads %0h after the idle gap", value));
     check_counters("depths after the idle gap");
+
+    // Send depth-4 frames whose later passes start engine 2's warm-up on stale mask words
+    load_case("carryover");
+    queue_case();
+    wait_output_drained(80000, "the carryover frames");
+    report_latencies();
+    check_counters("carryover");
   endtask
 
   // Pass limit 1, starting with the first frame after reset
@@ -1816,6 +1940,10 @@ module vrd_tb;
     queue_frame(4, 1'b1, frame_limit[4]);
     wait_idle(20000, "the last frame");
     check_counters("bist");
+
+    // Take every controller transition, with the core idle so that its clocks are gated
+    tap_read_idcode();
+    tap_walk(600);
   endtask
 
   // BIST with one macro model faulted by +sram_fault
@@ -1900,6 +2028,19 @@ module vrd_tb;
     check_counters("redecode");
   endtask
 
+  // Runs of sixteen symbol errors that hold a codeword in the Chien search while the next key
+  // equation finishes; every codeword must still be corrected in the first pass
+  task automatic run_clusters();
+    watchdog_cycles = 60000;
+    load_case("clusters");
+    queue_case();
+    release_core_with_traffic();
+    wait_output_drained(50000, "the clusters frames");
+    report_latencies();
+    check_counters("clusters");
+    if (count_failed != 0) error("a frame of the clusters case left with a failed codeword");
+  endtask
+
   // ---------------------------------------------------------------
   // Main sequence
 
@@ -1914,7 +2055,7 @@ module vrd_tb;
     progress($sformatf("test %s, core period %0.3f ns", test_name, period_ns));
     case (test_name)
       "workload", "depths", "limit1", "backpressure", "lenerr", "resets", "registers", "bist", "bist_fault",
-      "redecode": start_run(16);
+      "redecode", "clusters": start_run(16);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     run_go = 1'b1;
@@ -1996,6 +2137,14 @@ module vrd_tb;
     wait (run_go);
     if (test_name == "redecode") begin
       run_redecode();
+      finish_run();
+    end
+  end
+
+  initial begin : clusters_run
+    wait (run_go);
+    if (test_name == "clusters") begin
+      run_clusters();
       finish_run();
     end
   end
