@@ -47,7 +47,11 @@ place: synth
 
 eqcheck: $(if $(filter %.def,$(EQCHECK_DESIGN)),$(PLACE_FIRST)) $(EQCHECK_DIR)/passed
 
-early: $(PLACE_FIRST)
+# Macro Liberty without power data, which the sign-off configuration names for the SS corner
+power-views: | $(BUILD)
+	python3 scripts/macro_power_views.py
+
+early: power-views $(PLACE_FIRST)
 	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF)
 
 check-floorplan: $(PLACE_FIRST)
@@ -56,10 +60,10 @@ check-floorplan: $(PLACE_FIRST)
 layout: synth
 	$(MAKE) -f tools/pnr.mk final
 
-signoff: layout
+signoff: power-views layout
 	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS)
 
-signoff-quick:
+signoff-quick: power-views
 	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants
 
 # Run every CI step, count the results, and fail if any step failed
@@ -85,4 +89,4 @@ clean:
 
 FORCE:
 
-.PHONY: synth eqcheck bench model xcheck place early check-floorplan layout signoff signoff-quick ci clean FORCE
+.PHONY: power-views synth eqcheck bench model xcheck place early check-floorplan layout signoff signoff-quick ci clean FORCE
