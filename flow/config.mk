@@ -70,3 +70,32 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 # Routing layers: M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock trees: one for each clock, of BUFx12 cells, with the skew bounded
+# so that the tree builder spends none of it on timing. The hook after the
+# tree delays the ctrl and TCK trees at their roots to the core tree's
+# mean, buffers the test control ports, reads the constraints again for
+# the port budgets and repairs setup and hold. The stage drops SDC_FILE,
+# so the constraints go under a name of the project's own.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -max_skew 30 -max_sink_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export VRD_SDC_FILE = $(SDC_FILE)
+export VRD_MATCHED_CLOCKS = ctrl_clk tck
+export VRD_MATCH_CELL = BUFx12_ASAP7_75t_L
+export VRD_MATCH_TRIM_CELLS = $(foreach size,4f 5 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+export VRD_MATCH_MAX = 24
+export VRD_PORT_BUFFER = BUFx4f_ASAP7_75t_L
+
+# Repair after the tree and on the global routes, at the slow and the fast
+# corner. Sign-off reads hold on extracted wires after detailed routing,
+# which nothing repairs, so hold is repaired to 15 ps on the estimates.
+export HOLD_SLACK_MARGIN = 15
+
+# Routing: the hook blocks M5 along the macros' pin edges, so that pins are
+# entered on M4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+
+# GDS: the memories have no layout of their own
+export GDS_ALLOW_EMPTY = fake.*
