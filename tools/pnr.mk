@@ -1,4 +1,4 @@
-# Layout flow through global placement, run with laypnr
+# Layout flow, run with laypnr
 
 FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE ?= /usr/local/bin/laypnr
@@ -11,6 +11,7 @@ PNR_PIN_ORDER ?= $(CURDIR)/doc/pin_order.rst
 PNR_OPENROAD ?= openroad
 PNR_RESULTS = $(PNR_WORK)/results/asap7/vrd/base
 PNR_LOGS = $(PNR_WORK)/logs/asap7/vrd/base
+PNR_REPORTS = $(PNR_WORK)/reports/asap7/vrd/base
 PNR_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 
@@ -20,11 +21,17 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/to
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) CAPTURE_SDC_FILE=$(PNR_CAPTURE_SDC)
 
-PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CAPTURE_SDC) $(CURDIR)/constraints/common.tcl \
-  $(sort $(wildcard $(CURDIR)/flow/*.tcl)) $(CURDIR)/flow/config.mk \
-  $(CURDIR)/tools/pnr.mk $(CURDIR)/tools/pnr_steps.mk
+# Hooks of the stages after placement, which rerun only those stages
+PNR_CTS_INPUTS = $(addprefix $(CURDIR)/flow/,cts.tcl post_cts.tcl timing_summary.tcl)
+PNR_SKEW_INPUTS = $(CURDIR)/flow/clock_skew.tcl
+PNR_ROUTE_INPUTS = $(CURDIR)/flow/route.tcl
 
-.PHONY: place place-checks place-checks-bad floorplan-check floorplan-check-bad layout-images FORCE
+PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CAPTURE_SDC) $(CURDIR)/constraints/common.tcl \
+  $(filter-out $(PNR_CTS_INPUTS) $(PNR_SKEW_INPUTS) $(PNR_ROUTE_INPUTS),$(sort $(wildcard $(CURDIR)/flow/*.tcl))) \
+  $(CURDIR)/flow/config.mk $(CURDIR)/tools/pnr.mk $(CURDIR)/tools/pnr_steps.mk
+
+.PHONY: place place-checks place-checks-bad floorplan-check floorplan-check-bad layout-images \
+  final clock-skew final-images FORCE
 
 # One layout run at a time, at the pinned thread count
 .NOTPARALLEL:
@@ -39,6 +46,22 @@ $(PNR_WORK)/inputs.sha256: FORCE
 	@$(PNR_EXE) -version >> $@.new
 	@echo "threads $(PNR_THREADS)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The same for the hooks of a later stage
+define pnr-record
+@mkdir -p $(PNR_WORK)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(PNR_WORK)/cts_inputs.sha256: FORCE
+	$(call pnr-record,$(PNR_CTS_INPUTS))
+
+$(PNR_WORK)/skew_inputs.sha256: FORCE
+	$(call pnr-record,$(PNR_SKEW_INPUTS))
+
+$(PNR_WORK)/route_inputs.sha256: FORCE
+	$(call pnr-record,$(PNR_ROUTE_INPUTS))
 
 # Run the stock flow from the netlist, from a clean folder, so that every hook takes effect
 $(PNR_RESULTS)/3_3_place_gp.odb: $(PNR_WORK)/inputs.sha256
@@ -91,4 +114,79 @@ floorplan-check-bad:
 # Placement, density, congestion and grid pictures from the placed DEF
 layout-images: $(PNR_RESULTS)/3_3_place_gp.def
 	$(PNR_MAKE) LAYOUT_DEF_FILE=$(PNR_RESULTS)/3_3_place_gp.def IMAGE_DIR=$(PNR_WORK)/images \
+	  STEP_SCRIPT=$(CURDIR)/scripts/layout_images.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-layout-images
+
+# Stages after global placement
+# --------------------------------------------------------------------------------------------------
+# Each stage saves its database and a DEF, and reruns when the stage before it or its own hooks
+# change, so a run restarts from the stage that changed.
+
+# Write the DEF of each stage named
+define pnr-def
+for stage in $(1); do \
+  ODB_FILE=$(PNR_RESULTS)/$$stage.odb DEF_FILE=$(PNR_RESULTS)/$$stage.def \
+    $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(FLOW_HOME)/scripts/write_def.tcl \
+    > $(PNR_LOGS)/$$stage.write_def.log 2>&1 || exit 1; \
+done
+endef
+
+final: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds $(PNR_WORK)/final.odb $(PNR_WORK)/final.v clock-skew
+
+# Repair the placed design's slew and load, and legalize it
+$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/3_3_place_gp.def
+	$(PNR_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call pnr-def,3_4_place_resized 3_5_place_dp)
+
+# Build the clock trees, match ctrl to core, and repair setup and hold
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(PNR_WORK)/cts_inputs.sha256
+	$(PNR_MAKE) do-4_1_cts do-4_cts
+	$(call pnr-def,4_1_cts)
+
+# Report the skew between the trees at SS, TT and FF, after the tree on estimates and on the
+# routed design on extracted wires
+clock-skew: $(PNR_REPORTS)/4_clock_skew.rpt $(PNR_REPORTS)/6_clock_skew.rpt
+
+$(PNR_REPORTS)/4_clock_skew.rpt: $(PNR_RESULTS)/4_cts.odb $(PNR_WORK)/skew_inputs.sha256
+	$(PNR_MAKE) STEP_SCRIPT=$(CURDIR)/flow/clock_skew.tcl SKEW_DB=$(PNR_RESULTS)/4_cts.odb \
+	  SKEW_SDC=$(PNR_SDC) SKEW_PARASITICS=placement SKEW_REPORT=$@.new do-clock-skew
+	mv $@.new $@
+
+$(PNR_REPORTS)/6_clock_skew.rpt: $(PNR_RESULTS)/6_final.odb $(PNR_WORK)/skew_inputs.sha256
+	$(PNR_MAKE) STEP_SCRIPT=$(CURDIR)/flow/clock_skew.tcl SKEW_DB=$(PNR_RESULTS)/6_final.odb \
+	  SKEW_SDC=$(PNR_SDC) SKEW_PARASITICS=extraction SKEW_REPORT=$@.new do-clock-skew
+	mv $@.new $@
+
+# Route globally and repair on the global routes
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_WORK)/route_inputs.sha256
+	$(PNR_MAKE) do-5_1_grt
+	$(call pnr-def,5_1_grt)
+
+# Route in detail and repair antennas
+$(PNR_RESULTS)/5_2_route.odb: $(PNR_RESULTS)/5_1_grt.odb
+	$(PNR_MAKE) do-5_2_route
+	$(call pnr-def,5_2_route)
+
+# Fill every row
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_2_route.odb
+	$(PNR_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call pnr-def,5_3_fillcell)
+
+# Write the final database, DEF and netlist, with the final report
+$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_route.odb
+	$(PNR_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# Merge the cells' and the macros' layouts into the GDS
+$(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.odb
+	$(PNR_MAKE) do-gds
+
+# Copy the results to the paths that sign-off reads
+$(PNR_WORK)/final.odb $(PNR_WORK)/final.def $(PNR_WORK)/final.v: $(PNR_RESULTS)/6_final.odb
+	cp $(PNR_RESULTS)/6_final$(suffix $@) $@
+
+$(PNR_WORK)/final.gds: $(PNR_RESULTS)/6_final.gds
+	cp $< $@
+
+# Pictures of the routed layout
+final-images: $(PNR_WORK)/final.def
+	$(PNR_MAKE) LAYOUT_DEF_FILE=$(PNR_WORK)/final.def IMAGE_DIR=$(PNR_WORK)/images/final \
 	  STEP_SCRIPT=$(CURDIR)/scripts/layout_images.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-layout-images

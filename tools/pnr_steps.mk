@@ -1,6 +1,6 @@
 # Layout steps run inside the stock flow's make, with its settings
 
-.PHONY: do-place-checks do-place-checks-bad do-floorplan-check do-floorplan-check-bad do-layout-images
+.PHONY: do-place-checks do-place-checks-bad do-floorplan-check do-floorplan-check-bad do-layout-images do-clock-skew
 
 do-place-checks:
 	set -o pipefail; $(OPENROAD_CMD) $(STEP_SCRIPT) 2>&1 | tee $(LOG_DIR)/3_3_place_checks_$(CHECK_MODE).log
@@ -24,3 +24,15 @@ do-floorplan-check-bad:
 do-layout-images:
 	mkdir -p $(IMAGE_DIR)
 	QT_QPA_PLATFORM=offscreen $(PNR_OPENROAD) -exit -no_init -threads $(NUM_CORES) $(STEP_SCRIPT)
+
+# Skew between the clock trees at every corner, one corner a session
+SKEW_CORNER_LIBS_SS = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+SKEW_CORNER_LIBS_TT = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+SKEW_CORNER_LIBS_FF = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+do-clock-skew:
+	mkdir -p $(dir $(SKEW_REPORT))
+	printf '%-4s %-20s %8s %10s %10s %10s\n' corner clock registers "mean ps" "min ps" "max ps" > $(SKEW_REPORT)
+	set -o pipefail; $(foreach corner,SS TT FF,\
+	  SKEW_CORNER=$(corner) SKEW_LIBS="$(SKEW_CORNER_LIBS_$(corner))" $(OPENROAD_CMD) $(STEP_SCRIPT) 2>&1 \
+	    | tee -a $(LOG_DIR)/$(basename $(basename $(notdir $(SKEW_REPORT)))).log &&) true
