@@ -4,42 +4,43 @@ Veery-VRD is the Reed-Solomon-aided Viterbi redecoder of one downlink channel of
 
 ![Placement after global placement: symbol banks on the west, engines in the middle, the two stores on the south-east, keep-out in the north-east](runs/images/r01_placement.png)
 
-The design is **not signed off**. It has reached global placement. Clock trees, routing, GDS and the whole sign-off run are the next stage.
+The design is **not signed off**. The layout flow reaches a routed database and GDS with no router violation (run 04), but the whole sign-off run has not been made: that, the scan and BIST simulations on the routed netlist, coverage and the RTL freeze are the next stage.
 
 ## Targets and results
 
-Figures come from commit e4e05fc, by the run named in the last column (records in `runs/`).
+Figures come from commit e4e05fc (CI steps, run 03) and from the layout run 04 on the working tree of d5e5480, as the last column says; the bench figures are unchanged at 4197d20. Records are in `runs/`.
 
 | target (specification) | result | source |
 |---|---|---|
 | core clock 900 MHz at SS with OCV, setup uncertainty 33 ps | placed WNS +16.9 ps in func, +14.2 ps in capture, TNS 0 (ideal clocks) | CI placement gate |
 | ctrl 450 MHz, TCK 50 MHz, hold uncertainty 8 ps, port budgets | constraints pass the early sign-off check in all four modes | `signoff --early` in CI |
-| modes func, shift, capture, mbist all close | not judged yet: needs the routed design | |
+| modes func, shift, capture, mbist all close | not judged yet by sign-off; the flow's routed figures at SS: setup +16.4 ps, hold +9.95 ps, TNS 0 | run 04 |
 | one pass over a depth-5 frame about 5,500 cycles | `pass_cycles` 4,483 (goal 5,500) | bench `test=workload` |
 | four-pass frame leaves within 24,000 cycles of its last symbol | `frame_latency_cycles` 17,401 | bench `test=workload` |
 | about 50,000 standard cells | 90,410 cells at three engines (1.8 times the estimate; locked limit 100,000) | run 01 |
 | nine SRAM macros | 9 | synthesis |
 | SLVT at most 25% of cells | SLVT 3.0% (3.2% after placement) | synthesis |
 | outline 1.6:1, 54% starting utilization | core 168.5 x 269.5 um (1.599:1), 54.0% | floorplan check |
+| core-to-ctrl clock offset within the 30 ps that the constraints allow | 16.8 ps SS, 13.7 ps TT, 12.5 ps FF | run 04 |
 | north-east keep-out, 20% x 25%, no cells, no M1-M7 | no cell, routing blockage M1-M7 | floorplan check |
 | symbol input west, decoded output east, AXI4-Lite and TAP south | as required (`doc/pin_order.rst`) | floorplan check |
-| signals on M1-M7, M8 and M9 power only | flow limited to M7; not routed yet | |
-| static IR drop 2.4% at the all-engines-busy power | estimate only (run 02); not judged yet | |
+| signals on M1-M7, M8 and M9 power only | routed on M2-M7, M8/M9 power straps only, 0 router violations | run 04 |
+| static IR drop 2.4% at the all-engines-busy power | flow estimate 1.30% VDD, 1.81% VSS with default activity; sign-off's figure not run | run 03 |
 | 16 scan chains balanced within one flop, lockup latches between clocks | 16 chains of 1,073 to 1,074 flops; two lockup latches on the chain that crosses core, ctrl and TCK | floorplan check |
 | March C- BIST on every macro through the TAP | passes in RTL simulation, fails with a stuck cell; routed-netlist run not done yet | bench `test=bist`, `test=bist_fault` |
 | no control output unknown after reset, TCK stopped during `trst_n` | passes | `make xcheck` |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`) and integration notes (`doc/integration.rst`); the reference model and its cases; the full RTL at three engines; the testbench (eleven runs); the constraints of the four modes; synthesis, equivalence of the placed netlist with the RTL, and the flow through global placement with scan chains.
+Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`) and integration notes (`doc/integration.rst`); the reference model and its cases; the full RTL at three engines; the testbench (twelve runs); the constraints of the four modes; synthesis, equivalence of the placed netlist with the RTL, and the flow through global placement with scan chains.
 
-Open, in `tb/pending` and `signoff/pending` where sign-off judges them:
+Open (sign-off's own checks stand in `tb/pending` and `signoff/pending` once a whole run has shown their figures; both are empty today):
 
-- `vrd:mutants` (tb/pending): the mutant check's general draw caught 24 of 30 (85% needed); the survivors get better tests.
-
-- Clock trees, routing, GDS and the whole sign-off run in every mode, the scan and BIST simulations on the routed netlist, coverage and RTL freeze.
-- The cell count is 1.8 times the plan's estimate (run 01).
-- The RS decoder does not fit the channel between the east stores that the plan gave it (run 02).
+- The whole sign-off run in every mode at SS, TT and FF, on the routed database: not made yet.
+- The scan flush and capture and the BIST run through the TAP on the routed netlist: benches written (`tb/scan_tb.sv`, `tb/bist_tb.sv`), not yet run on the routed netlist.
+- Coverage to 90% of lines and branches, and the RTL freeze with the fixed outline.
+- The cell count is 1.8 times the plan's estimate (run 01), and the RS decoder does not fit the channel between the east stores that the plan gave it (run 02).
+- The engines' critical path (ACS metrics into the best-state search) leaves about 16 ps at SS after routing: little margin for sign-off's extracted parasitics.
 
 ## Building
 
