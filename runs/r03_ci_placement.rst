@@ -25,3 +25,17 @@ From the placement gate::
 The worst slack fell from +55.9 ps in run 02 to +16.9 ps, with a netlist of 700 more cells after the output-stage and RS fixes. The margin is small for the clock tree and routing that come next. The drop figures are the flow's own estimate with default activity, not sign-off's.
 
 Scan: 16 chains of 1,073 to 1,074 flops, 17,175 scan flops, 23 non-scan flops in the TAP.
+
+Worst paths
+   The worst setup paths in func mode are the BIST collars' compares in the soft-symbol banks: the registered expected bit fans out to the 128 bits of the read data through a chain of inverters (fanout 24, 21 and 12) and ends in an AND tree into the fail flag. Next come the RS key equation (``u_rs.u_keyeq.locator`` into ``evaluator`` and ``discrepancy``, +43 ps) and the engines' ACS metrics into the first stage of the best-state search (+48 ps)::
+
+      Startpoint: u_sym_store.g_bank[2].u_bank.u_collar.expected$_DFF_P_
+      Endpoint: u_sym_store.g_bank[2].u_bank.u_collar.fail$_DFFE_PP_
+         161.9  161.9 ^ .../expected$_DFF_P_/QN (SDFHx3_ASAP7_75t_R), fanout 24
+         107.1  269.0 v rebuffer3514/Y (INVx2_ASAP7_75t_L), fanout 21
+         123.5  392.5 ^ rebuffer3515/Y (INVx1_ASAP7_75t_R), fanout 12
+         ...
+        1031.6 data arrival time, 1048.5 data required time
+          16.9 slack (MET)
+
+   A registered first level of the compare in the collar would take this path out of the way; it is left for the next RTL change.
