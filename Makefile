@@ -45,7 +45,7 @@ PLACE_FIRST := $(if $(ALREADY_PLACED),,place)
 place: synth
 	$(MAKE) -f tools/pnr.mk place
 
-eqcheck: $(if $(filter %.def,$(EQCHECK_DESIGN)),$(PLACE_FIRST)) $(EQCHECK_DIR)/passed
+equivalence: $(if $(filter %.def,$(EQUIV_DESIGN)),$(PLACE_FIRST)) $(EQUIV_PROOF)
 
 # Macro Liberty without power data, which the sign-off configuration names for the SS corner
 power-views: | $(BUILD)
@@ -67,13 +67,13 @@ signoff-quick: power-views
 	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants
 
 # Run every CI step, count the results, and fail if any step failed
-CI_STEPS := signoff-quick xcheck place eqcheck early check-floorplan
+CI_STEPS := signoff-quick xcheck place equivalence early check-floorplan
 
 ci: | $(BUILD)
 	@passed=0; failed=0; failures=""; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step started at $$(date +%T)"; \
-	  if $(MAKE) --no-print-directory $$step ALREADY_PLACED=1 EQCHECK_DESIGN=$(PLACED_DEF); then \
+	  if $(MAKE) --no-print-directory $$step ALREADY_PLACED=1 EQUIV_DESIGN=$(PLACED_DEF); then \
 	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED"; \
@@ -89,4 +89,4 @@ clean:
 
 FORCE:
 
-.PHONY: power-views synth eqcheck bench model xcheck place early check-floorplan layout signoff signoff-quick ci clean FORCE
+.PHONY: power-views synth equivalence bench model xcheck place early check-floorplan layout signoff signoff-quick ci clean FORCE
