@@ -47,7 +47,9 @@ $(SYNTH_DIR)/engines_%/vrd.v: $(SYNTH_DIR)/inputs.sha256
 	  > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 
 # Prove the flow's last netlist (the placed DEF) equal to the RTL, or the synthesized one before there is a flow
-EQCHECK_DESIGN ?= $(if $(wildcard tools/pnr.mk),$(PLACED_DEF),$(SYNTH_DIR)/vrd.v)
+EQUIV_DESIGN ?= $(if $(wildcard tools/pnr.mk),$(PLACED_DEF),$(SYNTH_DIR)/vrd.v)
+EQCHECK_DESIGN = $(EQUIV_DESIGN)
+EQUIV_PROOF = $(EQCHECK_DIR)/passed
 EQCHECK_KIND := $(if $(filter %.def,$(EQCHECK_DESIGN)),def,netlist)
 
 $(EQCHECK_DIR)/inputs.sha256: FORCE $(EQCHECK_DESIGN) $(SYNTH_DIR)/vrd.v | $(EQCHECK_DIR)
