@@ -8,3 +8,4 @@ One row per run that decided something. Figures are at the SS corner with the co
 | [02](r02_first_placement.rst) first placements | before cb9e6e8 | global placement | -71 ps, then +55.9 ps | 0 | not run | not run | not run | 14,076 um2 |
 | [03](r03_ci_placement.rst) CI run on a clean checkout | e4e05fc | global placement | +16.9 ps func, +14.2 ps capture | 0 | not run | not run | not run | 14,027 um2 (90,410 cells) |
 | [04](r04_first_route.rst) clock trees, routing, GDS | d5e5480 (working tree) | GDS | +16.4 ps | 0 | +9.95 ps | 2 tracks | 0 | 24,494 um2 with macros |
+| [05](r05_mutants.rst) mutant check | e4e05fc, 4197d20 | RTL | | | | | | |
