@@ -35,6 +35,13 @@ model:
 	python3 model/test_model.py
 	python3 model/gen_cases.py
 
+# Scan flush and capture, and BIST through the TAP, on a stitched netlist (the routed one by default)
+scan-sim:
+	bash tools/netlist_sim.sh $(NETSIM_ARGS) scan
+
+bist-sim:
+	bash tools/netlist_sim.sh $(NETSIM_ARGS) bist
+
 # Four-state simulation from an unknown start: no control output unknown after reset
 xcheck:
 	bash tools/xcheck.sh
@@ -89,4 +96,4 @@ clean:
 
 FORCE:
 
-.PHONY: power-views synth equivalence bench model xcheck place early check-floorplan layout signoff signoff-quick ci clean FORCE
+.PHONY: power-views synth equivalence bench model xcheck scan-sim bist-sim place early check-floorplan layout signoff signoff-quick ci clean FORCE

@@ -46,4 +46,4 @@ The block has one supply pair, VDD and VSS, fed from bumps in one array at a 50 
 Test
 ----
 
-Scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, enabled by ``scan_en`` with ``test_mode`` high. Chains 0 to 4 hold 1,069 flip-flops and come out inverted, chains 5 to 15 hold 1,068 and come out true. Shift at 100 MHz. Memory BIST is started and read through the TAP (BIST_CTRL and BIST_STATUS, specification section "Test access port and memory BIST"), with ``test_mode`` low and the core clock running at speed.
+Scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, enabled by ``scan_en`` with ``test_mode`` high. In the layout of commit e4e05fc, chains 0 to 6 hold 1,074 flip-flops and come out true, and chains 7 to 15 hold 1,073 and come out inverted. The layout flow writes each chain's order and parity next to the database (``scan_chains.tsv``), and the lengths move with the netlist until the RTL freeze. Shift at 100 MHz, with ``trst_n`` held low so that the TAP's non-scan flip-flops stay known. Memory BIST is started and read through the TAP (BIST_CTRL and BIST_STATUS, specification section "Test access port and memory BIST"), with ``test_mode`` low and the core clock running at speed.

@@ -27,7 +27,8 @@ Figures come from commit e4e05fc (CI steps, run 03) and from the layout run 04 o
 | signals on M1-M7, M8 and M9 power only | routed on M2-M7, M8/M9 power straps only, 0 router violations | run 04 |
 | static IR drop 2.4% at the all-engines-busy power | flow estimate 1.30% VDD, 1.81% VSS with default activity; sign-off's figure not run | run 03 |
 | 16 scan chains balanced within one flop, lockup latches between clocks | 16 chains of 1,073 to 1,074 flops; two lockup latches on the chain that crosses core, ctrl and TCK | floorplan check |
-| March C- BIST on every macro through the TAP | passes in RTL simulation, fails with a stuck cell; routed-netlist run not done yet | bench `test=bist`, `test=bist_fault` |
+| March C- BIST on every macro through the TAP | passes in RTL simulation and flags faulted macros; on the netlist the first run after power-up reads unknown pass bits (miss) | bench `test=bist`, `test=bist_fault`, `make bist-sim` |
+| scan flush of every chain and one capture on the netlist | pass on the placed and routed netlists | `make scan-sim` |
 | no control output unknown after reset, TCK stopped during `trst_n` | passes | `make xcheck` |
 
 ## What is closed and what is open
@@ -37,7 +38,7 @@ Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), rev
 Open (sign-off's own checks stand in `tb/pending` and `signoff/pending` once a whole run has shown their figures; both are empty today):
 
 - The whole sign-off run in every mode at SS, TT and FF, on the routed database: not made yet.
-- The scan flush and capture and the BIST run through the TAP on the routed netlist: benches written (`tb/scan_tb.sv`, `tb/bist_tb.sv`), not yet run on the routed netlist.
+- The netlist simulations (`make scan-sim`, `make bist-sim`): on the placed and on the routed netlist of run 04, the flush of every chain and one capture pass (every unloaded bit as predicted, none unknown), but the first BIST run after power-up reads every pass bit as unknown, because the collar's registers have no reset and synthesis dropped the guard that ignores their stale values (a second run passes, and flags the faulted macro). This is a listed miss that needs an RTL change.
 - Coverage to 90% of lines and branches, and the RTL freeze with the fixed outline.
 - The cell count is 1.8 times the plan's estimate (run 01), and the RS decoder does not fit the channel between the east stores that the plan gave it (run 02).
 - The engines' critical path (ACS metrics into the best-state search) leaves about 16 ps at SS after routing: little margin for sign-off's extracted parasitics.
