@@ -39,7 +39,7 @@ proc clock_arrival {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {$early eq "" || $late eq ""} {
-    utl::error FLW 960 "[get_full_name $pin] has no clock arrival."
+    utl::error FLW 980 "[get_full_name $pin] has no clock arrival."
   }
   return [expr {($early + $late) / 2.0}]
 }
@@ -66,7 +66,7 @@ foreach clock {core_clk ctrl_clk tck} {
     }
   }
   if {[llength $arrivals] == 0} {
-    utl::error FLW 961 "No register of $clock has a clock arrival."
+    utl::error FLW 981 "No register of $clock has a clock arrival."
   }
   dict set registers $clock $arrivals
 }

@@ -54,6 +54,11 @@ set placements {}
 
 proc vrd::place {inst role x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # Put the M4 pins on the M4 tracks (0.012 um + k * 0.048 um), where the
+  # router can reach them: the pins of both memories sit on that pitch from
+  # the macro's lower edge, so the edge goes down to a multiple of 0.048 um
+  set pitch 0.048
+  set y [expr {floor($y / $pitch + 1e-6) * $pitch}]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
@@ -70,7 +75,9 @@ proc vrd::place {inst role x y orient} {
 set east_column_x [expr {$core_llx + $ram_width + $channel}]
 foreach entry $banks column {west west east east} level {0 1 0 1} {
   set inst [lindex $entry 2]
-  set y [expr {$banks_lly + $level * $ram_height}]
+  # Leave three M4 tracks between stacked banks: the upper bank's lowest
+  # pin is 0.048 um from its edge, too near the lower bank's obstruction
+  set y [expr {$banks_lly + $level * $ram_height - (1 - $level) * 0.144}]
   if {$column eq "west"} {
     lappend placements [vrd::place $inst "symbol bank" $core_llx $y MY]
   } else {

@@ -1,6 +1,5 @@
 # Clock tree completion and repair
 
-source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] timing_summary.tcl]
 
 set block [ord::get_db_block]
@@ -52,34 +51,47 @@ proc vrd::worse_gap {gap} {
 }
 
 # Delay a tree at its root until its mean meets the core tree's. The chain
-# grows at the port, and each new cell stays only while it brings the two
-# means closer at both corners. The cell next to the port is then sized
-# for the last few picoseconds.
+# grows at the port until the tree is no longer early at the slow corner,
+# and keeps the number of cells that brought the two means closest at both
+# corners. The first cell may gain little or nothing, because it also
+# relieves the port's driver of the wire to the root. The cell next to the
+# port is then sized for the last few picoseconds.
 proc vrd::match_tree {clock core_sinks} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set sinks [vrd::clock_sinks $clock]
+  if {![llength $sinks]} {
+    utl::error FLW 971 "No register of $clock has a clock pin to match."
+  }
   set port [$block findBTerm $clock]
   set root_net [[$port getNet] getName]
   set location [list [expr {double([[$port getBBox] xCenter]) / $dbu}] \
     [expr {double([[$port getBBox] yMax]) / $dbu + 1.0}]]
   set delay_cell $::env(VRD_MATCH_CELL)
   set gap [vrd::tree_gap $clock $core_sinks $sinks]
+  set gaps [list $gap]
   set delays {}
-  while {[llength $delays] < $::env(VRD_MATCH_MAX)} {
+  while {[llength $delays] < $::env(VRD_MATCH_MAX) && [lindex $gap 0] > 0} {
     set delay [insert_buffer -net $root_net -buffer_cell $delay_cell -buffer_name ${clock}_delay \
       -net_name ${clock}_delay -location $location]
     if {$delay eq ""} {
-      utl::error FLW 940 "No delay cell was inserted on $root_net."
-    }
-    set next [vrd::tree_gap $clock $core_sinks $sinks]
-    if {[vrd::worse_gap $next] >= [vrd::worse_gap $gap]} {
-      remove_buffers $delay
-      break
+      utl::error FLW 970 "No delay cell was inserted on $root_net."
     }
     lappend delays $delay
-    set gap $next
+    set gap [vrd::tree_gap $clock $core_sinks $sinks]
+    lappend gaps $gap
   }
+  set best 0
+  for {set count 1} {$count < [llength $gaps]} {incr count} {
+    if {[vrd::worse_gap [lindex $gaps $count]] < [vrd::worse_gap [lindex $gaps $best]]} {
+      set best $count
+    }
+  }
+  while {[llength $delays] > $best} {
+    remove_buffers [lindex $delays end]
+    set delays [lrange $delays 0 end-1]
+  }
+  set gap [vrd::tree_gap $clock $core_sinks $sinks]
   if {[llength $delays] > 0} {
     set trim [lindex $delays end]
     set best_cell $delay_cell
@@ -109,6 +121,9 @@ proc vrd::match_tree {clock core_sinks} {
 # clocks come aligned from the tester, but the ctrl and TCK trees drive a
 # few dozen registers each and are far shallower than the core tree.
 set core_sinks [vrd::clock_sinks core_clk]
+if {![llength $core_sinks]} {
+  utl::error FLW 972 "No register of core_clk has a clock pin."
+}
 puts "Clock tree: [llength $core_sinks] core_clk registers"
 foreach clock $::env(VRD_MATCHED_CLOCKS) {
   vrd::match_tree $clock $core_sinks
@@ -131,6 +146,14 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 unset_case_analysis $bist_active_output
 set_false_path -setup -from [get_ports {test_mode scan_en}]
 set_false_path -setup -from $bist_active_register
+
+# Time hold on the TCK crossings too
+# In scan shift the tester runs TCK aligned with the other clocks, and
+# sign-off times hold between TCK and core_clk registers. The functional
+# constraints drop those hold checks, so the flow puts them back for the
+# repair.
+unset_path_exceptions -hold -from [get_clocks tck] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks tck]
 
 # Buffer the test control ports
 # The placer's port buffers skip inputs under case analysis, and scan_en

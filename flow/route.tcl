@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
     set x1 [expr {[$box xMax] - $width}]
     set x2 [$box xMax]
   } else {
-    utl::error FLW 945 "Macro [$inst getName] has orientation $orient, which the pin strip does not handle."
+    utl::error FLW 975 "Macro [$inst getName] has orientation $orient, which the pin strip does not handle."
   }
   odb::dbObstruction_create $block $m5 $x1 [$box yMin] $x2 [$box yMax]
   incr blocked
