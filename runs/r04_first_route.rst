@@ -1,7 +1,7 @@
 Run 04: clock trees, routing and GDS
 ====================================
 
-The placed design of run 03 was taken on through the clock trees, post-tree repair, global and detailed routing, antenna repair, fill and the GDS merge (``make layout``, 8 threads, the hooks of commit d5e5480). This run was made on the working tree just before that commit.
+The placed design of run 03 was taken on through the clock trees, post-tree repair, global and detailed routing, antenna repair, fill and the GDS merge (8 threads, the hooks of commit d5e5480). It ran in a scratch folder whose macro placement script already had the two changes that commit d43a1cb made to ``flow/macros.tcl``; with the script as it stood at d5e5480, detailed routing stops with 1,488 memory pins off the M4 tracks (DRT-0073).
 
 Clock trees
    The core tree (17,065 sinks) came out at a mean of 366 ps at SS with 25 ps between its earliest and latest register. The ctrl and TCK trees were delayed at their roots to the core mean, and the macros' clock pins sit within 11 ps of it. The skew report (``flow/clock_skew.tcl``) gives, at every corner::
@@ -30,6 +30,6 @@ router violations                           0
 cell and macro area                         24,494 um2 (54% of the core)
 ==========================  ==============  ================
 
-These are the flow's own figures. Sign-off extracts its own parasitics and times every mode at each corner; a partial sign-off run on this database (slack, electrical, clocks, routing, antenna, placement, macros, grid) was started and had not finished when this record was written. The whole sign-off run, the scan and BIST simulations on the routed netlist, DRC and LVS have not run.
+These are the flow's own figures. Sign-off extracts its own parasitics and times every mode at each corner; the first sign-off items on a routed layout are in run 06. The whole sign-off run, the scan and BIST simulations on the routed netlist, DRC and LVS have not run.
 
 Picture: ``images/r04_routed.png`` (``scripts/layout_images.tcl`` on ``final.def``).

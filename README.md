@@ -4,7 +4,7 @@ Veery-VRD is the Reed-Solomon-aided Viterbi redecoder of one downlink channel of
 
 ![Placement after global placement: symbol banks on the west, engines in the middle, the two stores on the south-east, keep-out in the north-east](runs/images/r01_placement.png)
 
-The design is **not signed off**. The layout flow reaches a routed database and GDS with no router violation (run 04), but the whole sign-off run has not been made: that, the scan and BIST simulations on the routed netlist, coverage and the RTL freeze are the next stage.
+The design is **not signed off**. The layout flow reaches a routed database and GDS with no router violation (run 04), and on such a layout sign-off's slack, electrical, clocks, routing, placement, macros and grid checks pass in every mode and corner (run 06), but the whole sign-off run has not been made: that, the scan and BIST simulations on the routed netlist, coverage and the RTL freeze are the next stage.
 
 ## Targets and results
 
@@ -14,7 +14,7 @@ Figures come from commit e4e05fc (CI steps, run 03) and from the layout run 04 o
 |---|---|---|
 | core clock 900 MHz at SS with OCV, setup uncertainty 33 ps | placed WNS +16.9 ps in func, +14.2 ps in capture, TNS 0 (ideal clocks) | CI placement gate |
 | ctrl 450 MHz, TCK 50 MHz, hold uncertainty 8 ps, port budgets | constraints pass the early sign-off check in all four modes | `signoff --early` in CI |
-| modes func, shift, capture, mbist all close | not judged yet by sign-off; the flow's routed figures at SS: setup +16.4 ps, hold +9.95 ps, TNS 0 | run 04 |
+| modes func, shift, capture, mbist all close | sign-off slack check passes in all four modes at SS, TT and FF: setup +27.4 ps (SS), hold +6.2 ps (FF); the whole run not made | run 06 |
 | one pass over a depth-5 frame about 5,500 cycles | `pass_cycles` 4,483 (goal 5,500) | bench `test=workload` |
 | four-pass frame leaves within 24,000 cycles of its last symbol | `frame_latency_cycles` 17,401 | bench `test=workload` |
 | about 50,000 standard cells | 90,410 cells at three engines (1.8 times the estimate; locked limit 100,000) | run 01 |
@@ -41,7 +41,8 @@ Open (sign-off's own checks stand in `tb/pending` and `signoff/pending` once a w
 - The netlist simulations (`make scan-sim`, `make bist-sim`): on the placed and on the routed netlist of run 04, the flush of every chain and one capture pass (every unloaded bit as predicted, none unknown), but the first BIST run after power-up reads every pass bit as unknown, because the collar's registers have no reset and synthesis dropped the guard that ignores their stale values (a second run passes, and flags the faulted macro). This is a listed miss that needs an RTL change.
 - Coverage to 90% of lines and branches, and the RTL freeze with the fixed outline.
 - The cell count is 1.8 times the plan's estimate (run 01), and the RS decoder does not fit the channel between the east stores that the plan gave it (run 02).
-- The engines' critical path (ACS metrics into the best-state search) leaves about 16 ps at SS after routing: little margin for sign-off's extracted parasitics.
+- Setup margin is thin: +27.4 ps at SS in sign-off (run 06).
+- The flow's final step deletes the routing obstructions, so the final DEF does not record the keep-out's M1-M7 blockage (nothing is routed there).
 
 ## Building
 

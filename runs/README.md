@@ -1,6 +1,6 @@
 # Runs
 
-One row per run that decided something. Figures are at the SS corner with the constraints' 5% derates and 33 ps setup uncertainty. Hold, overflow and DRC come from the clock tree and routing, from run 04 on. All figures are the flow's own; no whole sign-off run has been made.
+One row per run that decided something. Figures are at the SS corner with the constraints' 5% derates and 33 ps setup uncertainty. Hold, overflow and DRC come from the clock tree and routing, from run 04 on. Figures are the flow's own except where the run names sign-off; no whole sign-off run has been made.
 
 | run | commit | stage reached | setup WNS | TNS | hold | overflow | DRC | standard-cell area |
 |---|---|---|---|---|---|---|---|---|
@@ -9,3 +9,4 @@ One row per run that decided something. Figures are at the SS corner with the co
 | [03](r03_ci_placement.rst) CI run on a clean checkout | e4e05fc | global placement | +16.9 ps func, +14.2 ps capture | 0 | not run | not run | not run | 14,027 um2 (90,410 cells) |
 | [04](r04_first_route.rst) clock trees, routing, GDS | d5e5480 (working tree) | GDS | +16.4 ps | 0 | +9.95 ps | 2 tracks | 0 | 24,494 um2 with macros |
 | [05](r05_mutants.rst) mutant check | e4e05fc, 4197d20 | RTL | | | | | | |
+| [06](r06_first_signoff_items.rst) sign-off items on the routed layout | d43a1cb (scripts) | routed, eight sign-off checks | +27.4 ps (sign-off) | 0 | +6.2 ps (sign-off) | 0 | 0 | 15,056 um2 cells |
