@@ -33,3 +33,6 @@ cell and macro area                         24,494 um2 (54% of the core)
 These are the flow's own figures. Sign-off extracts its own parasitics and times every mode at each corner; the first sign-off items on a routed layout are in run 06. The whole sign-off run, the scan and BIST simulations on the routed netlist, DRC and LVS have not run.
 
 Picture: ``images/r04_routed.png`` (``scripts/layout_images.tcl`` on ``final.def``).
+
+Rerun from committed scripts
+   ``make layout`` on a clean build folder at commit d43a1cb (macro pins on the M4 tracks) wrote ``final.odb``, ``final.def``, ``final.gds`` and ``final.v`` with no router violation; the flow's final report gives a worst setup slack of +25.9 ps and TNS 0, and the skew report gives ctrl and TCK minus core of +17.6 and +18.1 ps at SS, +15.4 and +16.4 ps at TT, +14.6 and +15.9 ps at FF.

@@ -10,3 +10,4 @@ One row per run that decided something. Figures are at the SS corner with the co
 | [04](r04_first_route.rst) clock trees, routing, GDS | d5e5480 (working tree) | GDS | +16.4 ps | 0 | +9.95 ps | 2 tracks | 0 | 24,494 um2 with macros |
 | [05](r05_mutants.rst) mutant check | e4e05fc, 4197d20 | RTL | | | | | | |
 | [06](r06_first_signoff_items.rst) sign-off items on the routed layout | d43a1cb (scripts) | routed, eight sign-off checks | +27.4 ps (sign-off) | 0 | +6.2 ps (sign-off) | 0 | 0 | 15,056 um2 cells |
+| [04](r04_first_route.rst) `make layout` from committed scripts | d43a1cb | GDS | +25.9 ps (flow) | 0 | | | 0 | |
