@@ -11,3 +11,4 @@ One row per run that decided something. Figures are at the SS corner with the co
 | [05](r05_mutants.rst) mutant check | e4e05fc, 4197d20 | RTL | | | | | | |
 | [06](r06_first_signoff_items.rst) sign-off items on the routed layout | d43a1cb (scripts) | routed, eight sign-off checks | +27.4 ps (sign-off) | 0 | +6.2 ps (sign-off) | 0 | 0 | 15,056 um2 cells |
 | [04](r04_first_route.rst) `make layout` from committed scripts | d43a1cb | GDS | +25.9 ps (flow) | 0 | | | 0 | |
+| CI run on a clean checkout, with the locked limits beside it | bf8085f | global placement | +78.5 ps func, +38.1 ps capture | 0 | | | | |
