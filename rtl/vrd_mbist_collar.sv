@@ -18,12 +18,17 @@ module vrd_mbist_collar
   output logic                  fail
 );
 
+  // Read data bits compared in each group of the first compare level
+  localparam int GROUP_BITS = 16;
+  localparam int GROUPS = WIDTH / GROUP_BITS;
+
   logic                  in_range;
   logic                  op_data;
   logic                  check;
   logic                  expected;
+  logic                  compared;
+  logic [GROUPS-1:0]     group_mismatch;
   logic                  mismatch;
-  logic                  run_start;
 
   // Drop operations above a 128-word macro
   if (WORDS < 256) begin : g_short
@@ -43,19 +48,27 @@ module vrd_mbist_collar
 
   assign mem_wdata = {WIDTH{op_data}};
 
-  // Expect the read one cycle after the macro takes it. The operation registers
-  // hold stale values when the gate opens, so no read is checked before the run.
+  // Expect the read one cycle after the macro takes it. The collar's registers hold stale or
+  // power-up values when its clock gate opens, so the first cycle of a claim (cmd.start)
+  // clears the compare pipeline and the fail flag, and no read is checked before the run.
   always_ff @(posedge clk) begin
-    check <= mem_enable & ~mem_write & running;
+    check <= mem_enable & ~mem_write & running & ~cmd.start;
     expected <= op_data;
   end
 
-  assign mismatch = check & (|(mem_rdata ^ {WIDTH{expected}}));
-  assign run_start = cmd.active & ~running;
+  // First compare level: one registered mismatch bit per group of read data bits
+  always_ff @(posedge clk) begin
+    compared <= check & ~cmd.start;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_mismatch[g] <= |(mem_rdata[g*GROUP_BITS +: GROUP_BITS] ^ {GROUP_BITS{expected}});
+    end
+  end
+
+  assign mismatch = compared & (|group_mismatch);
 
   // Keep the sticky fail flag for the whole run
   always_ff @(posedge clk) begin
-    if (run_start) begin
+    if (cmd.start) begin
       fail <= 1'b0;
     end else if (mismatch) begin
       fail <= 1'b1;

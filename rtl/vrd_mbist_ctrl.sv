@@ -28,8 +28,9 @@ module vrd_mbist_ctrl
   // March C- elements 0 to 5: w0, r0 w1, r1 w0, r0 w1 down, r1 w0 down, r0
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
-  // Cycles from the last operation until every collar has compared it
-  localparam logic [7:0] DRAIN_CYCLES = 8'd4;
+  // Cycles from the last operation until every collar has compared it: the collar's command
+  // register, the macro's read, the first compare level and the fail flag
+  localparam logic [7:0] DRAIN_CYCLES = 8'd5;
 
   state_t     state;
   logic       gated_clk;
@@ -43,6 +44,7 @@ module vrd_mbist_ctrl
   logic       last_op;
   logic       op_write;
   logic       op_data;
+  logic       cmd_start;
   logic       cmd_enable;
   logic       cmd_write;
   logic [7:0] cmd_address;
@@ -142,6 +144,15 @@ module vrd_mbist_ctrl
     end
   end
 
+  // Mark the first cycle of a claim, in which every collar clears its state
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      cmd_start <= 1'b0;
+    end else begin
+      cmd_start <= (state == IDLE) & claim;
+    end
+  end
+
   // Broadcast one operation a cycle
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -158,6 +169,7 @@ module vrd_mbist_ctrl
   end
 
   assign cmd.active = bist_active;
+  assign cmd.start = cmd_start;
   assign cmd.enable = cmd_enable;
   assign cmd.write = cmd_write;
   assign cmd.address = cmd_address;

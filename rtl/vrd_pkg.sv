@@ -26,6 +26,7 @@ package vrd_pkg;
   // BIST command broadcast to every macro collar
   typedef struct packed {
     logic       active;
+    logic       start;
     logic       enable;
     logic       write;
     logic [7:0] address;
