@@ -184,8 +184,19 @@ foreach clock $clocks {
 # Keep synchronizer first stages off the chain ends
 set chains {}
 for {set i 0} {$i < $chain_count} {incr i} {
+  set chain_slices [dict get $slices $i]
+
+  # Split the largest clock's stripe around the others in a mixed chain, so that the chain
+  # starts and ends on that clock, against which scan_in and scan_out are constrained
+  if {[llength $chain_slices] > 1 && [lindex $chain_slices 0 0] eq [lindex $clocks 0]} {
+    lassign [lindex $chain_slices 0] clock group
+    set half [expr {[llength $group] / 2}]
+    set chain_slices [concat [list [list $clock [lrange $group 0 [expr {$half - 1}]]]] \
+      [lrange $chain_slices 1 end] [list [list $clock [lrange $group $half end]]]]
+  }
+
   set elements {}
-  foreach slice [dict get $slices $i] {
+  foreach slice $chain_slices {
     lassign $slice clock group
     foreach entry $group {
       lappend elements [list [lindex $entry 0] $clock]
