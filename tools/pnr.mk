@@ -25,9 +25,10 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/to
 PNR_CTS_INPUTS = $(addprefix $(CURDIR)/flow/,cts.tcl post_cts.tcl timing_summary.tcl)
 PNR_SKEW_INPUTS = $(CURDIR)/flow/clock_skew.tcl
 PNR_ROUTE_INPUTS = $(CURDIR)/flow/route.tcl
+PNR_FINAL_DEF_INPUTS = $(CURDIR)/flow/final_def.tcl
 
 PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CAPTURE_SDC) $(CURDIR)/constraints/common.tcl \
-  $(filter-out $(PNR_CTS_INPUTS) $(PNR_SKEW_INPUTS) $(PNR_ROUTE_INPUTS),$(sort $(wildcard $(CURDIR)/flow/*.tcl))) \
+  $(filter-out $(PNR_CTS_INPUTS) $(PNR_SKEW_INPUTS) $(PNR_ROUTE_INPUTS) $(PNR_FINAL_DEF_INPUTS),$(sort $(wildcard $(CURDIR)/flow/*.tcl))) \
   $(CURDIR)/flow/config.mk $(CURDIR)/tools/pnr.mk $(CURDIR)/tools/pnr_steps.mk
 
 .PHONY: place place-checks place-checks-bad floorplan-check floorplan-check-bad layout-images \
@@ -62,6 +63,9 @@ $(PNR_WORK)/skew_inputs.sha256: FORCE
 
 $(PNR_WORK)/route_inputs.sha256: FORCE
 	$(call pnr-record,$(PNR_ROUTE_INPUTS))
+
+$(PNR_WORK)/final_def_inputs.sha256: FORCE
+	$(call pnr-record,$(PNR_FINAL_DEF_INPUTS))
 
 # Run the stock flow from the netlist, from a clean folder, so that every hook takes effect
 $(PNR_RESULTS)/3_3_place_gp.odb: $(PNR_WORK)/inputs.sha256
@@ -180,8 +184,15 @@ $(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.odb
 	$(PNR_MAKE) do-gds
 
 # Copy the results to the paths that sign-off reads
-$(PNR_WORK)/final.odb $(PNR_WORK)/final.def $(PNR_WORK)/final.v: $(PNR_RESULTS)/6_final.odb
+$(PNR_WORK)/final.odb $(PNR_WORK)/final.v: $(PNR_RESULTS)/6_final.odb
 	cp $(PNR_RESULTS)/6_final$(suffix $@) $@
+
+# Write the final DEF from the database with the keep-out's routing blockages, which the stock
+# final step deletes, and put the scan chains beside it for the netlist simulations
+$(PNR_WORK)/final.def: $(PNR_RESULTS)/6_final.odb $(PNR_WORK)/final_def_inputs.sha256
+	$(PNR_MAKE) STEP_SCRIPT=$(CURDIR)/flow/final_def.tcl FINAL_ODB=$< FINAL_DEF=$@.new do-final-def
+	cp $(PNR_RESULTS)/scan_chains.tsv $(PNR_WORK)/scan_chains.tsv
+	mv $@.new $@
 
 $(PNR_WORK)/final.gds: $(PNR_RESULTS)/6_final.gds
 	cp $< $@

@@ -1,6 +1,7 @@
 # Layout steps run inside the stock flow's make, with its settings
 
-.PHONY: do-place-checks do-place-checks-bad do-floorplan-check do-floorplan-check-bad do-layout-images do-clock-skew
+.PHONY: do-place-checks do-place-checks-bad do-floorplan-check do-floorplan-check-bad do-layout-images do-clock-skew \
+  do-final-def
 
 do-place-checks:
 	set -o pipefail; $(OPENROAD_CMD) $(STEP_SCRIPT) 2>&1 | tee $(LOG_DIR)/3_3_place_checks_$(CHECK_MODE).log
@@ -36,3 +37,6 @@ do-clock-skew:
 	set -o pipefail; $(foreach corner,SS TT FF,\
 	  SKEW_CORNER=$(corner) SKEW_LIBS="$(SKEW_CORNER_LIBS_$(corner))" $(OPENROAD_CMD) $(STEP_SCRIPT) 2>&1 \
 	    | tee -a $(LOG_DIR)/$(basename $(basename $(notdir $(SKEW_REPORT)))).log &&) true
+
+do-final-def:
+	set -o pipefail; $(OPENROAD_CMD) $(STEP_SCRIPT) 2>&1 | tee $(LOG_DIR)/6_final_def.log
