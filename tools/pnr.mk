@@ -191,7 +191,7 @@ $(PNR_WORK)/final.odb $(PNR_WORK)/final.v: $(PNR_RESULTS)/6_final.odb
 # final step deletes, and put the scan chains beside it for the netlist simulations
 $(PNR_WORK)/final.def: $(PNR_RESULTS)/6_final.odb $(PNR_WORK)/final_def_inputs.sha256
 	$(PNR_MAKE) STEP_SCRIPT=$(CURDIR)/flow/final_def.tcl FINAL_ODB=$< FINAL_DEF=$@.new do-final-def
-	cp $(PNR_RESULTS)/scan_chains.tsv $(PNR_WORK)/scan_chains.tsv
+	cp $(PNR_RESULTS)/scan_chains.tsv $(PNR_RESULTS)/scan_summary.tsv $(PNR_WORK)/
 	mv $@.new $@
 
 $(PNR_WORK)/final.gds: $(PNR_RESULTS)/6_final.gds
