@@ -67,33 +67,53 @@ check-floorplan: $(PLACE_FIRST)
 layout: synth
 	$(MAKE) -f tools/pnr.mk final
 
-signoff: power-views layout
+# Whole sign-off: the layout from the committed scripts, the sign-off command, then the
+# project's own checks on the routed layout
+SIGNOFF_STEPS := signoff-run xcheck scan-sim bist-sim final-check skew-report
+
+signoff: power-views layout | $(BUILD)
+	$(call run-steps,$(SIGNOFF_STEPS),signoff)
+
+signoff-run: power-views
 	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS)
+
+# Floorplan, scan and SLVT targets on the routed DEF
+final-check:
+	$(MAKE) -f tools/pnr.mk final-check
+
+# Clock tree arrivals of the routed layout at SS, TT and FF, with ctrl and TCK against core
+skew-report:
+	cat $(BUILD)/flow/reports/asap7/vrd/base/6_clock_skew.rpt
 
 signoff-quick: power-views
 	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants
 
-# Run every CI step, count the results, and fail if any step failed
+# Run every step of a list, even after a failure, count the results, and fail if any failed
+define run-steps
+@passed=0; failed=0; failures=""; start=$$(date +%s); \
+for step in $(1); do \
+  echo "$(2): $$step started at $$(date +%T)"; \
+  if $(MAKE) --no-print-directory $$step $(3); then \
+    passed=$$((passed + 1)); echo "$(2): $$step passed"; \
+  else \
+    failed=$$((failed + 1)); failures="$$failures $$step"; echo "$(2): $$step FAILED"; \
+  fi; \
+done; \
+[ -z "$$failures" ] || echo "$(2): failed:$$failures"; \
+echo "$(2): $$(( $$(date +%s) - start )) s"; \
+echo "$$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
+
 CI_STEPS := signoff-quick xcheck place equivalence early check-floorplan
 
 ci: | $(BUILD)
-	@passed=0; failed=0; failures=""; start=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step started at $$(date +%T)"; \
-	  if $(MAKE) --no-print-directory $$step ALREADY_PLACED=1 EQUIV_DESIGN=$(PLACED_DEF); then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED"; \
-	  fi; \
-	done; \
-	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
-	echo "ci: $$(( $$(date +%s) - start )) s"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(call run-steps,$(CI_STEPS),ci,ALREADY_PLACED=1 EQUIV_DESIGN=$(PLACED_DEF))
 
 clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
 
-.PHONY: power-views synth equivalence bench model xcheck scan-sim bist-sim place early check-floorplan layout signoff signoff-quick ci clean FORCE
+.PHONY: power-views synth equivalence bench model xcheck scan-sim bist-sim place early check-floorplan layout signoff \
+  signoff-run final-check skew-report signoff-quick ci clean FORCE

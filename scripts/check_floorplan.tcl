@@ -92,16 +92,18 @@ proc overlaps_keepout {llx lly urx ury} {
   return [expr {$urx > $::keepout_llx + 1e-6 && $ury > $::keepout_lly + 1e-6}]
 }
 
-# Utilization: cells and macros over the core less the keep-out, taps and
-# endcaps left out
+# Utilization: cells and macros over the core less the keep-out, taps,
+# endcaps and fill left out
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master getType] eq "BLOCK"} {
+  set type [$master getType]
+  if {$type eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match *WELLTAP* [$master getType]] && ![string match ENDCAP* [$master getType]]} {
+  } elseif {![string match *WELLTAP* $type] && ![string match ENDCAP* $type] && ![string match *SPACER* $type]
+            && ![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -703,6 +705,28 @@ if {$missing == 0 && $loose_enables == 0 && $link_faults == 0 && [llength $lengt
     every scan flop stitched and enabled from scan_en"
 }
 
+# Threshold voltage: SLVT on at most a quarter of the logic cells
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {$type eq "BLOCK" || [string match *WELLTAP* $type] || [string match ENDCAP* $type]
+      || [string match *SPACER* $type] || [string match FILLER* [$master getName]]
+      || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {$logic_cells > 0 ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+if {$logic_cells == 0 || $slvt_share > 25.0} {
+  fail "SLVT on $slvt_cells of $logic_cells cells ([format %.1f $slvt_share]%), limit 25%"
+} else {
+  pass "SLVT on $slvt_cells of $logic_cells cells ([format %.1f $slvt_share]%), limit 25%"
+}
 if {$failures > 0} {
   puts "Floorplan check: $failures failures"
   exit 1

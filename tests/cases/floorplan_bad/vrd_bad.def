@@ -9,10 +9,11 @@ ROW ROW_1 asap7sc7p5t 2160 2430 FS DO 1851 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 2160 2700 N DO 1851 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 2160 2970 FS DO 1851 BY 1 STEP 54 0 ;
 ROW ROW_4 asap7sc7p5t 2160 101890 N DO 1851 BY 1 STEP 54 0 ;
-COMPONENTS 3 ;
+COMPONENTS 4 ;
     - u_sym_store.g_bank\[0\].u_bank.u_macro fakeram_256x128 + FIXED ( 85000 18000 ) N ;
     - u_a.r$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 99000 101890 ) N ;
     - u_b.r$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 10000 2160 ) N ;
+    - u_c.fast INVx1_ASAP7_75t_SL + PLACED ( 20000 2160 ) N ;
 END COMPONENTS
 PINS 6 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
