@@ -32,7 +32,7 @@ PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CAPTURE_SDC) $(CURDIR)/constraints/
   $(CURDIR)/flow/config.mk $(CURDIR)/tools/pnr.mk $(CURDIR)/tools/pnr_steps.mk
 
 .PHONY: place place-checks place-checks-bad floorplan-check floorplan-check-bad layout-images \
-  final clock-skew final-images FORCE
+  final clock-skew final-images final-check FORCE
 
 # One layout run at a time, at the pinned thread count
 .NOTPARALLEL:
@@ -196,6 +196,11 @@ $(PNR_WORK)/final.def: $(PNR_RESULTS)/6_final.odb $(PNR_WORK)/final_def_inputs.s
 
 $(PNR_WORK)/final.gds: $(PNR_RESULTS)/6_final.gds
 	cp $< $@
+
+# Floorplan, scan and threshold-voltage targets on the routed layout
+final-check: $(PNR_WORK)/final.def floorplan-check-bad
+	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_WORK)/final.def SCAN_CHAIN_FILE=$(PNR_WORK)/scan_chains.tsv \
+	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check
 
 # Pictures of the routed layout
 final-images: $(PNR_WORK)/final.def
