@@ -26,6 +26,9 @@ $(BUILD):
 
 include tools/synth.mk
 
+# Hand-off views of the routed layout (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff/
+include tools/handoff.mk
+
 synth: $(SYNTH_DIR)/vrd.v
 
 bench:
@@ -67,9 +70,9 @@ check-floorplan: $(PLACE_FIRST)
 layout: synth
 	$(MAKE) -f tools/pnr.mk final
 
-# Whole sign-off: the layout from the committed scripts, the sign-off command, then the
-# project's own checks on the routed layout
-SIGNOFF_STEPS := signoff-run xcheck scan-sim bist-sim final-check skew-report
+# Whole sign-off: the layout from the committed scripts, the sign-off command, the project's own
+# checks on the routed layout, and the hand-off views
+SIGNOFF_STEPS := signoff-run xcheck scan-sim bist-sim final-check skew-report handoff
 
 signoff: power-views layout | $(BUILD)
 	$(call run-steps,$(SIGNOFF_STEPS),signoff)
@@ -116,4 +119,4 @@ clean:
 FORCE:
 
 .PHONY: power-views synth equivalence bench model xcheck scan-sim bist-sim place early check-floorplan layout signoff \
-  signoff-run final-check skew-report signoff-quick ci clean FORCE
+  signoff-run final-check skew-report signoff-quick handoff handoff-check-bad ci clean FORCE

@@ -47,3 +47,29 @@ Test
 ----
 
 Scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, enabled by ``scan_en`` with ``test_mode`` high. In the layout of commit e4e05fc, chains 0 to 6 hold 1,074 flip-flops and come out true, and chains 7 to 15 hold 1,073 and come out inverted. The layout flow writes each chain's order and parity next to the database (``scan_chains.tsv``), and the lengths move with the netlist until the RTL freeze. Shift at 100 MHz, with ``trst_n`` held low so that the TAP's non-scan flip-flops stay known. Memory BIST is started and read through the TAP (BIST_CTRL and BIST_STATUS, specification section "Test access port and memory BIST"), with ``test_mode`` low and the core clock running at speed.
+
+Hand-off views
+--------------
+
+You build the views with ``make handoff`` after ``make layout``. It reads the routed layout in ``build/flow/``, never reruns the layout, checks every view after it is written, and writes a view again only when the content of its inputs changes. The views are written to ``build/handoff/``.
+
+===================================================  ===============================================================
+file                                                 content
+===================================================  ===============================================================
+``vrd.gds``                                          the routed layout as the layout flow wrote it
+``vrd.lef``                                          abstract with every port as a pin on its layer, and obstructions over the whole block on M1 to M9, which covers the keep-out
+``vrd.v``                                            final netlist without fill, decap and tap cells
+``vrd_SS.lib``, ``vrd_TT.lib``, ``vrd_FF.lib``       timing model of the functional mode at each corner
+``vrd_SS.spef``, ``vrd_TT.spef``, ``vrd_FF.spef``    extracted parasitics of the routed layout
+``func.sdc``, ``shift.sdc``, ``capture.sdc``,        constraints of the four modes as committed
+``mbist.sdc``, ``common.tcl``
+``MANIFEST``                                         SHA-256 of every view, the commit and whether the work tree was clean
+===================================================  ===============================================================
+
+Each timing model is written in a session that loads its corner alone, because with several corners loaded the fast model takes the slow clock-to-output delays and hides hold misses at the top. The models are written with the clocks propagated through the routed trees, so the arcs include the insertion delay inside the block. They are written from a copy of the constraints without ``set_driving_cell``, and your top supplies the real drivers. The setup and hold arcs include the block's 5% on-chip variation. The clock-to-output and clock-latency arcs do not, so keep your top's 5% cell derate on the block as on your own cells. Hold delays stand in their own timing groups, marked ``sdf_cond : "1'b1"``. ``test_mode`` and ``scan_en`` are held at 0, so they and the inputs that the block does not read have no arcs. To time shift, capture or memory BIST at the top, read ``vrd.v`` with the corner's SPEF and the mode's SDC.
+
+The three SPEF files hold the same resistance and capacitance, because the platform's extraction rules have one model.
+
+The GDS refers to ``fakeram_256x128`` (6 instances) and ``fakeregfile_128x64`` (3) without a layout of their own. Your GDS merge must supply them.
+
+The mode SDCs read ``common.tcl`` from beside them and the sign-off command's port budget helper (``sdc.tcl`` in its installation), so keep the five files together. You check the files with ``sha256sum -c --ignore-missing MANIFEST`` in ``build/handoff/``.
