@@ -175,7 +175,7 @@ BYPASS         1111      1 bit; every other code selects it too
 
 A BIST request is a four-phase handshake. The TAP raises ``req``. The core answers by raising ``ack`` with its result held stable, the TAP takes the result and lowers ``req``, and the core lowers ``ack``. The core starts a run only on a rising edge of ``req`` seen after its own reset and only when it is idle: both soft-symbol slots empty, no frame being received, no pass running, no frame queued or being sent. Otherwise it refuses, and answers at once with accepted 0 and done 1. A run takes about 2,600 cycles. A request made while one is outstanding waits and is sent after it. From the Update-DR of a request until its answer, BIST_STATUS reads all zero, so a status can never belong to an earlier run.
 
-During a run, ``s_axis_sym_tready`` is low and the BIST-active register (``bist_active`` in ``vrd_mbist_ctrl``) owns every macro port. March C- runs on all nine macros in parallel: ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0), with all-zero and all-one words. The 128-word memories take part only in steps whose address is below 128. Macro numbers are 0 to 3 for the soft-symbol banks, 4 for the decoded-bit store, 5 for the mask store, and 6 to 8 for the survivor memories of engines 0 to 2. After a run both slots and both halves are empty, and the mask is ignored by the next frame's first pass.
+During a run, ``s_axis_sym_tready`` is low and the BIST-active register (``bist_active`` in ``vrd_mbist_ctrl``) owns every macro port while ``test_mode`` is low. With ``test_mode`` high every macro keeps its functional ports, so a run then writes nothing and every macro fails. March C- runs on all nine macros in parallel: ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0), with all-zero and all-one words. The 128-word memories take part only in steps whose address is below 128. Macro numbers are 0 to 3 for the soft-symbol banks, 4 for the decoded-bit store, 5 for the mask store, and 6 to 8 for the survivor memories of engines 0 to 2. After a run both slots and both halves are empty, and the mask is ignored by the next frame's first pass.
 
 Resets
 ------
@@ -211,7 +211,7 @@ capture    as func                          ``test_mode`` 1, ``scan_en`` 0
 mbist      as func                          ``test_mode`` 0, ``scan_en`` 0, BIST-active 1
 =========  ===============================  =====================================================
 
-Every flip-flop is a scan flip-flop except the TAP's asynchronously reset ones and the TDO flip-flop. With ``test_mode`` high each macro wrapper returns a registered copy of the macro's write data in place of the read data, so capture sees no unknown values. Every clock gate (``vrd_clock_gate``) in a unit is enabled by ``scan_en``, and the one in each macro wrapper by ``test_mode``, which keeps the wrapper's bypass register clocked through shift and capture. The chains are stitched by location after the first global placement: 16 chains balanced within one flip-flop, with a lockup latch wherever a chain passes from one clock to another.
+Every flip-flop is a scan flip-flop except the TAP's asynchronously reset ones and the TDO flip-flop. With ``test_mode`` high each macro wrapper returns a registered copy of the macro's write data in place of the read data, so capture sees no unknown values, and the macro takes its functional ports whatever the BIST-active register holds. Every clock gate (``vrd_clock_gate``) in a unit is enabled by ``scan_en``, and the one in each macro wrapper by ``test_mode``, which keeps the wrapper's bypass register clocked through shift and capture. The chains are stitched by location after the first global placement: 16 chains balanced within one flip-flop, with a lockup latch wherever a chain passes from one clock to another.
 
 Micro-architecture
 ------------------

@@ -16,6 +16,7 @@ module vrd_sram_128x64_2p
 );
 
   logic        gated_clk;
+  logic        bist_owns;
   logic        collar_running;
   logic        bist_enable;
   logic        bist_write;
@@ -56,12 +57,14 @@ module vrd_sram_128x64_2p
     .fail        (bist_fail)
   );
 
-  // Give both ports to BIST while a run is active
-  assign macro_write_enable = bist_cmd.active ? (bist_enable & bist_write) : wen;
-  assign macro_write_address = bist_cmd.active ? bist_address : waddr;
-  assign macro_wdata = bist_cmd.active ? bist_wdata : wdata;
-  assign macro_read_enable = bist_cmd.active ? (bist_enable & ~bist_write) : ren;
-  assign macro_read_address = bist_cmd.active ? bist_address : raddr;
+  // Give both ports to BIST while a run is active, but never in test mode, so that the
+  // BIST-active register's wide fanout is no capture path
+  assign bist_owns = bist_cmd.active & ~test_mode;
+  assign macro_write_enable = bist_owns ? (bist_enable & bist_write) : wen;
+  assign macro_write_address = bist_owns ? bist_address : waddr;
+  assign macro_wdata = bist_owns ? bist_wdata : wdata;
+  assign macro_read_enable = bist_owns ? (bist_enable & ~bist_write) : ren;
+  assign macro_read_address = bist_owns ? bist_address : raddr;
 
   // Write whole words
   fakeregfile_128x64 u_macro (

@@ -15,6 +15,7 @@ module vrd_sram_256x128
 );
 
   logic         gated_clk;
+  logic         bist_owns;
   logic         collar_running;
   logic         bist_enable;
   logic         bist_write;
@@ -54,11 +55,13 @@ module vrd_sram_256x128
     .fail        (bist_fail)
   );
 
-  // Give the macro to BIST while a run is active
-  assign macro_enable = bist_cmd.active ? bist_enable : ce;
-  assign macro_write = bist_cmd.active ? bist_write : we;
-  assign macro_address = bist_cmd.active ? bist_address : addr;
-  assign macro_wdata = bist_cmd.active ? bist_wdata : wdata;
+  // Give the macro to BIST while a run is active, but never in test mode, so that the
+  // BIST-active register's wide fanout is no capture path
+  assign bist_owns = bist_cmd.active & ~test_mode;
+  assign macro_enable = bist_owns ? bist_enable : ce;
+  assign macro_write = bist_owns ? bist_write : we;
+  assign macro_address = bist_owns ? bist_address : addr;
+  assign macro_wdata = bist_owns ? bist_wdata : wdata;
 
   fakeram_256x128 u_macro (
     .clk     (clk),
