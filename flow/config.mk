@@ -25,9 +25,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Outline, derived from the netlist in the floorplan hook
+# Outline, fixed at RTL freeze. The floorplan hook derived it from the frozen netlist at 54%
+# utilization and 1.6:1, and now only reports the utilization that a netlist reaches in it.
 export VRD_UTILIZATION = 54
 export VRD_ASPECT_RATIO = 1.6
+export VRD_CORE_WIDTH = 168.912
+export VRD_CORE_HEIGHT = 270.270
 export VRD_CORE_MARGIN = 2.16
 export VRD_KEEPOUT_WIDTH = 0.20
 export VRD_KEEPOUT_HEIGHT = 0.25

@@ -69,6 +69,17 @@ set sites [expr {round($width / $site_width)}]
 set width [format %.3f [expr {$sites * $site_width}]]
 set rows [expr {round($ratio * $width / $row_height)}]
 set height [format %.3f [expr {$rows * $row_height}]]
+set derived "$width x $height"
+
+# Take the outline fixed at RTL freeze, on the site and row grid
+if {[info exists ::env(VRD_CORE_WIDTH)] && $::env(VRD_CORE_WIDTH) ne ""} {
+  set width $::env(VRD_CORE_WIDTH)
+  set height $::env(VRD_CORE_HEIGHT)
+  if {abs($width / $site_width - round($width / $site_width)) > 1e-6
+      || abs($height / $row_height - round($height / $row_height)) > 1e-6} {
+    utl::error FLW 904 "Fixed core $width x $height um is off the site and row grid."
+  }
+}
 
 # Keep-out snapped as the floorplan hook will draw it
 set keepout_width [expr {$width - floor((1.0 - $::env(VRD_KEEPOUT_WIDTH)) * $width / $site_width + 1e-6) * $site_width}]
@@ -87,6 +98,7 @@ set lines [list \
   "scan flops (counted as scan twins)   $scan_flops" \
   "standard-cell area (um2)             [vrd::fmt $cell_area]" \
   "macro area (um2)                     [vrd::fmt $macro_area]" \
+  "core from this netlist at target (um) $derived" \
   "core (um)                            [vrd::fmt $width] x [vrd::fmt $height]" \
   "keep-out in core (um)                [vrd::fmt $keepout_width] x [vrd::fmt $keepout_height]" \
   "die (um)                             [vrd::fmt [expr {2 * $margin + $width}]] x [vrd::fmt [expr {2 * $margin + $height}]]" \

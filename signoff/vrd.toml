@@ -114,103 +114,123 @@ scheme = "other"
 from = ["trst_n"]
 reason = "trst_n resets the TAP controller, the instruction register and the BIST request and status registers asynchronously, in assertion and release, with no synchronizer. TMS is held at 1 while trst_n is released, so the controller stays in Test-Logic-Reset whichever TCK edge first sees the release"
 
-# Scan output in shift mode
-[[crossing]]
-scheme = "other"
-from = ["u_tap.*"]
-to = ["scan_out*"]
-modes = ["shift"]
-reason = "a chain that ends in the TAP drives its scan output from a TCK flip-flop. In shift mode the tester runs all three clocks as one aligned 10 ns clock, and the shift constraints time the path to the port"
-
-# Scan output in the other modes
-[[crossing]]
-scheme = "other"
-from = ["u_tap.*"]
-to = ["scan_out*"]
-modes = ["func", "capture", "mbist"]
-reason = "the scan outputs are read only by the tester while it shifts, so outside shift mode the port carries nothing that is sampled"
-
 # Bump feed points
 # flow/bumps.tcl generates these from the outline (16 um pads at a 50 um pitch, VDD and VSS
 # alternating, as points on the M9 straps under each pad) into the flow's power_sources.toml.
 # They are copied here, so they must be generated again and copied whenever the outline moves.
 [power.sources]
 VDD = [
-  ["M9", 33.935, 30.760],
-  ["M9", 33.935, 33.960],
-  ["M9", 33.935, 37.160],
-  ["M9", 33.935, 40.360],
-  ["M9", 33.935, 43.560],
-  ["M9", 33.935, 130.760],
-  ["M9", 33.935, 133.960],
-  ["M9", 33.935, 137.160],
-  ["M9", 33.935, 140.360],
-  ["M9", 33.935, 143.560],
-  ["M9", 33.935, 230.760],
-  ["M9", 33.935, 233.960],
-  ["M9", 33.935, 237.160],
-  ["M9", 33.935, 240.360],
-  ["M9", 33.935, 243.560],
-  ["M9", 83.935, 80.760],
-  ["M9", 83.935, 83.960],
-  ["M9", 83.935, 87.160],
-  ["M9", 83.935, 90.360],
-  ["M9", 83.935, 93.560],
-  ["M9", 83.935, 180.760],
-  ["M9", 83.935, 183.960],
-  ["M9", 83.935, 187.160],
-  ["M9", 83.935, 190.360],
-  ["M9", 83.935, 193.560],
-  ["M9", 133.935, 30.760],
-  ["M9", 133.935, 33.960],
-  ["M9", 133.935, 37.160],
-  ["M9", 133.935, 40.360],
-  ["M9", 133.935, 43.560],
-  ["M9", 133.935, 130.760],
-  ["M9", 133.935, 133.960],
-  ["M9", 133.935, 137.160],
-  ["M9", 133.935, 140.360],
-  ["M9", 133.935, 143.560],
-  ["M9", 133.935, 230.760],
-  ["M9", 133.935, 233.960],
-  ["M9", 133.935, 237.160],
-  ["M9", 133.935, 240.360],
-  ["M9", 133.935, 243.560]
+  ["M9", 34.016, 30.895],
+  ["M9", 34.016, 34.095],
+  ["M9", 34.016, 37.295],
+  ["M9", 34.016, 40.495],
+  ["M9", 34.016, 43.695],
+  ["M9", 34.016, 130.895],
+  ["M9", 34.016, 134.095],
+  ["M9", 34.016, 137.295],
+  ["M9", 34.016, 140.495],
+  ["M9", 34.016, 143.695],
+  ["M9", 34.016, 230.895],
+  ["M9", 34.016, 234.095],
+  ["M9", 34.016, 237.295],
+  ["M9", 34.016, 240.495],
+  ["M9", 34.016, 243.695],
+  ["M9", 84.016, 80.895],
+  ["M9", 84.016, 84.095],
+  ["M9", 84.016, 87.295],
+  ["M9", 84.016, 90.495],
+  ["M9", 84.016, 93.695],
+  ["M9", 84.016, 180.895],
+  ["M9", 84.016, 184.095],
+  ["M9", 84.016, 187.295],
+  ["M9", 84.016, 190.495],
+  ["M9", 84.016, 193.695],
+  ["M9", 134.016, 30.895],
+  ["M9", 134.016, 34.095],
+  ["M9", 134.016, 37.295],
+  ["M9", 134.016, 40.495],
+  ["M9", 134.016, 43.695],
+  ["M9", 134.016, 130.895],
+  ["M9", 134.016, 134.095],
+  ["M9", 134.016, 137.295],
+  ["M9", 134.016, 140.495],
+  ["M9", 134.016, 143.695],
+  ["M9", 134.016, 230.895],
+  ["M9", 134.016, 234.095],
+  ["M9", 134.016, 237.295],
+  ["M9", 134.016, 240.495],
+  ["M9", 134.016, 243.695]
 ]
 VSS = [
-  ["M9", 39.135, 80.760],
-  ["M9", 39.135, 83.960],
-  ["M9", 39.135, 87.160],
-  ["M9", 39.135, 90.360],
-  ["M9", 39.135, 93.560],
-  ["M9", 39.135, 180.760],
-  ["M9", 39.135, 183.960],
-  ["M9", 39.135, 187.160],
-  ["M9", 39.135, 190.360],
-  ["M9", 39.135, 193.560],
-  ["M9", 89.135, 30.760],
-  ["M9", 89.135, 33.960],
-  ["M9", 89.135, 37.160],
-  ["M9", 89.135, 40.360],
-  ["M9", 89.135, 43.560],
-  ["M9", 89.135, 130.760],
-  ["M9", 89.135, 133.960],
-  ["M9", 89.135, 137.160],
-  ["M9", 89.135, 140.360],
-  ["M9", 89.135, 143.560],
-  ["M9", 89.135, 230.760],
-  ["M9", 89.135, 233.960],
-  ["M9", 89.135, 237.160],
-  ["M9", 89.135, 240.360],
-  ["M9", 89.135, 243.560],
-  ["M9", 139.135, 80.760],
-  ["M9", 139.135, 83.960],
-  ["M9", 139.135, 87.160],
-  ["M9", 139.135, 90.360],
-  ["M9", 139.135, 93.560],
-  ["M9", 139.135, 180.760],
-  ["M9", 139.135, 183.960],
-  ["M9", 139.135, 187.160],
-  ["M9", 139.135, 190.360],
-  ["M9", 139.135, 193.560]
+  ["M9", 39.216, 80.895],
+  ["M9", 39.216, 84.095],
+  ["M9", 39.216, 87.295],
+  ["M9", 39.216, 90.495],
+  ["M9", 39.216, 93.695],
+  ["M9", 39.216, 180.895],
+  ["M9", 39.216, 184.095],
+  ["M9", 39.216, 187.295],
+  ["M9", 39.216, 190.495],
+  ["M9", 39.216, 193.695],
+  ["M9", 89.216, 30.895],
+  ["M9", 89.216, 34.095],
+  ["M9", 89.216, 37.295],
+  ["M9", 89.216, 40.495],
+  ["M9", 89.216, 43.695],
+  ["M9", 89.216, 130.895],
+  ["M9", 89.216, 134.095],
+  ["M9", 89.216, 137.295],
+  ["M9", 89.216, 140.495],
+  ["M9", 89.216, 143.695],
+  ["M9", 89.216, 230.895],
+  ["M9", 89.216, 234.095],
+  ["M9", 89.216, 237.295],
+  ["M9", 89.216, 240.495],
+  ["M9", 89.216, 243.695],
+  ["M9", 139.216, 80.895],
+  ["M9", 139.216, 84.095],
+  ["M9", 139.216, 87.295],
+  ["M9", 139.216, 90.495],
+  ["M9", 139.216, 93.695],
+  ["M9", 139.216, 180.895],
+  ["M9", 139.216, 184.095],
+  ["M9", 139.216, 187.295],
+  ["M9", 139.216, 190.495],
+  ["M9", 139.216, 193.695]
 ]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "vrd_mbist_ctrl"
+text = ["end else if (req) begin"]
+reason = "the sequencer's clock gate is closed in IDLE while the request is low, so IDLE is clocked without a claim only with the request high, and only scan_en, which the functional bench holds low, could clock it otherwise"
+
+[[coverage.exclude]]
+module = "vrd_pass_ctrl"
+text = ["default: begin"]
+reason = "seven state codes in three bits, and no input leads to the eighth"
+
+[[coverage.exclude]]
+module = "vrd_rs_ctrl"
+text = ["if (mem_gnt) begin", "end else if (mem_valid) begin"]
+reason = "the RS decoder starts only after every engine has finished, and only engine writes outrank it at the decoded-bit store, so each of its requests is granted in the cycle it is made and read data never waits for a write grant"
+
+[[coverage.exclude]]
+module = "vrd_rs_syndrome"
+text = ["if (symbol_index[e] < 5'd20) begin"]
+reason = "the codeword index stays below the depth, so the symbol index is at most 4 x depth - 1 = 19"
+
+[[coverage.exclude]]
+module = "vrd_engine"
+text = ["if (mask_valid && i == int'(mask_count) - 1) begin"]
+reason = "a mask word covers 64 steps and the engine prefetches two, while a mask read is granted within a few cycles, so the next word always arrives long before the head word is popped"
+
+[[coverage.exclude]]
+module = "vrd_traceback"
+text = ["if (launch_normal && launch_block_end == seg_end) begin"]
+reason = "the block that ends at the segment end is always launched by the last step (t1 = end + T for an inner segment, t1 = N for the last), so it never takes a normal launch"
+
+[[coverage.exclude]]
+module = "vrd_traceback"
+text = ["if (seg_end - seg_start > step_t'(BLOCK_BITS)) begin"]
+reason = "every segment spans at least five words (17 words over three engines at depth 1), so it is always longer than one block"
