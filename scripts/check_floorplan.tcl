@@ -509,10 +509,12 @@ proc reaches {net target} {
 }
 
 # Search back from a net through buffers and inverters for a port; true
-# only if the port arrives with its own polarity
+# only if the port arrives with its own polarity. Repair strings long
+# inverter chains on test_mode, which is constant in every mode, so the
+# search goes up to 64 stages.
 proc driven_from {net port} {
   set inversions 0
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
         return [expr {$inversions % 2 == 0}]
