@@ -193,12 +193,14 @@ module vrd_tb;
   longint      entry_out_first [MAX_ENTRIES];
   longint      entry_out_last [MAX_ENTRIES];
   logic [63:0] entry_status [MAX_ENTRIES];
+  int          entry_delay [MAX_ENTRIES];
 
   // Symbol source
   int sym_entry = 0;
   int sym_beat = 0;
   int sym_started = 0;
   int sym_gap_pct = 0;
+  bit sym_hold = 1'b0;
 
   // Output sink
   int exp_queue [MAX_ENTRIES];
@@ -482,8 +484,16 @@ module vrd_tb;
     entry_out_first[e] = -1;
     entry_out_last[e] = -1;
     entry_status[e] = '0;
+    entry_delay[e] = 0;
     entry_count = entry_count + 1;
   endtask
+
+  // Hold a frame's first beat until some cycles after the previous frame's last beat
+  function automatic bit first_beat_due(input int e);
+    if (sym_hold) return 1'b0;
+    if (e == 0 || entry_delay[e] == 0) return 1'b1;
+    return entry_last_accept[e - 1] >= 0 && core_cycle >= entry_last_accept[e - 1] + 64'(entry_delay[e]);
+  endfunction
 
   task automatic queue_case();
     for (int f = 0; f < frame_count; f++) queue_frame(f, 1'b1, frame_limit[f]);
@@ -713,7 +723,7 @@ module vrd_tb;
       else if (s_axis_sym_tvalid && !(sample_sym_valid && sample_sym_ready)) begin
         s_axis_sym_tvalid = 1'b1;
       end
-      else if (sym_entry < entry_count && (sym_beat != 0 || cfg_entry > sym_entry) &&
+      else if (sym_entry < entry_count && (sym_beat != 0 || (cfg_entry > sym_entry && first_beat_due(sym_entry))) &&
                (sym_gap_pct == 0 || random_below(100) >= sym_gap_pct)) begin
         f = entry_frame[sym_entry];
         beat = case_in[frame_beat_start[f] + sym_beat];
@@ -1357,8 +1367,14 @@ module vrd_tb;
     int window_entry;
     real from_ns;
     real to_ns;
+    int clean;
+    int error_entry;
+    int clean_entry;
+    int error_pass;
+    int clean_pass;
+    logic [63:0] status;
 
-    watchdog_cycles = 200000;
+    watchdog_cycles = 240000;
     load_case("workload");
     queue_case();
     release_core_with_traffic();
@@ -1400,6 +1416,34 @@ module vrd_tb;
     progress($sformatf("busy window on frame %0d, first pass from core cycle %0d", window_entry, entry_last_accept[window_entry]));
     $display("FIGURE busy_from_ns %0d", longint'($ceil(from_ns)));
     $display("FIGURE busy_to_ns %0d", longint'($floor(to_ns)));
+
+    // Time the RS decoder from the ports. A depth-5 frame with 16 symbol errors in every codeword
+    // and a clean one, each sent to an idle block, spend the same cycles in the engines, so their
+    // first passes differ by what the errors add to the RS run after its sweep. The specification's
+    // RS table gives at most 864 cycles for that run, with the sweep done at 333 and one key
+    // equation every 82 cycles, while a clean codeword skips the key equation.
+    progress("RS timing: a 16-error frame and a clean frame, each alone");
+    error_entry = entry_count;
+    queue_frame(0, 1'b1, frame_limit[0]);
+    wait_output_drained(20000, "the 16-error frame sent alone");
+    error_pass = int'(entry_out_first[error_entry] - entry_last_accept[error_entry]);
+    load_case("limit1");
+    clean = -1;
+    for (int f = 0; f < frame_count; f++) begin
+      status = frame_status(f);
+      if (clean < 0 && frame_depth[f] == 5 && status[4:0] == 5'h1F && status[40:16] == 25'b0) clean = f;
+    end
+    if (clean < 0) fail("limit1 case holds no clean depth-5 frame");
+    clean_entry = entry_count;
+    queue_frame(clean, 1'b1, frame_limit[clean]);
+    wait_output_drained(20000, "the clean frame sent alone");
+    clean_pass = int'(entry_out_first[clean_entry] - entry_last_accept[clean_entry]);
+    progress($sformatf("first pass with 16 errors in every codeword %0d cycles, clean %0d, difference %0d",
+                       error_pass, clean_pass, error_pass - clean_pass));
+    if (error_pass - clean_pass > 864 - 333 || error_pass - clean_pass < 5 * 82)
+      error($sformatf("16 errors in every codeword added %0d cycles to the RS run, outside %0d to %0d",
+                      error_pass - clean_pass, 5 * 82, 864 - 333));
+    check_counters("workload and the RS timing frames");
   endtask
 
   // Depths 1 to 5, a depth-1 frame over an older deeper frame, a long idle gap, then depth-4
@@ -1429,6 +1473,20 @@ module vrd_tb;
     wait_output_drained(80000, "the carryover frames");
     report_latencies();
     check_counters("carryover");
+
+    // Send one depth-3 frame 20 times, each copy starting 0 to 19 cycles after the last beat of
+    // the copy before it, which starts a pass. The input stage writes a soft word every five
+    // beats, each bank 20 cycles apart, and the delays move those writes through every phase of
+    // the engines' first reads.
+    progress("phase sweep: one depth-3 frame 20 times");
+    load_case("depths");
+    if (frame_depth[2] != 3 || frame_passes(2) != 1) fail("depths frame 2 is not a one-pass depth-3 frame");
+    for (int delay = 0; delay < 20; delay++) begin
+      queue_frame(2, 1'b1, frame_limit[2]);
+      entry_delay[entry_count - 1] = delay;
+    end
+    wait_output_drained(90000, "the phase sweep");
+    check_counters("phase sweep");
   endtask
 
   // Pass limit 1, starting with the first frame after reset
@@ -1841,9 +1899,12 @@ module vrd_tb;
     longint last_active_cycle;
     longint run_start;
     longint run_cycles;
+    longint release_cycle;
+    int refusals;
+    int accepted_offset;
     int e;
 
-    watchdog_cycles = 120000;
+    watchdog_cycles = 140000;
     load_case("short");
 
     // Check the instruction capture and BYPASS
@@ -1921,6 +1982,15 @@ module vrd_tb;
     wait_idle(20000, "the frame after the cut BIST run");
     check_counters("after the cut BIST run");
 
+    // Run with test_mode high. Every macro then keeps its functional ports and every wrapper
+    // returns its bypass register in place of the read data, so every macro must fail.
+    progress("BIST with test_mode high");
+    test_mode = 1'b1;
+    bist_request();
+    bist_wait_answer(8000, status);
+    test_mode = 1'b0;
+    if (status != 11'b011) error($sformatf("BIST with test_mode high: status %03h, expected 003 (every macro failing)", status));
+
     // Run once more to show the stores are whole again, and time one run
     run_start = core_cycle;
     bist_request();
@@ -1940,6 +2010,46 @@ module vrd_tb;
     queue_frame(4, 1'b1, frame_limit[4]);
     wait_idle(20000, "the last frame");
     check_counters("bist");
+
+    // Offer a frame's first beat 0, 1, 2 and more core cycles after the TCK edge that raises the
+    // request, until a run is accepted. The attempt before that one lands the beat on the edge
+    // that claims the macros, which the sequencer must still answer as refused.
+    progress("first beat swept across the BIST claim");
+    refusals = 0;
+    accepted_offset = -1;
+    for (int offset = 0; offset < 8 && accepted_offset < 0; offset++) begin
+      e = entry_count;
+      sym_hold = 1'b1;
+      queue_frame(6, 1'b1, frame_limit[6]);
+      deadline = core_cycle + 2000;
+      while (cfg_entry <= e) begin
+        @(posedge core_clk);
+        check_deadline(deadline, "CTRL for the claim sweep frame");
+      end
+      bist_request();
+      repeat (offset) @(posedge core_clk);
+      release_cycle = core_cycle;
+      sym_hold = 1'b0;
+      bist_wait_answer(8000, status);
+      if (status == 11'b10) begin
+        refusals = refusals + 1;
+      end
+      else if (status == {PASS_ALL, 2'b11}) begin
+        accepted_offset = offset;
+        if (entry_first_accept[e] >= 0 && entry_first_accept[e] < release_cycle + 2000)
+          error($sformatf("first beat taken at core cycle %0d during the BIST run claimed at about %0d",
+                          entry_first_accept[e], release_cycle));
+      end
+      else begin
+        error($sformatf("BIST with a first beat %0d cycles after the request: status %03h", offset, status));
+      end
+      wait_idle(20000, "the claim sweep frame");
+    end
+    if (accepted_offset < 0) error("no BIST run was accepted with the first beat up to 7 cycles after the request");
+    if (refusals == 0) error("the claim sweep started after the claim, so no beat met it");
+    progress($sformatf("claim sweep: %0d refusals, run accepted with the beat %0d cycles after the request",
+                       refusals, accepted_offset));
+    check_counters("claim sweep");
 
     // Take every controller transition, with the core idle so that its clocks are gated
     tap_read_idcode();
