@@ -89,7 +89,7 @@ skew-report:
 	cat $(BUILD)/flow/reports/asap7/vrd/base/6_clock_skew.rpt
 
 signoff-quick: power-views
-	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants
+	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
 
 # Run every step of a list, even after a failure, count the results, and fail if any failed
 define run-steps
