@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, by reading. Each row below is a failing case that held for the plan, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``). A cover marked "not run yet" belongs to a later stage of the flow.
+The plan was reviewed twice against the requirements, by reading. Each row below is a failing case that held for the plan, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``), and runs by their record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ The plan was reviewed twice against the requirements, by reading. Each row below
      - The kit's fakeram model ORs writes, so March C- fails on fault-free memories in the project's own netlist simulation.
      - medium
      - The project's own models of both macros, with plain writes and a fault option, are named in the sign-off configuration.
-     - ``test=bist`` (clean and faulty memory), BIST simulation on the routed netlist (not run yet)
+     - ``test=bist`` (clean and faulty memory), ``make bist-sim`` on the routed netlist (all nine pass bits on clean models from power-up, one macro failing with one stuck cell), run 07
    * - DR-11
      - The mbist SDC held BIST select on module pins, which the flat layout does not have.
      - medium
@@ -71,22 +71,22 @@ The plan was reviewed twice against the requirements, by reading. Each row below
      - Power averaged over a whole four-pass run includes idle engines, at the typical corner.
      - medium
      - Power and IR are taken in func mode at SS over the window in which every engine runs.
-     - Sign-off power and ir checks (not run yet)
+     - Sign-off power and ir checks over the busy window of ``test=workload`` at SS in func mode, run 07
    * - DR-13
      - The macros' Liberty clock energy is added to the locked macro power, so the macros count 68 mW instead of 39 mW.
      - medium
      - Run-time copies of the macro views without power groups for the power run.
-     - Sign-off power: ``macro_power_mw`` (not run yet)
+     - Sign-off power: ``macro_power_mw`` 39.1 mW, run 07
    * - DR-14
      - The bank area draws about 2.5 W/mm2 and the grid is weakest over the ACS logic, so the drop scales to about 4%.
      - medium
      - M5 and M6 straps across the whole core, M7 straps reserved before routing, M8 and M9 on the bump grid, bumps modelled as pads.
-     - IR analysis after the grid is built and at sign-off (not run yet)
+     - Sign-off ir: 1.63% on VDD and 2.24% on VSS against the limit of 2.4%, run 07
    * - DR-15
      - Separate clock trees leave ctrl about 200 ps earlier than core, so ctrl-to-core bits miss hold at FF.
      - medium
      - The ctrl tree's insertion is matched to the core mean, the clocks are related, and the allowed port offset is an inter-clock uncertainty.
-     - Skew report at every corner after the tree, hold at FF at sign-off (not run yet)
+     - Skew report at every corner (ctrl minus core +14.3 to +16.5 ps), hold at FF in every mode at sign-off (+12.4 ps), run 07
    * - DR-16
      - Both east stores faced the engines, so RS, pin-builder and output traffic crossed the macros.
      - medium
@@ -101,7 +101,7 @@ The plan was reviewed twice against the requirements, by reading. Each row below
      - Each rail was given its own 50 um bump grid, twice the bumps that a 50 um array provides, which understates the drop by about a factor of two.
      - high
      - One bump array at a 50 um pitch with VDD and VSS alternating, and only those pads as sources in the IR run.
-     - IR analysis with the bump list from the floorplan (not run yet)
+     - Sign-off ir with the 75 bump points of the fixed outline as the only sources, run 07
    * - R2-2
      - The inversion of the G2 symbol was not stated, so model and RTL could agree and both be wrong.
      - high

@@ -46,7 +46,7 @@ The block has one supply pair, VDD and VSS, fed from bumps in one array at a 50 
 Test
 ----
 
-Scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, enabled by ``scan_en`` with ``test_mode`` high. In the layout of commit e4e05fc, chains 0 to 6 hold 1,074 flip-flops and come out true, and chains 7 to 15 hold 1,073 and come out inverted. The layout flow writes each chain's order and parity next to the database (``scan_chains.tsv``), and the lengths move with the netlist until the RTL freeze. Shift at 100 MHz, with ``trst_n`` held low so that the TAP's non-scan flip-flops stay known. Memory BIST is started and read through the TAP (BIST_CTRL and BIST_STATUS, specification section "Test access port and memory BIST"), with ``test_mode`` low and the core clock running at speed.
+Scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, enabled by ``scan_en`` with ``test_mode`` high. In the routed layout of the frozen RTL (run 07), chains 0 to 12 hold 1,078 flip-flops and come out true, and chains 13 to 15 hold 1,077 and come out inverted. Chain 15 passes from core to ctrl to TCK flip-flops and back to core through three lockup latches, so every chain starts and ends on ``core_clk``. The layout flow writes each chain's order and parity next to the final DEF (``scan_chains.tsv``). Shift at 100 MHz, with ``trst_n`` held low so that the TAP's non-scan flip-flops stay known. Memory BIST is started and read through the TAP (BIST_CTRL and BIST_STATUS, specification section "Test access port and memory BIST"), with ``test_mode`` low and the core clock running at speed.
 
 Hand-off views
 --------------

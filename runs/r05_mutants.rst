@@ -16,6 +16,7 @@ before the tests        24                16
 seed 1, after           26                16
 seed 2, after           27                17
 CI, 934b161             passed            passed
+run 07, c3d508b         27                16
 ======================  ================  ================
 
 Survivors that the ports cannot show, left as they are:
@@ -29,3 +30,5 @@ Survivors that the ports cannot show, left as they are:
 - Mask flags beyond the frame: never read, since engines stop at N and every build rewrites the mask.
 - The Chien search running at half speed: timing only, inside both cycle budgets.
 - An engine's divide flag without reset, and its issue without symbols on the first, pinned steps.
+
+At c3d508b the workload run also checks the RS decoder's first-pass time against the specification's cycle table, so the Chien search at half speed and the key equation started on zero syndromes are now caught. The survivors of the default draw in run 07 are, in the general draw, the pin builder granted while engines request, one bit of the mask store's read rotation and engine 0's early mask request, and in the control draw, engine 2's divide flag without reset, engine 0 issuing during the pinned sync-marker steps (five cycles faster, same output), engine 1's mask prefetch and the pin builder's done one cycle early. No bench run has shown any of them at the ports yet, so they stand as the bench's listed weaknesses.

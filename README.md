@@ -2,47 +2,53 @@
 
 Veery-VRD is the Reed-Solomon-aided Viterbi redecoder of one downlink channel of a CCSDS satellite gateway. It takes the soft symbol pairs of a concatenated-code frame over AXI4-Stream, decodes the rate-1/2, K = 7 convolutional code with three Viterbi engines in parallel, derandomizes and decodes the interleaved RS(255,223) codewords, and decodes the frame again with every bit of the corrected codewords pinned, up to four passes, before it sends the transfer frame and a status beat. It is one flat ASAP7 block at 900 MHz with about 90,000 standard cells and nine SRAM macros, with full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Placement after global placement: symbol banks on the west, engines in the middle, the two stores on the south-east, keep-out in the north-east](runs/images/r01_placement.png)
+![Routed layout: symbol banks on the west, engines in the middle, the stores on the south-east, keep-out in the north-east](runs/images/r07_routed.png)
 
-The design is **not signed off**. The layout flow reaches a routed database and GDS with no router violation (run 04), and on such a layout sign-off's slack, electrical, clocks, routing, placement, macros and grid checks pass in every mode and corner (run 06), but the whole sign-off run has not been made: that, the scan and BIST simulations on the routed netlist, coverage and the RTL freeze are the next stage.
+The block gives **SIGNOFF PASS** in the second whole sign-off run of run 07 (`runs/r07_whole_signoff.rst`): every check of the sign-off command in all four modes at SS, TT and FF, on the layout that `make layout` builds at commit 7590894 from the RTL of ad5362a, with the testbench of c3d508b. The project's own checks pass on the same layout. Later commits change only documents, checks and CI, so the figures below hold for HEAD, but `make signoff` has not yet run as one command from a clean checkout.
+
+RTL freeze: commit **ad5362a**. Every later RTL change needs a reason from a report, a review or a failing test, written in its commit. The outline is fixed at the freeze: core 168.912 x 270.270 um, die 173.232 x 274.590 um (47,568 um2), derived from the scan-inserted netlist at 54% utilization and 1.6:1 (`flow/config.mk`).
 
 ## Targets and results
 
-Figures come from commit e4e05fc (CI steps, run 03) and from the layout run 04 on the working tree of d5e5480, as the last column says; the bench figures are unchanged at 4197d20. Records are in `runs/`.
+Figures are sign-off's, from the second run of run 07, unless the last column names another source.
 
 | target (specification) | result | source |
 |---|---|---|
-| core clock 900 MHz at SS with OCV, setup uncertainty 33 ps | placed WNS +16.9 ps in func, +14.2 ps in capture, TNS 0 (ideal clocks) | CI placement gate |
-| ctrl 450 MHz, TCK 50 MHz, hold uncertainty 8 ps, port budgets | constraints pass the early sign-off check in all four modes | `signoff --early` in CI |
-| modes func, shift, capture, mbist all close | sign-off slack check passes in all four modes at SS, TT and FF: setup +27.4 ps (SS), hold +6.2 ps (FF); the whole run not made | run 06 |
-| one pass over a depth-5 frame about 5,500 cycles | `pass_cycles` 4,483 (goal 5,500) | bench `test=workload` |
-| four-pass frame leaves within 24,000 cycles of its last symbol | `frame_latency_cycles` 17,401 | bench `test=workload` |
-| about 50,000 standard cells | 90,410 cells at three engines (1.8 times the estimate; locked limit 100,000) | run 01 |
-| nine SRAM macros | 9 | synthesis |
-| SLVT at most 25% of cells | SLVT 3.0% (3.2% after placement) | synthesis |
-| outline 1.6:1, 54% starting utilization | core 168.5 x 269.5 um (1.599:1), 54.0% | floorplan check |
-| core-to-ctrl clock offset within the 30 ps that the constraints allow | 16.8 ps SS, 13.7 ps TT, 12.5 ps FF | run 04 |
-| north-east keep-out, 20% x 25%, no cells, no M1-M7 | no cell, routing blockage M1-M7 | floorplan check |
-| symbol input west, decoded output east, AXI4-Lite and TAP south | as required (`doc/pin_order.rst`) | floorplan check |
-| signals on M1-M7, M8 and M9 power only | routed on M2-M7, M8/M9 power straps only, 0 router violations | run 04 |
-| static IR drop 2.4% at the all-engines-busy power | flow estimate 1.30% VDD, 1.81% VSS with default activity; sign-off's figure not run | run 03 |
-| 16 scan chains balanced within one flop, lockup latches between clocks | 16 chains of 1,073 to 1,074 flops; two lockup latches on the chain that crosses core, ctrl and TCK | floorplan check |
-| March C- BIST on every macro through the TAP | passes in RTL simulation and flags faulted macros; on the netlist the first run after power-up reads unknown pass bits (miss) | bench `test=bist`, `test=bist_fault`, `make bist-sim` |
-| scan flush of every chain and one capture on the netlist | pass on the placed and routed netlists | `make scan-sim` |
+| core clock 900 MHz at SS with 5% OCV, setup uncertainty 33 ps | worst setup slack +61.8 ps at SS in func, capture and mbist, TNS 0 | sign-off slack |
+| hold at FF, uncertainty 8 ps | worst hold slack +12.4 ps at FF in every mode, TNS 0 | sign-off slack |
+| ctrl 450 MHz, TCK 50 MHz, scan shift 100 MHz; all four modes close | 84 of 84 slack items pass (shift setup +757.4 ps at SS) | sign-off slack |
+| port budgets: symbol 445 ps, decoded output 500 ps, AXI4-Lite 1,220 ps | met, port register skew 8.3 ps (core, SS) | sign-off sdc, slack, clocks |
+| one pass over a depth-5 frame about 5,500 cycles | `pass_cycles` 4,483 | sign-off goals |
+| four-pass frame leaves within 24,000 cycles of its last symbol | `frame_latency_cycles` 17,401 | sign-off goals |
+| about 50,000 standard cells | 90,200 synthesized cells at three engines (1.8 times the estimate, within the locked 100,000 x 1.5); 102,181 placed | sign-off size, placement |
+| nine SRAM macros | 9 | sign-off macros |
+| SLVT at most 25% of cells | 2.1% of the routed cells | `make final-check` |
+| outline 1.6:1, 54% starting utilization | core 168.912 x 270.270 um (1.600:1), 53.7% with the frozen netlist | `make final-check`, sign-off placement |
+| north-east keep-out, 20% x 25%, no cells, no routing through M7 | no cell, placement blockage and M1-M7 routing blockage in the final DEF | `make final-check` |
+| symbol input west, decoded output east, AXI4-Lite and TAP south | as required (`doc/pin_order.rst`) | `make final-check` |
+| signals on M1-M7, M8 and M9 power only | signals on M2-M7, 0 nets above M7, 0 router violations, DRC and LVS pass | sign-off routing, drc, lvs |
+| static IR drop 3% per rail at 1.25 times the busy power (2.4% at the busy power), macro power as estimates | VDD 1.63%, VSS 2.24% (estimates: macros at the locked 5 and 3 mW) | sign-off ir |
+| power over the window in which every engine runs | 63.1 mW, `macro_power_mw` 39.1 mW (estimates) | sign-off power |
+| core-to-ctrl clock offset within the 30 ps the constraints allow | ctrl minus core +16.5 ps SS, +14.9 ps TT, +14.3 ps FF | `make skew-report` |
+| 16 scan chains balanced within one flop, lockup latches between clocks | chains of 1,077 to 1,078 flops; three lockup latches on the chain that crosses core, ctrl and TCK | `make final-check` |
+| scan shift through every chain on the routed netlist | flush of all 16 chains and one capture pass, every bit as predicted, none unknown | `make scan-sim` |
+| March C- BIST on every macro through the TAP, on the routed netlist | all nine pass bits from power-up on clean models; one stuck cell fails its macro alone | `make bist-sim` |
 | no control output unknown after reset, TCK stopped during `trst_n` | passes | `make xcheck` |
+| testbench on RTL and netlists, coverage, mutants | 12 runs pass on RTL, synthesized and final netlists from four starts; 99.7% lines, 99.3% branches; mutants 27/30 and 16/20 | sign-off bench, gatesim, coverage, mutants |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`) and integration notes (`doc/integration.rst`); the reference model and its cases; the full RTL at three engines; the testbench (twelve runs); the constraints of the four modes; synthesis, equivalence of the placed netlist with the RTL, and the flow through global placement with scan chains.
+Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`) and integration notes (`doc/integration.rst`); the reference model and its cases; the RTL, frozen at ad5362a; the testbench; the constraints of the four modes; synthesis, scan, floorplan, power grid, placement, clock trees, routing and GDS from committed scripts; the whole sign-off run (SIGNOFF PASS) with the project's own checks; the hand-off views (`make handoff`). `tb/pending` is empty and `signoff/pending` does not exist, since no check is open.
 
-Open (sign-off's own checks stand in `tb/pending` and `signoff/pending` once a whole run has shown their figures; both are empty today):
+Open and known weaknesses:
 
-- The whole sign-off run in every mode at SS, TT and FF, on the routed database: not made yet.
-- The netlist simulations (`make scan-sim`, `make bist-sim`): on the placed and on the routed netlist of run 04, the flush of every chain and one capture pass (every unloaded bit as predicted, none unknown), but the first BIST run after power-up reads every pass bit as unknown, because the collar's registers have no reset and synthesis dropped the guard that ignores their stale values (a second run passes, and flags the faulted macro). This is a listed miss that needs an RTL change.
-- Coverage to 90% of lines and branches, and the RTL freeze with the fixed outline.
+- `make signoff` has run step by step on one layout, not yet as one command from a clean checkout.
 - The cell count is 1.8 times the plan's estimate (run 01), and the RS decoder does not fit the channel between the east stores that the plan gave it (run 02).
-- Setup margin is thin: +27.4 ps at SS in sign-off (run 06).
-- The flow's final step deletes the routing obstructions, so the final DEF does not record the keep-out's M1-M7 blockage (nothing is routed there).
+- Margins are thin: setup +61.8 ps at SS, hold +12.4 ps at FF, VSS drop 2.24% of 2.4%. Power and IR rest on the locked macro estimates and the memories' typical-only timing views.
+- Mutant survivors that no bench run has shown at the ports are listed in `runs/r05_mutants.rst`. Coverage leaves out unreachable code with written reasons (`signoff/vrd.toml`), among it the RS controller's grant-wait paths and write-back state, which never run because RS starts only after every engine has finished.
+- The architecture page still says that `trst_n` is released through a TCK synchronizer; the specification and RTL follow the second review (direct release with TMS held at 1), and sign-off takes that crossing on its written reason.
+- The hand-off LEF blocks every layer over the whole block, M8 and M9 included, and the timing models cover func mode only (`doc/integration.rst`).
+- The ECO stage and an ECO's own sign-off configuration have not been needed and do not exist.
 
 ## Building
 
@@ -50,7 +56,11 @@ You need the installed tools named in `tools/README.rst` and the sign-off comman
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the reset check, the flow through global placement, the equivalence check, the early sign-off check and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the reset check, the flow through global placement, the equivalence check, the early sign-off check and the floorplan check |
+| `make signoff` | the layout from the committed scripts, the whole sign-off run, the reset check, the scan and BIST simulations and the floorplan check on the routed layout, the skew report and the hand-off views; it names every failed step |
+| `make layout` | synthesis, then the layout flow to the routed database, DEF, GDS and netlist in `build/flow/` (about five minutes) |
+| `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and the four modes' SDC of the routed layout in `build/handoff/` |
+| `make scan-sim`, `make bist-sim`, `make xcheck` | the scan and BIST simulations on the routed netlist, and the four-state reset check |
 | `make bench` | the testbench's runs in Verilator |
 | `make model` | the model's self-test, then the test cases in `tests/cases/` |
 | `make synth`, `make place` | synthesis, and the layout through global placement |

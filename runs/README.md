@@ -1,6 +1,6 @@
 # Runs
 
-One row per run that decided something. Figures are at the SS corner with the constraints' 5% derates and 33 ps setup uncertainty. Hold, overflow and DRC come from the clock tree and routing, from run 04 on. Figures are the flow's own except where the run names sign-off; no whole sign-off run has been made.
+One row per run that decided something. Figures are at the SS corner with the constraints' 5% derates and 33 ps setup uncertainty. Hold, overflow and DRC come from the clock tree and routing, from run 04 on. Figures are the flow's own except where the run names sign-off. Run 07 holds the whole sign-off runs.
 
 | run | commit | stage reached | setup WNS | TNS | hold | overflow | DRC | standard-cell area |
 |---|---|---|---|---|---|---|---|---|
@@ -12,3 +12,5 @@ One row per run that decided something. Figures are at the SS corner with the co
 | [06](r06_first_signoff_items.rst) sign-off items on the routed layout | d43a1cb (scripts) | routed, eight sign-off checks | +27.4 ps (sign-off) | 0 | +6.2 ps (sign-off) | 0 | 0 | 15,056 um2 cells |
 | [04](r04_first_route.rst) `make layout` from committed scripts | d43a1cb | GDS | +25.9 ps (flow) | 0 | | | 0 | |
 | CI run on a clean checkout, with the locked limits beside it | bf8085f | global placement | +78.5 ps func, +38.1 ps capture | 0 | | | | |
+| [07](r07_whole_signoff.rst) first whole sign-off run | a7930d2 (layout), 121b1b4 (RTL) | sign-off, all checks | -530.8 ps capture SS, +47.3 ps func (sign-off) | -85.9 ns capture SS | +9.7 ps (FF) | | 0 | 15,056 um2 cells |
+| [07](r07_whole_signoff.rst) second whole sign-off run: SIGNOFF PASS | 7590894 (layout), ad5362a (RTL), c3d508b (bench) | sign-off, all checks | +61.8 ps (SS, every mode) | 0 | +12.4 ps (FF) | 3 tracks | 0 | 15,072 um2 cells (53.7%) |
