@@ -66,4 +66,11 @@ Skew of the ctrl and TCK trees against the core mean, from ``flow/clock_skew.tcl
 
 Pictures: ``images/r07_routed.png`` and ``images/r07_congestion.png`` (``make -f tools/pnr.mk final-images``).
 
-Not run: ``make signoff`` as one command from a clean checkout. Its steps ran one by one on this layout, and the layout is the one that ``make layout`` builds at HEAD, since no RTL or layout script has changed since 7590894.
+``make signoff`` from a clean checkout
+   One command on a fresh clone of 3134845 with an empty build folder (``make signoff SIGNOFF_JOBS=10``, 55 minutes): the layout, then SIGNOFF PASS with 29 checks passed, ``record`` among them (all 19 figures equal to ``runs/signoff.csv``), then xcheck, scan-sim, bist-sim, final-check, skew-report and handoff::
+
+      SIGNOFF PASS vrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      signoff: 3038 s
+      7 passed, 0 failed
+
+   The layout flow repeats exactly at its pinned thread count, so the figures are those of the second run above.

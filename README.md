@@ -4,7 +4,7 @@ Veery-VRD is the Reed-Solomon-aided Viterbi redecoder of one downlink channel of
 
 ![Routed layout: symbol banks on the west, engines in the middle, the stores on the south-east, keep-out in the north-east](runs/images/r07_routed.png)
 
-The block gives **SIGNOFF PASS** in the second whole sign-off run of run 07 (`runs/r07_whole_signoff.rst`): every check of the sign-off command in all four modes at SS, TT and FF, on the layout that `make layout` builds at commit 7590894 from the RTL of ad5362a, with the testbench of c3d508b. The project's own checks pass on the same layout. Later commits change only documents, checks and CI, so the figures below hold for HEAD, but `make signoff` has not yet run as one command from a clean checkout.
+The block gives **SIGNOFF PASS** in the second whole sign-off run of run 07 (`runs/r07_whole_signoff.rst`): every check of the sign-off command in all four modes at SS, TT and FF, on the layout that `make layout` builds at commit 7590894 from the RTL of ad5362a, with the testbench of c3d508b. The project's own checks pass on the same layout. `make signoff` then ran as one command from a clean checkout of 3134845 (55 minutes at `SIGNOFF_JOBS=10`): SIGNOFF PASS with 29 checks passed, the record check among them (every figure equal to `runs/signoff.csv`), and all seven steps passed. Commits since then change only documents.
 
 RTL freeze: commit **ad5362a**. Every later RTL change needs a reason from a report, a review or a failing test, written in its commit. The outline is fixed at the freeze: core 168.912 x 270.270 um, die 173.232 x 274.590 um (47,568 um2), derived from the scan-inserted netlist at 54% utilization and 1.6:1 (`flow/config.mk`).
 
@@ -42,7 +42,6 @@ Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), rev
 
 Open and known weaknesses:
 
-- `make signoff` has run step by step on one layout, not yet as one command from a clean checkout.
 - The cell count is 1.8 times the plan's estimate (run 01), and the RS decoder does not fit the channel between the east stores that the plan gave it (run 02).
 - Margins are thin: setup +61.8 ps at SS, hold +12.4 ps at FF, VSS drop 2.24% of 2.4%. Power and IR rest on the locked macro estimates and the memories' typical-only timing views.
 - Mutant survivors that no bench run has shown at the ports are listed in `runs/r05_mutants.rst`. Coverage leaves out unreachable code with written reasons (`signoff/vrd.toml`), among it the RS controller's grant-wait paths and write-back state, which never run because RS starts only after every engine has finished.

@@ -14,3 +14,4 @@ One row per run that decided something. Figures are at the SS corner with the co
 | CI run on a clean checkout, with the locked limits beside it | bf8085f | global placement | +78.5 ps func, +38.1 ps capture | 0 | | | | |
 | [07](r07_whole_signoff.rst) first whole sign-off run | a7930d2 (layout), 121b1b4 (RTL) | sign-off, all checks | -530.8 ps capture SS, +47.3 ps func (sign-off) | -85.9 ns capture SS | +9.7 ps (FF) | | 0 | 15,056 um2 cells |
 | [07](r07_whole_signoff.rst) second whole sign-off run: SIGNOFF PASS | 7590894 (layout), ad5362a (RTL), c3d508b (bench) | sign-off, all checks | +61.8 ps (SS, every mode) | 0 | +12.4 ps (FF) | 3 tracks | 0 | 15,072 um2 cells (53.7%) |
+| [07](r07_whole_signoff.rst) `make signoff` from a clean checkout: SIGNOFF PASS, 7 of 7 steps | 3134845 | sign-off, all checks and the project's checks | +61.8 ps (SS) | 0 | +12.4 ps (FF) | 3 tracks | 0 | 15,072 um2 cells (53.7%) |
