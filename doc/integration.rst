@@ -72,4 +72,4 @@ The three SPEF files hold the same resistance and capacitance, because the platf
 
 The GDS refers to ``fakeram_256x128`` (6 instances) and ``fakeregfile_128x64`` (3) without a layout of their own. Your GDS merge must supply them.
 
-The mode SDCs read ``common.tcl`` from beside them and the sign-off command's port budget helper (``sdc.tcl`` in its installation), so keep the five files together. You check the files with ``sha256sum -c --ignore-missing MANIFEST`` in ``build/handoff/``.
+The mode SDCs read ``common.tcl`` from beside them and the sign-off command's port budget procedures (``sdc.tcl`` in its installation), so keep the five files together. You check the files with ``sha256sum -c --ignore-missing MANIFEST`` in ``build/handoff/``.
