@@ -3,7 +3,7 @@
 package vrd_pkg;
 
   // Size
-  parameter int NUM_ENGINES = 3;
+  parameter int NUM_ENGINES = 2;
   parameter int NUM_MACROS = 6 + NUM_ENGINES;
   parameter int MAX_DEPTH = 5;
 

@@ -100,11 +100,14 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Throughput at 3 engines and interleave depth 5
+# Throughput at two engines and interleave depth 5. The requirements give 5,500 and
+# 24,000 cycles at three engines and scale the Viterbi share with 3/E. That share is
+# the frame's 10,232 trellis steps over three engines, 3,410.7 cycles a pass, so two
+# engines add 1,705.3 cycles to each pass.
 [[goal]]
 figure = "bench_pass_cycles"
-max = 5500
+max = 7205
 
 [[goal]]
 figure = "bench_frame_latency_cycles"
-max = 24000
+max = 30821
