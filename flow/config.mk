@@ -25,12 +25,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Outline, fixed at RTL freeze. The floorplan hook derived it from the frozen netlist at 54%
-# utilization and 1.6:1, and now only reports the utilization that a netlist reaches in it.
+# Outline, fixed at the RTL freeze at two engines (9c1d0e3). The floorplan hook derived it from
+# that netlist, scan flops counted as their scan twins, at 54% utilization and 1.6:1, and now only
+# reports the utilization that a netlist reaches in it.
 export VRD_UTILIZATION = 54
 export VRD_ASPECT_RATIO = 1.6
-export VRD_CORE_WIDTH = 168.912
-export VRD_CORE_HEIGHT = 270.270
+export VRD_CORE_WIDTH = 156.924
+export VRD_CORE_HEIGHT = 251.100
 export VRD_CORE_MARGIN = 2.16
 export VRD_KEEPOUT_WIDTH = 0.20
 export VRD_KEEPOUT_HEIGHT = 0.25
@@ -45,6 +46,10 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+# Each engine's and the RS decoder's area holds its cells at the placement
+# density, and the RS decoder's leaves a gap to its west for other units
+export VRD_REGION_DENSITY = 0.6
+export VRD_UNIT_GAP = 14
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

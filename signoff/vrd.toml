@@ -120,83 +120,83 @@ reason = "trst_n resets the TAP controller, the instruction register and the BIS
 # They are copied here, so they must be generated again and copied whenever the outline moves.
 [power.sources]
 VDD = [
-  ["M9", 34.016, 30.895],
-  ["M9", 34.016, 34.095],
-  ["M9", 34.016, 37.295],
-  ["M9", 34.016, 40.495],
-  ["M9", 34.016, 43.695],
-  ["M9", 34.016, 130.895],
-  ["M9", 34.016, 134.095],
-  ["M9", 34.016, 137.295],
-  ["M9", 34.016, 140.495],
-  ["M9", 34.016, 143.695],
-  ["M9", 34.016, 230.895],
-  ["M9", 34.016, 234.095],
-  ["M9", 34.016, 237.295],
-  ["M9", 34.016, 240.495],
-  ["M9", 34.016, 243.695],
-  ["M9", 84.016, 80.895],
-  ["M9", 84.016, 84.095],
-  ["M9", 84.016, 87.295],
-  ["M9", 84.016, 90.495],
-  ["M9", 84.016, 93.695],
-  ["M9", 84.016, 180.895],
-  ["M9", 84.016, 184.095],
-  ["M9", 84.016, 187.295],
-  ["M9", 84.016, 190.495],
-  ["M9", 84.016, 193.695],
-  ["M9", 134.016, 30.895],
-  ["M9", 134.016, 34.095],
-  ["M9", 134.016, 37.295],
-  ["M9", 134.016, 40.495],
-  ["M9", 134.016, 43.695],
-  ["M9", 134.016, 130.895],
-  ["M9", 134.016, 134.095],
-  ["M9", 134.016, 137.295],
-  ["M9", 134.016, 140.495],
-  ["M9", 134.016, 143.695],
-  ["M9", 134.016, 230.895],
-  ["M9", 134.016, 234.095],
-  ["M9", 134.016, 237.295],
-  ["M9", 134.016, 240.495],
-  ["M9", 134.016, 243.695]
+  ["M9", 28.022, 21.310],
+  ["M9", 28.022, 24.510],
+  ["M9", 28.022, 27.710],
+  ["M9", 28.022, 30.910],
+  ["M9", 28.022, 34.110],
+  ["M9", 28.022, 121.310],
+  ["M9", 28.022, 124.510],
+  ["M9", 28.022, 127.710],
+  ["M9", 28.022, 130.910],
+  ["M9", 28.022, 134.110],
+  ["M9", 28.022, 221.310],
+  ["M9", 28.022, 224.510],
+  ["M9", 28.022, 227.710],
+  ["M9", 28.022, 230.910],
+  ["M9", 28.022, 234.110],
+  ["M9", 78.022, 71.310],
+  ["M9", 78.022, 74.510],
+  ["M9", 78.022, 77.710],
+  ["M9", 78.022, 80.910],
+  ["M9", 78.022, 84.110],
+  ["M9", 78.022, 171.310],
+  ["M9", 78.022, 174.510],
+  ["M9", 78.022, 177.710],
+  ["M9", 78.022, 180.910],
+  ["M9", 78.022, 184.110],
+  ["M9", 128.022, 21.310],
+  ["M9", 128.022, 24.510],
+  ["M9", 128.022, 27.710],
+  ["M9", 128.022, 30.910],
+  ["M9", 128.022, 34.110],
+  ["M9", 128.022, 121.310],
+  ["M9", 128.022, 124.510],
+  ["M9", 128.022, 127.710],
+  ["M9", 128.022, 130.910],
+  ["M9", 128.022, 134.110],
+  ["M9", 128.022, 221.310],
+  ["M9", 128.022, 224.510],
+  ["M9", 128.022, 227.710],
+  ["M9", 128.022, 230.910],
+  ["M9", 128.022, 234.110]
 ]
 VSS = [
-  ["M9", 39.216, 80.895],
-  ["M9", 39.216, 84.095],
-  ["M9", 39.216, 87.295],
-  ["M9", 39.216, 90.495],
-  ["M9", 39.216, 93.695],
-  ["M9", 39.216, 180.895],
-  ["M9", 39.216, 184.095],
-  ["M9", 39.216, 187.295],
-  ["M9", 39.216, 190.495],
-  ["M9", 39.216, 193.695],
-  ["M9", 89.216, 30.895],
-  ["M9", 89.216, 34.095],
-  ["M9", 89.216, 37.295],
-  ["M9", 89.216, 40.495],
-  ["M9", 89.216, 43.695],
-  ["M9", 89.216, 130.895],
-  ["M9", 89.216, 134.095],
-  ["M9", 89.216, 137.295],
-  ["M9", 89.216, 140.495],
-  ["M9", 89.216, 143.695],
-  ["M9", 89.216, 230.895],
-  ["M9", 89.216, 234.095],
-  ["M9", 89.216, 237.295],
-  ["M9", 89.216, 240.495],
-  ["M9", 89.216, 243.695],
-  ["M9", 139.216, 80.895],
-  ["M9", 139.216, 84.095],
-  ["M9", 139.216, 87.295],
-  ["M9", 139.216, 90.495],
-  ["M9", 139.216, 93.695],
-  ["M9", 139.216, 180.895],
-  ["M9", 139.216, 184.095],
-  ["M9", 139.216, 187.295],
-  ["M9", 139.216, 190.495],
-  ["M9", 139.216, 193.695]
+  ["M9", 33.222, 71.310],
+  ["M9", 33.222, 74.510],
+  ["M9", 33.222, 77.710],
+  ["M9", 33.222, 80.910],
+  ["M9", 33.222, 84.110],
+  ["M9", 33.222, 171.310],
+  ["M9", 33.222, 174.510],
+  ["M9", 33.222, 177.710],
+  ["M9", 33.222, 180.910],
+  ["M9", 33.222, 184.110],
+  ["M9", 83.222, 21.310],
+  ["M9", 83.222, 24.510],
+  ["M9", 83.222, 27.710],
+  ["M9", 83.222, 30.910],
+  ["M9", 83.222, 34.110],
+  ["M9", 83.222, 121.310],
+  ["M9", 83.222, 124.510],
+  ["M9", 83.222, 127.710],
+  ["M9", 83.222, 130.910],
+  ["M9", 83.222, 134.110],
+  ["M9", 83.222, 221.310],
+  ["M9", 83.222, 224.510],
+  ["M9", 83.222, 227.710],
+  ["M9", 83.222, 230.910],
+  ["M9", 83.222, 234.110],
+  ["M9", 133.222, 71.310],
+  ["M9", 133.222, 74.510],
+  ["M9", 133.222, 77.710],
+  ["M9", 133.222, 80.910],
+  ["M9", 133.222, 84.110],
+  ["M9", 133.222, 171.310],
+  ["M9", 133.222, 174.510],
+  ["M9", 133.222, 177.710],
+  ["M9", 133.222, 180.910],
+  ["M9", 133.222, 184.110]
 ]
 
 # Coverage exclusions
