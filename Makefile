@@ -88,6 +88,19 @@ final-check:
 skew-report:
 	cat $(BUILD)/flow/reports/asap7/vrd/base/6_clock_skew.rpt
 
+# Placement by unit, from the placed and the routed DEF
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+UNIT_MAP_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_LEF_DIR)/fakeram_256x128.lef $(KIT_LEF_DIR)/fakeregfile_128x64.lef
+
+unit-maps: | $(BUILD)
+	@mkdir -p $(BUILD)/images
+	python3 scripts/unit_map.py --def $(PLACED_DEF) --lef $(UNIT_MAP_LEFS) \
+	  --png $(BUILD)/images/units_placed.png --report $(BUILD)/images/units_placed.txt
+	python3 scripts/unit_map.py --def $(BUILD)/flow/final.def --lef $(UNIT_MAP_LEFS) \
+	  --png $(BUILD)/images/units_routed.png --report $(BUILD)/images/units_routed.txt
+
 signoff-quick: power-views
 	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
 
@@ -118,5 +131,5 @@ clean:
 
 FORCE:
 
-.PHONY: power-views synth equivalence bench model xcheck scan-sim bist-sim place early check-floorplan layout signoff \
+.PHONY: power-views synth equivalence bench model xcheck scan-sim bist-sim place unit-maps early check-floorplan layout signoff \
   signoff-run final-check skew-report signoff-quick handoff handoff-check-bad ci clean FORCE

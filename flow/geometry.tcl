@@ -90,6 +90,70 @@ proc vrd::east_stores_box {} {
   return [list [expr {$core_urx - 2 * $width - $channel}] $core_lly $core_urx [expr {$core_lly + $height}]]
 }
 
+# Area of the standard cells whose names match a pattern
+proc vrd::unit_area {pattern} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![vrd::is_macro $inst] && [regexp $pattern [vrd::plain [$inst getName]]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + [vrd::um [$master getWidth]] * [vrd::um [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+# Engine count from the engine instances of the netlist
+proc vrd::engine_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^g_engine\[(\d+)\]} [vrd::plain [$inst getName]] -> index]} {
+      set count [expr {max($count, $index + 1)}]
+    }
+  }
+  return $count
+}
+
+# Unit areas, each sized to hold its cells at the region density, and each
+# leaving room for the smaller units around it. Engine 0 takes the west of
+# the south, below the bank columns, where the bank channel opens, and
+# leaves the rest of the south to the registers, the TAP and BIST near their
+# pins. The other engines stack below the north edge between the bank
+# columns and the keep-out. The RS decoder stands above the mask store, west
+# of the store channel's mouth, so that it reaches the decoded-bit store
+# through the channel's arbitration. The column above the channel and the
+# decoded-bit store stays free for the arbitration, the pin builder and the
+# output stage on their way to the east pins, and a gap west of the RS
+# decoder for the pass controller.
+proc vrd::engine_boxes {} {
+  lassign [vrd::core_box] core_llx core_lly core_urx core_ury
+  lassign [vrd::keepout_box] keepout_llx keepout_lly
+  lassign [vrd::bank_columns_box] banks_llx banks_lly banks_urx banks_ury
+  set density $::env(VRD_REGION_DENSITY)
+  set engines [vrd::engine_count]
+  set area [vrd::unit_area {^g_engine\[0\][./]}]
+  set width [expr {$area / $density / ($banks_lly - $core_lly)}]
+  set boxes [list [list $core_llx $core_lly [expr {$core_llx + $width}] $banks_lly]]
+  set top $core_ury
+  for {set index 1} {$index < $engines} {incr index} {
+    set area [vrd::unit_area "^g_engine\\\[$index\\\]\[./\]"]
+    set height [expr {$area / $density / ($keepout_llx - $banks_urx)}]
+    lappend boxes [list $banks_urx [expr {$top - $height}] $keepout_llx $top]
+    set top [expr {$top - $height}]
+  }
+  return $boxes
+}
+
+proc vrd::rs_box {} {
+  lassign [vrd::core_box] core_llx core_lly core_urx core_ury
+  lassign [vrd::bank_columns_box] banks_llx banks_lly banks_urx banks_ury
+  lassign [vrd::east_stores_box] stores_llx stores_lly stores_urx stores_ury
+  lassign [vrd::master_size fakeram_256x128] ram_width ram_height
+  set llx [expr {$banks_urx + $::env(VRD_UNIT_GAP)}]
+  set urx [expr {$stores_llx + $ram_width}]
+  set height [expr {[vrd::unit_area {^u_rs[./]}] / $::env(VRD_REGION_DENSITY) / ($urx - $llx)}]
+  return [list $llx $stores_ury $urx [expr {$stores_ury + $height}]]
+}
+
 # Bump array: one array at the bump pitch centred on the die, VDD and VSS
 # alternating in both directions
 proc vrd::bumps {} {

@@ -91,17 +91,20 @@ lappend placements [vrd::place [lindex $mask_stores 0] "mask store" $stores_llx 
 lappend placements [vrd::place [lindex $decoded_stores 0] "decoded-bit store" \
   [expr {$core_urx - $ram_width}] $stores_lly R0]
 
-# Survivor memories: one per engine, engines stacked south to north. Each
-# stands against the back of the bank columns with its pins facing east
-# into its engine.
-set engines [llength $survivors]
-set height [expr {$core_ury - $core_lly}]
+# Survivor memories: each stands inside its engine's area with its pins
+# facing the engine's traceback. Engine 0's stands against the west edge of
+# the south area, and each other engine's against the back of the bank
+# columns, at the middle of its area.
+set boxes [vrd::engine_boxes]
+if {[llength $boxes] != [llength $survivors]} {
+  utl::error FLW 922 "[llength $boxes] engines in the netlist but [llength $survivors] survivor memories."
+}
 foreach entry $survivors {
   lassign $entry index name inst
-  set slot [lsearch -exact $survivors $entry]
-  set center [expr {$core_lly + ($slot + 0.5) * $height / $engines}]
-  set y [vrd::snap [expr {$center - $regfile_height / 2.0}] $core_lly $row_height]
-  lappend placements [vrd::place $inst "survivor memory" $banks_urx $y MY]
+  lassign [lindex $boxes $index] llx lly urx ury
+  set y [vrd::snap [expr {($lly + $ury - $regfile_height) / 2.0}] $core_lly $row_height]
+  set x [expr {$index == 0 ? $core_llx : $banks_urx}]
+  lappend placements [vrd::place $inst "survivor memory" $x $y MY]
 }
 
 set report [open $::env(REPORTS_DIR)/macro_placement.rpt w]

@@ -30,3 +30,11 @@ proc vrd::region {name pattern box} {
 lassign [vrd::master_size fakeram_256x128] ram_width ram_height
 vrd::region symbol_input {^u_sym_(in|store)[./]} \
   [list [expr {$banks_llx + $ram_width}] $banks_lly [expr {$banks_urx - $ram_width}] $banks_ury]
+
+# Each engine and the RS decoder in its own area
+set index 0
+foreach box [vrd::engine_boxes] {
+  vrd::region engine_$index "^g_engine\\\[$index\\\]\[./\]" $box
+  incr index
+}
+vrd::region rs {^u_rs[./]} [vrd::rs_box]
