@@ -116,7 +116,7 @@ for errors in (17, 24, 40):
 
 # Check the segment table
 sizes = [(s.end - s.start, s.last_step - s.first_step) for s in vrd_model.segments(5)]
-check("segments at depth 5", sizes == [(3456, 3504), (3456, 3552), (3320, 3368)], str(sizes))
+check("segments at depth 5", sizes == [(5120, 5168), (5112, 5160)], str(sizes))
 for depth in range(1, 6):
     for engines in (2, 3, 4):
         parts = vrd_model.segments(depth, engines)
@@ -140,8 +140,8 @@ for depth in (1, 2, 3, 4, 5):
           len(beats) == (223 * depth + 7) // 8 + 1 and beats[-2][1] == tkeep
           and beats[-1] == (result.status(7), 0xFF, 1, 1) and (beats[-1][0] >> 48) == 7)
 
-# Decode with two and four engines
-for engines in (2, 4):
+# Decode with three and four engines
+for engines in (3, 4):
     data = random_frame(rng, 5)
     _, _, c1, c2 = transmitter.encode(data, 5)
     q1, q2 = ccsds.Channel(c1, c2).quantized()

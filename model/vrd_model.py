@@ -6,7 +6,7 @@ import numpy as np
 
 import ccsds
 
-NUM_ENGINES = 3
+NUM_ENGINES = 2
 WARMUP_STEPS = 48
 TAIL_STEPS = 48
 BLOCK_BITS = 32
