@@ -10,6 +10,7 @@ module bist_tb;
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [31:0] IDCODE = 32'h1a5d_0001;
+  localparam int NUM_MACROS = vrd_pkg::NUM_MACROS;
 
   logic        core_clk = 1'b0;
   logic        ctrl_clk = 1'b0;
@@ -23,19 +24,6 @@ module bist_tb;
   logic        trst_n = 1'b0;
   logic        sym_ready;
   int          failures = 0;
-
-  // Macro instance paths, in the order of the pass bits
-  string       macro_path [9] = '{
-    "u_sym_store.g_bank[0].u_bank.u_macro",
-    "u_sym_store.g_bank[1].u_bank.u_macro",
-    "u_sym_store.g_bank[2].u_bank.u_macro",
-    "u_sym_store.g_bank[3].u_bank.u_macro",
-    "u_dec_store.u_macro.u_macro",
-    "u_mask_store.u_macro.u_macro",
-    "g_engine[0].u_engine.u_traceback.u_survivor.u_macro",
-    "g_engine[1].u_engine.u_traceback.u_survivor.u_macro",
-    "g_engine[2].u_engine.u_traceback.u_survivor.u_macro"
-  };
 
   vrd dut (
     .core_clk          (core_clk),
@@ -93,6 +81,20 @@ module bist_tb;
     end
   end
 
+  // Instance path of macro m, in the order of the pass bits
+  function automatic string macro_path(input int m);
+    if (m < 4) begin
+      return $sformatf("u_sym_store.g_bank[%0d].u_bank.u_macro", m);
+    end
+    if (m == 4) begin
+      return "u_dec_store.u_macro.u_macro";
+    end
+    if (m == 5) begin
+      return "u_mask_store.u_macro.u_macro";
+    end
+    return $sformatf("g_engine[%0d].u_engine.u_traceback.u_survivor.u_macro", m - 6);
+  endfunction
+
   task automatic fail(input string message);
     failures++;
     $display("BIST FAIL: %s", message);
@@ -146,7 +148,7 @@ module bist_tb;
   endtask
 
   // Request a run through BIST_CTRL, poll BIST_STATUS until done, and check the answer
-  task automatic run_bist(input int run, input logic [8:0] expected_pass);
+  task automatic run_bist(input int run, input logic [NUM_MACROS-1:0] expected_pass);
     logic [3:0] ir_captured;
     logic [31:0] captured;
     logic [10:0] status;
@@ -180,16 +182,23 @@ module bist_tb;
                      longint'($realtime) - start_ns));
       return;
     end
-    $display("bist_tb: run %0d BIST_STATUS %011b after %0d polls, %0d ns: accepted %b, done %b, pass %09b",
-             run, status, polls, longint'($realtime) - start_ns, status[0], status[1], status[10:2]);
+    $display("bist_tb: run %0d BIST_STATUS %011b after %0d polls, %0d ns: accepted %b, done %b, pass %b",
+             run, status, polls, longint'($realtime) - start_ns, status[0], status[1], status[2 +: NUM_MACROS]);
 
     if (status[0] !== 1'b1) begin
       fail($sformatf("run %0d: the request was not accepted", run));
     end
-    for (int m = 0; m < 9; m++) begin
+    for (int m = 0; m < NUM_MACROS; m++) begin
       if (status[2 + m] !== expected_pass[m]) begin
-        fail($sformatf("run %0d: macro %0d (%s) pass bit %b, expected %b", run, m, macro_path[m], status[2 + m],
+        fail($sformatf("run %0d: macro %0d (%s) pass bit %b, expected %b", run, m, macro_path(m), status[2 + m],
                        expected_pass[m]));
+      end
+    end
+    // Check that the pass bits of absent macros read 0
+    for (int m = NUM_MACROS; m < 9; m++) begin
+      if (status[2 + m] !== 1'b0) begin
+        fail($sformatf("run %0d: pass bit %0d reads %b, expected 0 because there is no macro %0d", run, m,
+                       status[2 + m], m));
       end
     end
     tap_idle(4);
@@ -197,7 +206,8 @@ module bist_tb;
 
   initial begin
     string fault;
-    logic [8:0] expected_pass;
+    string path;
+    logic [NUM_MACROS-1:0] expected_pass;
     logic [31:0] captured;
     logic ignored;
     int faulted;
@@ -206,9 +216,10 @@ module bist_tb;
     expected_pass = '1;
     faulted = 0;
     if ($value$plusargs("sram_fault=%s", fault)) begin
-      for (int m = 0; m < 9; m++) begin
-        for (int i = 0; i + fault.len() <= macro_path[m].len(); i++) begin
-          if (macro_path[m].substr(i, i + fault.len() - 1) == fault) begin
+      for (int m = 0; m < NUM_MACROS; m++) begin
+        path = macro_path(m);
+        for (int i = 0; i + fault.len() <= path.len(); i++) begin
+          if (path.substr(i, i + fault.len() - 1) == fault) begin
             expected_pass[m] = 1'b0;
           end
         end
@@ -217,9 +228,9 @@ module bist_tb;
       if (faulted == 0) begin
         $fatal(1, "BIST FAIL: +sram_fault=%s names no macro", fault);
       end
-      $display("bist_tb: stuck cell in %0d macro(s), expected pass bits %09b", faulted, expected_pass);
+      $display("bist_tb: stuck cell in %0d macro(s), expected pass bits %b", faulted, expected_pass);
     end else begin
-      $display("bist_tb: clean memory models, expected pass bits %09b", expected_pass);
+      $display("bist_tb: clean memory models, %0d macros, expected pass bits %b", NUM_MACROS, expected_pass);
     end
 
     // Reset every domain, with TMS high while trst_n is released

@@ -43,10 +43,11 @@ module vrd_tb;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [31:0] IDCODE_VALUE = 32'h1A5D_0001;
-  // The netlist has no package, so the engine count is the specification's E = 3
-  localparam int NUM_ENGINES = 3;
-  localparam int NUM_MACROS = 6 + NUM_ENGINES;
-  localparam logic [8:0] PASS_ALL = 9'((1 << NUM_MACROS) - 1);
+
+  // Engine and macro counts
+  localparam int NUM_ENGINES = vrd_pkg::NUM_ENGINES;
+  localparam int NUM_MACROS = vrd_pkg::NUM_MACROS;
+  localparam logic [NUM_MACROS-1:0] PASS_ALL = '1;
 
   // Clock settings
   localparam real TCK_HALF_NS = 10.0;
@@ -1250,6 +1251,19 @@ module vrd_tb;
     tap_scan(TAP_SCAN_DR, 1, 32'h1, unused);
   endtask
 
+  // Instance path of macro m, in the order of the BIST pass bits
+  function automatic string macro_path(input int m);
+    if (m < 4) return $sformatf("u_sym_store.g_bank[%0d].u_bank.u_macro", m);
+    if (m == 4) return "u_dec_store.u_macro.u_macro";
+    if (m == 5) return "u_mask_store.u_macro.u_macro";
+    return $sformatf("g_engine[%0d].u_engine.u_traceback.u_survivor.u_macro", m - 6);
+  endfunction
+
+  // BIST_STATUS of an accepted run; the pass bits of absent macros read 0
+  function automatic logic [10:0] bist_answer(input logic [NUM_MACROS-1:0] pass);
+    return 11'({pass, 2'b11});
+  endfunction
+
   task automatic bist_status(output logic [10:0] status);
     logic [31:0] value;
     tap_select(IR_BIST_STATUS);
@@ -1408,9 +1422,12 @@ module vrd_tb;
     progress($sformatf("worst latency on frame %0d", worst_entry));
     $display("FIGURE frame_latency_cycles %0d", worst_latency);
 
-    // Every engine runs for at least the shortest segment's steps (3,376 at depth 5) after a pass
-    // starts, so the window from 200 to 3,000 cycles after the first pass start of the first
-    // four-pass frame that follows another lies inside that pass with all engines busy.
+    // Every engine runs for at least the shortest segment's steps after a pass starts (5,160 at
+    // depth 5 and two engines), so the window from 200 to 3,000 cycles after the first pass start
+    // of the first four-pass frame that follows another lies inside that pass with all engines busy.
+    // At four engines the last segment takes only 2,600 steps, so the window is checked against it.
+    if (128 * (80 / NUM_ENGINES) - 8 + vrd_pkg::WARMUP_STEPS < 3000)
+      fail($sformatf("the busy window reaches past the shortest segment at %0d engines", NUM_ENGINES));
     from_ns = entry_last_accept_ns[window_entry] + 200.0 * period_ns;
     to_ns = entry_last_accept_ns[window_entry] + 3000.0 * period_ns;
     progress($sformatf("busy window on frame %0d, first pass from core cycle %0d", window_entry, entry_last_accept[window_entry]));
@@ -1451,7 +1468,7 @@ module vrd_tb;
   task automatic run_depths();
     logic [31:0] value;
     longint gap_end;
-    watchdog_cycles = 160000;
+    watchdog_cycles = 240000;
     load_case("depths");
     queue_case();
     release_core_with_traffic();
@@ -1467,7 +1484,7 @@ module vrd_tb;
     if (value[3:0] != 4'b0) error($sformatf("STATUS reads %0h after the idle gap", value));
     check_counters("depths after the idle gap");
 
-    // Send depth-4 frames whose later passes start engine 2's warm-up on stale mask words
+    // Send depth-4 frames whose later passes start the last engine's warm-up on stale mask words
     load_case("carryover");
     queue_case();
     wait_output_drained(80000, "the carryover frames");
@@ -1485,7 +1502,7 @@ module vrd_tb;
       queue_frame(2, 1'b1, frame_limit[2]);
       entry_delay[entry_count - 1] = delay;
     end
-    wait_output_drained(90000, "the phase sweep");
+    wait_output_drained(100000, "the phase sweep");
     check_counters("phase sweep");
   endtask
 
@@ -1717,7 +1734,7 @@ module vrd_tb;
     // A new request after the TAP reset runs normally
     bist_request();
     bist_wait_answer(8000, status);
-    if (status != {PASS_ALL, 2'b11}) error($sformatf("BIST after TAP reset: status %03h, expected %03h", status, {PASS_ALL, 2'b11}));
+    if (status != bist_answer(PASS_ALL)) error($sformatf("BIST after TAP reset: status %03h, expected %03h", status, bist_answer(PASS_ALL)));
     queue_frame(0, 1'b1, frame_limit[0]);
     wait_idle(20000, "the frame after BIST");
     check_counters("after TAP reset");
@@ -1954,7 +1971,7 @@ module vrd_tb;
       check_deadline(deadline, "the end of the BIST run");
     end
     bist_wait_answer(4000, status);
-    if (status != {PASS_ALL, 2'b11}) error($sformatf("BIST when idle: status %03h, expected %03h", status, {PASS_ALL, 2'b11}));
+    if (status != bist_answer(PASS_ALL)) error($sformatf("BIST when idle: status %03h, expected %03h", status, bist_answer(PASS_ALL)));
     progress($sformatf("BIST_ACTIVE read high from core cycle %0d to %0d, offered frame accepted at %0d",
                        first_active_cycle, last_active_cycle, entry_first_accept[e]));
 
@@ -1996,7 +2013,7 @@ module vrd_tb;
     bist_request();
     bist_wait_answer(8000, status);
     run_cycles = core_cycle - run_start;
-    if (status != {PASS_ALL, 2'b11}) error($sformatf("BIST after core reset: status %03h", status));
+    if (status != bist_answer(PASS_ALL)) error($sformatf("BIST after core reset: status %03h", status));
 
     // Make a second request while the first runs; it waits, and the status stays zero until its own answer
     progress("two BIST requests back to back");
@@ -2004,7 +2021,7 @@ module vrd_tb;
     bist_request();
     bist_request();
     bist_wait_answer(16000, status);
-    if (status != {PASS_ALL, 2'b11}) error($sformatf("second of two BIST requests: status %03h", status));
+    if (status != bist_answer(PASS_ALL)) error($sformatf("second of two BIST requests: status %03h", status));
     progress($sformatf("one BIST request took %0d cycles to its answer, two took %0d", run_cycles, core_cycle - run_start));
     if (core_cycle - run_start < run_cycles + run_cycles / 2) error("BIST_STATUS showed the first answer to the second request");
     queue_frame(4, 1'b1, frame_limit[4]);
@@ -2034,7 +2051,7 @@ module vrd_tb;
       if (status == 11'b10) begin
         refusals = refusals + 1;
       end
-      else if (status == {PASS_ALL, 2'b11}) begin
+      else if (status == bist_answer(PASS_ALL)) begin
         accepted_offset = offset;
         if (entry_first_accept[e] >= 0 && entry_first_accept[e] < release_cycle + 2000)
           error($sformatf("first beat taken at core cycle %0d during the BIST run claimed at about %0d",
@@ -2056,25 +2073,22 @@ module vrd_tb;
     tap_walk(600);
   endtask
 
-  // BIST with one macro model faulted by +sram_fault
+  // BIST with the macro models that +sram_fault names faulted
   task automatic run_bist_fault();
     logic [10:0] status;
     string fault;
-    logic [8:0] failing;
-    logic [8:0] expected_pass;
+    logic [NUM_MACROS-1:0] expected_pass;
 
     watchdog_cycles = 40000;
     fault = "";
     if (!$value$plusargs("sram_fault=%s", fault)) fail("bist_fault needs +sram_fault=TEXT");
 
-    // Name the macros that the text selects: banks 0 to 3, decoded-bit store 4, mask store 5
-    failing = '0;
-    if (text_contains(fault, "u_sym_store")) failing = failing | 9'h00F;
-    if (text_contains(fault, "u_dec_store")) failing = failing | 9'h010;
-    if (text_contains(fault, "u_mask_store")) failing = failing | 9'h020;
-    void'($value$plusargs("fault_macros=%h", failing));
-    if (failing == '0) fail($sformatf("no macro known for +sram_fault=%s; give +fault_macros=MASK", fault));
-    expected_pass = PASS_ALL & ~failing;
+    // Fail every macro whose instance path holds the text, as the macro models do
+    expected_pass = PASS_ALL;
+    for (int m = 0; m < NUM_MACROS; m++) begin
+      if (text_contains(macro_path(m), fault)) expected_pass[m] = 1'b0;
+    end
+    if (expected_pass == PASS_ALL) fail($sformatf("+sram_fault=%s names none of the %0d macros", fault, NUM_MACROS));
     progress($sformatf("fault in %s, expected pass bits %03h", fault, expected_pass));
 
     load_case("short");
@@ -2082,9 +2096,8 @@ module vrd_tb;
     wait_status_idle(200);
     bist_request();
     bist_wait_answer(8000, status);
-    if (status[1:0] != 2'b11) error($sformatf("BIST with a fault: status %03h, expected accepted and done", status));
-    if (status[10:2] != expected_pass)
-      error($sformatf("BIST with a fault in %s: pass bits %03h, expected %03h", fault, status[10:2], expected_pass));
+    if (status != bist_answer(expected_pass))
+      error($sformatf("BIST with a fault in %s: status %03h, expected %03h", fault, status, bist_answer(expected_pass)));
     progress($sformatf("BIST_STATUS %03h", status));
   endtask
 

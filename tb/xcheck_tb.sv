@@ -41,7 +41,7 @@ module xcheck_tb;
   localparam int BIST_POLL_LIMIT = 200;
   localparam int BIST_POLL_GAP = 20;
 
-  localparam int NUM_MACROS = 6 + vrd_pkg::NUM_ENGINES;
+  localparam int NUM_MACROS = vrd_pkg::NUM_MACROS;
   localparam int REPORT_LIMIT = 40;
   localparam real RUN_LIMIT_NS = 200_000.0;
 
