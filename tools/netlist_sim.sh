@@ -68,6 +68,11 @@ for model in "${macro_models[@]}"; do
   [ -f "$model" ] || fail "macro model $model is missing"
 done
 
+# Compile the package with the benches, which take the engine and macro counts from it,
+# because a netlist carries no package
+package=rtl/vrd_pkg.sv
+[ -f "$package" ] || fail "package $package is missing"
+
 # Take the routed layout when there is one, else the placed one
 if [ -z "$netlist" ] && [ -z "$def" ]; then
   if [ -f build/flow/final.def ]; then
@@ -153,7 +158,7 @@ run_bench() {
   for model in "${cell_models[@]}"; do
     options+=(-v "$model")
   done
-  timeout "$time_limit_s" poppy sim "${options[@]}" "${macro_models[@]}" "$sim_netlist" "tb/${bench}_tb.sv" "$@" \
+  timeout "$time_limit_s" poppy sim "${options[@]}" "${macro_models[@]}" "$sim_netlist" "$package" "tb/${bench}_tb.sv" "$@" \
     > "$log" 2>&1
   local status=$?
   grep -E '^(scan_tb:|bist_tb:|SCAN|BIST|FATAL)|stuck at' "$log" | sed 's/^/    /'
