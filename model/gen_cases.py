@@ -279,10 +279,12 @@ def case_clusters():
     return case
 
 
-# At depth 4 the frame ends on a mask-word boundary, so the last mask word that engine 2 reads in
-# one pass is full of pins, and its warm-up in the next pass starts 16 bits into a mask word and
-# runs to the segment start. Pins of codewords 2 and 3 from pass 1 and an open codeword 0 in pass 2
-# put stale pins there right before bits that the engine decodes unpinned.
+# At depth 4 the frame ends on a mask-word boundary, so the last mask word that the last engine
+# reads in one pass is full of pins, and its warm-up in the next pass starts 16 bits into a mask
+# word and runs to the segment start. Segments start on 128-bit words, so at any engine count the
+# warm-up covers bytes of codewords 2, 3, 0, 1, 2 and 3 and the segment starts on codeword 0. Pins
+# of codewords 2 and 3 from pass 1 and an open codeword 0 in pass 2 put stale pins there right
+# before bits that the engine decodes unpinned.
 def opens_codeword0_late(result, pairs):
     first = result.records[0].results
     return (result.passes >= 2 and all(result.corrected) and first[2].ok and first[3].ok
