@@ -11,7 +11,9 @@ Parameters
 ======================  ===========  ==============================================================
 name                    value        meaning
 ======================  ===========  ==============================================================
-``NUM_ENGINES`` (E)     3            Viterbi engines, 2 to 4, set from the first synthesis
+``NUM_ENGINES`` (E)     2            Viterbi engines, 2 to 4, set from the first synthesis
+macros                  6 + E = 8    four soft-symbol banks, decoded-bit store, mask store, and
+                                     one survivor memory per engine
 I                       1 to 5       interleave depth, taken per frame from the ``CTRL`` register
 N                       32 + 2040·I  bits (and soft symbol pairs) in a frame, 10,232 at I = 5
 L                       ceil(N/128)  128-bit words of decoded bits in a frame, 80 at I = 5
@@ -22,6 +24,11 @@ S                       2            trace-forward pointer sets per engine
 P                       128          branch penalty for disagreeing with a pinned bit
 metric width            11 bits      modulo path metrics
 ======================  ===========  ==============================================================
+
+Engine count
+------------
+
+The requirements estimate the block at about 50,000 standard cells and take the number of engines from the first synthesis, between 2 and 4. The first synthesis of the complete RTL (run 01) gave 70,461 cells at two engines, 89,478 at three and 108,615 at four. Two engines come nearest the estimate, so E = 2, and the block has eight macros: six 256 x 128 and two 128 x 64. The planned size is corrected to about 70,000 cells and eight macros. Nothing was cut from the design or added to it to move the count, which stays 1.4 times the estimate.
 
 The code
 --------
@@ -104,16 +111,31 @@ Pinned bits
    Bit t is pinned for t < 32 to the sync marker, in every pass, and the mask's flags for those bits are ignored. In passes after the first, bit t ≥ 32 is pinned when its known flag in the mask store is set, to its known value. The engine writes the known value of every pinned bit into the decoded-bit store, whatever the traceback gives. With P = 128 the traceback never contradicts a pin, so this forcing does not change the output of any frame at the top level. It is there for safety, and it is shown working only in a unit test with a smaller penalty.
 
 Segments
-   A pass splits the L words of a frame into E segments in order, segment e taking L div E words, one more for e < L mod E (27, 27 and 26 at I = 5 and E = 3). Segment e outputs frame bits from start(e) = 128 x (its first word) to end(e) = min(128 x (its last word + 1), N). Engine e runs trellis steps from t0(e) to t1(e): t0 = 0 for segment 0 and start(e) - W otherwise; t1 = N for the last segment and end(e) + T otherwise. It starts from equal (zero) metrics at t0. No engine reads a pair at or beyond N.
+   A pass splits the L words of a frame into E segments in order, segment e taking L div E words, one more for e < L mod E (40 and 40 at I = 5). Segment e outputs frame bits from start(e) = 128 x (its first word) to end(e) = min(128 x (its last word + 1), N). Engine e runs trellis steps from t0(e) to t1(e): t0 = 0 for segment 0 and start(e) - W otherwise; t1 = N for the last segment and end(e) + T otherwise. It starts from equal (zero) metrics at t0. No engine reads a pair at or beyond N. At two engines the segments are:
+
+   =====  ======  ======  ========  ======  ======  =======  ====  ======  ======  ======
+   I      N       e       words     start   end     warm-up  tail  t0      t1      steps
+   =====  ======  ======  ========  ======  ======  =======  ====  ======  ======  ======
+   1      2,072   0       0 to 8    0       1,152   0        48    0       1,200   1,200
+   1      2,072   1       9 to 16   1,152   2,072   48       0     1,104   2,072   968
+   2      4,112   0       0 to 16   0       2,176   0        48    0       2,224   2,224
+   2      4,112   1       17 to 32  2,176   4,112   48       0     2,128   4,112   1,984
+   3      6,152   0       0 to 24   0       3,200   0        48    0       3,248   3,248
+   3      6,152   1       25 to 48  3,200   6,152   48       0     3,152   6,152   3,000
+   4      8,192   0       0 to 31   0       4,096   0        48    0       4,144   4,144
+   4      8,192   1       32 to 63  4,096   8,192   48       0     4,048   8,192   4,144
+   5      10,232  0       0 to 39   0       5,120   0        48    0       5,168   5,168
+   5      10,232  1       40 to 79  5,120   10,232  48       0     5,072   10,232  5,160
+   =====  ======  ======  ========  ======  ======  =======  ====  ======  ======  ======
 
 Traceback
    Output bits come in blocks of B = 32. Block j of a segment covers bits [start + 32j, min(start + 32(j + 1), end)). A block that ends before bit u (u is one past its last bit) is decoded by tracing back from time τ = min(u + T, t1) to the block's first bit, starting from the state with the smallest path metric at τ (the lowest-numbered one on a tie). The engine finds that start state with S = 2 trace-forward pointer sets, each a 64 x 6-bit map from a state at the current step to the state it passed at the block end u, and reads the block's decisions from its own 128 x 64 survivor memory, one per cycle, so that decoded bits leave at one bit per cycle. Decisions of step t are stored at address t mod 128. The memory holds 2B + T = 112 steps plus 16 of pipeline slack. The two pointer sets take 768 flip-flops per engine. In the last segment up to three blocks share τ = t1, and the one that ends at t1 starts from the best state directly, so two pointer sets suffice. If the decoded-bit store does not grant a finished word before the next one is complete, the trellis waits, so a slow grant costs time and never data.
 
 Choice of T, B and W
-   The model compares this traceback with an unbounded one (the whole frame traced back from the best final state) over 160 random depth-5 frames at each of three channel bit error rates. At 2.0% and 5.7% both made the same errors (none and 96 bits), and at 7.9% the block traceback made 0.9% more (1,609 against 1,594 bits). T = W = 48, about seven constraint lengths, therefore costs nothing measurable at the operating point. The study and its figures are in the model's record (``model/README.rst``).
+   The model compares this traceback with an unbounded one (the whole frame traced back from the best final state) over 160 random depth-5 frames at each of three channel bit error rates, with two engines. Three engines gave the same counts. At 2.0% and 5.7% both made the same errors (none and 96 bits), and at 7.9% the block traceback made 0.9% more (1,609 against 1,594 bits). T = W = 48, about seven constraint lengths, therefore costs nothing measurable at the operating point. The study and its figures are in the model's record (``model/README.rst``).
 
 Cycle count
-   An engine takes t1 - t0 steps plus about 100 cycles of prefetch, pipeline and final traceback. At I = 5 and E = 3 the longest segment takes W + 3,456 + T = 3,552 steps.
+   An engine takes t1 - t0 steps plus about 100 cycles of prefetch, pipeline and final traceback. At I = 5 engine 0 takes the most, 5,120 + T = 5,168 steps, and engine 1 takes W + 5,112 = 5,160.
 
 RS decoder
 ----------
@@ -140,17 +162,19 @@ Between passes the pin builder writes mask words 0 to 2L - 1 of the frame. Bit t
 Pass and latency budget
 -----------------------
 
+The requirements give one pass over a depth-5 frame as about 5,500 cycles and the last output beat of a four-pass frame as within 24,000 cycles of its last symbol, both at three engines, and scale their Viterbi share with 3/E. That share is taken as the frame's 10,232 trellis steps over three engines, 3,410.7 cycles, without word alignment, warm-up, tail or pipeline, which gives the strictest scaled target. Two engines add 3,410.7 x (3/2 - 1) = 1,705.3 cycles to every pass, so a pass must take at most 5,500 + 1,705 = 7,205 cycles and a four-pass frame at most 24,000 + 4 x 1,705.3 = 30,821.
+
 =======================================================  ================
-step at I = 5, E = 3                                     cycles
+step at I = 5, E = 2                                     cycles
 =======================================================  ================
-Viterbi, 3,552 steps and about 100 of pipeline           3,700 or less
+Viterbi, 5,168 steps and about 100 of pipeline           5,400 or less
 RS                                                       1,600 or less
 pass start and end                                       200 or less
-one pass                                                 5,500 or less
-four passes, three mask builds and 141 output beats      24,000 or less
+one pass                                                 7,205 or less
+four passes, three mask builds and 141 output beats      30,821 or less
 =======================================================  ================
 
-The workload test measures ``pass_cycles`` (the first pass over a depth-5 frame with 16 symbol errors in each codeword, from pass start to the end of RS) and ``frame_latency_cycles`` (a four-pass frame that directly follows another four-pass frame at full input rate, from the acceptance of its last symbol to its last output beat, with the output always ready).
+The workload test measures ``pass_cycles`` (the first pass over a depth-5 frame with 16 symbol errors in each codeword, from pass start to the end of RS) and ``frame_latency_cycles`` (a four-pass frame that directly follows another four-pass frame at full input rate, from the acceptance of its last symbol to its last output beat, with the output always ready). At two engines the bench measured 6,138 and 24,013 cycles (run 08).
 
 Registers
 ---------
@@ -167,7 +191,7 @@ instruction    code      data register
 =============  ========  ==========================================================================
 IDCODE         0001      32 bits, ``1A5D0001`` (hex); selected after reset
 BIST_CTRL      1000      1 bit: an Update-DR with 1 makes a new BIST request
-BIST_STATUS    1001      11 bits: bit 0 accepted, bit 1 done, bits 10:2 pass of macro 0 to 8
+BIST_STATUS    1001      11 bits: bit 0 accepted, bit 1 done, bits 9:2 pass of macro 0 to 7, bit 10 zero
 BYPASS         1111      1 bit; every other code selects it too
 =============  ========  ==========================================================================
 
@@ -175,7 +199,7 @@ BYPASS         1111      1 bit; every other code selects it too
 
 A BIST request is a four-phase handshake. The TAP raises ``req``. The core answers by raising ``ack`` with its result held stable, the TAP takes the result and lowers ``req``, and the core lowers ``ack``. The core starts a run only on a rising edge of ``req`` seen after its own reset and only when it is idle: both soft-symbol slots empty, no frame being received, no pass running, no frame queued or being sent. Otherwise it refuses, and answers at once with accepted 0 and done 1. A run takes about 2,600 cycles. A request made while one is outstanding waits and is sent after it. From the Update-DR of a request until its answer, BIST_STATUS reads all zero, so a status can never belong to an earlier run.
 
-During a run, ``s_axis_sym_tready`` is low and the BIST-active register (``bist_active`` in ``vrd_mbist_ctrl``) owns every macro port while ``test_mode`` is low. With ``test_mode`` high every macro keeps its functional ports, so a run then writes nothing and every macro fails. March C- runs on all nine macros in parallel: ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0), with all-zero and all-one words. The 128-word memories take part only in steps whose address is below 128. Macro numbers are 0 to 3 for the soft-symbol banks, 4 for the decoded-bit store, 5 for the mask store, and 6 to 8 for the survivor memories of engines 0 to 2. After a run both slots and both halves are empty, and the mask is ignored by the next frame's first pass.
+During a run, ``s_axis_sym_tready`` is low and the BIST-active register (``bist_active`` in ``vrd_mbist_ctrl``) owns every macro port while ``test_mode`` is low. With ``test_mode`` high every macro keeps its functional ports, so a run then writes nothing and every macro fails. March C- runs on all eight macros in parallel: ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0), with all-zero and all-one words. The 128-word memories take part only in steps whose address is below 128. Macro numbers are 0 to 3 for the soft-symbol banks, 4 for the decoded-bit store, 5 for the mask store, and 6 and 7 for the survivor memories of engines 0 and 1. Pass bit 10 belongs to no macro at two engines and reads 0, as it would for a failing macro. After a run both slots and both halves are empty, and the mask is ignored by the next frame's first pass.
 
 Resets
 ------
