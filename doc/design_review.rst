@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, by reading, and its change from three engines to two was reviewed once more in the same way, which found no high-severity fault (rows DR-18 to DR-21). Each row below is a failing case that held for the plan, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``), and runs by their record in ``runs/``. Rows that name run 10, the sign-off of the two-engine layout, take their results from its record.
+The plan was reviewed twice against the requirements, by reading, and its change from three engines to two was reviewed once more in the same way, which found no high-severity fault (rows DR-18 to DR-21). Each row below is a failing case that held for the plan, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``), and runs by their record in ``runs/``. Rows that name run 12, the sign-off of the two-engine layout, take their results from its record.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ The plan was reviewed twice against the requirements, by reading, and its change
      - The kit's fakeram model ORs writes, so March C- fails on fault-free memories in the project's own netlist simulation.
      - medium
      - The project's own models of both macros, with plain writes and a fault option, are named in the sign-off configuration.
-     - ``test=bist`` (clean and faulty memory), ``make bist-sim`` (all eight pass bits on clean models from power-up, one macro failing with one stuck cell) on the synthesized two-engine netlist in run 08, and on the routed one in run 10 (two-engine sign-off)
+     - ``test=bist`` (clean and faulty memory), ``make bist-sim`` (all eight pass bits on clean models from power-up, one macro failing with one stuck cell) on the synthesized two-engine netlist in run 08, and on the routed one in run 12 (two-engine sign-off)
    * - DR-11
      - The mbist SDC held BIST select on module pins, which the flat layout does not have.
      - medium
@@ -71,37 +71,37 @@ The plan was reviewed twice against the requirements, by reading, and its change
      - Power averaged over a whole four-pass run includes idle engines, at the typical corner.
      - medium
      - Power and IR are taken in func mode at SS over the window in which every engine runs.
-     - Sign-off power and ir checks over the busy window of ``test=workload`` at SS in func mode, run 10 (two-engine sign-off)
+     - Sign-off power and ir checks over the busy window of ``test=workload`` at SS in func mode, run 12 (two-engine sign-off)
    * - DR-13
      - The macros' Liberty clock energy is added to the locked macro power, so the eight macros count 60 mW instead of 36 mW (68 mW instead of 39 mW for the nine of three engines).
      - medium
      - Run-time copies of the macro views without power groups for the power run.
-     - Sign-off power: ``macro_power_mw`` 36 mW, run 10 (two-engine sign-off); 39.1 mW at three engines in run 07
+     - Sign-off power: ``macro_power_mw`` 36 mW, run 12 (two-engine sign-off); 39.1 mW at three engines in run 07
    * - DR-14
      - The bank area draws about 2.5 W/mm2 and the grid is weakest over the ACS logic, so the drop scales to about 4%.
      - medium
      - M5 and M6 straps across the whole core, M7 straps reserved before routing, M8 and M9 on the bump grid, bumps modelled as pads.
-     - Sign-off ir against the limit of 2.4%, run 10 (two-engine sign-off); 1.63% on VDD and 2.24% on VSS at three engines in run 07
+     - Sign-off ir against the limit of 2.4%, run 12 (two-engine sign-off); 1.63% on VDD and 2.24% on VSS at three engines in run 07
    * - DR-15
      - Separate clock trees leave ctrl about 200 ps earlier than core, so ctrl-to-core bits miss hold at FF.
      - medium
      - The ctrl tree's insertion is matched to the core mean, the clocks are related, and the allowed port offset is an inter-clock uncertainty.
-     - Skew report at every corner and hold at FF in every mode at sign-off, run 10 (two-engine sign-off); at three engines ctrl minus core +14.3 to +16.5 ps and hold +12.4 ps in run 07
+     - Skew report at every corner and hold at FF in every mode at sign-off, run 12 (two-engine sign-off); at three engines ctrl minus core +14.3 to +16.5 ps and hold +12.4 ps in run 07
    * - DR-16
      - Both east stores faced the engines, so RS, pin-builder and output traffic crossed the macros.
      - medium
      - The two stores face a shared channel that holds the arbitration, RS and pin builder.
-     - Placement congestion map and global-route overflow of the two-engine floorplan, run 10 (two-engine sign-off)
+     - Placement congestion map and global-route overflow of the two-engine floorplan, run 12 (two-engine sign-off)
    * - DR-17
      - The segment budget used 3,411 steps where word-aligned segments take 3,456 at three engines, and the east edge below the keep-out was given as 166 um where it is 168.75 um. At two engines a segment takes 5,120 steps and the edge is about 188 um.
      - low
      - Corrected in the cycle budget and the floorplan at two engines.
-     - ``test=workload``: ``pass_cycles``, run 08; the east edge in the floorplan check, run 10 (two-engine sign-off)
+     - ``test=workload``: ``pass_cycles``, run 08; the east edge in the floorplan check, run 12 (two-engine sign-off)
    * - R2-1
      - Each rail was given its own 50 um bump grid, twice the bumps that a 50 um array provides, which understates the drop by about a factor of two.
      - high
      - One bump array at a 50 um pitch with VDD and VSS alternating, and only those pads as sources in the IR run.
-     - Sign-off ir with the bump points of the outline as the only sources (75 on the three-engine outline in run 07), run 10 (two-engine sign-off)
+     - Sign-off ir with the bump points of the outline as the only sources (75 on the three-engine outline in run 07), run 12 (two-engine sign-off)
    * - R2-2
      - The inversion of the G2 symbol was not stated, so model and RTL could agree and both be wrong.
      - high
@@ -126,12 +126,12 @@ The plan was reviewed twice against the requirements, by reading, and its change
      - The three-engine outline was fixed at the first RTL freeze, but no outline was locked. Kept at two engines it starts at 46% utilization instead of 54%, and a new outline breaks the rule that the outline is fixed at the freeze.
      - medium
      - The RTL freeze is declared again at two engines with its reason, the outline is derived then from the scan-inserted netlist at 54%, and it joins the locked limits as a die-area goal.
-     - The project's floorplan check on the new outline and the locked die-area goal, run 10 (two-engine sign-off)
+     - The project's floorplan check on the new outline and the locked die-area goal, run 12 (two-engine sign-off)
    * - DR-19
      - The east-edge length of 168.75 um fits neither outline, and at about 188 um the two east stores could be stacked, so the stated reason for placing them side by side no longer held.
      - low
      - The plan gives the two-engine edge and the real reason: stores stacked flush with the east edge would leave the 76 output pins only 6 to 20 um of edge.
-     - Floorplan check (pin sides and macro rows), run 10 (two-engine sign-off)
+     - Floorplan check (pin sides and macro rows), run 12 (two-engine sign-off)
    * - DR-20
      - The scaled throughput goals were taken from the word-aligned 3,456 steps, 45 steps a pass kinder than the requirements' own 10,232 / 3.
      - low
@@ -141,4 +141,4 @@ The plan was reviewed twice against the requirements, by reading, and its change
      - DR-6, DR-13 and DR-17 still carried three-engine figures (5,500 cycles, 39 mW, 3,456 steps).
      - low
      - Restated for two engines in the specification and in this table.
-     - Sign-off power (``macro_power_mw`` 36 mW), run 10 (two-engine sign-off); the workload goals, run 08
+     - Sign-off power (``macro_power_mw`` 36 mW), run 12 (two-engine sign-off); the workload goals, run 08

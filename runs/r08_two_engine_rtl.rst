@@ -1,7 +1,7 @@
 Run 08: RTL and bench at two engines
 ====================================
 
-Commit 9c1d0e3 set ``NUM_ENGINES`` to 2 in ``rtl/vrd_pkg.sv``, which leaves eight macros (six 256 x 128 and two 128 x 64), and took the two-engine throughput goals: ``pass_cycles`` at most 7,205 and ``frame_latency_cycles`` at most 30,821. No RTL file has changed since. This run brings the model, the testbenches, the cases and the documents to two engines and measures the bench on the RTL. No layout was built. The layout at two engines and its sign-off are run 10.
+Commit 9c1d0e3 set ``NUM_ENGINES`` to 2 in ``rtl/vrd_pkg.sv``, which leaves eight macros (six 256 x 128 and two 128 x 64), and took the two-engine throughput goals: ``pass_cycles`` at most 7,205 and ``frame_latency_cycles`` at most 30,821. No RTL file has changed since. This run brings the model, the testbenches, the cases and the documents to two engines and measures the bench on the RTL. No layout was built. The synthesis and outline at two engines are run 10, the floorplan run 11 and the sign-off run 12.
 
 Changes
 -------
@@ -81,7 +81,7 @@ The BIST simulation ran ``tools/netlist_sim.sh --netlist build/synth/vrd.v bist`
 Not run or still open
 ---------------------
 
-- Sign-off's gatesim, the scan simulation, the BIST simulation of the routed netlist, power (``macro_power_mw`` should read 36 mW), IR, timing, the floorplan check and DRC and LVS need the two-engine layout. They belong to run 10 (two-engine sign-off).
+- Sign-off's gatesim, the scan simulation, the BIST simulation of the routed netlist, power (``macro_power_mw`` should read 36 mW), IR, timing, the floorplan check and DRC and LVS need the two-engine layout. They belong to run 12 (two-engine sign-off).
 - ``runs/signoff.csv`` still holds the three-engine figures, so sign-off's record check will fail until the next whole run records the two-engine ones.
 - The reason of the ``vrd_traceback`` coverage exclusion in ``signoff/vrd.toml`` still counts 17 words over three engines at depth 1. At two engines the shortest segment at depth 1 is 8 words, so the exclusion still holds, and its text was left as it is.
 - ``README.md`` and the integration notes still describe the three-engine layout of run 07.
