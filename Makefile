@@ -77,8 +77,12 @@ SIGNOFF_STEPS := signoff-run xcheck scan-sim bist-sim final-check skew-report ha
 signoff: power-views layout | $(BUILD)
 	$(call run-steps,$(SIGNOFF_STEPS),signoff)
 
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run, for a commit after a change that
+# moves the main figures
+SIGNOFF_FLAGS :=
+
 signoff-run: power-views
-	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Floorplan, scan and SLVT targets on the routed DEF
 final-check:

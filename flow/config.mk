@@ -57,6 +57,14 @@ export POST_PDN_TCL = $(FLOW_DIR)/bumps.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 export VRD_BUMP_PITCH = 50
 export VRD_BUMP_PAD = 16
+# Shift the array half a pitch north of the die's centre. The die is 255 um
+# tall, so six rows then fall on it instead of five, and each rail gets 9
+# bumps and a corner bump on both the south and the north edge. Centred, the
+# 3 x 5 array gave VDD all four corners and 8 bumps against 7, and the
+# southwest corner, which holds engine 0's survivor memory and traceback,
+# had the worst VSS drop.
+export VRD_BUMP_OFFSET_X = 0
+export VRD_BUMP_OFFSET_Y = 25
 export POWER_SOURCES_FILE = $(RESULTS_DIR)/power_sources.toml
 
 # Scan

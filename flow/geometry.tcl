@@ -154,13 +154,14 @@ proc vrd::rs_box {} {
   return [list $llx $stores_ury $urx [expr {$stores_ury + $height}]]
 }
 
-# Bump array: one array at the bump pitch centred on the die, VDD and VSS
-# alternating in both directions
+# Bump array: one array at the bump pitch, centred on the die but for the
+# offsets of the settings, VDD and VSS alternating in both directions. Every
+# bump whose centre lies on the die counts.
 proc vrd::bumps {} {
   lassign [vrd::die_box] die_llx die_lly die_urx die_ury
   set pitch $::env(VRD_BUMP_PITCH)
-  set center_x [expr {($die_llx + $die_urx) / 2.0}]
-  set center_y [expr {($die_lly + $die_ury) / 2.0}]
+  set center_x [expr {($die_llx + $die_urx) / 2.0 + $::env(VRD_BUMP_OFFSET_X)}]
+  set center_y [expr {($die_lly + $die_ury) / 2.0 + $::env(VRD_BUMP_OFFSET_Y)}]
   set first_x [expr {$center_x - floor(($center_x - $die_llx) / $pitch) * $pitch}]
   set first_y [expr {$center_y - floor(($center_y - $die_lly) / $pitch) * $pitch}]
   set bumps {}

@@ -115,88 +115,92 @@ from = ["trst_n"]
 reason = "trst_n resets the TAP controller, the instruction register and the BIST request and status registers asynchronously, in assertion and release, with no synchronizer. TMS is held at 1 while trst_n is released, so the controller stays in Test-Logic-Reset whichever TCK edge first sees the release"
 
 # Bump feed points
-# flow/bumps.tcl generates these from the outline (16 um pads at a 50 um pitch, VDD and VSS
-# alternating, as points on the M9 straps under each pad) into the flow's power_sources.toml.
+# flow/bumps.tcl generates these from the outline and the array's offset (16 um pads at a 50 um
+# pitch, VDD and VSS alternating, as points on the M9 straps under each pad) into the flow's
+# power_sources.toml.
 # They are copied here, so they must be generated again and copied whenever the outline moves.
 [power.sources]
 VDD = [
-  ["M9", 28.022, 21.310],
-  ["M9", 28.022, 24.510],
-  ["M9", 28.022, 27.710],
-  ["M9", 28.022, 30.910],
-  ["M9", 28.022, 34.110],
-  ["M9", 28.022, 121.310],
-  ["M9", 28.022, 124.510],
-  ["M9", 28.022, 127.710],
-  ["M9", 28.022, 130.910],
-  ["M9", 28.022, 134.110],
-  ["M9", 28.022, 221.310],
-  ["M9", 28.022, 224.510],
-  ["M9", 28.022, 227.710],
-  ["M9", 28.022, 230.910],
-  ["M9", 28.022, 234.110],
-  ["M9", 78.022, 71.310],
-  ["M9", 78.022, 74.510],
-  ["M9", 78.022, 77.710],
-  ["M9", 78.022, 80.910],
-  ["M9", 78.022, 84.110],
-  ["M9", 78.022, 171.310],
-  ["M9", 78.022, 174.510],
-  ["M9", 78.022, 177.710],
-  ["M9", 78.022, 180.910],
-  ["M9", 78.022, 184.110],
-  ["M9", 128.022, 21.310],
-  ["M9", 128.022, 24.510],
-  ["M9", 128.022, 27.710],
-  ["M9", 128.022, 30.910],
-  ["M9", 128.022, 34.110],
-  ["M9", 128.022, 121.310],
-  ["M9", 128.022, 124.510],
-  ["M9", 128.022, 127.710],
-  ["M9", 128.022, 130.910],
-  ["M9", 128.022, 134.110],
-  ["M9", 128.022, 221.310],
-  ["M9", 128.022, 224.510],
-  ["M9", 128.022, 227.710],
-  ["M9", 128.022, 230.910],
-  ["M9", 128.022, 234.110]
+  ["M9", 28.022, 2.710],
+  ["M9", 28.022, 5.910],
+  ["M9", 28.022, 9.110],
+  ["M9", 28.022, 96.310],
+  ["M9", 28.022, 99.510],
+  ["M9", 28.022, 102.710],
+  ["M9", 28.022, 105.910],
+  ["M9", 28.022, 109.110],
+  ["M9", 28.022, 196.310],
+  ["M9", 28.022, 199.510],
+  ["M9", 28.022, 202.710],
+  ["M9", 28.022, 205.910],
+  ["M9", 28.022, 209.110],
+  ["M9", 78.022, 46.310],
+  ["M9", 78.022, 49.510],
+  ["M9", 78.022, 52.710],
+  ["M9", 78.022, 55.910],
+  ["M9", 78.022, 59.110],
+  ["M9", 78.022, 146.310],
+  ["M9", 78.022, 149.510],
+  ["M9", 78.022, 152.710],
+  ["M9", 78.022, 155.910],
+  ["M9", 78.022, 159.110],
+  ["M9", 78.022, 246.310],
+  ["M9", 78.022, 249.510],
+  ["M9", 78.022, 252.710],
+  ["M9", 128.022, 2.710],
+  ["M9", 128.022, 5.910],
+  ["M9", 128.022, 9.110],
+  ["M9", 128.022, 96.310],
+  ["M9", 128.022, 99.510],
+  ["M9", 128.022, 102.710],
+  ["M9", 128.022, 105.910],
+  ["M9", 128.022, 109.110],
+  ["M9", 128.022, 196.310],
+  ["M9", 128.022, 199.510],
+  ["M9", 128.022, 202.710],
+  ["M9", 128.022, 205.910],
+  ["M9", 128.022, 209.110]
 ]
 VSS = [
-  ["M9", 33.222, 71.310],
-  ["M9", 33.222, 74.510],
-  ["M9", 33.222, 77.710],
-  ["M9", 33.222, 80.910],
-  ["M9", 33.222, 84.110],
-  ["M9", 33.222, 171.310],
-  ["M9", 33.222, 174.510],
-  ["M9", 33.222, 177.710],
-  ["M9", 33.222, 180.910],
-  ["M9", 33.222, 184.110],
-  ["M9", 83.222, 21.310],
-  ["M9", 83.222, 24.510],
-  ["M9", 83.222, 27.710],
-  ["M9", 83.222, 30.910],
-  ["M9", 83.222, 34.110],
-  ["M9", 83.222, 121.310],
-  ["M9", 83.222, 124.510],
-  ["M9", 83.222, 127.710],
-  ["M9", 83.222, 130.910],
-  ["M9", 83.222, 134.110],
-  ["M9", 83.222, 221.310],
-  ["M9", 83.222, 224.510],
-  ["M9", 83.222, 227.710],
-  ["M9", 83.222, 230.910],
-  ["M9", 83.222, 234.110],
-  ["M9", 133.222, 71.310],
-  ["M9", 133.222, 74.510],
-  ["M9", 133.222, 77.710],
-  ["M9", 133.222, 80.910],
-  ["M9", 133.222, 84.110],
-  ["M9", 133.222, 171.310],
-  ["M9", 133.222, 174.510],
-  ["M9", 133.222, 177.710],
-  ["M9", 133.222, 180.910],
-  ["M9", 133.222, 184.110]
+  ["M9", 33.222, 46.310],
+  ["M9", 33.222, 49.510],
+  ["M9", 33.222, 52.710],
+  ["M9", 33.222, 55.910],
+  ["M9", 33.222, 59.110],
+  ["M9", 33.222, 146.310],
+  ["M9", 33.222, 149.510],
+  ["M9", 33.222, 152.710],
+  ["M9", 33.222, 155.910],
+  ["M9", 33.222, 159.110],
+  ["M9", 33.222, 246.310],
+  ["M9", 33.222, 249.510],
+  ["M9", 33.222, 252.710],
+  ["M9", 83.222, 2.710],
+  ["M9", 83.222, 5.910],
+  ["M9", 83.222, 9.110],
+  ["M9", 83.222, 96.310],
+  ["M9", 83.222, 99.510],
+  ["M9", 83.222, 102.710],
+  ["M9", 83.222, 105.910],
+  ["M9", 83.222, 109.110],
+  ["M9", 83.222, 196.310],
+  ["M9", 83.222, 199.510],
+  ["M9", 83.222, 202.710],
+  ["M9", 83.222, 205.910],
+  ["M9", 83.222, 209.110],
+  ["M9", 133.222, 46.310],
+  ["M9", 133.222, 49.510],
+  ["M9", 133.222, 52.710],
+  ["M9", 133.222, 55.910],
+  ["M9", 133.222, 59.110],
+  ["M9", 133.222, 146.310],
+  ["M9", 133.222, 149.510],
+  ["M9", 133.222, 152.710],
+  ["M9", 133.222, 155.910],
+  ["M9", 133.222, 159.110],
+  ["M9", 133.222, 246.310],
+  ["M9", 133.222, 249.510],
+  ["M9", 133.222, 252.710]
 ]
 
 # Coverage exclusions
