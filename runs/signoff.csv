@@ -1,18 +1,18 @@
 name,figure,value
-vrd,bench_busy_from_ns,28058
-vrd,bench_busy_to_ns,31168
-vrd,bench_frame_latency_cycles,17401
-vrd,bench_pass_cycles,4483
-vrd,cell_area_um2,15071.6
-vrd,core_area_um2,45651.8
-vrd,die_area_um2,47567.8
+vrd,bench_busy_from_ns,37243
+vrd,bench_busy_to_ns,40353
+vrd,bench_frame_latency_cycles,24013
+vrd,bench_pass_cycles,6138
+vrd,cell_area_um2,11924.7
+vrd,core_area_um2,39403.6
+vrd,die_area_um2,41184.9
 vrd,excepted_endpoints,284
 vrd,exceptions,19
-vrd,hold_slack_ns,0.012439
+vrd,hold_slack_ns,0.011936
 vrd,max_delays_ns,33.333
 vrd,period_ns,1.111
-vrd,power_mw,63.1415
-vrd,setup_slack_ns,0.061842
-vrd,synth_cells,90200
-vrd,timed_endpoints,160064
-vrd,wire_length_um,651391
+vrd,power_mw,52.5413
+vrd,setup_slack_ns,0.044253
+vrd,synth_cells,71037
+vrd,timed_endpoints,128112
+vrd,wire_length_um,593103
