@@ -11,6 +11,8 @@ import sys
 import tempfile
 
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+POWER_LAYERS = ["M8", "M9"]
+SUPPLY_LAYER = "M9"
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 # Nominal supply of each corner's Liberty, to catch a view written at the wrong corner
@@ -40,8 +42,8 @@ def open_text(path):
 
 def read_def(path):
     """Ports, die, keep-out blockages, components and wired nets of a DEF."""
-    layout = {"ports": {}, "die": None, "blockages": {}, "components": {}, "nets": set(), "wired": set(),
-              "dbu": 1000}
+    layout = {"ports": {}, "die": None, "blockages": {}, "placement": [], "rows": [], "components": {}, "nets": set(),
+              "wired": set(), "dbu": 1000}
     section = None
     entry = []
 
@@ -71,6 +73,9 @@ def read_def(path):
                 layer = match.group(1)
                 box = tuple(int(value) for value in match.group(2, 3, 4, 5))
                 layout["blockages"].setdefault(layer, []).append(box)
+            match = re.search(r"^- PLACEMENT\b.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+            if match:
+                layout["placement"].append(tuple(int(value) for value in match.groups()))
 
     with open_text(path) as stream:
         for line in stream:
@@ -87,6 +92,9 @@ def read_def(path):
                 match = re.match(r"^UNITS DISTANCE MICRONS (\d+)", stripped)
                 if match:
                     layout["dbu"] = int(match.group(1))
+                match = re.match(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", stripped)
+                if match:
+                    layout["rows"].append(tuple(int(value) for value in match.groups()))
                 continue
             if stripped.startswith("END "):
                 if entry:
@@ -136,7 +144,7 @@ def covered(box, rects):
     return True
 
 
-def check_lef(path, layout):
+def check_lef(path, layout, kit_lefs):
     view = f"LEF {os.path.basename(path)}"
     dbu = layout["dbu"]
     macros = {}
@@ -160,7 +168,7 @@ def check_lef(path, layout):
             elif fields[0] == "SIZE":
                 macro["size"] = (float(fields[1]), float(fields[3]))
             elif fields[0] == "PIN":
-                pin = {"direction": None, "use": "SIGNAL", "layers": set()}
+                pin = {"direction": None, "use": "SIGNAL", "layers": set(), "rects": {}}
                 macro["pins"][fields[1]] = pin
             elif fields[0] == "DIRECTION" and pin is not None:
                 pin["direction"] = fields[1]
@@ -177,6 +185,7 @@ def check_lef(path, layout):
                     macro["obs"].setdefault(layer, []).append(rect)
                 elif pin is not None:
                     pin["layers"].add(layer)
+                    pin["rects"].setdefault(layer, []).append(rect)
             elif fields[0] == "END":
                 if in_obs:
                     in_obs = False
@@ -217,7 +226,7 @@ def check_lef(path, layout):
             fail(view, f"PIN {name} is {pin['direction']}, the DEF has {port['direction']}")
     say(f"{view}: {len(macro['pins'])} pins for {len(layout['ports'])} ports")
 
-    # Obstructions on every signal layer, and the keep-out blocked on each
+    # Obstructions over the whole block on every signal layer, the keep-out included
     keepout = keepout_box(layout)
     if keepout is None:
         fail(view, "the DEF blocks no common box on M1 to M7, so the keep-out cannot be checked")
@@ -225,11 +234,112 @@ def check_lef(path, layout):
         rects = macro["obs"].get(layer, [])
         if not rects:
             fail(view, f"no obstruction on {layer}")
-        elif keepout is not None and not covered(keepout, rects):
+            continue
+        if not covered(die, rects):
+            fail(view, f"{layer} is not obstructed over the whole block")
+        if keepout is not None and not covered(keepout, rects):
             fail(view, f"keep-out not blocked on {layer}")
     if keepout is not None:
         box = " ".join(f"{value / dbu:.3f}" for value in keepout)
         say(f"{view}: obstructions on {', '.join(sorted(macro['obs']))}, keep-out ({box}) checked on M1 to M7")
+
+    # M8 and M9 obstructed outside the supply pins, and never over them
+    supply_rects = {}
+    for name, pin in macro["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            for layer, rects in pin["rects"].items():
+                supply_rects.setdefault(layer, []).extend((name, rect) for rect in rects)
+    for layer in POWER_LAYERS:
+        named = supply_rects.get(layer, [])
+        obstructions = macro["obs"].get(layer, [])
+        blocked = sorted({name for name, rect in named if any(overlap(rect, other) for other in obstructions)})
+        for name in blocked:
+            fail(view, f"an obstruction on {layer} covers supply pin {name}")
+        if not covered(die, obstructions + [rect for _, rect in named]):
+            fail(view, f"{layer} is open outside the supply pins")
+    for name, port in layout["ports"].items():
+        pin = macro["pins"].get(name)
+        if port["use"] in ("POWER", "GROUND") and pin is not None and pin["use"] != port["use"]:
+            fail(view, f"PIN {name} has USE {pin['use']}, the DEF has {port['use']}")
+    say(f"{view}: supply pins on {', '.join(sorted(supply_rects)) or 'no layer'}")
+
+    check_lef_session(view, path, layout, kit_lefs)
+
+
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+LEF_SESSION = """\
+if {[catch {
+  foreach lef {%s} {
+    read_lef $lef
+  }
+} message]} {
+  puts "LEF-ERROR kit: $message"
+  exit 1
+}
+puts "LEF-BLOCK-START"
+if {[catch {read_lef {%s}} message]} {
+  puts "LEF-ERROR $message"
+  exit 1
+}
+puts "LEF-BLOCK-END"
+set master [[ord::get_db] findMaster vrd]
+if {$master eq "NULL" || $master eq ""} {
+  puts "LEF-ERROR no master vrd after reading"
+  exit 1
+}
+puts "MASTER [$master getType]"
+foreach mterm [$master getMTerms] {
+  set layers {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  puts "MTERM [$mterm getName] [$mterm getSigType] [lsort -unique $layers]"
+}
+puts "LEF-END"
+"""
+
+
+def check_lef_session(view, path, layout, kit_lefs):
+    """Read the abstract into a fresh layout session with the kit's LEFs."""
+    if not kit_lefs:
+        fail(view, "no kit LEFs given, so the abstract cannot be read into a layout session")
+        return
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write(LEF_SESSION % (" ".join(kit_lefs), os.path.abspath(path)))
+    try:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script.name], capture_output=True,
+                                text=True, timeout=600)
+    finally:
+        os.unlink(script.name)
+    output = result.stdout + result.stderr
+    if result.returncode != 0 or "LEF-END" not in output:
+        detail = [line for line in output.splitlines() if "ERROR" in line][:5]
+        fail(view, f"does not read into a layout session (exit {result.returncode}): {' | '.join(detail)}")
+        return
+    block_lines = output.split("LEF-BLOCK-START", 1)[1].split("LEF-BLOCK-END", 1)[0].splitlines()
+    for line in block_lines:
+        if line.startswith("[WARNING") or line.startswith("[ERROR"):
+            fail(view, f"layout session: {line.strip()}")
+    terms = {}
+    for line in output.splitlines():
+        if line.startswith("MTERM "):
+            fields = line.split()
+            terms[fields[1]] = (fields[2], set(fields[3:]))
+    supplies = {name: port["use"] for name, port in layout["ports"].items() if port["use"] in ("POWER", "GROUND")}
+    for use in ("POWER", "GROUND"):
+        if use not in supplies.values():
+            fail(view, f"the DEF has no {use} port to hold the abstract to")
+    for name, use in sorted(supplies.items()):
+        kind, layers = terms.get(name, (None, set()))
+        if kind != use or SUPPLY_LAYER not in layers:
+            fail(view, f"no {use} pin {name} on {SUPPLY_LAYER} in a layout session")
+    say(f"{view}: read into a layout session with {len(kit_lefs)} kit LEFs, {len(terms)} pins, "
+        f"supply pins {', '.join(f'{name} ({use})' for name, use in sorted(supplies.items()))} on {SUPPLY_LAYER}")
 
 
 LIBERTY_LIST = """\
@@ -243,11 +353,17 @@ foreach cell [get_lib_cells */*] {
 foreach pin [get_lib_pins */vrd/*] {
   puts "PIN [get_property $pin direction] [get_name $pin]"
 }
+foreach arcs [[lindex [get_lib_cells */vrd] 0] timing_arc_sets] {
+  set from [$arcs from]
+  if {$from ne "NULL"} {
+    puts "ARC [$from name] [[$arcs to] name] [string map {{ } _} [$arcs role]]"
+  }
+}
 puts "LIBERTY-END"
 """
 
 
-def check_lib(path, layout, corner):
+def check_lib(path, layout, corner, mode_sdc):
     view = f"Liberty {os.path.basename(path)}"
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
         script.write(LIBERTY_LIST % path)
@@ -302,6 +418,44 @@ def check_lib(path, layout, corner):
         elif volts is None or abs(volts - expected) > 1e-3:
             fail(view, f"nominal voltage {volts}, expected {expected} at {corner}")
     say(f"{view}: {len(bits)} pins for {len(ports)} signal ports, nominal {volts} V")
+
+    # The mode's clocks drive arcs, and the ports that its case analysis holds have none
+    if mode_sdc:
+        clocks, held = read_sdc_ports(mode_sdc)
+        arcs = [line.split()[1:4] for line in output.splitlines() if line.startswith("ARC ")]
+        touched = {name for arc in arcs for name in arc[:2]}
+        sdc_name = os.path.basename(mode_sdc)
+        if not clocks:
+            fail(view, f"{sdc_name} creates no clock on a port")
+        for clock in clocks:
+            if not any(arc[0] == clock for arc in arcs):
+                fail(view, f"clock {clock} of {sdc_name} has no arcs in the model")
+        for name, value in sorted(held.items()):
+            if name in touched:
+                fail(view, f"port {name} is held at {value} by case analysis in {sdc_name} but has arcs in the model")
+        without = sorted((name for name in bits if name not in touched), key=natural)
+        say(f"{view}: {len(arcs)} arc sets, clocks {', '.join(clocks)}, held by case analysis "
+            f"{', '.join(f'{name} = {value}' for name, value in sorted(held.items())) or 'none'}")
+        say(f"{view}: ports without arcs: {', '.join(without) or 'none'}")
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def read_sdc_ports(path):
+    """Clocks created on ports, and the ports held by case analysis, in a written SDC."""
+    clocks = []
+    held = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"\s*create_clock\s.*\[get_ports\s+\{?([^}\]\s]+)\}?\s*\]", line)
+            if match:
+                clocks.append(match.group(1))
+            match = re.match(r"\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^}\]\s]+)\}?\s*\]", line)
+            if match:
+                held[match.group(2)] = match.group(1)
+    return clocks, held
 
 
 def check_spef(path, layout):
@@ -397,6 +551,211 @@ def check_netlist(path, layout):
     say(f"{view}: {count} instances, {len(ports)} ports, {sum(physical.values())} physical-only instances")
 
 
+def rows_box(layout):
+    """Box of the placement rows, or the die where the DEF has none."""
+    if not layout["rows"]:
+        return layout["die"]
+    heights = sorted({y for _, y, _, _, _, _ in layout["rows"]})
+    pitch = min((b - a for a, b in zip(heights, heights[1:])), default=0)
+    return (min(x for x, _, _, _, _, _ in layout["rows"]), heights[0],
+            max(x + count * step for x, _, count, _, step, _ in layout["rows"]), heights[-1] + pitch)
+
+
+def check_routed_def(path, source, reference):
+    view = f"DEF {os.path.basename(path)}"
+    if source and sha256(path) != sha256(source):
+        fail(view, f"differs from {source}")
+    try:
+        layout = read_def(path)
+    except (OSError, ValueError) as error:
+        fail(view, f"cannot be read: {error}")
+        return
+    if not layout["wired"]:
+        fail(view, "no routed net")
+    if set(layout["ports"]) != set(reference["ports"]) or len(layout["components"]) != len(reference["components"]):
+        fail(view, "ports or instances differ from the routed layout")
+
+    # The keep-out's routing blockages on every signal layer and its placement blockage
+    keepout = keepout_box(layout)
+    if keepout is None:
+        fail(view, "no routing blockage common to M1 to M7, so the keep-out is not in it")
+        return
+    rows = rows_box(layout)
+    inside = (max(keepout[0], rows[0]), max(keepout[1], rows[1]), min(keepout[2], rows[2]), min(keepout[3], rows[3]))
+    placement = [rect for rect in layout["placement"] if overlap(rect, keepout)]
+    if not placement:
+        fail(view, "no placement blockage in the keep-out")
+    elif inside[0] < inside[2] and inside[1] < inside[3] and not covered(inside, placement):
+        fail(view, "the placement blockages leave part of the keep-out's rows open")
+    dbu = layout["dbu"]
+    box = " ".join(f"{value / dbu:.3f}" for value in keepout)
+    say(f"{view}: {len(layout['wired'])} wired nets, keep-out ({box}) blocked on M1 to M7, "
+        f"{len(placement)} placement blockages in it" + (", equal to the flow's DEF" if source else ""))
+
+
+def check_scan(summary_path, chains_path, layout):
+    """The chain order beside the views agrees with its summary and with the layout."""
+    view = f"scan {os.path.basename(chains_path)}"
+    summary = {}
+    with open(summary_path) as stream:
+        header = stream.readline().split()
+        for line in stream:
+            if line.strip():
+                row = dict(zip(header, line.split()))
+                summary[row["chain"]] = row
+    instances = {plain(name) for name in layout["components"]}
+    cells = {}
+    unknown = 0
+    with open(chains_path) as stream:
+        header = stream.readline().split()
+        for line in stream:
+            if line.strip():
+                row = dict(zip(header, line.split("\t")))
+                cells[row["chain"]] = cells.get(row["chain"], 0) + 1
+                if plain(row["instance"]) not in instances:
+                    unknown += 1
+    if not summary:
+        fail(view, "the summary lists no chain")
+        return
+    for chain, row in summary.items():
+        expected = int(row["flops"]) + int(row["lockup_latches"])
+        if cells.get(chain, 0) != expected:
+            fail(view, f"chain {chain} lists {cells.get(chain, 0)} cells, the summary counts {row['flops']} flops "
+                 f"and {row['lockup_latches']} lockup latches")
+    for chain in sorted(set(cells) - set(summary)):
+        fail(view, f"chain {chain} is not in the summary")
+    if unknown:
+        fail(view, f"{unknown} chain cells are no instances of the DEF")
+    lengths = [int(row["flops"]) for row in summary.values()]
+    if max(lengths) - min(lengths) > 1:
+        fail(view, f"chains of {min(lengths)} to {max(lengths)} flops, not balanced within one")
+    say(f"{view}: {len(summary)} chains of {min(lengths)} to {max(lengths)} flops, "
+        f"{sum(int(row['lockup_latches']) for row in summary.values())} lockup latches")
+
+
+def check_database(path, source):
+    view = f"database {os.path.basename(path)}"
+    if sha256(path) != sha256(source):
+        fail(view, f"differs from {source}")
+        return
+    say(f"{view}: {os.path.getsize(path)} bytes, equal to the flow's database")
+
+
+def check_sdc(path):
+    """A hand-off SDC reads nothing from outside its own folder."""
+    view = f"SDC {os.path.basename(path)}"
+    folder = os.path.dirname(os.path.abspath(path))
+    clocks = 0
+    sourced = 0
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            code = line.strip()
+            if not code or code.startswith("#"):
+                continue
+            words = code.split()
+            if words[0] == "create_clock":
+                clocks += 1
+            if re.search(r"\benv\(", code):
+                fail(view, f"line {number} reads the environment: {code[:80]}")
+            if words[0] not in ("source", "read_sdc", "include"):
+                continue
+            sourced += 1
+            target = words[-1].strip("{}\"")
+            if "$" in target or "[" in target:
+                fail(view, f"line {number} sources a computed path: {code[:80]}")
+                continue
+            resolved = os.path.normpath(os.path.join(folder, target))
+            if not resolved.startswith(folder + os.sep):
+                fail(view, f"line {number} sources {target}, outside the hand-off folder")
+            elif not os.path.isfile(resolved):
+                fail(view, f"line {number} sources {target}, which the hand-off folder lacks")
+    if not clocks:
+        fail(view, "creates no clock")
+    say(f"{view}: {clocks} clocks, {sourced} files sourced")
+
+
+# Largest change of worst slack against sign-off's, under the smallest uncertainty of each kind (33 and 8 ps),
+# so that a lost uncertainty, derate, budget or exception shows, and over the spread of the two extractions
+SLACK_TOLERANCE_PS = {"setup": 20.0, "hold": 5.0}
+
+
+def read_signoff_slack(path):
+    """{(mode, corner): (setup, hold)} in ps from the slack table of a run record."""
+    figures = {}
+    corners = None
+    with open(path) as stream:
+        for line in stream:
+            if corners is None:
+                if re.match(r"^mode\s", line) and "setup / hold" in line:
+                    corners = re.findall(r"(\w+) setup / hold", line)
+                continue
+            if re.match(r"^=+(\s+=+)*\s*$", line):
+                if figures:
+                    break
+                continue
+            pairs = re.findall(r"([+-]?[\d,]*\.?\d+) / ([+-]?[\d,]*\.?\d+)", line)
+            mode = line.split()[0] if line.split() else ""
+            if len(pairs) != len(corners):
+                raise ValueError(f"unparsed line in the slack table: {line.strip()}")
+            for corner, (setup, hold) in zip(corners, pairs):
+                figures[(mode, corner)] = (float(setup.replace(",", "")), float(hold.replace(",", "")))
+    if not figures:
+        raise ValueError("no table with a header 'mode ... CORNER setup / hold'")
+    return figures
+
+
+def compare_slack(result_files, record, report):
+    view = "slack"
+    try:
+        signoff = read_signoff_slack(record)
+    except (OSError, ValueError) as error:
+        fail(view, f"{record}: {error}")
+        return
+    handoff = {}
+    for path in result_files:
+        with open(path) as stream:
+            for line in stream:
+                fields = line.split()
+                if not fields:
+                    continue
+                if len(fields) != 4:
+                    fail(view, f"{path}: unparsed line: {line.strip()}")
+                    continue
+                handoff[(fields[0], fields[1])] = (float(fields[2]), float(fields[3]))
+    lines = [f"Worst slack in ps of the hand-off SDC, read with the hand-off netlist and SPEF in sta,",
+             f"against sign-off's figures in {os.path.basename(record)}",
+             "",
+             f"{'mode':<9}{'corner':<8}{'setup':>9}{'sign-off':>10}{'change':>9}{'hold':>9}{'sign-off':>10}"
+             f"{'change':>9}"]
+    for key in signoff:
+        mode, corner = key
+        if key not in handoff:
+            fail(view, f"no hand-off slack for {mode} at {corner}")
+            lines.append(f"{mode:<9}{corner:<8}{'none':>9}")
+            continue
+        setup, hold = handoff[key]
+        setup_signoff, hold_signoff = signoff[key]
+        setup_change = setup - setup_signoff
+        hold_change = hold - hold_signoff
+        lines.append(f"{mode:<9}{corner:<8}{setup:>+9.1f}{setup_signoff:>+10.1f}{setup_change:>+9.1f}"
+                     f"{hold:>+9.1f}{hold_signoff:>+10.1f}{hold_change:>+9.1f}")
+        for kind, change in (("setup", setup_change), ("hold", hold_change)):
+            if abs(change) > SLACK_TOLERANCE_PS[kind]:
+                fail(view, f"{mode} {corner} {kind} slack differs from sign-off's by {change:+.1f} ps, "
+                     f"more than {SLACK_TOLERANCE_PS[kind]:.0f}")
+    for key in sorted(set(handoff) - set(signoff)):
+        fail(view, f"sign-off has no figure for {key[0]} at {key[1]}")
+    lines.append("")
+    lines.append(f"A change of setup slack over {SLACK_TOLERANCE_PS['setup']:.0f} ps, or of hold slack over "
+                 f"{SLACK_TOLERANCE_PS['hold']:.0f} ps, in either direction fails the hand-off.")
+    text = "\n".join(lines) + "\n"
+    if report:
+        with open(report, "w") as stream:
+            stream.write(text)
+    print(text, end="", flush=True)
+    say(f"{view}: {len(handoff)} of {len(signoff)} modes and corners compared")
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
@@ -472,9 +831,23 @@ def main():
     parser.add_argument("--netlist")
     parser.add_argument("--gds")
     parser.add_argument("--gds-source")
+    parser.add_argument("--kit-lefs", default="", help="technology and cell LEFs, separated by spaces")
+    parser.add_argument("--lib-sdc", help="the mode's SDC, which the timing models must follow")
+    parser.add_argument("--routed-def")
+    parser.add_argument("--routed-def-source")
+    parser.add_argument("--database")
+    parser.add_argument("--database-source")
+    parser.add_argument("--sdc", action="append", default=[])
+    parser.add_argument("--scan-chains")
+    parser.add_argument("--scan-summary")
+    parser.add_argument("--slack", action="append", default=[], help="a file of lines MODE CORNER SETUP HOLD")
+    parser.add_argument("--signoff-record", help="the run record whose slack table the slack is compared with")
+    parser.add_argument("--slack-report")
     args = parser.parse_args()
 
-    views = [args.lef, args.netlist, args.gds] + args.spef + [item.split("=", 1)[-1] for item in args.lib]
+    views = [args.lef, args.netlist, args.gds, args.routed_def, args.database, args.lib_sdc, args.scan_chains,
+             args.scan_summary] + args.spef + args.sdc \
+        + args.slack + [item.split("=", 1)[-1] for item in args.lib]
     views = [path for path in views if path]
     if not views:
         fail("arguments", "no view to check")
@@ -493,11 +866,30 @@ def main():
     say(f"DEF: {len(layout['ports'])} ports, {len(layout['components'])} instances, "
         f"{len(layout['wired'])} of {len(layout['nets'])} nets wired")
 
+    if args.database:
+        if not args.database_source:
+            fail("arguments", "--database needs --database-source")
+        else:
+            check_database(args.database, args.database_source)
+    if args.routed_def:
+        check_routed_def(args.routed_def, args.routed_def_source, layout)
     if args.lef:
-        check_lef(args.lef, layout)
+        check_lef(args.lef, layout, args.kit_lefs.split())
     for item in args.lib:
         corner, _, path = item.rpartition("=")
-        check_lib(path, layout, corner or None)
+        check_lib(path, layout, corner or None, args.lib_sdc)
+    for path in args.sdc:
+        check_sdc(path)
+    if args.scan_chains or args.scan_summary:
+        if not (args.scan_chains and args.scan_summary):
+            fail("arguments", "--scan-chains and --scan-summary go together")
+        else:
+            check_scan(args.scan_summary, args.scan_chains, layout)
+    if args.slack:
+        if not args.signoff_record:
+            fail("arguments", "--slack needs --signoff-record")
+        else:
+            compare_slack(args.slack, args.signoff_record, args.slack_report)
     for path in args.spef:
         check_spef(path, layout)
     if args.netlist:

@@ -72,6 +72,12 @@ MACRO vrd
      RECT  0 0 20 32 ;
     LAYER M7 ;
      RECT  0 0 20 32 ;
+    LAYER M8 ;
+     RECT  0 0 20 32 ;
+    LAYER M9 ;
+     RECT  0 0 4 32 ;
+     RECT  6 0 11 32 ;
+     RECT  13 0 20 32 ;
   END
 END vrd
 
