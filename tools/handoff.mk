@@ -12,15 +12,24 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift capture mbist
 HANDOFF_CHECK = python3 $(CURDIR)/scripts/check_handoff.py --def $(HANDOFF_FLOW)/final.def
 
+# Sign-off's slack of each mode and corner, which the hand-off constraints are compared with
+HANDOFF_SIGNOFF_RECORD ?= $(CURDIR)/runs/r07_whole_signoff.rst
+
 # The stock flow's make, with the project's settings and the steps at the end of this file.
 # Its own folders go under the work folder, so nothing is written beside the routed layout.
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/handoff.mk \
   HANDOFF_STEP=1 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(HANDOFF_WORK)/flow \
   OPENROAD_EXE=$(HANDOFF_EXE) NUM_CORES=$(HANDOFF_THREADS)
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,vrd.gds vrd.lef vrd.v \
-  $(foreach corner,$(HANDOFF_CORNERS),vrd_$(corner).lib vrd_$(corner).spef) \
-  $(addsuffix .sdc,$(HANDOFF_MODES)) common.tcl)
+# Technology and cell LEFs of the kit, as the stock flow names them
+HANDOFF_KIT_LEFS = $(filter %.lef,$(shell $(HANDOFF_MAKE) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS))
+
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vrd_$(corner).spef)
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc)
+HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vrd_$(mode)_$(corner).lib))
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,vrd.odb vrd.def vrd.gds vrd.lef vrd.v) $(HANDOFF_SPEFS) $(HANDOFF_LIBS) \
+  $(HANDOFF_SDCS) $(addprefix $(HANDOFF_DIR)/,scan_chains.tsv scan_summary.tsv)
+HANDOFF_SLACK = $(HANDOFF_DIR)/slack_comparison.txt
 
 # Inputs of every view besides its own
 HANDOFF_COMMON_INPUTS = $(CURDIR)/flow/config.mk $(CURDIR)/flow/geometry.tcl $(CURDIR)/scripts/check_handoff.py \
@@ -33,11 +42,12 @@ HANDOFF_COMMON_INPUTS = $(CURDIR)/flow/config.mk $(CURDIR)/flow/geometry.tcl $(C
 
 handoff: handoff-check-bad $(HANDOFF_DIR)/MANIFEST
 	@echo "Hand-off: views in $(HANDOFF_DIR)"
-	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS)) MANIFEST
+	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS) $(HANDOFF_SLACK)) MANIFEST
+	@cat $(HANDOFF_SLACK)
 
 # The views start from the routed layout, which make layout writes. They never run the layout
 # themselves.
-$(HANDOFF_FLOW)/final.odb $(HANDOFF_FLOW)/final.def $(HANDOFF_FLOW)/final.gds:
+$(addprefix $(HANDOFF_FLOW)/,final.odb final.def final.gds scan_chains.tsv scan_summary.tsv):
 	@echo "Hand-off: $@ is missing, run make layout first"
 	@exit 1
 
@@ -54,16 +64,35 @@ endef
 $(HANDOFF_WORK)/gds.sha256: $(HANDOFF_FLOW)/final.gds $(HANDOFF_FLOW)/final.def FORCE
 	$(call handoff-record,$(HANDOFF_FLOW)/final.gds $(HANDOFF_COMMON_INPUTS))
 
+$(HANDOFF_WORK)/database.sha256: $(HANDOFF_FLOW)/final.odb $(HANDOFF_FLOW)/final.def FORCE
+	$(call handoff-record,$(HANDOFF_FLOW)/final.odb $(HANDOFF_FLOW)/final.def $(HANDOFF_COMMON_INPUTS))
+
+$(HANDOFF_WORK)/scan.sha256: $(addprefix $(HANDOFF_FLOW)/,final.def scan_chains.tsv scan_summary.tsv) FORCE
+	$(call handoff-record,$(addprefix $(HANDOFF_FLOW)/,final.def scan_chains.tsv scan_summary.tsv) $(HANDOFF_COMMON_INPUTS))
+
 $(HANDOFF_WORK)/abstract.sha256: $(HANDOFF_FLOW)/final.odb $(HANDOFF_FLOW)/final.def FORCE
 	$(call handoff-record,$(HANDOFF_FLOW)/final.odb $(HANDOFF_FLOW)/final.def \
 	  $(CURDIR)/flow/handoff_abstract.tcl $(HANDOFF_COMMON_INPUTS))
 
-HANDOFF_TIMING_RECORDS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing_$(corner).sha256)
-
-$(HANDOFF_TIMING_RECORDS): $(HANDOFF_WORK)/timing_%.sha256: $(HANDOFF_FLOW)/final.odb $(HANDOFF_FLOW)/final.def FORCE
+$(HANDOFF_WORK)/parasitics_%.sha256: $(HANDOFF_FLOW)/final.odb $(HANDOFF_FLOW)/final.def FORCE
 	$(call handoff-record,$(HANDOFF_FLOW)/final.odb $(HANDOFF_FLOW)/final.def \
-	  $(CURDIR)/flow/handoff_timing.tcl $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/common.tcl \
-	  /opt/signoff/sdc.tcl $(HANDOFF_COMMON_INPUTS))
+	  $(CURDIR)/flow/handoff_parasitics.tcl $(HANDOFF_COMMON_INPUTS))
+
+$(HANDOFF_WORK)/sdc_%.sha256: $(HANDOFF_FLOW)/final.odb $(HANDOFF_SPEFS) FORCE
+	$(call handoff-record,$(HANDOFF_FLOW)/final.odb $(HANDOFF_SPEFS) $(CURDIR)/flow/handoff_sdc.tcl \
+	  $(CURDIR)/constraints/$*.sdc $(CURDIR)/constraints/common.tcl /opt/signoff/sdc.tcl $(HANDOFF_COMMON_INPUTS))
+
+# Each timing model follows its mode's hand-off constraints and its corner's parasitics
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+  $(HANDOFF_WORK)/timing_$(mode)_$(corner).sha256: $(HANDOFF_DIR)/$(mode).sdc $(HANDOFF_DIR)/vrd_$(corner).spef)))
+
+$(HANDOFF_WORK)/timing_%.sha256: $(HANDOFF_FLOW)/final.odb FORCE
+	$(call handoff-record,$(HANDOFF_FLOW)/final.odb $(filter %.sdc %.spef,$^) \
+	  $(CURDIR)/flow/handoff_timing.tcl $(HANDOFF_COMMON_INPUTS))
+
+$(HANDOFF_WORK)/slack.sha256: $(HANDOFF_DIR)/vrd.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) FORCE
+	$(call handoff-record,$(HANDOFF_DIR)/vrd.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(CURDIR)/flow/handoff_slack.tcl \
+	  $(HANDOFF_SIGNOFF_RECORD) $(HANDOFF_COMMON_INPUTS))
 
 # Copy the routed GDS as the flow wrote it
 $(HANDOFF_DIR)/vrd.gds: $(HANDOFF_WORK)/gds.sha256
@@ -73,6 +102,26 @@ $(HANDOFF_DIR)/vrd.gds: $(HANDOFF_WORK)/gds.sha256
 	$(HANDOFF_CHECK) --gds $(HANDOFF_WORK)/views/vrd.gds --gds-source $(HANDOFF_FLOW)/final.gds
 	mv $(HANDOFF_WORK)/views/vrd.gds $@
 
+# Copy the final database and its DEF as the flow wrote them, with the keep-out's placement and
+# routing blockages
+$(HANDOFF_DIR)/vrd.odb $(HANDOFF_DIR)/vrd.def &: $(HANDOFF_WORK)/database.sha256
+	@echo "Hand-off: copying the routed database and its DEF"
+	@mkdir -p $(HANDOFF_WORK)/views $(HANDOFF_DIR)
+	cp $(HANDOFF_FLOW)/final.odb $(HANDOFF_WORK)/views/vrd.odb
+	cp $(HANDOFF_FLOW)/final.def $(HANDOFF_WORK)/views/vrd.def
+	$(HANDOFF_CHECK) --database $(HANDOFF_WORK)/views/vrd.odb --database-source $(HANDOFF_FLOW)/final.odb \
+	  --routed-def $(HANDOFF_WORK)/views/vrd.def --routed-def-source $(HANDOFF_FLOW)/final.def
+	mv $(HANDOFF_WORK)/views/vrd.odb $(HANDOFF_WORK)/views/vrd.def $(HANDOFF_DIR)/
+
+# Copy each scan chain's order and its summary, which the layout flow writes beside the final DEF
+$(HANDOFF_DIR)/scan_chains.tsv $(HANDOFF_DIR)/scan_summary.tsv &: $(HANDOFF_WORK)/scan.sha256
+	@echo "Hand-off: copying the scan chains"
+	@mkdir -p $(HANDOFF_WORK)/views $(HANDOFF_DIR)
+	cp $(HANDOFF_FLOW)/scan_chains.tsv $(HANDOFF_FLOW)/scan_summary.tsv $(HANDOFF_WORK)/views/
+	$(HANDOFF_CHECK) --scan-chains $(HANDOFF_WORK)/views/scan_chains.tsv \
+	  --scan-summary $(HANDOFF_WORK)/views/scan_summary.tsv
+	mv $(HANDOFF_WORK)/views/scan_chains.tsv $(HANDOFF_WORK)/views/scan_summary.tsv $(HANDOFF_DIR)/
+
 # Write the abstract and the netlist from the final database in one session, then check both
 $(HANDOFF_DIR)/vrd.lef $(HANDOFF_DIR)/vrd.v &: $(HANDOFF_WORK)/abstract.sha256
 	@echo "Hand-off: abstract and netlist from final.odb, $(HANDOFF_THREADS) threads"
@@ -80,43 +129,71 @@ $(HANDOFF_DIR)/vrd.lef $(HANDOFF_DIR)/vrd.v &: $(HANDOFF_WORK)/abstract.sha256
 	@rm -f $(HANDOFF_WORK)/views/vrd.lef $(HANDOFF_WORK)/views/vrd.v
 	$(HANDOFF_MAKE) STEP_SCRIPT=$(CURDIR)/flow/handoff_abstract.tcl HANDOFF_ODB=$(HANDOFF_FLOW)/final.odb \
 	  HANDOFF_LEF=$(HANDOFF_WORK)/views/vrd.lef HANDOFF_NETLIST=$(HANDOFF_WORK)/views/vrd.v do-handoff-abstract
-	$(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/views/vrd.lef --netlist $(HANDOFF_WORK)/views/vrd.v
+	$(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/views/vrd.lef --kit-lefs "$(HANDOFF_KIT_LEFS)" \
+	  --netlist $(HANDOFF_WORK)/views/vrd.v
 	mv $(HANDOFF_WORK)/views/vrd.lef $(HANDOFF_WORK)/views/vrd.v $(HANDOFF_DIR)/
 
-# Write one corner's SPEF and timing model in a session that loads that corner alone, then
-# check both. The constraints are a copy without set_driving_cell, because the timing model
-# would count the clock port's driver into every arc.
-$(HANDOFF_DIR)/vrd_%.lib $(HANDOFF_DIR)/vrd_%.spef: $(HANDOFF_WORK)/timing_%.sha256
-	@echo "Hand-off: $* timing model and parasitics from final.odb, $(HANDOFF_THREADS) threads"
-	@mkdir -p $(HANDOFF_WORK)/views $(HANDOFF_WORK)/sdc_$* $(HANDOFF_DIR)
-	@rm -f $(HANDOFF_WORK)/views/vrd_$*.lib $(HANDOFF_WORK)/views/vrd_$*.spef
-	cp $(CURDIR)/constraints/func.sdc $(HANDOFF_WORK)/sdc_$*/
-	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $(CURDIR)/constraints/common.tcl \
-	  > $(HANDOFF_WORK)/sdc_$*/common.tcl
-	@if ! grep -q '^[[:space:]]*set_driving_cell[[:space:]]' $(CURDIR)/constraints/common.tcl \
-	    || grep -q 'set_driving_cell' $(HANDOFF_WORK)/sdc_$*/common.tcl \
-	    || grep -q 'set_driving_cell.*\\$$' $(CURDIR)/constraints/common.tcl; then \
-	  echo "Hand-off: set_driving_cell is not one whole line of constraints/common.tcl, so no copy without it"; \
+# Extract one corner's parasitics in a session that loads that corner alone, then check them
+$(HANDOFF_DIR)/vrd_%.spef: $(HANDOFF_WORK)/parasitics_%.sha256
+	@echo "Hand-off: $* parasitics from final.odb, $(HANDOFF_THREADS) threads"
+	@mkdir -p $(HANDOFF_WORK)/views $(HANDOFF_DIR)
+	@rm -f $(HANDOFF_WORK)/views/vrd_$*.spef
+	$(HANDOFF_MAKE) STEP_SCRIPT=$(CURDIR)/flow/handoff_parasitics.tcl HANDOFF_CORNER=$* \
+	  HANDOFF_ODB=$(HANDOFF_FLOW)/final.odb HANDOFF_SPEF=$(HANDOFF_WORK)/views/vrd_$*.spef do-handoff-parasitics
+	$(HANDOFF_CHECK) --spef $(HANDOFF_WORK)/views/vrd_$*.spef
+	mv $(HANDOFF_WORK)/views/vrd_$*.spef $(HANDOFF_DIR)/
+
+# Write one mode's constraints with every value resolved, then check that they read nothing from
+# outside the hand-off folder
+$(HANDOFF_DIR)/%.sdc: $(HANDOFF_WORK)/sdc_%.sha256
+	@echo "Hand-off: $* constraints on final.odb, $(HANDOFF_THREADS) threads"
+	@mkdir -p $(HANDOFF_WORK)/views $(HANDOFF_DIR)
+	@rm -f $(HANDOFF_WORK)/views/$*.sdc
+	$(HANDOFF_MAKE) STEP_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl HANDOFF_MODE=$* HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	  HANDOFF_ODB=$(HANDOFF_FLOW)/final.odb HANDOFF_SPEF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_MODE_SDC=$(CURDIR)/constraints/$*.sdc HANDOFF_SDC=$(HANDOFF_WORK)/views/$*.sdc do-handoff-sdc
+	$(HANDOFF_CHECK) --sdc $(HANDOFF_WORK)/views/$*.sdc
+	mv $(HANDOFF_WORK)/views/$*.sdc $(HANDOFF_DIR)/
+
+# Write one mode's timing model at one corner in a session that loads that corner alone, then check
+# it. The constraints are a copy of the mode's hand-off SDC without set_driving_cell, because the
+# timing model would count the clock port's driver into every arc.
+$(HANDOFF_DIR)/vrd_%.lib: $(HANDOFF_WORK)/timing_%.sha256
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	echo "Hand-off: $$mode timing model at $$corner from final.odb, $(HANDOFF_THREADS) threads"
+	@mkdir -p $(HANDOFF_WORK)/views $(HANDOFF_WORK)/undriven $(HANDOFF_DIR)
+	@rm -f $(HANDOFF_WORK)/views/vrd_$*.lib
+	sed '/^set_driving_cell /d' $(HANDOFF_DIR)/$(word 1,$(subst _, ,$*)).sdc > $(HANDOFF_WORK)/undriven/$*.sdc
+	@if ! grep -q '^set_driving_cell ' $(HANDOFF_DIR)/$(word 1,$(subst _, ,$*)).sdc \
+	    || grep -q 'set_driving_cell' $(HANDOFF_WORK)/undriven/$*.sdc; then \
+	  echo "Hand-off: set_driving_cell is not whole lines of $(word 1,$(subst _, ,$*)).sdc, so no copy without it"; \
 	  exit 1; \
 	fi
-	$(HANDOFF_MAKE) STEP_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl HANDOFF_CORNER=$* \
-	  HANDOFF_ODB=$(HANDOFF_FLOW)/final.odb HANDOFF_SDC=$(HANDOFF_WORK)/sdc_$*/func.sdc \
-	  HANDOFF_LIB=$(HANDOFF_WORK)/views/vrd_$*.lib HANDOFF_SPEF=$(HANDOFF_WORK)/views/vrd_$*.spef \
-	  do-handoff-timing
-	$(HANDOFF_CHECK) --lib $*=$(HANDOFF_WORK)/views/vrd_$*.lib --spef $(HANDOFF_WORK)/views/vrd_$*.spef
-	mv $(HANDOFF_WORK)/views/vrd_$*.lib $(HANDOFF_WORK)/views/vrd_$*.spef $(HANDOFF_DIR)/
+	$(HANDOFF_MAKE) STEP_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
+	  HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_ODB=$(HANDOFF_FLOW)/final.odb \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/undriven/$*.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/vrd_$(word 2,$(subst _, ,$*)).spef \
+	  HANDOFF_LIB=$(HANDOFF_WORK)/views/vrd_$*.lib do-handoff-timing
+	$(HANDOFF_CHECK) --lib $(word 2,$(subst _, ,$*))=$(HANDOFF_WORK)/views/vrd_$*.lib \
+	  --lib-sdc $(HANDOFF_DIR)/$(word 1,$(subst _, ,$*)).sdc
+	mv $(HANDOFF_WORK)/views/vrd_$*.lib $(HANDOFF_DIR)/
 
-# Copy the constraints of every mode as they are
-$(HANDOFF_DIR)/%.sdc: $(CURDIR)/constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Read each mode's hand-off SDC with the hand-off netlist and parasitics in a fresh sta session for
+# each corner, one thread each, and compare the worst slack with sign-off's
+HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
-$(HANDOFF_DIR)/common.tcl: $(CURDIR)/constraints/common.tcl
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_SLACK): $(HANDOFF_WORK)/slack.sha256
+	@echo "Hand-off: slack of the hand-off SDCs in sta, $(words $(HANDOFF_SESSIONS)) sessions, $(HANDOFF_THREADS) at a time"
+	@rm -rf $(HANDOFF_WORK)/slack
+	@mkdir -p $(HANDOFF_WORK)/slack
+	printf '%s\n' $(HANDOFF_SESSIONS) | xargs -P $(HANDOFF_THREADS) -I {} $(HANDOFF_MAKE) HANDOFF_SESSION={} \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RESULT=$(HANDOFF_WORK)/slack/{}.txt do-handoff-slack \
+	  || echo "Hand-off: a slack session failed"
+	$(HANDOFF_CHECK) $(foreach session,$(HANDOFF_SESSIONS),--slack $(HANDOFF_WORK)/slack/$(session).txt) \
+	  --signoff-record $(HANDOFF_SIGNOFF_RECORD) --slack-report $(HANDOFF_WORK)/slack_comparison.txt
+	mv $(HANDOFF_WORK)/slack_comparison.txt $@
 
 # List every view with its SHA-256, the commit and whether the work tree was clean
-$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS)
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_SLACK)
 	@echo "Hand-off: writing the manifest"
 	@commit=$$(git -C $(CURDIR) rev-parse HEAD) || exit 1; \
 	changes=$$(git -C $(CURDIR) --no-optional-locks status --porcelain) || exit 1; \
@@ -132,6 +209,9 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS)
 	  echo; \
 	  echo "views"; \
 	  (cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS))); \
+	  echo; \
+	  echo "slack of the hand-off SDCs against $(notdir $(HANDOFF_SIGNOFF_RECORD))"; \
+	  (cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_SLACK))); \
 	} > $@.new
 	@mv $@.new $@
 	@sed -n '3,4p' $@
@@ -141,18 +221,25 @@ HANDOFF_BAD = $(CURDIR)/tests/cases/handoff_bad
 HANDOFF_BAD_CASES = \
   "--lef $(HANDOFF_BAD)/pin_missing.lef|port tdo has no PIN" \
   "--lef $(HANDOFF_BAD)/keepout_open.lef|keep-out not blocked on M7" \
+  "--lef $(HANDOFF_BAD)/supply_missing.lef|no POWER pin VDD on M9 in a layout session" \
   "--lib TT=$(HANDOFF_BAD)/pin_missing.lib|port s_axil_awaddr[1] has no pin" \
+  "--lib TT=$(HANDOFF_BAD)/held_port.lib --lib-sdc $(HANDOFF_BAD)/held_port.sdc|port tdi is held at 0 by case analysis" \
   "--spef $(HANDOFF_BAD)/net_missing.spef|wired net u_tap.tdo_next has no D_NET" \
   "--netlist $(HANDOFF_BAD)/filler.v|instances of physical-only FILLERxp5_ASAP7_75t_R" \
   "--gds $(HANDOFF_BAD)/not_gds.gds|no GDSII HEADER record" \
-  "--gds $(HANDOFF_BAD)/header_only.gds --gds-source $(HANDOFF_BAD)/not_gds.gds|no ENDLIB record"
+  "--gds $(HANDOFF_BAD)/header_only.gds --gds-source $(HANDOFF_BAD)/not_gds.gds|no ENDLIB record" \
+  "--routed-def $(HANDOFF_BAD)/keepout_unplaced.def|no placement blockage in the keep-out" \
+  "--scan-chains $(HANDOFF_BAD)/scan_chains_short.tsv --scan-summary $(HANDOFF_BAD)/scan_summary.tsv|chain 0 lists 1 cells" \
+  "--sdc $(HANDOFF_BAD)/sources_outside.sdc|sources /opt/signoff/sdc.tcl, outside the hand-off folder" \
+  "--slack $(HANDOFF_BAD)/slack_missing.txt --signoff-record $(HANDOFF_SIGNOFF_RECORD)|no hand-off slack for capture at FF"
 
 handoff-check-bad:
 	@echo "Hand-off: checking the bad cases in tests/cases/handoff_bad"
 	@mkdir -p $(HANDOFF_WORK)
-	@for case in $(HANDOFF_BAD_CASES); do \
+	@kit_lefs="$(HANDOFF_KIT_LEFS)"; \
+	for case in $(HANDOFF_BAD_CASES); do \
 	  options=$${case%%|*}; expected=$${case#*|}; \
-	  if python3 $(CURDIR)/scripts/check_handoff.py --def $(HANDOFF_BAD)/vrd.def $$options \
+	  if python3 $(CURDIR)/scripts/check_handoff.py --def $(HANDOFF_BAD)/vrd.def --kit-lefs "$$kit_lefs" $$options \
 	      > $(HANDOFF_WORK)/bad_case.log 2>&1; then \
 	    cat $(HANDOFF_WORK)/bad_case.log; echo "Hand-off: the check passed a bad view ($$options)"; exit 1; \
 	  fi; \
@@ -170,7 +257,7 @@ else
 # Steps run inside the stock flow's make, with its settings
 # --------------------------------------------------------------------------------------------------
 
-.PHONY: do-handoff-abstract do-handoff-timing
+.PHONY: do-handoff-abstract do-handoff-parasitics do-handoff-sdc do-handoff-timing do-handoff-slack
 
 do-handoff-abstract:
 	mkdir -p $(LOG_DIR)
@@ -181,9 +268,35 @@ HANDOFF_LIBS_SS = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 HANDOFF_LIBS_TT = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 HANDOFF_LIBS_FF = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+do-handoff-parasitics:
+	mkdir -p $(LOG_DIR)
+	set -o pipefail; HANDOFF_LIBS="$(HANDOFF_LIBS_$(HANDOFF_CORNER))" $(OPENROAD_CMD) $(STEP_SCRIPT) 2>&1 \
+	  | tee $(LOG_DIR)/handoff_parasitics_$(HANDOFF_CORNER).log
+
+do-handoff-sdc:
+	mkdir -p $(LOG_DIR)
+	set -o pipefail; HANDOFF_LIBS_SS="$(HANDOFF_LIBS_SS)" HANDOFF_LIBS_TT="$(HANDOFF_LIBS_TT)" \
+	  HANDOFF_LIBS_FF="$(HANDOFF_LIBS_FF)" $(OPENROAD_CMD) $(STEP_SCRIPT) 2>&1 \
+	  | tee $(LOG_DIR)/handoff_sdc_$(HANDOFF_MODE).log
+
 do-handoff-timing:
 	mkdir -p $(LOG_DIR)
 	set -o pipefail; HANDOFF_LIBS="$(HANDOFF_LIBS_$(HANDOFF_CORNER))" $(OPENROAD_CMD) $(STEP_SCRIPT) 2>&1 \
-	  | tee $(LOG_DIR)/handoff_timing_$(HANDOFF_CORNER).log
+	  | tee $(LOG_DIR)/handoff_timing_$(HANDOFF_MODE)_$(HANDOFF_CORNER).log
+
+# One sta session for one mode at one corner, on the hand-off views alone
+HANDOFF_SESSION_MODE = $(word 1,$(subst _, ,$(HANDOFF_SESSION)))
+HANDOFF_SESSION_CORNER = $(word 2,$(subst _, ,$(HANDOFF_SESSION)))
+
+HANDOFF_SESSION_LOG = $(LOG_DIR)/handoff_slack_$(HANDOFF_SESSION).log
+
+do-handoff-slack:
+	@mkdir -p $(LOG_DIR)
+	@HANDOFF_MODE=$(HANDOFF_SESSION_MODE) HANDOFF_CORNER=$(HANDOFF_SESSION_CORNER) HANDOFF_RESULT=$(HANDOFF_RESULT) \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(HANDOFF_SESSION_CORNER))" HANDOFF_NETLIST=$(HANDOFF_DIR)/vrd.v \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/vrd_$(HANDOFF_SESSION_CORNER).spef HANDOFF_SDC=$(HANDOFF_DIR)/$(HANDOFF_SESSION_MODE).sdc \
+	  sta -threads 1 -no_splash -exit $(CURDIR)/flow/handoff_slack.tcl > $(HANDOFF_SESSION_LOG) 2>&1 \
+	  || { tail -20 $(HANDOFF_SESSION_LOG); exit 1; }
+	@grep "^Hand-off slack" $(HANDOFF_SESSION_LOG)
 
 endif
