@@ -40,6 +40,9 @@ HANDOFF_COMMON_INPUTS = $(CURDIR)/flow/config.mk $(CURDIR)/flow/geometry.tcl $(C
 # One router session at a time
 .NOTPARALLEL: handoff $(HANDOFF_DIR)/MANIFEST
 
+# Keep every input record, so that a later run rebuilds only what changed
+.PRECIOUS: $(HANDOFF_WORK)/%.sha256
+
 handoff: handoff-check-bad $(HANDOFF_DIR)/MANIFEST
 	@echo "Hand-off: views in $(HANDOFF_DIR)"
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS) $(HANDOFF_SLACK)) MANIFEST
