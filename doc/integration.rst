@@ -1,75 +1,187 @@
 Integration notes
 =================
 
-These notes are for you if you place ``vrd`` in the gateway chip. The chip holds four copies, one per downlink, and each copy is the same hardened block.
+``vrd`` decodes one downlink of the gateway's telemetry, and the chip places four copies of it, one per channel. Each copy is the same hardened block: a rectangle 173.232 um wide and 274.590 um tall (core 168.912 x 270.270 um), with its pins on the west, east and south edges, one supply pair on M8 and M9, and a keep-out in its northeast corner for the chip's process and thermal monitor.
+
+The figures here are from run 07, the routed three-engine layout that signed off (run record "Run 07: whole sign-off"), or from ``make handoff`` on that layout where the text says so. A layout with another engine count changes the figures, the chain lengths and the number of memories, but not the rules.
+
+Pins
+----
+
+The pins are small rectangles on the block's edge. The pin order (document "Pin order") lists each one with its layer and position, and the abstract gives the same shapes. No pin lies on the north edge or on the edges of the keep-out.
+
+===================  =====  =====  =====================  =========  ===========================================
+interface            edge   layer  span along the edge    clock      budget outside the block
+===================  =====  =====  =====================  =========  ===========================================
+symbol input         west   M6     y 153.4 to 223.4 um    core_clk   445 ps of 1,111 ps, in and out
+decoded output       east   M4     y 90.2 to 200.7 um     core_clk   500 ps of 1,111 ps, in and out
+AXI4-Lite, ``irq``   south  M5     x 19.3 to 95.0 um      ctrl_clk   1,220 ps of 2,222 ps
+clocks, resets       south  M5     x 57.9 to 59.9 um      their own  40% of the period (resets only)
+TAP                  south  M5     x 98.4 to 101.9 um     tck        40% of 20 ns
+scan in, controls    south  M5     x 4.1 to 15.9 um       core_clk   40% of the period
+scan out             south  M5     x 105.3 to 115.6 um    core_clk   40% of the period
+===================  =====  =====  =====================  =========  ===========================================
+
+The AXI4-Lite pins lie on both sides of the clock and reset pins: the write channels to the west of them and the read channel and ``irq`` to the east. Budgets count from the mean clock arrival at the block's registers, and the minimum delays are 0. In shift mode each port takes 40% of the 10 ns shift clock. The constraints assume a BUFx4 (RVT) driving each input and a load of 10 fF on the decoded output, AXI4-Lite and ``irq`` outputs and 5 fF on the others, or 5 fF on every output in shift mode.
 
 Clocks
 ------
 
-``core_clk`` runs at 900 MHz and ``ctrl_clk`` at 450 MHz. You divide ``ctrl_clk`` from ``core_clk`` outside the block, so that every other rising core edge coincides with a rising ctrl edge. Paths between the two are timed as synchronous, and the block's constraints allow an offset of at most 30 ps between the two clock ports, in either direction, as inter-clock uncertainty. Your clock tree must hold the two ports within that offset at every corner.
+=========  ==========  ===========  ==========================================================================
+clock      port        period       relation
+=========  ==========  ===========  ==========================================================================
+core       core_clk    1,111 ps     the block's main clock
+ctrl       ctrl_clk    2,222 ps     divided from ``core_clk`` outside the block, every other rising core edge
+TCK        tck         20 ns        asynchronous to both, and may stop at any time
+=========  ==========  ===========  ==========================================================================
 
-``tck`` is asynchronous to both and may be stopped at any time, also while ``trst_n`` is low.
+Paths between ``core_clk`` and ``ctrl_clk`` are timed as synchronous. The constraints allow the two clock ports to arrive at most 30 ps apart, in either direction, and add that offset to the paths between them as inter-clock uncertainty (63 ps for setup and 38 ps for hold in place of 33 and 8). Your clock tree must hold the two ports within 30 ps of each other at every corner. Inside the block the ctrl and TCK trees are delayed at their roots to match the core tree. Crossings between ``tck`` and ``core_clk`` pass through two-stage synchronizers and are bounded to one core period.
+
+The insertion delay from each clock port to the block's registers, from the skew report of run 07 (mean of the rising-edge registers, and their spread):
+
+=========  ==========================  ==========================  ==========================
+clock      SS                          TT                          FF
+=========  ==========================  ==========================  ==========================
+core_clk   359.7 ps (344.1 to 370.0)   265.2 ps (254.7 to 275.6)   211.6 ps (202.7 to 223.4)
+ctrl_clk   376.2 ps (375.4 to 377.0)   280.1 ps (279.5 to 280.7)   225.9 ps (224.8 to 226.5)
+tck        377.5 ps (376.9 to 377.9)   281.8 ps (281.2 to 282.3)   228.0 ps (227.5 to 228.5)
+=========  ==========================  ==========================  ==========================
+
+The ctrl tree arrives 16.5 ps (SS), 14.9 ps (TT) and 14.3 ps (FF) after the core tree, inside the 30 ps that the constraints allow. The timing models carry these delays as their clock tree arcs.
 
 Resets
 ------
 
-``core_rst_n`` and ``ctrl_rst_n`` are synchronized inside the block, and may be asserted and released at any time. Hold each low for at least four cycles of its clock. The two resets are independent, and the specification lists what each does alone. A core reset drops the frames in the block, and a frame on the output stops without ``tlast``, so the frame processor must discard a partial frame when it sees the channel's core reset.
+``core_rst_n`` and ``ctrl_rst_n`` are active low and synchronized inside the block, so you may assert and release them at any time. Hold each low for at least four cycles of its clock. ``trst_n`` resets the TAP asynchronously, in assertion and in release, and you must hold ``tms`` at 1 while you release it. The three resets are independent, and no port accepts a transfer while the logic behind it is in reset.
 
-``trst_n`` resets the TAP asynchronously, in assertion and in release. Hold ``tms`` at 1 while you release it.
+==============  ==================================================================================================
+reset alone     effect (the specification, section "Resets")
+==============  ==================================================================================================
+``core_rst_n``  Every frame in the block is dropped, and a frame on the output stops without ``tlast``. A BIST run stops. The counters restart from zero. The ctrl registers, ``IRQ_STATUS`` among them, keep their values.
+``ctrl_rst_n``  The registers return to their reset values, so ``CTRL.ENABLE`` is 0 and no new frame starts. Frames already started finish. ``irq`` is low, and AXI4-Lite transfers in flight are lost.
+``trst_n``      The TAP returns to Test-Logic-Reset with IDCODE selected, and its request and status are cleared. A BIST run in progress finishes, and its answer is ignored.
+==============  ==================================================================================================
 
-Ports and pins
---------------
-
-The symbol input pins are on the west edge, the decoded output on the east edge below the keep-out, and AXI4-Lite, TAP, clocks, resets and scan on the south edge. The pin order is in ``doc/pin_order.rst``. No pin lies on the keep-out's edges.
-
-===================  =================================  ==========================
-interface            budget outside the block           driver and load assumed
-===================  =================================  ==========================
-symbol input         445 ps of 1,111 ps, in and out     BUFx4, 5 fF
-decoded output       500 ps of 1,111 ps, in and out     BUFx4, 10 fF
-AXI4-Lite, irq       1,220 ps of 2,222 ps               BUFx4, 10 fF
-TAP, scan, resets    40% of their clock's period        BUFx4, 5 fF
-===================  =================================  ==========================
-
-Budgets count from the mean clock arrival at the block's registers.
-
-Keep-out
---------
-
-The northeast corner, 20% of the block's width by 25% of its height, holds the chip's process and thermal monitor. The block has no cells there and no routing on M1 to M7. Only its M8 and M9 power straps cross it.
+The frame processor must discard a partial frame when it sees the channel's core reset.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, fed from bumps in one array at a 50 um pitch over the block with VDD and VSS alternating. M8 and M9 carry power only. The block's share of the static drop is 2.4% per rail at the power of four-pass redecoding with every engine busy, which is 3% at 1.25 times that power. The macros count 5 mW for each 256 x 128 and 3 mW for each 128 x 64 in that figure, and both numbers are estimates.
+The block has one supply pair, VDD and VSS. M1 to M7 carry its signals and its lower grid, and M8 and M9 carry power only. Its VDD and VSS pins are the M9 straps, 2 um wide and running north to south in VDD and VSS pairs, and the ends of the M8 straps at the west and east edges, where your grid can join them. The block expects bumps in one array at a 50 um pitch over it, VDD and VSS alternating in both directions, each with a 16 um pad on the M9 straps of its rail. In run 07 that is 15 bumps (8 VDD and 7 VSS) in three columns at x = 36.6, 86.6 and 136.6 um and five rows from y = 37.3 to 237.3 um, VDD at the southwest one.
+
+The block's share of the static drop is 2.4% per rail at the power of four-pass redecoding with every engine busy, which is 3% at 1.25 times that power. Run 07 measured 1.63% on VDD and 2.24% on VSS at 63.1 mW (func mode, SS), from the bump pads down. The drop from your supply to the bumps comes on top of it. The macros count 5 mW for each 256 x 128 and 3 mW for each 128 x 64 in these figures (39.1 mW of macro power in run 07), and both numbers are estimates, because the memories have no power model of their own.
+
+Keep-out
+--------
+
+The northeast corner, 20% of the core's width by 25% of its height and carried out to the die edge, holds the chip's process and thermal monitor. In block coordinates it runs from x = 137.268 um and y = 204.660 um to the northeast corner of the die. The block has no cells there (a placement blockage) and no wiring on M1 to M7 (routing blockages), and only its M8 and M9 straps cross it. The abstract obstructs M1 to M7 over the whole block, the keep-out included. A monitor that you place in the corner therefore overlaps the block's abstract, and your floorplan must allow that overlap for the corner alone.
 
 Test
 ----
 
-Scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``, enabled by ``scan_en`` with ``test_mode`` high. In the routed layout of the frozen RTL (run 07), chains 0 to 12 hold 1,078 flip-flops and come out true, and chains 13 to 15 hold 1,077 and come out inverted. Chain 15 passes from core to ctrl to TCK flip-flops and back to core through three lockup latches, so every chain starts and ends on ``core_clk``. The layout flow writes each chain's order and parity next to the final DEF (``scan_chains.tsv``). Shift at 100 MHz, with ``trst_n`` held low so that the TAP's non-scan flip-flops stay known. Memory BIST is started and read through the TAP (BIST_CTRL and BIST_STATUS, specification section "Test access port and memory BIST"), with ``test_mode`` low and the core clock running at speed.
+The block has full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Shift them at up to 100 MHz with ``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low and ``test_mode`` still high, at speed. All three clocks run aligned in shift. Hold ``trst_n`` low throughout scan, so that the TAP's non-scan flip-flops stay known. The chains of run 07 are these:
+
+=============  =================  ====================  =============================================================
+chains         flip-flops each    ``scan_out``          lockup latches
+=============  =================  ====================  =============================================================
+0 to 12        1,078              true                  none
+13 and 14      1,077              inverted              none
+15             1,077              inverted              three, where the chain passes from core to ctrl, to TCK and back to core
+=============  =================  ====================  =============================================================
+
+Each chain starts and ends on ``core_clk``. ``scan_chains.tsv`` in the hand-off folder lists every chain's cells in shift order with their clock and whether they invert, and ``scan_summary.tsv`` gives each chain's length and polarity.
+
+Memory BIST runs March C- on every macro at once, at the core clock, through the IEEE 1149.1 TAP. The instruction register has four bits, and every register shifts its bit 0 out first.
+
+=============  ======  ==========================================================================
+instruction    code    data register
+=============  ======  ==========================================================================
+IDCODE         0001    32 bits, ``1A5D0001`` (hex), selected after reset
+BIST_CTRL      1000    1 bit, where an Update-DR with 1 requests a BIST run
+BIST_STATUS    1001    11 bits: bit 0 accepted, bit 1 done, bits 10:2 the pass bit of macros 0 to 8
+BYPASS         1111    1 bit, which every other code selects too
+=============  ======  ==========================================================================
+
+To run BIST:
+
+1. Keep ``test_mode`` low, ``core_clk`` running at speed and the core out of reset, with no frame in the block.
+2. Load BIST_CTRL, shift in a 1 and pass through Update-DR.
+3. Load BIST_STATUS and read it until done is 1. It reads all zero until the answer arrives, and a run takes about 2,600 core cycles.
+4. Accepted 1 with done 1 gives one pass bit for each macro. Accepted 0 with done 1 means the block was not idle and refused the run.
+
+Macros 0 to 3 are the soft-symbol banks, 4 the decoded-bit store, 5 the mask store, and 6 to 8 the survivor memories of engines 0 to 2. While a run lasts ``s_axis_sym_tready`` stays low, and afterwards the block is empty.
+
+Memories for the GDS merge
+--------------------------
+
+The GDS refers to the kit's ``fakeram_256x128`` (6 instances, 16.72 x 84.0 um) and ``fakeregfile_128x64`` (3 instances, 8.36 x 33.6 um) without a layout of their own. Your GDS merge must supply both cells. Their timing views are typical only, and the block's constraints derate them by 10%.
 
 Hand-off views
 --------------
 
-You build the views with ``make handoff`` after ``make layout``. It reads the routed layout in ``build/flow/``, never reruns the layout, checks every view after it is written, and writes a view again only when the content of its inputs changes. The views are written to ``build/handoff/``.
+``make handoff`` reads the routed layout of ``make layout`` and writes the views into ``build/handoff/``. It checks each view before it moves it there, and writes a view again only when the content of its inputs changes. You check the files with ``sha256sum -c --ignore-missing MANIFEST`` in that folder.
 
-===================================================  ===============================================================
-file                                                 content
-===================================================  ===============================================================
-``vrd.gds``                                          the routed layout as the layout flow wrote it
-``vrd.lef``                                          abstract with every port as a pin on its layer, and obstructions over the whole block on M1 to M9, which covers the keep-out
-``vrd.v``                                            final netlist without fill, decap and tap cells
-``vrd_SS.lib``, ``vrd_TT.lib``, ``vrd_FF.lib``       timing model of the functional mode at each corner
-``vrd_SS.spef``, ``vrd_TT.spef``, ``vrd_FF.spef``    extracted parasitics of the routed layout
-``func.sdc``, ``shift.sdc``, ``capture.sdc``,        constraints of the four modes as committed
-``mbist.sdc``, ``common.tcl``
-``MANIFEST``                                         SHA-256 of every view, the commit and whether the work tree was clean
-===================================================  ===============================================================
+=================================================  ============================================================================================================================================================================================================
+file                                               content
+=================================================  ============================================================================================================================================================================================================
+``vrd.odb``                                        the layout flow's final database, with the keep-out's placement and routing blockages, in the router's format (notes "Tools", section "Hand-off"), which OpenROAD 26Q2 does not read
+``vrd.def``                                        the same layout as DEF 5.8, with the keep-out's blockages, for other tools
+``vrd.gds``                                        the routed layout as the layout flow wrote it
+``vrd.lef``                                        abstract: every signal pin on its layer, VDD (USE POWER) and VSS (USE GROUND) on the M9 straps and the M8 strap ends, obstructions over the whole block on M1 to M7 and outside the supply pins on M8 and M9
+``vrd.v``                                          final netlist without fill, decap and tap cells
+``vrd_SS.spef``, ``vrd_TT.spef``, ``vrd_FF.spef``  extracted parasitics of the routed layout
+``vrd_MODE_CORNER.lib``                            a timing model for each mode (func, shift, capture, mbist) at SS, TT and FF
+``func.sdc``, ``shift.sdc``, ``capture.sdc``,      each mode's constraints with every value resolved
+``mbist.sdc``
+``scan_chains.tsv``, ``scan_summary.tsv``          the scan chains' order and lengths
+``slack_comparison.txt``                           worst slack of each mode's SDC at each corner against sign-off's
+``MANIFEST``                                       SHA-256 of every file, the commit and whether the work tree was clean
+=================================================  ============================================================================================================================================================================================================
 
-Each timing model is written in a session that loads its corner alone, because with several corners loaded the fast model takes the slow clock-to-output delays and hides hold misses at the top. The models are written with the clocks propagated through the routed trees, so the arcs include the insertion delay inside the block. They are written from a copy of the constraints without ``set_driving_cell``, and your top supplies the real drivers. The setup and hold arcs include the block's 5% on-chip variation. The clock-to-output and clock-latency arcs do not, so keep your top's 5% cell derate on the block as on your own cells. Hold delays stand in their own timing groups, marked ``sdf_cond : "1'b1"``. ``test_mode`` and ``scan_en`` are held at 0, so they and the inputs that the block does not read have no arcs. To time shift, capture or memory BIST at the top, read ``vrd.v`` with the corner's SPEF and the mode's SDC.
+The three SPEF files hold the same resistance and capacitance, apart from rounding in the last digit, because the platform's extraction rules have one model.
 
-The three SPEF files hold the same resistance and capacitance, because the platform's extraction rules have one model.
+Timing models
+~~~~~~~~~~~~~
 
-The GDS refers to ``fakeram_256x128`` (6 instances) and ``fakeregfile_128x64`` (3) without a layout of their own. Your GDS merge must supply them.
+Each model holds the clocks and case analysis of its mode, and arcs from the clock pins to every port that its registers reach.
 
-The mode SDCs read ``common.tcl`` from beside them and the sign-off command's port budget procedures (``sdc.tcl`` in its installation), so keep the five files together. You check the files with ``sha256sum -c --ignore-missing MANIFEST`` in ``build/handoff/``.
+=========  ===============================  ======================================  ==========================================
+mode       clocks                           case analysis                           ports without arcs besides the unread ones
+=========  ===============================  ======================================  ==========================================
+func       1,111 ps, 2,222 ps and 20 ns     ``test_mode`` 0, ``scan_en`` 0,         ``test_mode``, ``scan_en``
+                                            BIST-active 0
+shift      all three at 10 ns, aligned      ``test_mode`` 1                         ``test_mode``
+capture    as func                          ``test_mode`` 1, ``scan_en`` 0          ``test_mode``, ``scan_en``
+mbist      as func                          ``test_mode`` 0, ``scan_en`` 0,         ``test_mode``, ``scan_en``,
+                                            BIST-active 1                           ``s_axis_sym_tready``
+=========  ===============================  ======================================  ==========================================
+
+In shift mode ``scan_en`` has setup and hold arcs to all three clocks. In mbist mode ``s_axis_sym_tready`` is held low. The block never reads some inputs, so they have no arcs in any mode: ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` (word addresses), ``s_axil_wdata[31:7]`` and ``s_axil_wstrb[3:1]`` (no register holds those bits), and bits 7:6 of each byte lane of ``s_axis_sym_tdata``. The scan ports keep their arcs in every mode, because the scan input of a scan flip-flop is timed whatever ``scan_en`` holds.
+
+Each model is written in a session that loads its corner alone, because with several corners loaded the fast model takes the slow clock-to-output delays and hides hold misses at the top. The models are written with the clocks propagated through the routed trees, so the arcs include the insertion delay inside the block. They are written from a copy of the mode's SDC without ``set_driving_cell``, and your top supplies the real drivers. The setup and hold arcs include the block's 5% on-chip variation. The clock-to-output and clock-latency arcs do not, so keep your top's 5% cell derate on the block as on your own cells. Hold delays stand in their own timing groups, marked ``sdf_cond : "1'b1"``. The model writer leaves out exceptions given with ``-to``, which here are the bounds between ``tck`` and ``core_clk`` in func, capture and mbist, so a port path that crosses those clocks is timed tighter in the model than in the block.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC is written from the committed constraints on the routed layout, with SS, TT and FF loaded. It reads no other file, so you can time the block flat with ``vrd.v``, a corner's SPEF and the SDC alone. Each port budget counts from the clock pin of one register (``-reference_pin``), the one nearest the mean clock arrival at all three corners. The driving cells name no library, so the file reads at every corner.
+
+``make handoff`` reads each SDC with the hand-off netlist and SPEF in a fresh sta session for each corner, and compares the worst slack with sign-off's figures for that mode in run 07. On the run 07 layout (ps):
+
+=======  ======  =======  ========  ======  ======  ========  ======
+mode     corner  setup    sign-off  change  hold    sign-off  change
+=======  ======  =======  ========  ======  ======  ========  ======
+func     SS      +53.7    +61.8     -8.1    +38.2   +38.4     -0.2
+func     TT      +277.0   +277.0    +0.0    +20.6   +20.1     +0.5
+func     FF      +353.9   +354.3    -0.4    +10.5   +12.4     -1.9
+shift    SS      +757.0   +757.4    -0.4    +38.2   +38.4     -0.2
+shift    TT      +850.0   +850.5    -0.5    +20.6   +20.1     +0.5
+shift    FF      +897.7   +897.9    -0.2    +12.8   +12.4     +0.4
+capture  SS      +53.7    +61.8     -8.1    +38.2   +38.4     -0.2
+capture  TT      +277.0   +277.0    +0.0    +20.6   +20.1     +0.5
+capture  FF      +353.9   +354.3    -0.4    +12.8   +12.4     +0.4
+mbist    SS      +53.7    +61.8     -8.1    +38.2   +38.4     -0.2
+mbist    TT      +297.2   +298.1    -0.9    +20.6   +20.1     +0.5
+mbist    FF      +353.9   +354.3    -0.4    +12.8   +12.4     +0.4
+=======  ======  =======  ========  ======  ======  ========  ======
+
+Sign-off extracts its own parasitics and reads its own copies of some Liberty files, while the comparison reads the hand-off SPEF (the router's extraction) and the kit's files, so the figures differ by a few ps. Where they differ most (setup at SS, 8.1 ps), the hand-off figure is the lower one. The cause of that difference was not traced further. A change over 20 ps in setup slack or 5 ps in hold slack fails ``make handoff``. Both bounds lie under the smallest uncertainty of their kind (33 and 8 ps), so an SDC that lost an uncertainty, a derate, a budget or an exception would show.

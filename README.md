@@ -46,7 +46,7 @@ Open and known weaknesses:
 - Margins are thin: setup +61.8 ps at SS, hold +12.4 ps at FF, VSS drop 2.24% of 2.4%. Power and IR rest on the locked macro estimates and the memories' typical-only timing views.
 - Mutant survivors that no bench run has shown at the ports are listed in `runs/r05_mutants.rst`. Coverage leaves out unreachable code with written reasons (`signoff/vrd.toml`), among it the RS controller's grant-wait paths and write-back state, which never run because RS starts only after every engine has finished.
 - The architecture page still says that `trst_n` is released through a TCK synchronizer; the specification and RTL follow the second review (direct release with TMS held at 1), and sign-off takes that crossing on its written reason.
-- The hand-off LEF blocks every layer over the whole block, M8 and M9 included, and the timing models cover func mode only (`doc/integration.rst`).
+- The hand-off database is in the router's format, which OpenROAD 26Q2 does not read, so other tools take the hand-off DEF. The hand-off SDCs read in sta give 8.1 ps less setup slack at SS than sign-off (func, capture and mbist), and the cause was not traced. The timing models of func, capture and mbist leave out the bounds between `tck` and `core_clk` (`doc/integration.rst`).
 - The ECO stage and an ECO's own sign-off configuration have not been needed and do not exist.
 
 ## Building
@@ -58,7 +58,7 @@ You need the installed tools named in `tools/README.rst` and the sign-off comman
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the reset check, the flow through global placement, the equivalence check, the early sign-off check and the floorplan check |
 | `make signoff` | the layout from the committed scripts, the whole sign-off run, the reset check, the scan and BIST simulations and the floorplan check on the routed layout, the skew report and the hand-off views; it names every failed step |
 | `make layout` | synthesis, then the layout flow to the routed database, DEF, GDS and netlist in `build/flow/` (about five minutes) |
-| `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and the four modes' SDC of the routed layout in `build/handoff/` |
+| `make handoff` | the routed database and DEF, GDS, LEF with supply pins, netlist, SPEF at SS, TT and FF, a timing model for each mode at each corner, each mode's SDC with every value resolved and the scan chain files in `build/handoff/`, with the SDCs' slack against sign-off's |
 | `make scan-sim`, `make bist-sim`, `make xcheck` | the scan and BIST simulations on the routed netlist, and the four-state reset check |
 | `make bench` | the testbench's runs in Verilator |
 | `make model` | the model's self-test, then the test cases in `tests/cases/` |
