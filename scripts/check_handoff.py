@@ -146,56 +146,72 @@ def covered(box, rects):
 
 def check_lef(path, layout, kit_lefs):
     view = f"LEF {os.path.basename(path)}"
-    dbu = layout["dbu"]
+    try:
+        macros = read_lef(path, layout["dbu"])
+    except (IndexError, ValueError) as error:
+        fail(view, f"cannot be read: {error}")
+        return
+    check_lef_macro(view, path, layout, kit_lefs, macros)
+
+
+def read_lef(path, dbu):
+    """Macros of a LEF with their class, size, pins and obstructions."""
     macros = {}
     macro = None
     pin = None
     in_obs = False
     layer = None
     with open_text(path) as stream:
-        for raw in stream:
+        for number, raw in enumerate(stream, 1):
             line = raw.split("#")[0].strip()
             fields = line.replace(";", " ").split()
             if not fields:
                 continue
-            if fields[0] == "MACRO":
-                macro = {"size": None, "class": None, "pins": {}, "obs": {}}
-                macros[fields[1]] = macro
-            elif macro is None:
-                continue
-            elif fields[0] == "CLASS" and pin is None and not in_obs:
-                macro["class"] = fields[1]
-            elif fields[0] == "SIZE":
-                macro["size"] = (float(fields[1]), float(fields[3]))
-            elif fields[0] == "PIN":
-                pin = {"direction": None, "use": "SIGNAL", "layers": set(), "rects": {}}
-                macro["pins"][fields[1]] = pin
-            elif fields[0] == "DIRECTION" and pin is not None:
-                pin["direction"] = fields[1]
-            elif fields[0] == "USE" and pin is not None:
-                pin["use"] = fields[1]
-            elif fields[0] == "OBS":
-                in_obs = True
-            elif fields[0] == "LAYER":
-                layer = fields[1]
-            elif fields[0] == "RECT" and layer is not None:
-                values = [float(value) for value in fields[1:5]]
-                rect = tuple(round(value * dbu) for value in values)
-                if in_obs:
-                    macro["obs"].setdefault(layer, []).append(rect)
-                elif pin is not None:
-                    pin["layers"].add(layer)
-                    pin["rects"].setdefault(layer, []).append(rect)
-            elif fields[0] == "END":
-                if in_obs:
-                    in_obs = False
-                    layer = None
-                elif pin is not None and len(fields) > 1:
-                    pin = None
-                    layer = None
-                elif len(fields) > 1 and fields[1] in macros:
-                    macro = None
+            try:
+                if fields[0] == "MACRO":
+                    macro = {"size": None, "class": None, "pins": {}, "obs": {}}
+                    macros[fields[1]] = macro
+                elif macro is None:
+                    continue
+                elif fields[0] == "CLASS" and pin is None and not in_obs:
+                    macro["class"] = fields[1]
+                elif fields[0] == "SIZE":
+                    macro["size"] = (float(fields[1]), float(fields[3]))
+                elif fields[0] == "PIN":
+                    pin = {"direction": None, "use": "SIGNAL", "layers": set(), "rects": {}}
+                    macro["pins"][fields[1]] = pin
+                elif fields[0] == "DIRECTION" and pin is not None:
+                    pin["direction"] = fields[1]
+                elif fields[0] == "USE" and pin is not None:
+                    pin["use"] = fields[1]
+                elif fields[0] == "OBS":
+                    in_obs = True
+                elif fields[0] == "LAYER":
+                    layer = fields[1]
+                elif fields[0] == "RECT" and layer is not None:
+                    values = [float(value) for value in fields[1:5]]
+                    rect = tuple(round(value * dbu) for value in values)
+                    if in_obs:
+                        macro["obs"].setdefault(layer, []).append(rect)
+                    elif pin is not None:
+                        pin["layers"].add(layer)
+                        pin["rects"].setdefault(layer, []).append(rect)
+                elif fields[0] == "END":
+                    if in_obs:
+                        in_obs = False
+                        layer = None
+                    elif pin is not None and len(fields) > 1:
+                        pin = None
+                        layer = None
+                    elif len(fields) > 1 and fields[1] in macros:
+                        macro = None
+            except (IndexError, ValueError):
+                raise ValueError(f"line {number} is no LEF statement that the check knows: {line}")
+    return macros
 
+
+def check_lef_macro(view, path, layout, kit_lefs, macros):
+    dbu = layout["dbu"]
     if "vrd" not in macros:
         fail(view, "no MACRO vrd")
         return
@@ -449,12 +465,12 @@ def read_sdc_ports(path):
     held = {}
     with open(path) as stream:
         for line in stream:
-            match = re.match(r"\s*create_clock\s.*\[get_ports\s+\{?([^}\]\s]+)\}?\s*\]", line)
+            match = re.match(r"\s*create_clock\s.*\[get_ports\s+(?:\{([^}\s]+)\}|([^\s\]]+))\s*\]", line)
             if match:
-                clocks.append(match.group(1))
-            match = re.match(r"\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^}\]\s]+)\}?\s*\]", line)
+                clocks.append(match.group(1) or match.group(2))
+            match = re.match(r"\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+(?:\{([^}\s]+)\}|([^\s\]]+))\s*\]", line)
             if match:
-                held[match.group(2)] = match.group(1)
+                held[match.group(2) or match.group(3)] = match.group(1)
     return clocks, held
 
 
@@ -661,7 +677,7 @@ def check_sdc(path):
                 continue
             sourced += 1
             target = words[-1].strip("{}\"")
-            if "$" in target or "[" in target:
+            if "$" in code or "[" in code:
                 fail(view, f"line {number} sources a computed path: {code[:80]}")
                 continue
             resolved = os.path.normpath(os.path.join(folder, target))
