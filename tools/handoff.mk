@@ -41,7 +41,7 @@ HANDOFF_COMMON_INPUTS = $(CURDIR)/flow/config.mk $(CURDIR)/flow/geometry.tcl $(C
 .NOTPARALLEL: handoff $(HANDOFF_DIR)/MANIFEST
 
 # Keep every input record, so that a later run rebuilds only what changed
-.PRECIOUS: $(HANDOFF_WORK)/%.sha256
+.PRECIOUS: $(HANDOFF_WORK)/parasitics_%.sha256 $(HANDOFF_WORK)/sdc_%.sha256 $(HANDOFF_WORK)/timing_%.sha256
 
 handoff: handoff-check-bad $(HANDOFF_DIR)/MANIFEST
 	@echo "Hand-off: views in $(HANDOFF_DIR)"
