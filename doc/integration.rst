@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-``vrd`` decodes one downlink of the gateway's telemetry, and the chip places four copies of it, one per channel. Each copy is the same hardened block: a rectangle 173.232 um wide and 274.590 um tall (core 168.912 x 270.270 um), with its pins on the west, east and south edges, one supply pair on M8 and M9, and a keep-out in its northeast corner for the chip's process and thermal monitor.
+``vrd`` decodes one downlink of the gateway's telemetry, and the chip places four copies of it, one per channel. Each copy is the same hardened block: a rectangle 161.244 um wide and 255.420 um tall (core 156.924 x 251.100 um), with its pins on the west, east and south edges, one supply pair on M8 and M9, and a keep-out in its northeast corner for the chip's process and thermal monitor.
 
-The figures here are from run 07, the routed three-engine layout that signed off (run record "Run 07: whole sign-off"), or from ``make handoff`` on that layout where the text says so. A layout with another engine count changes the figures, the chain lengths and the number of memories, but not the rules.
+The figures here are from run 12, the routed two-engine layout that signed off (run record "Run 12: whole sign-off at two engines"), or from ``make handoff`` on that layout where the text says so.
 
 Pins
 ----
@@ -13,13 +13,13 @@ The pins are small rectangles on the block's edge. The pin order (document "Pin 
 ===================  =====  =====  =====================  =========  ===========================================
 interface            edge   layer  span along the edge    clock      budget outside the block
 ===================  =====  =====  =====================  =========  ===========================================
-symbol input         west   M6     y 153.4 to 223.4 um    core_clk   445 ps of 1,111 ps, in and out
-decoded output       east   M4     y 90.2 to 200.7 um     core_clk   500 ps of 1,111 ps, in and out
-AXI4-Lite, ``irq``   south  M5     x 19.3 to 95.0 um      ctrl_clk   1,220 ps of 2,222 ps
-clocks, resets       south  M5     x 57.9 to 59.9 um      their own  40% of the period (resets only)
-TAP                  south  M5     x 98.4 to 101.9 um     tck        40% of 20 ns
-scan in, controls    south  M5     x 4.1 to 15.9 um       core_clk   40% of the period
-scan out             south  M5     x 105.3 to 115.6 um    core_clk   40% of the period
+symbol input         west   M6     y 134.3 to 204.2 um    core_clk   445 ps of 1,111 ps, in and out
+decoded output       east   M4     y 90.2 to 186.3 um     core_clk   500 ps of 1,111 ps, in and out
+AXI4-Lite, ``irq``   south  M5     x 17.7 to 85.2 um      ctrl_clk   1,220 ps of 2,222 ps
+clocks, resets       south  M5     x 52.0 to 53.9 um      their own  40% of the period (resets only)
+TAP                  south  M5     x 88.3 to 91.4 um      tck        40% of 20 ns
+scan in, controls    south  M5     x 4.1 to 14.6 um       core_clk   40% of the period
+scan out             south  M5     x 94.4 to 103.6 um     core_clk   40% of the period
 ===================  =====  =====  =====================  =========  ===========================================
 
 The AXI4-Lite pins lie on both sides of the clock and reset pins: the write channels to the west of them and the read channel and ``irq`` to the east. Budgets count from the mean clock arrival at the block's registers, and the minimum delays are 0. In shift mode each port takes 40% of the 10 ns shift clock. The constraints assume a BUFx4 (RVT) driving each input and a load of 10 fF on the decoded output, AXI4-Lite and ``irq`` outputs and 5 fF on the others, or 5 fF on every output in shift mode.
@@ -37,17 +37,17 @@ TCK        tck         20 ns        asynchronous to both, and may stop at any ti
 
 Paths between ``core_clk`` and ``ctrl_clk`` are timed as synchronous. The constraints allow the two clock ports to arrive at most 30 ps apart, in either direction, and add that offset to the paths between them as inter-clock uncertainty (63 ps for setup and 38 ps for hold in place of 33 and 8). Your clock tree must hold the two ports within 30 ps of each other at every corner. Inside the block the ctrl and TCK trees are delayed at their roots to match the core tree. Crossings between ``tck`` and ``core_clk`` pass through two-stage synchronizers and are bounded to one core period.
 
-The insertion delay from each clock port to the block's registers, from the skew report of run 07 (mean of the rising-edge registers, and their spread):
+The insertion delay from each clock port to the block's registers, from the skew report of run 12 (mean of the rising-edge registers, and their spread):
 
 =========  ==========================  ==========================  ==========================
 clock      SS                          TT                          FF
 =========  ==========================  ==========================  ==========================
-core_clk   359.7 ps (344.1 to 370.0)   265.2 ps (254.7 to 275.6)   211.6 ps (202.7 to 223.4)
-ctrl_clk   376.2 ps (375.4 to 377.0)   280.1 ps (279.5 to 280.7)   225.9 ps (224.8 to 226.5)
-tck        377.5 ps (376.9 to 377.9)   281.8 ps (281.2 to 282.3)   228.0 ps (227.5 to 228.5)
+core_clk   307.6 ps (301.8 to 324.0)   226.7 ps (219.1 to 244.2)   180.8 ps (171.4 to 198.7)
+ctrl_clk   316.6 ps (315.9 to 317.1)   235.8 ps (235.0 to 236.5)   190.2 ps (189.4 to 191.0)
+tck        316.5 ps (313.9 to 316.9)   235.9 ps (233.6 to 236.4)   190.4 ps (188.2 to 190.9)
 =========  ==========================  ==========================  ==========================
 
-The ctrl tree arrives 16.5 ps (SS), 14.9 ps (TT) and 14.3 ps (FF) after the core tree, inside the 30 ps that the constraints allow. The timing models carry these delays as their clock tree arcs.
+The ctrl tree arrives 8.9 ps (SS), 9.2 ps (TT) and 9.4 ps (FF) after the core tree, inside the 30 ps that the constraints allow. The timing models carry these delays as their clock tree arcs.
 
 Resets
 ------
@@ -67,26 +67,26 @@ The frame processor must discard a partial frame when it sees the channel's core
 Power
 -----
 
-The block has one supply pair, VDD and VSS. M1 to M7 carry its signals and its lower grid, and M8 and M9 carry power only. Its VDD and VSS pins are the M9 straps, 2 um wide and running north to south in VDD and VSS pairs, and the ends of the M8 straps at the west and east edges, where your grid can join them. The block expects bumps in one array at a 50 um pitch over it, VDD and VSS alternating in both directions, each with a 16 um pad on the M9 straps of its rail. In run 07 that is 15 bumps (8 VDD and 7 VSS) in three columns at x = 36.6, 86.6 and 136.6 um and five rows from y = 37.3 to 237.3 um, VDD at the southwest one.
+The block has one supply pair, VDD and VSS. M1 to M7 carry its signals and its lower grid, and M8 and M9 carry power only. Its VDD and VSS pins are the M9 straps, 2 um wide and running north to south in VDD and VSS pairs, and the ends of the M8 straps at the west and east edges, where your grid can join them. The block expects bumps in one array at a 50 um pitch over it, VDD and VSS alternating in both directions, each with a 16 um pad on the M9 straps of its rail. Place the block so that the array stands 25 um north of the die's centre: 18 bumps (9 VDD and 9 VSS) in three columns at x = 30.622, 80.622 and 130.622 um and six rows from y = 2.710 to 252.710 um, VDD at the southwest one. The pads of the south and north rows reach 5.3 um beyond the die edge, and only their part over the block feeds it.
 
-The block's share of the static drop is 2.4% per rail at the power of four-pass redecoding with every engine busy, which is 3% at 1.25 times that power. Run 07 measured 1.63% on VDD and 2.24% on VSS at 63.1 mW (func mode, SS), from the bump pads down. The drop from your supply to the bumps comes on top of it. The macros count 5 mW for each 256 x 128 and 3 mW for each 128 x 64 in these figures (39.1 mW of macro power in run 07), and both numbers are estimates, because the memories have no power model of their own.
+The block's share of the static drop is 2.4% per rail at the power of four-pass redecoding with every engine busy, which is 3% at 1.25 times that power. Run 12 measured 1.72% on VDD and 2.00% on VSS at 52.5 mW (func mode, SS, over the busy window of the workload), from the bump pads down. The drop from your supply to the bumps comes on top of it. The macros count 5 mW for each 256 x 128 and 3 mW for each 128 x 64 in these figures (36.1 mW of macro power in run 12), and both numbers are estimates, because the memories have no power model of their own.
 
 Keep-out
 --------
 
-The northeast corner, 20% of the core's width by 25% of its height and carried out to the die edge, holds the chip's process and thermal monitor. In block coordinates it runs from x = 137.268 um and y = 204.660 um to the northeast corner of the die. The block has no cells there (a placement blockage) and no wiring on M1 to M7 (routing blockages), and only its M8 and M9 straps cross it. The abstract obstructs M1 to M7 over the whole block, the keep-out included. A monitor that you place in the corner therefore overlaps the block's abstract, and your floorplan must allow that overlap for the corner alone.
+The northeast corner, 20% of the core's width by 25% of its height and carried out to the die edge, holds the chip's process and thermal monitor. In block coordinates it runs from x = 127.656 um and y = 190.350 um to the northeast corner of the die. The block has no cells there (a placement blockage) and no wiring on M1 to M7 (routing blockages), and only its M8 and M9 straps cross it. The abstract obstructs M1 to M7 over the whole block, the keep-out included. A monitor that you place in the corner therefore overlaps the block's abstract, and your floorplan must allow that overlap for the corner alone.
 
 Test
 ----
 
-The block has full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Shift them at up to 100 MHz with ``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low and ``test_mode`` still high, at speed. All three clocks run aligned in shift. Hold ``trst_n`` low throughout scan, so that the TAP's non-scan flip-flops stay known. The chains of run 07 are these:
+The block has full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Shift them at up to 100 MHz with ``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low and ``test_mode`` still high, at speed. All three clocks run aligned in shift. Hold ``trst_n`` low throughout scan, so that the TAP's non-scan flip-flops stay known. The chains of run 12 are these:
 
 =============  =================  ====================  =============================================================
 chains         flip-flops each    ``scan_out``          lockup latches
 =============  =================  ====================  =============================================================
-0 to 12        1,078              true                  none
-13 and 14      1,077              inverted              none
-15             1,077              inverted              three, where the chain passes from core to ctrl, to TCK and back to core
+0 to 2         859                inverted              none
+3 to 14        858                true                  none
+15             858                true                  three, where the chain passes from core to ctrl, to TCK and back to core
 =============  =================  ====================  =============================================================
 
 Each chain starts and ends on ``core_clk``. ``scan_chains.tsv`` in the hand-off folder lists every chain's cells in shift order with their clock and whether they invert, and ``scan_summary.tsv`` gives each chain's length and polarity.
@@ -98,7 +98,7 @@ instruction    code    data register
 =============  ======  ==========================================================================
 IDCODE         0001    32 bits, ``1A5D0001`` (hex), selected after reset
 BIST_CTRL      1000    1 bit, where an Update-DR with 1 requests a BIST run
-BIST_STATUS    1001    11 bits: bit 0 accepted, bit 1 done, bits 10:2 the pass bit of macros 0 to 8
+BIST_STATUS    1001    11 bits: bit 0 accepted, bit 1 done, bits 9:2 the pass bit of macros 0 to 7, bit 10 0
 BYPASS         1111    1 bit, which every other code selects too
 =============  ======  ==========================================================================
 
@@ -109,12 +109,12 @@ To run BIST:
 3. Load BIST_STATUS and read it until done is 1. It reads all zero until the answer arrives, and a run takes about 2,600 core cycles.
 4. Accepted 1 with done 1 gives one pass bit for each macro. Accepted 0 with done 1 means the block was not idle and refused the run.
 
-Macros 0 to 3 are the soft-symbol banks, 4 the decoded-bit store, 5 the mask store, and 6 to 8 the survivor memories of engines 0 to 2. While a run lasts ``s_axis_sym_tready`` stays low, and afterwards the block is empty.
+Macros 0 to 3 are the soft-symbol banks, 4 the decoded-bit store, 5 the mask store, and 6 and 7 the survivor memories of engines 0 and 1. While a run lasts ``s_axis_sym_tready`` stays low, and afterwards the block is empty.
 
 Memories for the GDS merge
 --------------------------
 
-The GDS refers to the kit's ``fakeram_256x128`` (6 instances, 16.72 x 84.0 um) and ``fakeregfile_128x64`` (3 instances, 8.36 x 33.6 um) without a layout of their own. Your GDS merge must supply both cells. Their timing views are typical only, and the block's constraints derate them by 10%.
+The GDS refers to the kit's ``fakeram_256x128`` (6 instances, 16.72 x 84.0 um) and ``fakeregfile_128x64`` (2 instances, 8.36 x 33.6 um) without a layout of their own. Your GDS merge must supply both cells. Their timing views are typical only, and the block's constraints derate them by 10%.
 
 Hand-off views
 --------------

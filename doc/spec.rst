@@ -253,4 +253,14 @@ decoded-bit store      engine writes, RS, pin builder, output stage, one access 
 Floorplan and power
 -------------------
 
-The outline and power plan are derived in the floorplan scripts and recorded in the runs. The core is a rectangle 1.6 times as tall as it is wide, at 54% utilization from the first scan-inserted netlist, counted as cell and macro area over the core less the keep-out. The northeast keep-out is 20% of the width by 25% of the height, with no cells and no routing on M1 to M7. The supply bumps form one array at a 50 um pitch over the block, with VDD and VSS alternating, so each rail has a bump every 70.7 um on the diagonal and half the bump sites of the array.
+The outline and power plan are derived in the floorplan scripts and recorded in the runs. The core is a rectangle 1.6 times as tall as it is wide, at 54% utilization from the first scan-inserted netlist, counted as cell and macro area over the core less the keep-out. At two engines that netlist has 11,222 um2 of cells (each flop counted as its scan twin) and 8,989 um2 of macros, which gives a core of 156.924 x 251.100 um and a die of 161.244 x 255.420 um, fixed at the RTL freeze (run 10). The northeast keep-out is 20% of the width by 25% of the height, with no cells and no routing on M1 to M7.
+
+The data flow sets the arrangement. The four soft-symbol banks stand in two columns in the northwest with the input stage and bank mux in the channel between them, so that the symbol pins on the west edge reach the channel over the outer column. The mask store and the decoded-bit store stand side by side in the southeast with their pins facing a shared channel, since the engines, the RS decoder, the pin builder and the output stage all work on them. Each engine and the RS decoder get a placement area sized to hold their cells at the placement density:
+
+- engine 0 in the west of the south, below the bank channel's mouth, with its survivor memory against the west edge;
+- engine 1 along the north edge between the bank columns and the keep-out, with its survivor memory against the east bank column;
+- the RS decoder above the mask store, west of the store channel's mouth, since the 20 um channel cannot hold its 3,125 um2.
+
+The column above the store channel and the decoded-bit store carries the store arbitration, the pin builder and the output stage to the decoded-output pins on the east edge, and the south between engine 0 and the mask store carries the registers, the TAP and BIST next to their pins (run 11).
+
+The supply bumps form one array at a 50 um pitch, with VDD and VSS alternating, so each rail has a bump every 70.7 um on the diagonal. The array stands 25 um north of the die's centre, which puts six rows of three on the 255 um die: 9 VDD and 9 VSS bumps, with a bump of each rail at the south and the north edge. The M8 and M9 straps run in VDD and VSS pairs under every bump row and column and three pairs between, and the chip's bump array must match this offset (run 11).
