@@ -16,3 +16,9 @@ One row per run that decided something. Figures are at the SS corner with the co
 | [07](r07_whole_signoff.rst) second whole sign-off run: SIGNOFF PASS | 7590894 (layout), ad5362a (RTL), c3d508b (bench) | sign-off, all checks | +61.8 ps (SS, every mode) | 0 | +12.4 ps (FF) | 3 tracks | 0 | 15,072 um2 cells (53.7%) |
 | [07](r07_whole_signoff.rst) `make signoff` from a clean checkout: SIGNOFF PASS, 7 of 7 steps | 3134845 | sign-off, all checks and the project's checks | +61.8 ps (SS) | 0 | +12.4 ps (FF) | 3 tracks | 0 | 15,072 um2 cells (53.7%) |
 | [08](r08_two_engine_rtl.rst) RTL and bench at two engines | 9c1d0e3 (RTL), 8beb077 (bench) | RTL bench, coverage, synthesis | -25 ps (estimate) | | | | | 18,955 um2 (71,037 cells) |
+| [10](r10_two_engine_synthesis.rst) first synthesis at two engines, the outline | 9c1d0e3 | synthesis, floorplan | -25 ps (estimate) | | | | | 11,222 um2 as scan twins (71,037 cells) |
+| [11](r11_two_engine_floorplan.rst) areas over the whole free core | 2d6b007 (working tree) | global placement | -108.8 ps (placed, ideal clocks) | | | | | |
+| [11](r11_two_engine_floorplan.rst) RS decoder across the store channel's mouth | 2d6b007 (working tree) | global placement | -9.3 ps (placed, ideal clocks) | -9.3 ps | | | | |
+| [11](r11_two_engine_floorplan.rst) final arrangement, centred bump array | 2d6b007 | GDS, sign-off slack, electrical, power, ir | +44.3 ps (sign-off) | 0 | +11.9 ps (FF, sign-off) | 2 tracks | 0 | 11,925 um2 cells; drop 1.42% / 2.25% |
+| [12](r12_two_engine_signoff.rst) whole sign-off at two engines: SIGNOFF PASS | 8a34ae5 (layout), 9c1d0e3 (RTL), b8fd503 (bench) | sign-off, all checks and the project's checks | +44.3 ps (SS, every mode but shift) | 0 | +11.9 ps (FF) | 2 tracks | 0 | 11,925 um2 cells (53.5%); drop 1.72% / 2.00% |
+| [13](r13_three_and_two_engines.rst) three engines against two | runs 07 and 12 | comparison | | | | | | |
