@@ -165,23 +165,23 @@ Constraints
 
 Each mode's SDC is written from the committed constraints on the routed layout, with SS, TT and FF loaded. It reads no other file, so you can time the block flat with ``vrd.v``, a corner's SPEF and the SDC alone. Each port budget counts from the clock pin of one register (``-reference_pin``), the one nearest the mean clock arrival at all three corners. The driving cells name no library, so the file reads at every corner.
 
-``make handoff`` reads each SDC with the hand-off netlist and SPEF in a fresh sta session for each corner, and compares the worst slack with sign-off's figures for that mode in run 07. On the run 07 layout (ps):
+``make handoff`` reads each SDC with the hand-off netlist and SPEF in a fresh sta session for each corner, and compares the worst slack with sign-off's figures for that mode in run 12. On the run 12 layout (ps):
 
 =======  ======  =======  ========  ======  ======  ========  ======
 mode     corner  setup    sign-off  change  hold    sign-off  change
 =======  ======  =======  ========  ======  ======  ========  ======
-func     SS      +53.7    +61.8     -8.1    +38.2   +38.4     -0.2
-func     TT      +277.0   +277.0    +0.0    +20.6   +20.1     +0.5
-func     FF      +353.9   +354.3    -0.4    +10.5   +12.4     -1.9
-shift    SS      +757.0   +757.4    -0.4    +38.2   +38.4     -0.2
-shift    TT      +850.0   +850.5    -0.5    +20.6   +20.1     +0.5
-shift    FF      +897.7   +897.9    -0.2    +12.8   +12.4     +0.4
-capture  SS      +53.7    +61.8     -8.1    +38.2   +38.4     -0.2
-capture  TT      +277.0   +277.0    +0.0    +20.6   +20.1     +0.5
-capture  FF      +353.9   +354.3    -0.4    +12.8   +12.4     +0.4
-mbist    SS      +53.7    +61.8     -8.1    +38.2   +38.4     -0.2
-mbist    TT      +297.2   +298.1    -0.9    +20.6   +20.1     +0.5
-mbist    FF      +353.9   +354.3    -0.4    +12.8   +12.4     +0.4
+func     SS      +37.9    +44.3     -6.4    +32.4   +32.8     -0.4
+func     TT      +257.6   +258.7    -1.1    +23.2   +23.2     +0.0
+func     FF      +342.3   +343.1    -0.8    +12.5   +11.9     +0.6
+shift    SS      +762.8   +763.5    -0.7    +32.4   +32.8     -0.4
+shift    TT      +848.4   +849.1    -0.7    +23.2   +23.2     +0.0
+shift    FF      +892.6   +893.0    -0.4    +12.5   +11.9     +0.6
+capture  SS      +37.9    +44.3     -6.4    +32.4   +32.8     -0.4
+capture  TT      +257.6   +258.7    -1.1    +23.2   +23.2     +0.0
+capture  FF      +342.3   +343.1    -0.8    +12.5   +11.9     +0.6
+mbist    SS      +37.9    +44.3     -6.4    +32.4   +32.8     -0.4
+mbist    TT      +262.2   +266.6    -4.4    +23.2   +23.2     +0.0
+mbist    FF      +354.1   +357.8    -3.8    +12.5   +11.9     +0.6
 =======  ======  =======  ========  ======  ======  ========  ======
 
-Sign-off extracts its own parasitics and reads its own copies of some Liberty files, while the comparison reads the hand-off SPEF (the router's extraction) and the kit's files, so the figures differ by a few ps. Where they differ most (setup at SS, 8.1 ps), the hand-off figure is the lower one. The cause of that difference was not traced further. A change over 20 ps in setup slack or 5 ps in hold slack fails ``make handoff``. Both bounds lie under the smallest uncertainty of their kind (33 and 8 ps), so an SDC that lost an uncertainty, a derate, a budget or an exception would show.
+Sign-off extracts its own parasitics and reads its own copies of some Liberty files, while the comparison reads the hand-off SPEF (the router's extraction) and the kit's files, so the figures differ by a few ps. Where they differ most (setup at SS, 6.4 ps), the hand-off figure is the lower one. The cause of that difference was not traced further. A change over 20 ps in setup slack or 5 ps in hold slack fails ``make handoff``. Both bounds lie under the smallest uncertainty of their kind (33 and 8 ps), so an SDC that lost an uncertainty, a derate, a budget or an exception would show.
