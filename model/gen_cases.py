@@ -114,11 +114,14 @@ class Case:
         self.frames = []
         self.decoder = vrd_model.Decoder()
 
-    def add(self, recipe, pass_limit, purpose, accept=None):
-        """Add a frame, searching seeds until the model result meets accept."""
+    def add(self, recipe, pass_limit, purpose, accept=None, screen=None):
+        """Add a frame, searching seeds until the model result meets accept. A screen on the sent
+        frame bits skips a seed without decoding it."""
         for attempt in range(SEARCH_LIMIT):
             rng = np.random.default_rng([self.seed, len(self.frames), attempt])
             data, bits, q1, q2, end_state, hard = build_frame(recipe, self.state, rng)
+            if screen is not None and not screen(bits):
+                continue
             result = self.decoder.decode_frame(q1, q2, recipe.depth, pass_limit)
             if accept is None or accept(result, (q1, q2)):
                 break
@@ -216,18 +219,29 @@ def case_depths():
     return case
 
 
+# In every pass after the first the pins must change decoded bits in the segment of every engine, so
+# that a mask word that reaches the wrong engine, or none, changes the output
+def pins_in_every_segment(result):
+    return all(all(count > 0 for count in record.pin_changes) for record in result.records[1:])
+
+
+def redecodes(count):
+    return lambda result, pairs: needs_passes(count)(result, pairs) and pins_in_every_segment(result)
+
+
 def case_redecode():
     case = Case("redecode", 103)
-    case.add(bursts(5), 4, "needs exactly two passes", needs_passes(2))
+    case.add(bursts(5), 4, "needs exactly two passes", redecodes(2))
     case.add(Recipe(5, ebn0=BACKGROUND_EBN0), 4,
              "other data straight after a two-pass frame, the old mask must not reach it", needs_passes(1))
-    case.add(bursts(5), 4, "needs exactly three passes", needs_passes(3))
-    case.add(bursts(5), 4, "needs exactly four passes", needs_passes(4))
-    case.add(bursts(3), 4, "depth 3, needs exactly three passes", needs_passes(3))
+    case.add(bursts(5), 4, "needs exactly three passes", redecodes(3))
+    case.add(bursts(5), 4, "needs exactly four passes", redecodes(4))
+    case.add(bursts(3), 4, "depth 3, needs exactly three passes", redecodes(3))
     case.add(Recipe(5, ebn0=6.0, corrupt={3: 24}, wrong_bytes={2: 12}), 4,
              "codeword 2 corrected in pass 1 under confident wrong symbols, pins must hold it over four passes",
              lambda r, pairs: r.passes == 4 and r.corrected == [True, True, True, False, True]
-             and r.symbol_counts[2] == 12 and all(p.pin_conflicts == 0 for p in r.records))
+             and r.symbol_counts[2] == 12 and all(p.pin_conflicts == 0 for p in r.records)
+             and pins_in_every_segment(r))
     return case
 
 
@@ -297,8 +311,41 @@ def case_carryover():
     return case
 
 
+# Noise-free frames make the RS run of every pass the same. A codeword with 24 bytes corrupted before
+# encoding leaves the engines exactly as sent, so it fails in every pass, and a locator longer than
+# 16 fails it straight after the key equation with no Chien search.
+TIMING_FAILING = (0, 1, 2, 1, 4)
+
+
+def fails_after_key_equation(failing):
+    def accept(result, pairs):
+        return (result.passes == 4 and result.corrected == [c != failing for c in range(result.depth)]
+                and all(r.results[failing].reason.startswith("locator degree") for r in result.records)
+                and not any(result.symbol_counts))
+    return accept
+
+
+def locator_too_long(depth, failing):
+    def screen(bits):
+        result = vrd_model.rs_decode(vrd_model.codeword_conventional(bits, depth, failing))
+        return result.reason.startswith("locator degree")
+    return screen
+
+
+def case_timing():
+    case = Case("timing", 109)
+    for depth in range(1, 6):
+        case.add(Recipe(depth), 4, "clean depth-%d frame, one pass" % depth, needs_passes(1))
+    for depth in range(1, 6):
+        failing = TIMING_FAILING[depth - 1]
+        case.add(Recipe(depth, corrupt={failing: 24}), 4,
+                 "depth %d, codeword %d fails after its key equation in four passes" % (depth, failing),
+                 fails_after_key_equation(failing), locator_too_long(depth, failing))
+    return case
+
+
 CASES = (case_workload, case_depths, case_redecode, case_limit1, case_short, case_lenerr, case_clusters,
-         case_carryover)
+         case_carryover, case_timing)
 
 
 # File writers
@@ -319,11 +366,13 @@ def write_case(case, folder):
             for tdata, tkeep, tlast, tuser in frame.result.beats(sequence):
                 out_lines.append("%019X" % (tdata | (tkeep << 64) | (tlast << 72) | (tuser << 73)))
             matches = "yes" if frame.result.data == frame.data else "no"
+            changes = "; ".join("pass %d changes %s bits of the segments" % (p + 2, ", ".join(map(str, record.pin_changes)))
+                                for p, record in enumerate(frame.result.records[1:]))
             info_lines.append("frame %d: depth %d, pass limit %d, passes %d, sequence %d, %s, "
-                              "output equals sent data %s, channel hard errors %d, status %016X. %s"
+                              "output equals sent data %s, channel hard errors %d, status %016X%s. %s"
                               % (index, frame.depth, frame.pass_limit, frame.result.passes, sequence,
                                  codeword_summary(frame.result), matches, frame.hard_errors,
-                                 frame.result.status(sequence), frame.purpose))
+                                 frame.result.status(sequence), ", " + changes if changes else "", frame.purpose))
             sequence += 1
         else:
             info_lines.append("frame %d: depth %d, pass limit %d, length error, %d beats, no output. %s"

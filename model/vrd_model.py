@@ -241,6 +241,7 @@ class PassRecord:
     results: dict
     pin_conflicts: int
     max_spread: int
+    pin_changes: list = field(default_factory=list)
 
 
 @dataclass
@@ -333,6 +334,12 @@ class Decoder:
             passes += 1
             store, conflicts, spread = self.viterbi_pass(q1, q2, depth, pin_flag, pin_value)
 
+            # Count, per segment, the bits that the pins decode differently from the first pass
+            if passes == 1:
+                first_store = store.copy()
+            changes = [int(np.count_nonzero(store[s.start:s.end] != first_store[s.start:s.end]))
+                       for s in segments(depth, self.engines, self.warmup, self.tail)]
+
             # Keep corrected codewords valid
             for c in range(depth):
                 if corrected[c]:
@@ -354,7 +361,7 @@ class Decoder:
                 assert not any(check), "codeword %d miscorrected to a non-codeword" % c
                 corrected[c] = True
                 counts[c] = result.errors
-            records.append(PassRecord(decoded, results, conflicts, spread))
+            records.append(PassRecord(decoded, results, conflicts, spread, changes))
 
             if all(corrected) or passes >= pass_limit:
                 break
