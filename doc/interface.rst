@@ -153,11 +153,11 @@ Where requests meet
    * - ``CTRL`` written while frames are in the block
      - Each frame keeps the depth, pass limit and enable taken at its first beat. Only frames whose first beat comes later see the new value.
    * - Input stage and engines on one soft-symbol bank
-     - The input stage's write goes first. The engine's read waits a cycle. The order of reads among engines rotates and is not visible at the ports.
+     - The input stage's write goes first. The engine's read waits a cycle. The order of reads among engines rotates, here and at the mask store, from the engine after the last winner. It decides which engine takes its first step first in a pass, and so shows in the latency (the specification's exact cycle counts), but the data sent does not depend on it.
    * - Engines, RS decoder, pin builder and output stage on the decoded-bit store
-     - Fixed priority in that order. The output stage fills the gaps, so ``m_axis_dec_tvalid`` may drop between beats of a frame while a pass runs. The data sent does not depend on the order.
-   * - Pin builder and engines on the mask store
-     - They never run together. The pin builder's writes would go first.
+     - Fixed priority in that order. Only the output stage ever waits, because the pass controller runs the other three one after the other, as the next row explains. The output stage fills the gaps, so ``m_axis_dec_tvalid`` may drop between beats of a frame while a pass runs. The data sent does not depend on the order.
+   * - Pin builder and engines on the decoded-bit store or the mask store
+     - Cannot occur. An engine reports done only in the cycle in which its last word write is granted, the pass controller starts the RS decoder after every engine has reported done and a mask build only after the RS decoder has finished, and it starts the engines again only after the pin builder has reported done, which follows its last mask write. The pin builder therefore never requests while an engine does, and a grant to it while an engine requests is never exercised.
    * - BIST request through the TAP while a frame is in the block
      - Refused: BIST_STATUS reads accepted 0, done 1, pass 0. The traffic is not disturbed.
    * - BIST request while idle

@@ -152,6 +152,39 @@ four passes, three mask builds and 141 output beats      24,000 or less
 
 The workload test measures ``pass_cycles`` (the first pass over a depth-5 frame with 16 symbol errors in each codeword, from pass start to the end of RS) and ``frame_latency_cycles`` (a four-pass frame that directly follows another four-pass frame at full input rate, from the acceptance of its last symbol to its last output beat, with the output always ready).
 
+Exact cycle counts
+~~~~~~~~~~~~~~~~~~
+
+At two engines every step of a pass takes exactly the cycles in the table below, as long as no symbol word is written into the soft-symbol store on the edge of the engines' first reads, and the output is always ready. The testbench holds noise-free frames of every depth, in one pass and in four, to the sum of these counts.
+
+==============================================================  ==============================
+step                                                            cycles
+==============================================================  ==============================
+last symbol beat accepted to the engines' start                 1
+engines' start to the first step, engine 1 and engine 0         17 and 18
+steps of engine e                                               t1(e) - t0(e)
+last step to done, engine 0                                     41
+last step to done, engine 1, at I = 1, 2, 3, 4 and 5            91, 92, 91, 88 and 88
+last engine done to the RS start                                1
+RS start to the end of the sweep                                65·I + 8
+end of the sweep to the end of the RS run, no key equation      I + 2
+end of the sweep to the end of the RS run, codeword c failing   c + 84
+end of the RS run to the mask build or the output queue         2
+mask build                                                      2·L + 4
+end of the mask build to the engines' start                     1
+output queue to the first output beat                           8
+==============================================================  ==============================
+
+The engines' start takes a setup cycle, eleven cycles to divide t0 by 20 for the first soft word and lane, and one cycle to raise the first request. Both engines ask for their first soft word in that cycle, and in a pass that uses the mask also for their first mask word. Each store rotates its grant from the engine after the last winner, and engine 0 makes the last read of every pass, so engine 1 wins both reads and takes its first step three cycles after its grant. Engine 0 follows one cycle later.
+
+The first reads take place on the 15th clock edge after the engines' start. An input write on that edge to the bank of engine 1's first soft word defers engine 1's read by a cycle, and engine 0 reads first. In a pass without the mask the two engines then swap their counts. In a pass with the mask both take 18 cycles, because engine 0 still waits for its first mask word. An input write to engine 0's bank changes nothing. The input stage writes soft word w on the second edge after the edge that accepts beat 5w + 4 of the frame.
+
+After its last step an engine searches the best state, traces back the blocks that are still open at one bit per cycle, and writes its last word. Engine 0's segment ends T steps after its last block, which leaves one block. Engine 1's segment ends at N, so every block that ends within T of N is traced from the final best state after the last step (56 to 80 bits, depending on where N falls in a block), behind the block launched just before the end.
+
+The sweep reads 64·I groups of four bytes at one per cycle, then updates the syndromes of the last window's I codewords at one per cycle, and adds 8 cycles of read latency and pipeline. The walk then spends a cycle on each codeword and ends 2 cycles after the last one. A codeword that needs the key equation holds the walk for its 81 cycles, and a locator longer than 16 fails it in the next cycle without a Chien search (the row for a failing codeword c assumes zero syndromes in every other codeword). With corrections, the time of the Chien search and of the write-back depends on where the errors lie, and the RS table above gives their range instead.
+
+The mask build requests a decoded word every other cycle and writes its two mask words in the two cycles after the word arrives.
+
 Registers
 ---------
 
