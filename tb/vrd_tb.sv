@@ -48,6 +48,12 @@ module vrd_tb;
   localparam int NUM_MACROS = 6 + NUM_ENGINES;
   localparam logic [8:0] PASS_ALL = 9'((1 << NUM_MACROS) - 1);
 
+  // Cycle table at two engines: cycles from the engine start to the first step, and from the last
+  // step to done, for the first segment and for the last one at depths 1 to 5
+  localparam int FIRST_STEP_DELAY [2] = '{18, 17};
+  localparam int INNER_TAIL = 41;
+  localparam int LAST_TAIL [5] = '{91, 92, 91, 88, 88};
+
   // Clock settings
   localparam real TCK_HALF_NS = 10.0;
   localparam real TCK_OFFSET_NS = 7.319;
@@ -248,6 +254,13 @@ module vrd_tb;
 
   // TAP state
   logic [3:0] tap_ir = IR_IDCODE;
+
+  // Windows that the clock gate testbench watches: every unit of the core idle, and one frame of the
+  // given depth and passes decoded alone
+  bit idle_window = 1'b0;
+  bit sweep_window = 1'b0;
+  int sweep_window_depth = 0;
+  int sweep_window_passes = 0;
 
   // ---------------------------------------------------------------
   // Reporting
@@ -1374,7 +1387,7 @@ module vrd_tb;
     int clean_pass;
     logic [63:0] status;
 
-    watchdog_cycles = 240000;
+    watchdog_cycles = 380000;
     load_case("workload");
     queue_case();
     release_core_with_traffic();
@@ -1444,6 +1457,138 @@ module vrd_tb;
       error($sformatf("16 errors in every codeword added %0d cycles to the RS run, outside %0d to %0d",
                       error_pass - clean_pass, 5 * 82, 864 - 333));
     check_counters("workload and the RS timing frames");
+
+    // Hold every step of a pass to the cycle table, at every depth, in one pass and in four
+    load_case("timing");
+    for (int f = 0; f < frame_count; f++) send_timed_frame(f);
+
+    // Let an input write meet engine 1's first read in a pass that uses the mask. At depth 5 the
+    // write delays engine 1, which ends last; at depth 1 engine 0 ends last and waits for its
+    // first mask word whatever the write does.
+    send_colliding_frames(9, 0, 1);
+    send_colliding_frames(5, 0, 0);
+    check_counters("workload and the timing frames");
+  endtask
+
+  // Cycles of one pass of a noise-free frame from the specification's cycle table, from the
+  // engines' start to the end of the RS run. Codeword "failing" (none if negative) fails after its
+  // key equation and every other codeword has zero syndromes. The table holds two engines.
+  function automatic int table_pass(input int depth, input int failing);
+    int bits;
+    int words;
+    int first;
+    int count;
+    int t0;
+    int t1;
+    int engine_done;
+    int engines;
+    bits = 32 + 2040 * depth;
+    words = (bits + 127) / 128;
+    first = 0;
+    engines = 0;
+    for (int e = 0; e < 2; e++) begin
+      count = words / 2 + ((e < words % 2) ? 1 : 0);
+      t0 = (e == 0) ? 0 : 128 * first - 48;
+      t1 = (e == 1) ? bits : 128 * (first + count) + 48;
+      engine_done = FIRST_STEP_DELAY[e] + (t1 - t0) + ((e == 1) ? LAST_TAIL[depth - 1] : INNER_TAIL);
+      if (engine_done > engines) engines = engine_done;
+      first = first + count;
+    end
+    return engines + 1 + 65 * depth + 8 + ((failing < 0) ? depth + 2 : failing + 84);
+  endfunction
+
+  // Cycles from the end of one pass's RS run to the start of the next pass, mask build included
+  function automatic int table_build(input int depth);
+    return 2 + 2 * ((32 + 2040 * depth + 127) / 128) + 4 + 1;
+  endfunction
+
+  // Latency from the last symbol beat to the first output beat
+  function automatic int table_latency(input int depth, input int passes, input int failing);
+    return 1 + passes * (table_pass(depth, failing) + 2) + (passes - 1) * (table_build(depth) - 2) + 8;
+  endfunction
+
+  // Find the codeword that fails in every pass of a timing frame, or -1, and check that the cycle
+  // table covers the frame
+  task automatic timing_failing(input int f, output int failing);
+    logic [63:0] status;
+    int open_codewords;
+    status = frame_status(f);
+    failing = -1;
+    open_codewords = 0;
+    for (int c = 0; c < frame_depth[f]; c++) begin
+      if (!status[c]) begin
+        failing = c;
+        open_codewords = open_codewords + 1;
+      end
+    end
+    if (open_codewords > 1 || status[40:16] != 25'b0)
+      fail($sformatf("%s frame %0d is not a frame that the cycle table covers", case_name, f));
+  endtask
+
+  // Send one frame of the timing case to an idle block with the output always ready, and hold its
+  // latency to the cycle table. No symbol beat arrives while a pass starts, so no input write
+  // delays the engines' first reads.
+  task automatic send_timed_frame(input int f);
+    int e;
+    int failing;
+    int latency;
+    int expected;
+    if (NUM_ENGINES != 2) fail("the cycle table holds two engines");
+    timing_failing(f, failing);
+    e = entry_count;
+    queue_frame(f, 1'b1, frame_limit[f]);
+    wait_output_drained(40000, "a timed frame");
+    latency = int'(entry_out_first[e] - entry_last_accept[e]);
+    expected = table_latency(frame_depth[f], frame_passes(f), failing);
+    if (latency != expected)
+      error($sformatf("%s frame %0d (depth %0d, %0d passes): latency %0d cycles, the cycle table gives %0d",
+                      case_name, f, frame_depth[f], frame_passes(f), latency, expected));
+    else
+      progress($sformatf("%s frame %0d, depth %0d, %0d passes: latency %0d cycles, as the cycle table gives",
+                         case_name, f, frame_depth[f], frame_passes(f), latency));
+  endtask
+
+  // Send multi-pass frame "f" and then frame "next", timed so that an input write lands on the bank
+  // of engine 1's first soft word in the cycle in which the engines make their first reads of the
+  // second pass, and hold the first frame's latency to the cycle table plus "extra" cycles
+  task automatic send_colliding_frames(input int f, input int next, input int extra);
+    int e;
+    int failing;
+    int bank;
+    int second_start;
+    int latency;
+    int expected;
+    longint deadline;
+    if (NUM_ENGINES != 2) fail("the cycle table holds two engines");
+    timing_failing(f, failing);
+    if (frame_passes(f) < 2) fail($sformatf("%s frame %0d has no second pass", case_name, f));
+
+    // Engine 1's first soft word is (start - W) div 20 of its segment
+    bank = ((((32 + 2040 * frame_depth[f] + 127) / 128 + 1) / 2) * 128 - 48) / 20 % 4;
+
+    // The engines make their first reads on the 15th edge after their start, the input stage
+    // writes word w on the second edge after the one that takes beat 5w + 4, and a beat offered
+    // after one edge is taken on the next
+    second_start = 1 + table_pass(frame_depth[f], failing) + table_build(frame_depth[f]);
+    e = entry_count;
+    queue_frame(f, 1'b1, frame_limit[f]);
+    queue_frame(next, 1'b1, frame_limit[next]);
+    entry_delay[e + 1] = second_start + 15 - 2 - (5 * bank + 4) - 1;
+
+    deadline = core_cycle + 60000;
+    while (entry_out_first[e] < 0) begin
+      @(posedge core_clk);
+      check_deadline(deadline, "the first of two colliding frames");
+    end
+    latency = int'(entry_out_first[e] - entry_last_accept[e]);
+    expected = table_latency(frame_depth[f], frame_passes(f), failing) + extra;
+    if (latency != expected)
+      error($sformatf("%s frame %0d (depth %0d) with an input write on engine 1's first read: latency %0d cycles, the cycle table gives %0d",
+                      case_name, f, frame_depth[f], latency, expected));
+    else
+      progress($sformatf("%s frame %0d, depth %0d, with an input write on engine 1's first read: latency %0d cycles, as the cycle table gives",
+                         case_name, f, frame_depth[f], latency));
+    wait_output_drained(40000, "the second of two colliding frames");
   endtask
 
   // Depths 1 to 5, a depth-1 frame over an older deeper frame, a long idle gap, then depth-4
@@ -1595,6 +1740,7 @@ module vrd_tb;
     longint reset_cycle;
     longint active_cycle;
     int next_entry;
+    int e;
 
     watchdog_cycles = 200000;
     load_case("short");
@@ -1721,6 +1867,26 @@ module vrd_tb;
     queue_frame(0, 1'b1, frame_limit[0]);
     wait_idle(20000, "the frame after BIST");
     check_counters("after TAP reset");
+
+    // Reset the core for the shortest time allowed while the engines divide t0 at the start of a
+    // pass. The frames after it must leave with the cycle table's latency.
+    progress("core reset while the engines start");
+    load_case("timing");
+    for (int offset = 2; offset <= 8; offset = offset + 3) begin
+      e = entry_count;
+      queue_frame(0, 1'b1, frame_limit[0]);
+      deadline = core_cycle + 10000;
+      while (entry_last_accept[e] < 0) begin
+        @(posedge core_clk);
+        check_deadline(deadline, "the frame cut by the core reset");
+      end
+      core_reset_pulse(entry_last_accept[e] + offset, 4);
+      if (entry_out_first[e] >= 0) error("a frame left although a core reset cut its pass");
+      progress($sformatf("core reset %0d cycles after the pass start", offset - 1));
+    end
+    send_timed_frame(0);
+    send_timed_frame(5);
+    check_counters("after the resets at a pass start");
   endtask
 
   // Register file: reset values, errors, ordering and same-cycle accesses
@@ -2051,9 +2217,24 @@ module vrd_tb;
                        refusals, accepted_offset));
     check_counters("claim sweep");
 
+    // Run a two-pass frame, so that the pin builder has worked as well
+    load_case("depths");
+    if (frame_passes(1) != 2) fail("depths frame 1 is not a two-pass frame");
+    sweep_window_depth = frame_depth[1];
+    sweep_window_passes = frame_passes(1);
+    sweep_window = 1'b1;
+    queue_frame(1, 1'b1, frame_limit[1]);
+    wait_idle(20000, "the two-pass frame");
+    sweep_window = 1'b0;
+    check_counters("bist and a two-pass frame");
+
     // Take every controller transition, with the core idle so that its clocks are gated
+    repeat (16) @(posedge core_clk);
+    idle_window = 1'b1;
     tap_read_idcode();
     tap_walk(600);
+    idle_window = 1'b0;
+    repeat (2) @(posedge core_clk);
   endtask
 
   // BIST with one macro model faulted by +sram_fault
