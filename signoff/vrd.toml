@@ -41,6 +41,15 @@ name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 lib = { SS = "build/power_views/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 
+# Clock gate testbench
+# It runs the top-level testbench with a watch bound into every clock gate cell, so it reaches
+# inside the design and runs on the RTL alone. It checks that every gated clock stops while the
+# core is idle, and that each syndrome bank is clocked only for its own codewords.
+[[extra_bench]]
+top = "vrd_gate_tb"
+files = ["tb/vrd_tb.sv", "tb/vrd_gate_tb.sv"]
+plusargs = ["+test=bist"]
+
 # Lockup latches
 [[allow]]
 what = "latch"
