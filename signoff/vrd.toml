@@ -231,6 +231,11 @@ reason = "the codeword index stays below the depth, so the symbol index is at mo
 
 [[coverage.exclude]]
 module = "vrd_engine"
+text = ["if (sym_valid && i == int'(sym_count) - 1) begin"]
+reason = "at two engines an engine starts at t0 = 0 or t0 = 128k - 48, so its first step falls on lane 0, 4, 8 or 12 of its first soft word and the head word is popped at least 7 steps after the first step, when all three prefetched words have arrived even with an input write in the way; after that a word arrives at most four cycles after the pop that asked for it and the next pop is 20 steps later, so no word arrives in a cycle that pops the head"
+
+[[coverage.exclude]]
+module = "vrd_engine"
 text = ["if (mask_valid && i == int'(mask_count) - 1) begin"]
 reason = "a mask word covers 64 steps and the engine prefetches two, while a mask read is granted within a few cycles, so the next word always arrives long before the head word is popped"
 
@@ -242,4 +247,4 @@ reason = "the block that ends at the segment end is always launched by the last 
 [[coverage.exclude]]
 module = "vrd_traceback"
 text = ["if (seg_end - seg_start > step_t'(BLOCK_BITS)) begin"]
-reason = "every segment spans at least five words (17 words over three engines at depth 1), so it is always longer than one block"
+reason = "every segment spans at least five words (at two engines the shorter segment at depth 1 has eight), so it is always longer than one block"
