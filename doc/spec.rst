@@ -135,7 +135,7 @@ Choice of T, B and W
    The model compares this traceback with an unbounded one (the whole frame traced back from the best final state) over 160 random depth-5 frames at each of three channel bit error rates, with two engines. Three engines gave the same counts. At 2.0% and 5.7% both made the same errors (none and 96 bits), and at 7.9% the block traceback made 0.9% more (1,609 against 1,594 bits). T = W = 48, about seven constraint lengths, therefore costs nothing measurable at the operating point. The study and its figures are in the model's record (``model/README.rst``).
 
 Cycle count
-   An engine takes t1 - t0 steps plus about 100 cycles of prefetch, pipeline and final traceback. At I = 5 engine 0 takes the most, 5,120 + T = 5,168 steps, and engine 1 takes W + 5,112 = 5,160.
+   An engine takes t1 - t0 steps at one per cycle, plus its start and its final traceback, whose exact counts are under Pass and latency budget. At I = 5 engine 0 takes the most steps, 5,120 + T = 5,168, and engine 1 takes W + 5,112 = 5,160, but engine 1 ends 38 cycles later, because it traces back the last blocks of the frame after its last step.
 
 RS decoder
 ----------
