@@ -1484,6 +1484,9 @@ module vrd_tb;
     // first mask word whatever the write does.
     send_colliding_frames(9, 0, 1);
     send_colliding_frames(5, 0, 0);
+
+    // Let the output stage read between the pin builder's reads
+    send_output_during_build(4, 9);
     check_counters("workload and the timing frames");
   endtask
 
@@ -1606,6 +1609,43 @@ module vrd_tb;
       progress($sformatf("%s frame %0d, depth %0d, with an input write on engine 1's first read: latency %0d cycles, as the cycle table gives",
                          case_name, f, frame_depth[f], latency));
     wait_output_drained(40000, "the second of two colliding frames");
+  endtask
+
+  // Hold frame "first" at the output until the first mask build of multi-pass frame "next" starts,
+  // so that the output stage reads the decoded-bit store between the pin builder's reads. The
+  // second frame must still leave with its pins intact and the cycle table's latency.
+  task automatic send_output_during_build(input int first, input int next);
+    int e;
+    int failing;
+    int latency;
+    int expected;
+    longint release_cycle;
+    longint deadline;
+    if (NUM_ENGINES != 2) fail("the cycle table holds two engines");
+    timing_failing(next, failing);
+    if (frame_passes(next) < 2) fail($sformatf("%s frame %0d has no second pass", case_name, next));
+    out_ready_mode = READY_STALL;
+    queue_frame(first, 1'b1, frame_limit[first]);
+    e = entry_count;
+    queue_frame(next, 1'b1, frame_limit[next]);
+    deadline = core_cycle + 40000;
+    while (entry_last_accept[e] < 0) begin
+      @(posedge core_clk);
+      check_deadline(deadline, "the frame behind the held output");
+    end
+    release_cycle = entry_last_accept[e] + 1 + table_pass(frame_depth[next], failing) + 2;
+    while (core_cycle < release_cycle) @(posedge core_clk);
+    if (entry_out_first[e - 1] >= 0) error("the held frame left before the mask build");
+    out_ready_mode = READY_ALWAYS;
+    wait_output_drained(40000, "the frames around the mask build");
+    latency = int'(entry_out_first[e] - entry_last_accept[e]);
+    expected = table_latency(frame_depth[next], frame_passes(next), failing);
+    if (latency != expected)
+      error($sformatf("%s frame %0d with the output read during its mask builds: latency %0d cycles, the cycle table gives %0d",
+                      case_name, next, latency, expected));
+    else
+      progress($sformatf("%s frame %0d with the output read during its mask builds: latency %0d cycles, as the cycle table gives",
+                         case_name, next, latency));
   endtask
 
   // Depths 1 to 5, a depth-1 frame over an older deeper frame, a long idle gap, then depth-4
@@ -1906,6 +1946,70 @@ module vrd_tb;
     check_counters("after the resets at a pass start");
   endtask
 
+  // Offer a second read address while the first read's data waits for rready. The port takes one
+  // read at a time, so arready must stay low and the data hold until the data is taken, and the
+  // second read must then return its own register.
+  task automatic read_behind_waiting_data(input logic [7:0] first, input logic [31:0] first_value,
+                                          input logic [7:0] second, input logic [31:0] second_value);
+    bit first_taken;
+    bit second_sent;
+    int guard;
+    while (axil_read_busy) ctrl_drive_point();
+    axil_read_busy = 1'b1;
+    ctrl_drive_point();
+
+    // Send the first address with rready low
+    s_axil_araddr = first;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b0;
+    guard = 0;
+    forever begin
+      ctrl_sample_point();
+      if (s_axil_arready) break;
+      ctrl_drive_point();
+      guard = guard + 1;
+      if (guard > 100) fail("first read address never taken");
+    end
+    ctrl_drive_point();
+
+    // Offer the second address for eight cycles while the first data waits
+    s_axil_araddr = second;
+    for (int i = 0; i < 8; i++) begin
+      ctrl_sample_point();
+      if (s_axil_arready) error($sformatf("arready high while the data of a read waits (cycle %0d)", i));
+      if (i > 1 && (!s_axil_rvalid || s_axil_rdata != first_value))
+        error($sformatf("read data of %02h not held while rready was low: rvalid %0b, data %08h", first, s_axil_rvalid, s_axil_rdata));
+      ctrl_drive_point();
+    end
+
+    // Take the first data, then the second read
+    s_axil_rready = 1'b1;
+    first_taken = 1'b0;
+    second_sent = 1'b0;
+    guard = 0;
+    forever begin
+      ctrl_sample_point();
+      if (s_axil_rvalid && !first_taken) begin
+        if (s_axil_rdata != first_value) error($sformatf("first read of %02h returned %08h", first, s_axil_rdata));
+        first_taken = 1'b1;
+      end
+      else if (s_axil_rvalid && second_sent) begin
+        if (s_axil_rdata != second_value) error($sformatf("second read of %02h returned %08h", second, s_axil_rdata));
+        break;
+      end
+      if (s_axil_arvalid && s_axil_arready) second_sent = 1'b1;
+      ctrl_drive_point();
+      if (second_sent) s_axil_arvalid = 1'b0;
+      guard = guard + 1;
+      if (guard > 100) fail("second read never completed");
+    end
+    ctrl_drive_point();
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    axil_read_busy = 1'b0;
+    progress($sformatf("read of %02h offered while the data of %02h waited, taken after it", second, first));
+  endtask
+
   // Register file: reset values, errors, ordering and same-cycle accesses
   task automatic run_registers();
     logic [31:0] value;
@@ -2010,6 +2114,9 @@ module vrd_tb;
                          write_cycle, axil_ar_cycle, fork_rdata));
       reg_expect(REG_CTRL, new_value, "CTRL after the concurrent write");
     end
+
+    // Hold a read's data and offer the next address meanwhile
+    read_behind_waiting_data(REG_ID, ID_VALUE, REG_CTRL, ctrl_word(1'b0, 3, 3));
 
     // Complete a write and a read of different registers together
     fork
