@@ -76,17 +76,17 @@ The plan was reviewed twice against the requirements, by reading, and its change
      - The macros' Liberty clock energy is added to the locked macro power, so the eight macros count 60 mW instead of 36 mW (68 mW instead of 39 mW for the nine of three engines).
      - medium
      - Run-time copies of the macro views without power groups for the power run.
-     - Sign-off power: ``macro_power_mw`` 36 mW, run 12 (two-engine sign-off); 39.1 mW at three engines in run 07
+     - Sign-off power: ``macro_power_mw`` 36.1 mW, run 12 (two-engine sign-off); 39.1 mW at three engines in run 07
    * - DR-14
      - The bank area draws about 2.5 W/mm2 and the grid is weakest over the ACS logic, so the drop scales to about 4%.
      - medium
      - M5 and M6 straps across the whole core, M7 straps reserved before routing, M8 and M9 on the bump grid, bumps modelled as pads.
-     - Sign-off ir against the limit of 2.4%, run 12 (two-engine sign-off); 1.63% on VDD and 2.24% on VSS at three engines in run 07
+     - Sign-off ir against the limit of 2.4%: 1.72% on VDD and 2.00% on VSS in run 12 (two-engine sign-off); 1.63% on VDD and 2.24% on VSS at three engines in run 07
    * - DR-15
      - Separate clock trees leave ctrl about 200 ps earlier than core, so ctrl-to-core bits miss hold at FF.
      - medium
      - The ctrl tree's insertion is matched to the core mean, the clocks are related, and the allowed port offset is an inter-clock uncertainty.
-     - Skew report at every corner and hold at FF in every mode at sign-off, run 12 (two-engine sign-off); at three engines ctrl minus core +14.3 to +16.5 ps and hold +12.4 ps in run 07
+     - Skew report at every corner and hold at FF in every mode at sign-off: ctrl minus core +8.9 to +9.4 ps and hold +11.9 ps in run 12 (two-engine sign-off); +14.3 to +16.5 ps and +12.4 ps at three engines in run 07
    * - DR-16
      - Both east stores faced the engines, so RS, pin-builder and output traffic crossed the macros.
      - medium
@@ -101,7 +101,7 @@ The plan was reviewed twice against the requirements, by reading, and its change
      - Each rail was given its own 50 um bump grid, twice the bumps that a 50 um array provides, which understates the drop by about a factor of two.
      - high
      - One bump array at a 50 um pitch with VDD and VSS alternating, and only those pads as sources in the IR run.
-     - Sign-off ir with the bump points of the outline as the only sources (75 on the three-engine outline in run 07), run 12 (two-engine sign-off)
+     - Sign-off ir with the bump points of the outline as the only sources: 78 on the two-engine outline's shifted array in run 12 (two-engine sign-off), 75 on the three-engine outline in run 07
    * - R2-2
      - The inversion of the G2 symbol was not stated, so model and RTL could agree and both be wrong.
      - high
