@@ -91,12 +91,12 @@ The plan was reviewed twice against the requirements, by reading, and its change
      - Both east stores faced the engines, so RS, pin-builder and output traffic crossed the macros.
      - medium
      - The two stores face a shared channel that holds the arbitration, RS and pin builder.
-     - Placement congestion map and global-route overflow of the two-engine floorplan, run 12 (two-engine sign-off)
+     - Placement congestion map (committed with run 11) and global-route overflow of the two-engine floorplan: 2 tracks on 2 edges after repair, run 11
    * - DR-17
      - The segment budget used 3,411 steps where word-aligned segments take 3,456 at three engines, and the east edge below the keep-out was given as 166 um where it is 168.75 um. At two engines a segment takes 5,120 steps and the edge is about 188 um.
      - low
      - Corrected in the cycle budget and the floorplan at two engines.
-     - ``test=workload``: ``pass_cycles``, run 08; the east edge in the floorplan check, run 12 (two-engine sign-off)
+     - ``test=workload``: ``pass_cycles``, run 08; the east edge in the floorplan check (every decoded-output pin on it, below the keep-out), run 12 (two-engine sign-off)
    * - R2-1
      - Each rail was given its own 50 um bump grid, twice the bumps that a 50 um array provides, which understates the drop by about a factor of two.
      - high
@@ -126,12 +126,12 @@ The plan was reviewed twice against the requirements, by reading, and its change
      - The three-engine outline was fixed at the first RTL freeze, but no outline was locked. Kept at two engines it starts at 46% utilization instead of 54%, and a new outline breaks the rule that the outline is fixed at the freeze.
      - medium
      - The RTL freeze is declared again at two engines with its reason, the outline is derived then from the scan-inserted netlist at 54%, and it joins the locked limits as a die-area goal.
-     - The project's floorplan check on the new outline and the locked die-area goal, run 12 (two-engine sign-off)
+     - The project's floorplan check on the new outline (1.600:1, 53.5%), run 12 (two-engine sign-off). The die-area goal is not yet in the locked limits, which cannot be changed here, so it stays open
    * - DR-19
      - The east-edge length of 168.75 um fits neither outline, and at about 188 um the two east stores could be stacked, so the stated reason for placing them side by side no longer held.
      - low
      - The plan gives the two-engine edge and the real reason: stores stacked flush with the east edge would leave the 76 output pins only 6 to 20 um of edge.
-     - Floorplan check (pin sides and macro rows), run 12 (two-engine sign-off)
+     - Floorplan check (pin sides and macro rows) passes, run 12 (two-engine sign-off)
    * - DR-20
      - The scaled throughput goals were taken from the word-aligned 3,456 steps, 45 steps a pass kinder than the requirements' own 10,232 / 3.
      - low
@@ -141,4 +141,4 @@ The plan was reviewed twice against the requirements, by reading, and its change
      - DR-6, DR-13 and DR-17 still carried three-engine figures (5,500 cycles, 39 mW, 3,456 steps).
      - low
      - Restated for two engines in the specification and in this table.
-     - Sign-off power (``macro_power_mw`` 36 mW), run 12 (two-engine sign-off); the workload goals, run 08
+     - Sign-off power (``macro_power_mw`` 36.1 mW), run 12 (two-engine sign-off); the workload goals (6,138 of 7,205 and 24,013 of 30,821 cycles), runs 08 and 12
