@@ -16,3 +16,4 @@ One row per run that decided something. Figures are at the SS corner with the co
 | [07](r07_whole_signoff.rst) second whole sign-off run: SIGNOFF PASS | 7590894 (layout), ad5362a (RTL), c3d508b (bench) | sign-off, all checks | +61.8 ps (SS, every mode) | 0 | +12.4 ps (FF) | 3 tracks | 0 | 15,072 um2 cells (53.7%) |
 | [07](r07_whole_signoff.rst) `make signoff` from a clean checkout: SIGNOFF PASS, 7 of 7 steps | 3134845 | sign-off, all checks and the project's checks | +61.8 ps (SS) | 0 | +12.4 ps (FF) | 3 tracks | 0 | 15,072 um2 cells (53.7%) |
 | [08](r08_two_engine_rtl.rst) RTL and bench at two engines | 9c1d0e3 (RTL), 8beb077 (bench) | RTL bench, coverage, synthesis | -25 ps (estimate) | | | | | 18,955 um2 (71,037 cells) |
+| [09](r09_mutants_two_engines.rst) mutants and coverage at two engines, with a better test for each survivor | 9c1d0e3 (RTL), 3dda96d (bench) | RTL bench, coverage, mutants | | | | | | |
