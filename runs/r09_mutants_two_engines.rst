@@ -121,5 +121,5 @@ Not run, failed or weak
 - The idle window catches an enable that is always open. One that opens too early or closes too late while its unit works, other than at the syndrome banks, is not checked.
 - The exact counts hold at two engines, for noise-free frames whose RS runs need no Chien search, and with no input write on the engines' first reads except the two that the bench places. RS runs with corrections are still held to the RS table's ranges, and back-to-back traffic to the goals.
 - ``test=workload`` now takes 10.4 s and all 12 runs 27.0 s in ``tb/run.sh`` (run 08: 4.4 s and 21.2 s), within the 20 s that ``design.json`` gives each run. These times were taken while another sign-off run shared the machine. The clock gate testbench adds one run of ``test=bist``, about 1.3 s, to the mutant and coverage checks.
-- Sign-off's gatesim, which runs the new checks on the synthesized and the final netlist, was not run in this run. The whole sign-off of run 12 used the bench from before these tests, and `make signoff` from a clean checkout of 161f069 runs them on both netlists (run 12).
+- Sign-off's gatesim, which runs the new checks on the synthesized and the final netlist, was not run in this run. The whole sign-off of run 12 used the bench from before these tests, and ``make signoff`` from a clean checkout of 161f069 runs them on both netlists (run 12).
 - CI's combined step (lock, design, bench, coverage and mutants) was not run as one. Here, at three jobs, the bench check took 105 s to 138 s, coverage 2.3 minutes in all and the default mutant draw 12.6 minutes in all, so the step should stay within CI's 20 minutes at its own job count. That estimate was not measured.
