@@ -46,7 +46,7 @@ mutants                                27 of 30, 17 of 20
 ``frame_latency_cycles``, goal 30,821  24,013
 =====================================  ==============================================
 
-Power and drop rest on the locked macro estimates (5 mW for each 256 x 128 and 3 mW for each 128 x 64) and on the memories' typical-only timing views, so they are estimates. The six mutant survivors of this run are listed in run 09 with the tests that answer them. Coverage is below the three-engine figures of run 07 (99.7% and 99.3%); run 09 records the tests that restore it.
+Power and drop rest on the locked macro estimates (5 mW for each 256 x 128 and 3 mW for each 128 x 64) and on the memories' typical-only timing views, so they are estimates. This run used the bench of b8fd503, before the tests of run 09. Its six mutant survivors are the ones that run 09 answers, and its coverage lies below the three-engine figures of run 07 (99.7% and 99.26%) by one unreachable branch that run 09 excludes with its reason.
 
 The project's own checks
 ------------------------
@@ -56,3 +56,14 @@ The project's own checks
 - ``make bist-sim`` passes: all eight pass bits from power-up on clean memory models in two runs, and with one stuck cell in engine 1's survivor memory only that macro fails.
 - ``make xcheck`` passes: with TCK stopped while ``trst_n`` is low, no control output is unknown after the resets, IDCODE reads 1a5d0001.
 - ``make skew-report``: ctrl minus core +8.9 ps at SS, +9.2 ps at TT, +9.4 ps at FF, within the 30 ps that the constraints allow. The core tree's mean insertion delay is 307.6 ps at SS, 226.7 ps at TT and 180.8 ps at FF.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+``make signoff SIGNOFF_JOBS=10`` ran as one command from a clean checkout of 161f069 with an empty build folder, after the tests of run 09 had been merged. It rebuilt synthesis and the layout from committed files (its final DEF has the same MD5 sum as the layout above), ran the whole sign-off and then the project's steps, in 3,379 s after the layout::
+
+   SIGNOFF PASS vrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: 3379 s
+   7 passed, 0 failed
+
+The record check compared all 19 figures with ``runs/signoff.csv`` and found each within its 2%. Coverage read 99.70% of lines and 99.26% of branches, and the mutant check caught 29 of 30 and 19 of 20, and gatesim ran the new checks of run 09 on the synthesized and the final netlist. The steps after the sign-off run were xcheck, scan-sim, bist-sim, final-check, skew-report and handoff, each passing with the figures given above. The hand-off views' slack in sta lay within 6.4 ps of sign-off's in setup and 0.6 ps in hold in every mode and corner (``doc/integration.rst``).

@@ -29,12 +29,12 @@ static drop VDD / VSS, limit 2.4%      1.63% / 2.24%                   1.72% / 2
 ``pass_cycles``                        4,483 (goal 5,500)              6,138 (goal 7,205)
 ``frame_latency_cycles``               17,401 (goal 24,000)            24,013 (goal 30,821)
 scan chains                            16 of 1,077 to 1,078 flops      16 of 858 to 859 flops
-coverage, lines and branches           99.7% and 99.3%                 99.58% and 99.13%
-mutants caught, general and control    27 of 30, 16 of 20              27 of 30, 17 of 20
+coverage, lines and branches           99.7% and 99.26%                99.70% and 99.26% (run 09)
+mutants caught, general and control    27 of 30, 16 of 20              29 of 30, 19 of 20 (run 09)
 =====================================  ==============================  ==============================
 
 Power and drop rest on the locked macro estimates and the memories' typical-only views in both runs, so they are estimates.
 
 Removing an engine took 19,163 cells, one survivor memory and 6,383 um2 of die, 13% of the three-engine die. Power fell by 10.6 mW, of which 3 mW is the locked estimate of the survivor memory. The two-engine pass takes 37% more cycles than the three-engine one and leaves 15% of its goal unused, against 18% at three engines.
 
-The worst setup path is the same kind in both runs, from an ACS metric of engine 0 into the traceback's best-state search, and is 17.5 ps tighter at two engines. Hold at FF is within 0.5 ps of the three-engine figure. The worst drop moved from VSS at 2.24% to VSS at 2.00% after the bump array was shifted in run 11, so the margin on the worse rail grew from 0.16 to 0.40 points. Coverage fell by 0.1 and 0.2 points at two engines with the same testbench, and run 09 records the tests that followed.
+The worst setup path is the same kind in both runs, from an ACS metric of engine 0 into the traceback's best-state search, and is 17.5 ps tighter at two engines. Hold at FF is within 0.5 ps of the three-engine figure. The worst drop moved from VSS at 2.24% to VSS at 2.00% after the bump array was shifted in run 11, so the margin on the worse rail grew from 0.16 to 0.40 points. With the three-engine testbench moved to two engines (run 12), coverage read 99.58% and 99.13% and the mutant check caught 27 and 17. The tests of run 09 brought coverage back to the three-engine figures but one branch, and the mutant check to 29 and 19, in ``make signoff`` of 161f069.

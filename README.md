@@ -6,13 +6,13 @@ Veery-VRD is the Reed-Solomon-aided Viterbi redecoder of one downlink channel of
 
 The engine count is two, set from the first synthesis as the count nearest the requirements' estimate of about 50,000 cells (70,461 cells at two engines, 89,478 at three, 108,615 at four). The requirements give the pass and latency goals at three engines and scale their Viterbi share with 3/E, so at two engines the goals are 7,205 and 30,821 cycles. The planned size is about 70,000 cells and eight macros, with nothing cut or added to move the count.
 
-The block gives **SIGNOFF PASS** at two engines in run 12 (`runs/r12_two_engine_signoff.rst`): every check of the sign-off command in all four modes at SS, TT and FF, on the layout that `make layout` builds at commit 8a34ae5 from the RTL of 9c1d0e3, with the testbench of b8fd503. The project's own checks pass on the same layout. Run 13 compares it with the three-engine sign-off of run 07.
+The block gives **SIGNOFF PASS** at two engines in run 12 (`runs/r12_two_engine_signoff.rst`): every check of the sign-off command in all four modes at SS, TT and FF, on the layout that `make layout` builds at commit 8a34ae5 from the RTL of 9c1d0e3, with the testbench of b8fd503. `make signoff` then ran as one command from a clean checkout of 161f069, with an empty build folder and the testbench of run 09: SIGNOFF PASS with 29 checks passed, the record check among them (all 19 figures within 2% of `runs/signoff.csv`), and all seven steps passed. The figures below come from those two runs, which share the layout. Commits after 161f069 change only documents. Run 13 compares the block with the three-engine sign-off of run 07.
 
 RTL freeze: commit **9c1d0e3**, which set `NUM_ENGINES` to 2 and reopened the freeze of ad5362a with its reason. Every later RTL change needs a reason from a report, a review or a failing test, written in its commit. The outline is fixed at the freeze: core 156.924 x 251.100 um, die 161.244 x 255.420 um (41,185 um2), derived from the scan-inserted netlist at 54% utilization and 1.6:1 (`flow/config.mk`, run 10).
 
 ## Targets and results
 
-Figures are sign-off's, from run 12, unless the last column names another source.
+Figures are sign-off's, from run 12 and the `make signoff` run of 161f069 (the same figures, but for the testbench's coverage and mutants, which come from the later run), unless the last column names another source.
 
 | target (specification) | result | source |
 |---|---|---|
@@ -36,7 +36,7 @@ Figures are sign-off's, from run 12, unless the last column names another source
 | scan shift through every chain on the routed netlist | flush of all 16 chains and one capture pass (1,577 registers changed), every bit as predicted, none unknown | `make scan-sim` |
 | March C- BIST on every macro through the TAP, on the routed netlist | all eight pass bits from power-up on clean models; one stuck cell fails its macro alone | `make bist-sim` |
 | no control output unknown after reset, TCK stopped during `trst_n` | passes | `make xcheck` |
-| testbench on RTL and netlists, coverage, mutants | every run passes on RTL, synthesized and final netlists; 99.58% lines, 99.13% branches; mutants 27/30 and 17/20 | sign-off bench, gatesim, coverage, mutants |
+| testbench on RTL and netlists, coverage, mutants | every run passes on RTL, synthesized and final netlists; 99.70% lines, 99.26% branches; mutants 29/30 and 19/20 (`make signoff` of 161f069) | sign-off bench, gatesim, coverage, mutants |
 
 ## What is closed and what is open
 
@@ -47,7 +47,8 @@ Open and known weaknesses:
 - The cell count is 1.4 times the requirements' estimate at two engines (run 10), and the RS decoder does not fit the channel between the east stores, so it stands above the mask store (run 11).
 - Margins are thin: setup +44.3 ps at SS, hold +11.9 ps at FF, VSS drop 2.00% of 2.4%. Power and IR rest on the locked macro estimates and the memories' typical-only timing views.
 - The outline is not among the locked limits. The requirements add it there at the freeze as a die-area goal, and that file cannot be changed here.
-- Coverage at two engines (99.58% lines, 99.13% branches) is below the three-engine figures (99.7%, 99.3%). Mutant survivors that no bench run has shown at the ports are listed in `runs/r05_mutants.rst` and run 12. Coverage leaves out unreachable code with written reasons (`signoff/vrd.toml`), among it the RS controller's grant-wait paths and write-back state, which never run because RS starts only after every engine has finished.
+- Coverage at two engines is 99.70% of lines and 99.26% of branches (802 of 808), one branch fewer covered than the 803 of 809 of run 07, with the same six points open. Coverage leaves out unreachable code with written reasons (`signoff/vrd.toml`), among it the RS controller's grant-wait paths and write-back state, which never run because RS starts only after every engine has finished.
+- Mutant survivors with no test are listed in run 09 with their reasons: at the default seed the pin builder granted while engines request (an order that cannot occur) and engine 1's second mask request a cycle late; at other seeds two best-state search faults and the pin builder's byte count not reloaded, which need frames that the bench does not have. The clock-gate watch runs on the RTL only, as an extra bench, so it does not count at a release.
 - The architecture page still says that `trst_n` is released through a TCK synchronizer; the specification and RTL follow the second review (direct release with TMS held at 1), and sign-off takes that crossing on its written reason.
 - The bump array must stand 25 um north of the die's centre, with the pads of its south and north rows reaching 5.3 um beyond the die (`doc/integration.rst`).
 - The hand-off database is in the router's format, which OpenROAD 26Q2 does not read, so other tools take the hand-off DEF. The hand-off SDCs read in sta give a few ps less setup slack at SS than sign-off, and the cause was not traced. The timing models of func, capture and mbist leave out the bounds between `tck` and `core_clk` (`doc/integration.rst`).

@@ -22,4 +22,5 @@ One row per run that decided something. Figures are at the SS corner with the co
 | [11](r11_two_engine_floorplan.rst) RS decoder across the store channel's mouth | 2d6b007 (working tree) | global placement | -9.3 ps (placed, ideal clocks) | -9.3 ps | | | | |
 | [11](r11_two_engine_floorplan.rst) final arrangement, centred bump array | 2d6b007 | GDS, sign-off slack, electrical, power, ir | +44.3 ps (sign-off) | 0 | +11.9 ps (FF, sign-off) | 2 tracks | 0 | 11,925 um2 cells; drop 1.42% / 2.25% |
 | [12](r12_two_engine_signoff.rst) whole sign-off at two engines: SIGNOFF PASS | 8a34ae5 (layout), 9c1d0e3 (RTL), b8fd503 (bench) | sign-off, all checks and the project's checks | +44.3 ps (SS, every mode but shift) | 0 | +11.9 ps (FF) | 2 tracks | 0 | 11,925 um2 cells (53.5%); drop 1.72% / 2.00% |
+| [12](r12_two_engine_signoff.rst) `make signoff` from a clean checkout: SIGNOFF PASS, 29 checks with the record, 7 of 7 steps | 161f069 | sign-off, all checks, the project's checks and hand-off | +44.3 ps (SS) | 0 | +11.9 ps (FF) | 2 tracks | 0 | 11,925 um2 cells (53.5%) |
 | [13](r13_three_and_two_engines.rst) three engines against two | runs 07 and 12 | comparison | | | | | | |
