@@ -61,12 +61,13 @@ You need the installed tools named in `tools/README.rst` and the sign-off comman
 | command | does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the reset check, the flow through global placement, the equivalence check, the early sign-off check and the floorplan check |
-| `make signoff` | the layout from the committed scripts, the whole sign-off run, the reset check, the scan and BIST simulations and the floorplan check on the routed layout, the skew report and the hand-off views; it names every failed step |
+| `make signoff` | the layout from the committed scripts, the whole sign-off run, the reset check, the scan and BIST simulations and the floorplan check on the routed layout, the skew report and the hand-off views; it names every failed step (about an hour at `SIGNOFF_JOBS=10`, about 20 GB) |
 | `make layout` | synthesis, then the layout flow to the routed database, DEF, GDS and netlist in `build/flow/` (about five minutes) |
 | `make handoff` | the routed database and DEF, GDS, LEF with supply pins, netlist, SPEF at SS, TT and FF, a timing model for each mode at each corner, each mode's SDC with every value resolved and the scan chain files in `build/handoff/`, with the SDCs' slack against sign-off's |
 | `make scan-sim`, `make bist-sim`, `make xcheck` | the scan and BIST simulations on the routed netlist, and the four-state reset check |
 | `make bench` | the testbench's runs in Verilator |
 | `make model` | the model's self-test, then the test cases in `tests/cases/` |
 | `make synth`, `make place` | synthesis, and the layout through global placement |
+| `make unit-maps` | the placed and the routed layout drawn with each unit in its own colour, with each unit's cells, area and extent |
 
 `build/` holds every result. Make it a link to a folder outside the work tree, or let make create it.
