@@ -60,4 +60,4 @@ centred, 3 x 5         1.46% (8 bumps)     2.05% (7 bumps)
 shifted 25 um, 3 x 6   1.74% (9 bumps)     1.69% (9 bumps)
 =====================  ==================  ==================
 
-The shifted array is kept, and the integration notes give the offset, since the chip's bump array must match it. Sign-off's power and drop on the shifted array are in run 12. They rest on the locked macro estimates and the memories' typical-only views, so they are estimates.
+The shifted array is kept, and the integration notes give the offset, since the chip's bump array must match it. The straps keep the widths and pitches of the three-engine grid (M7 0.544 um every 5.4 um, M8 and M9 pairs of 2.0 um every 12.5 um, a pair under each bump row and column), and only their offsets follow the array. With them sign-off read 2.00% on the worse rail (run 12), so the widths were not changed, and no other strap width was tried. Sign-off's power and drop on the shifted array are in run 12. They rest on the locked macro estimates and the memories' typical-only views, so they are estimates.
