@@ -111,3 +111,9 @@ max = 7205
 [[goal]]
 figure = "bench_frame_latency_cycles"
 max = 30821
+
+# Outline fixed at RTL freeze: die 161.244 x 255.420 um, from the scan-inserted netlist at
+# 54% starting utilization and 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 41185
