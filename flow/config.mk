@@ -83,6 +83,18 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
+# Spare cells for metal-only fixes: a group on each point of a 5 x 7 grid
+# over the core, 31 x 36 um apart, so that every cell lies within about
+# 24 um of a point. The kit has no 2:1 mux cell, so the AO22 gates with the
+# group's inverters stand in for it.
+export VRD_SPARE_COLUMNS = 5
+export VRD_SPARE_ROWS = 7
+export VRD_SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R L
+export VRD_SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R H
+export VRD_SPARE_GROUP = INVx2_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 \
+  AO21x1_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 2 SDFHx1_ASAP7_75t_R 2
+export VRD_SPARE_REACH = 30
+
 # Routing layers: M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

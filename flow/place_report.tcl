@@ -17,3 +17,5 @@ foreach region [$block getRegions] {
   puts "Region [$region getName] removed after global placement"
   odb::dbRegion_destroy $region
 }
+
+source [file join [file dirname [info script]] spare_cells.tcl]
