@@ -657,8 +657,15 @@ if {$link_faults > 0} {
 # Every scan flop on exactly one chain, its enable fed from scan_en
 set missing 0
 set loose_enables 0
+set spare_on_chain 0
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    if {[dict exists $listed [$inst getName]]} {
+      incr spare_on_chain
+    }
     continue
   }
   if {![dict exists $listed [plain [$inst getName]]]} {
@@ -699,12 +706,153 @@ if {$gates == 0} {
 if {$missing > 0} {
   fail "$missing scan flops on no chain"
 }
+if {$spare_on_chain > 0} {
+  fail "$spare_on_chain spare flip-flops on a chain"
+}
 if {$loose_enables > 0} {
   fail "$loose_enables scan enables not driven from scan_en through buffers"
 }
 if {$missing == 0 && $loose_enables == 0 && $link_faults == 0 && [llength $lengths] > 0} {
   pass "[dict size $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
     every scan flop stitched and enabled from scan_en"
+}
+
+# Spare cells: every group complete, fixed, inputs tied, outputs open, and
+# within reach of every cell of each unit
+puts "Checking spare cells"
+set reach [setting VRD_SPARE_REACH]
+set expected [dict create]
+foreach {name count} [concat [lindex [setting VRD_SPARE_TIE_LOW] 0] 1 [lindex [setting VRD_SPARE_TIE_HIGH] 0] 1 \
+    [setting VRD_SPARE_GROUP]] {
+  dict incr expected $name $count
+}
+set spare_groups [dict create]
+set spare_faults 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(spare_g[0-9]+)_} $name -> group]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  dict set spare_groups $group masters $master [expr {[dict exists $spare_groups $group masters $master]
+    ? [dict get $spare_groups $group masters $master] + 1 : 1}]
+  lassign [box_of $inst] llx lly urx ury
+  foreach {key value function} [list llx $llx min lly $lly min urx $urx max ury $ury max] {
+    if {[dict exists $spare_groups $group $key]} {
+      set value [::tcl::mathfunc::$function $value [dict get $spare_groups $group $key]]
+    }
+    dict set spare_groups $group $key $value
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+    incr spare_faults
+    fail "spare cell $name is not fixed ([$inst getPlacementStatus])"
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "INPUT"} {
+      set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+      if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        incr spare_faults
+        fail "spare cell $name input [$mterm getName] is not tied"
+      }
+    } elseif {![string match TIE* $master]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr spare_faults
+        fail "spare cell $name output [$mterm getName] drives a net"
+      }
+    }
+  }
+}
+dict for {group fields} $spare_groups {
+  if {[dict get $fields masters] ne $expected} {
+    set have [lsort -stride 2 [dict get $fields masters]]
+    set want [lsort -stride 2 $expected]
+    if {$have ne $want} {
+      incr spare_faults
+      fail "spare group $group holds $have, expected $want"
+    }
+  }
+}
+set group_count [dict size $spare_groups]
+if {$group_count == 0} {
+  fail "no spare cell group"
+} elseif {$spare_faults == 0} {
+  set group_cells 0
+  dict for {name count} $expected {
+    incr group_cells $count
+  }
+  pass "$group_count spare groups of $group_cells cells, fixed, inputs tied and outputs open"
+}
+
+# Reach: the farthest cell of each unit from the centre of its nearest group
+set units {
+  "engine 0" {^g_engine\[0\]}
+  "engine 1" {^g_engine\[1\]}
+  "engine 2" {^g_engine\[2\]}
+  "engine 3" {^g_engine\[3\]}
+  "RS decoder" {^u_rs[./]}
+  "input stage and bank mux" {^u_sym_(in|store)[./]}
+  "store arbitration and pin builder" {^u_(dec_store|mask_store|pin_builder)[./]}
+  "output stage" {^u_out[./]}
+  "registers and pass control" {^u_(regs|pass_ctrl)[./]}
+  "TAP and BIST" {^u_(tap|mbist|bist_)}
+}
+set centres {}
+dict for {group fields} $spare_groups {
+  lappend centres [expr {([dict get $fields llx] + [dict get $fields urx]) / 2}] \
+    [expr {([dict get $fields lly] + [dict get $fields ury]) / 2}]
+}
+set farthest [dict create]
+set unit_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+    continue
+  }
+  set name [plain [$inst getName]]
+  set unit ""
+  foreach {label pattern} $units {
+    if {[regexp $pattern $name]} {
+      set unit $label
+      break
+    }
+  }
+  if {$unit eq ""} {
+    continue
+  }
+  dict incr unit_cells $unit
+  lassign [box_of $inst] llx lly urx ury
+  set x [expr {($llx + $urx) / 2}]
+  set y [expr {($lly + $ury) / 2}]
+  set nearest 1e30
+  foreach {centre_x centre_y} $centres {
+    set nearest [expr {min($nearest, hypot($x - $centre_x, $y - $centre_y))}]
+  }
+  if {![dict exists $farthest $unit] || $nearest > [lindex [dict get $farthest $unit] 0]} {
+    dict set farthest $unit [list $nearest $name]
+  }
+}
+set far_units 0
+foreach {label pattern} $units {
+  if {![dict exists $farthest $label]} {
+    continue
+  }
+  lassign [dict get $farthest $label] distance name
+  puts [format "  %-34s %6d cells, farthest %5.1f um from a spare group (%s)" $label \
+    [dict get $unit_cells $label] $distance $name]
+  if {$distance > $reach} {
+    incr far_units
+    fail "$label has a cell [format %.1f $distance] um from the nearest spare group, more than $reach um"
+  }
+}
+if {[dict size $farthest] == 0} {
+  fail "no cell of a unit found for the spare groups' reach"
+} elseif {$far_units == 0 && $group_count > 0} {
+  pass "every cell of [dict size $farthest] units within $reach um of a spare group"
 }
 
 # Threshold voltage: SLVT on at most a quarter of the logic cells

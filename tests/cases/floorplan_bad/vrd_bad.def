@@ -9,11 +9,13 @@ ROW ROW_1 asap7sc7p5t 2160 2430 FS DO 1851 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 2160 2700 N DO 1851 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 2160 2970 FS DO 1851 BY 1 STEP 54 0 ;
 ROW ROW_4 asap7sc7p5t 2160 101890 N DO 1851 BY 1 STEP 54 0 ;
-COMPONENTS 4 ;
+COMPONENTS 6 ;
     - u_sym_store.g_bank\[0\].u_bank.u_macro fakeram_256x128 + FIXED ( 85000 18000 ) N ;
     - u_a.r$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 99000 101890 ) N ;
     - u_b.r$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 10000 2160 ) N ;
     - u_c.fast INVx1_ASAP7_75t_SL + PLACED ( 20000 2160 ) N ;
+    - spare_g00_tielox1_0 TIELOx1_ASAP7_75t_R + FIXED ( 30000 2160 ) N ;
+    - spare_g00_nand2x1_0 NAND2x1_ASAP7_75t_R + PLACED ( 30162 2160 ) N ;
 END COMPONENTS
 PINS 6 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
@@ -34,7 +36,7 @@ NETS 6 ;
     - scan_en ( PIN scan_en ) ( u_a.r$_DFF_P_ SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_a.r$_DFF_P_ SI ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) + USE SIGNAL ;
-    - s_axis_sym_tdata[0] ( PIN s_axis_sym_tdata[0] ) ( u_b.r$_DFF_P_ D ) + USE SIGNAL ;
-    - m_axis_dec_tvalid ( PIN m_axis_dec_tvalid ) + USE SIGNAL ;
+    - s_axis_sym_tdata[0] ( PIN s_axis_sym_tdata[0] ) ( u_b.r$_DFF_P_ D ) ( spare_g00_nand2x1_0 A ) + USE SIGNAL ;
+    - m_axis_dec_tvalid ( PIN m_axis_dec_tvalid ) ( spare_g00_nand2x1_0 Y ) + USE SIGNAL ;
 END NETS
 END DESIGN
