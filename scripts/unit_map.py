@@ -23,6 +23,7 @@ UNITS = [
     ("TAP and BIST", (170, 110, 250), r"^u_(tap|mbist|bist_)"),
 ]
 OTHER = ("clock tree, repair, scan and top", (150, 150, 150))
+SPARE = ("spare cell groups", (255, 255, 255), r"^spare_g\d+_")
 MACRO = (70, 70, 70)
 KEEPOUT = (110, 40, 60)
 BACKGROUND = (0, 0, 0)
@@ -133,6 +134,9 @@ def main():
     patterns = [(name, colour, re.compile(pattern)) for name, colour, pattern in UNITS]
     stats = {name: [0, 0.0, 0.0, 0.0, [1e9, 1e9, -1e9, -1e9]] for name, _, _ in UNITS}
     stats[OTHER[0]] = [0, 0.0, 0.0, 0.0, [1e9, 1e9, -1e9, -1e9]]
+    spare_pattern = re.compile(SPARE[2])
+    spare_groups = {}
+    stats[SPARE[0]] = [0, 0.0, 0.0, 0.0, [1e9, 1e9, -1e9, -1e9]]
     missing = set()
     for name, master, x, y, orient in components:
         if master not in sizes:
@@ -148,7 +152,12 @@ def main():
         if kinds.get(master) in ("CORE_SPACER", "CORE WELLTAP") or master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         unit, colour = OTHER
-        for candidate, candidate_colour, pattern in patterns:
+        if spare_pattern.search(name):
+            unit, colour = SPARE[0], SPARE[1]
+            group = spare_groups.setdefault(name.split("_")[1], [1e9, 1e9, -1e9, -1e9])
+            spare_groups[name.split("_")[1]] = [min(group[0], x), min(group[1], y),
+                                                max(group[2], x + size_x), max(group[3], y + size_y)]
+        for candidate, candidate_colour, pattern in patterns if unit == OTHER[0] else []:
             if pattern.search(name):
                 unit, colour = candidate, candidate_colour
                 break
@@ -162,6 +171,10 @@ def main():
         entry[4] = [min(entry[4][0], x), min(entry[4][1], y), max(entry[4][2], x + size_x), max(entry[4][3], y + size_y)]
     if missing:
         sys.exit("unit_map: no LEF size for " + ", ".join(sorted(missing)))
+
+    # Mark each spare group a micron beyond its cells, since one row is a pixel tall
+    for box in spare_groups.values():
+        fill((box[0] - 1.0, box[1] - 1.0, box[2] + 1.0, box[3] + 1.0), SPARE[1])
     write_png(args.png, pixels)
     print(f"unit_map: wrote {args.png} ({width} x {height} pixels, {args.resolution} um a pixel)")
 
@@ -169,6 +182,7 @@ def main():
     lines = [f"{'unit':36s} {'colour':>12s} {'cells':>7s} {'area um2':>9s} {'centre (um)':>17s}  extent (um)"]
     colours = {name: colour for name, colour, _ in UNITS}
     colours[OTHER[0]] = OTHER[1]
+    colours[SPARE[0]] = SPARE[1]
     for unit, (count, area, sum_x, sum_y, extent) in stats.items():
         if count == 0:
             continue
