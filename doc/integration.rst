@@ -111,6 +111,44 @@ To run BIST:
 
 Macros 0 to 3 are the soft-symbol banks, 4 the decoded-bit store, 5 the mask store, and 6 and 7 the survivor memories of engines 0 and 1. While a run lasts ``s_axis_sym_tready`` stays low, and afterwards the block is empty.
 
+Spare cells
+-----------
+
+The block holds 33 groups of spare cells for metal-only fixes, each 8.1 um long in one row, placed and fixed before legalization. Every group holds the same 20 cells, all of RVT:
+
+=======================  =====  ==========================================================
+cell                     count  use
+=======================  =====  ==========================================================
+``TIELOx1_ASAP7_75t_R``  1      drives every input of the group low
+``TIEHIx1_ASAP7_75t_R``  1      a spare logic 1, output open
+``INVx2_ASAP7_75t_R``    4
+``BUFx2_ASAP7_75t_R``    2
+``NAND2x1_ASAP7_75t_R``  2
+``NOR2x1_ASAP7_75t_R``   2
+``AO21x1_ASAP7_75t_R``   2      AND-OR
+``OA21x2_ASAP7_75t_R``   2      OR-AND
+``AO22x1_ASAP7_75t_R``   2      with an inverter, a 2:1 mux (the kit has no mux cell)
+``SDFHx1_ASAP7_75t_R``   2      scan flip-flop, on no chain, clock tied low
+=======================  =====  ==========================================================
+
+Instances are named ``spare_gNN_TYPE_N`` in the order of the table (``spare_g12_ao22x1_1``, for example), and each group's tie net is ``spare_gNN_tie_lo``. The gates, ties and tie nets are marked dont_touch in the database. The flip-flops are not, since a dont_touch flip-flop can stop the clock tree builder. To use a spare cell, disconnect its inputs from the tie net and route the new connections in the metal layers. A spare flip-flop that takes part in a fix must have its clock connected to a leaf of the tree and its scan enable to ``scan_en``, and it then stays off the chains unless you restitch one. The groups are listed in die coordinates below (the layout flow's report ``3_3_spare_cells.rpt``). Every cell of every unit lies within 30 um of a group's centre, which ``make final-check`` checks on the routed layout.
+
+=================================  =================================  =================================
+group and lower-left corner (um)   group and lower-left corner (um)   group and lower-left corner (um)
+=================================  =================================  =================================
+``spare_g00``  ( 13.770,  19.980)  ``spare_g01``  ( 45.144,  19.980)  ``spare_g02``  ( 76.572,  19.710)
+``spare_g03``  ( 95.418,  19.980)  ``spare_g04``  (132.138,  19.980)  ``spare_g05``  ( 13.770,  55.890)
+``spare_g06``  ( 45.144,  55.890)  ``spare_g07``  ( 76.572,  55.890)  ``spare_g08``  ( 95.418,  55.890)
+``spare_g09``  (132.138,  55.890)  ``spare_g10``  ( 21.006,  91.800)  ``spare_g11``  ( 43.956,  82.620)
+``spare_g12``  ( 76.572,  91.530)  ``spare_g13``  (107.946,  91.800)  ``spare_g14``  (139.320,  91.800)
+``spare_g15``  ( 21.006, 127.440)  ``spare_g16``  ( 57.726, 127.440)  ``spare_g17``  ( 76.572, 127.710)
+``spare_g18``  (107.946, 127.440)  ``spare_g19``  (139.320, 127.440)  ``spare_g20``  ( 21.006, 163.350)
+``spare_g21``  ( 57.726, 163.350)  ``spare_g22``  ( 76.572, 163.350)  ``spare_g23``  (107.946, 163.350)
+``spare_g24``  (139.320, 163.350)  ``spare_g25``  ( 21.006, 199.260)  ``spare_g26``  ( 57.726, 199.260)
+``spare_g27``  ( 76.572, 199.530)  ``spare_g28``  (107.946, 199.260)  ``spare_g29``  ( 21.006, 235.170)
+``spare_g30``  ( 57.726, 238.410)  ``spare_g31``  ( 76.572, 235.170)  ``spare_g32``  (107.784, 235.170)
+=================================  =================================  =================================
+
 Memories for the GDS merge
 --------------------------
 
@@ -184,4 +222,6 @@ mbist    TT      +262.2   +266.6    -4.4    +23.2   +23.2     +0.0
 mbist    FF      +354.1   +357.8    -3.8    +12.5   +11.9     +0.6
 =======  ======  =======  ========  ======  ======  ========  ======
 
-Sign-off extracts its own parasitics and reads its own copies of some Liberty files, while the comparison reads the hand-off SPEF (the router's extraction) and the kit's files, so the figures differ by a few ps. Where they differ most (setup at SS, 6.4 ps), the hand-off figure is the lower one. The cause of that difference was not traced further. A change over 20 ps in setup slack or 5 ps in hold slack fails ``make handoff``. Both bounds lie under the smallest uncertainty of their kind (33 and 8 ps), so an SDC that lost an uncertainty, a derate, a budget or an exception would show.
+Sign-off extracts its own parasitics and reads its own copies of some Liberty files, while the comparison reads the hand-off SPEF (the router's extraction) and the kit's files, so the figures differ by a few ps. Where they differ most (setup at SS, 6.4 ps), the hand-off figure is the lower one.
+
+That difference comes from the parasitics alone. On the run 12 layout, sign-off's worst setup path at SS and the hand-off's are the same path, from ``g_engine[0].u_engine.u_acs.metric[539]`` to ``g_engine[0].u_engine.u_traceback.search_min4_metric[132]``, with no macro on it. The router's SPEF gives the path's 28 data nets 8.64 fF against 7.52 fF in sign-off's extraction (15% more, and 9.3% more over the whole block, with resistance within 2%). That slows the path's cell arcs by 6.7 ps in all, while the launch and capture clocks shift by about the same amount and cancel, so slack falls from +44.3 to +37.9 ps. The trace ran the hand-off netlist and func SDC in sta sessions that swapped only the parasitics or only the Liberty set. With sign-off's SPEF the worst slack was +44.25 ps, sign-off's figure, and with the hand-off SPEF +37.89 ps. Sign-off's own Liberty copies changed neither figure, and derates, uncertainty and clock settings are the same in both. At TT, 1.9 ps of the 1.1 to 4.4 ps comes from the SDC instead, because the hand-off SDC fixes the input-delay reference pin across all corners while sign-off picks one for each corner. Why the router's extraction finds more total and less coupling capacitance than sign-off's, from the same rules, was not established, and capture, mbist, the FF corner and hold were not traced. A change over 20 ps in setup slack or 5 ps in hold slack fails ``make handoff``. Both bounds lie under the smallest uncertainty of their kind (33 and 8 ps), so an SDC that lost an uncertainty, a derate, a budget or an exception would show.
