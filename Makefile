@@ -84,6 +84,11 @@ SIGNOFF_FLAGS :=
 signoff-run: power-views
 	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# Release: the whole sign-off under the release bars, where no item may stand open and the extra
+# benches do not count
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) --release"
+
 # Floorplan, scan and SLVT targets on the routed DEF
 final-check:
 	$(MAKE) -f tools/pnr.mk final-check
@@ -136,4 +141,4 @@ clean:
 FORCE:
 
 .PHONY: power-views synth equivalence bench model xcheck scan-sim bist-sim place unit-maps early check-floorplan layout signoff \
-  signoff-run final-check skew-report signoff-quick handoff handoff-check-bad ci clean FORCE
+  signoff-run release final-check skew-report signoff-quick handoff handoff-check-bad ci clean FORCE
