@@ -41,9 +41,9 @@ def open_text(path):
 
 
 def read_def(path):
-    """Ports, die, keep-out blockages, components and wired nets of a DEF."""
+    """Ports, die, keep-out blockages, components, and the wired and special nets of a DEF."""
     layout = {"ports": {}, "die": None, "blockages": {}, "placement": [], "rows": [], "components": {}, "nets": set(),
-              "wired": set(), "dbu": 1000}
+              "wired": set(), "special": set(), "special_wired": set(), "dbu": 1000}
     section = None
     entry = []
 
@@ -60,6 +60,9 @@ def read_def(path):
             if match:
                 port["use"] = match.group(1)
             port["layers"].update(re.findall(r"\+ LAYER (\w+)", text))
+            match = re.search(r"\+ NET (\S+)", text)
+            if match:
+                port["net"] = plain(match.group(1))
         elif section == "COMPONENTS":
             layout["components"][fields[1]] = fields[2]
         elif section == "NETS":
@@ -67,6 +70,11 @@ def read_def(path):
             layout["nets"].add(name)
             if re.search(r"\+ (ROUTED|FIXED|COVER)\b", text):
                 layout["wired"].add(name)
+        elif section == "SPECIALNETS":
+            name = plain(fields[1])
+            layout["special"].add(name)
+            if re.search(r"\+ (ROUTED|FIXED|COVER|SHIELD|RECT|POLYGON)\b", text):
+                layout["special_wired"].add(name)
         elif section == "BLOCKAGES":
             match = re.search(r"LAYER (\w+).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
             if match:
@@ -81,7 +89,7 @@ def read_def(path):
         for line in stream:
             stripped = line.strip()
             if section is None:
-                match = re.match(r"^(COMPONENTS|PINS|BLOCKAGES|NETS) \d+ ;", stripped)
+                match = re.match(r"^(COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS) \d+ ;", stripped)
                 if match:
                     section = match.group(1)
                     entry = []
@@ -657,6 +665,212 @@ def check_database(path, source):
     say(f"{view}: {os.path.getsize(path)} bytes, equal to the flow's database")
 
 
+# Worst slack on the OpenROAD database may differ from the sta session's on the netlist by rounding alone
+DATABASE_SLACK_TOLERANCE_PS = 0.1
+
+DATABASE_SESSION = """\
+if {[catch {read_db {%(database)s}} message]} {
+  puts "DATABASE-ERROR $message"
+  exit 1
+}
+set block [ord::get_db_block]
+puts "PORTS [llength [$block getBTerms]]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  puts "INST [$inst getName] [$master getName] [$master getType]"
+}
+foreach net [$block getNets] {
+  puts "NET [$net getName] [expr {[$net getWire] ne "NULL"}] [llength [$net getSWires]]"
+}
+puts "DATABASE-READ"
+"""
+
+DATABASE_TIMING = """\
+suppress_message STA 1212
+foreach lib {%(libraries)s} {
+  read_liberty $lib
+}
+puts "TIMING-READ"
+read_sdc {%(sdc)s}
+read_spef {%(spef)s}
+puts [format "SLACK %%.4f %%.4f" [sta::worst_slack -max] [sta::worst_slack -min]]
+"""
+
+
+def read_lef_classes(paths):
+    """{macro: class} of the kit's LEFs."""
+    classes = {}
+    for path in paths:
+        macro = None
+        with open_text(path) as stream:
+            for line in stream:
+                fields = line.split("#")[0].replace(";", " ").split()
+                if len(fields) < 2:
+                    continue
+                if fields[0] == "MACRO":
+                    macro = fields[1]
+                    classes[macro] = None
+                elif fields[0] == "CLASS" and macro is not None and classes[macro] is None:
+                    classes[macro] = fields[1]
+                elif fields[0] == "END" and fields[1] == macro:
+                    macro = None
+    return classes
+
+
+def read_netlist_slack(path):
+    """(mode, corner, setup, hold) from the one line of an sta slack session's result."""
+    rows = []
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if not fields:
+                continue
+            try:
+                if len(fields) != 4:
+                    raise ValueError
+                rows.append((fields[0], fields[1], float(fields[2]), float(fields[3])))
+            except ValueError:
+                raise ValueError(f"unparsed line: {line.strip()}")
+    if len(rows) != 1:
+        raise ValueError(f"{len(rows)} results, expected one")
+    return rows[0]
+
+
+def compare_names(view, kind, database, expected, missing="is not in the database", extra="is not in the DEF"):
+    """Fail on every name that one side has and the other lacks, the first 20 of each."""
+    for label, names in ((missing, expected - database), (extra, database - expected)):
+        names = sorted(names, key=natural)
+        for name in names[:20]:
+            fail(view, f"{kind} {name} {label}")
+        if len(names) > 20:
+            fail(view, f"{len(names) - 20} more {kind}s like the ones above")
+
+
+def check_openroad_database(path, layout, kit_lefs, timing, threads):
+    """Read a database in a fresh OpenROAD session and compare it with the DEF, and its slack with sta's."""
+    view = f"OpenROAD database {os.path.basename(path)}"
+    if not kit_lefs:
+        fail(view, "no kit LEFs given, so the DEF's macros cannot be told from its cells")
+        return
+    classes = read_lef_classes(kit_lefs)
+    unknown = sorted({master for master in layout["components"].values() if master not in classes})
+    for master in unknown:
+        fail(view, f"master {master} of the DEF is in no kit LEF")
+    expected_macros = {plain(name): master for name, master in layout["components"].items()
+                       if classes.get(master) == "BLOCK"}
+
+    script_text = DATABASE_SESSION % {"database": os.path.abspath(path)}
+    slack = None
+    if timing:
+        try:
+            slack = read_netlist_slack(timing["slack"])
+        except (OSError, ValueError) as error:
+            fail(view, f"{timing['slack']}: {error}")
+            return
+        script_text += DATABASE_TIMING % {"libraries": " ".join(timing["libraries"]),
+                                          "sdc": os.path.abspath(timing["sdc"]),
+                                          "spef": os.path.abspath(timing["spef"])}
+    script_text += 'puts "DATABASE-END"\n'
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write(script_text)
+    say(f"{view}: reading in a fresh OpenROAD session at {threads} thread{'' if threads == 1 else 's'}"
+        + (f", with {os.path.basename(timing['sdc'])} and {os.path.basename(timing['spef'])}" if timing else ""))
+    try:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit", script.name],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=3600)
+    except subprocess.TimeoutExpired:
+        fail(view, "the OpenROAD session took more than an hour")
+        return
+    finally:
+        os.unlink(script.name)
+    output = result.stdout.splitlines()
+    if result.returncode != 0 or "DATABASE-END" not in output:
+        detail = [line for line in output if "ERROR" in line or line.startswith("Error")][:5]
+        fail(view, f"the OpenROAD session failed (exit {result.returncode}): {' | '.join(detail)}")
+        return
+
+    # Take every line of the session, and fail on a warning or a line of unknown form
+    ports = None
+    instances = {}
+    macros = {}
+    nets = set()
+    wired = set()
+    special_wired = set()
+    figures = None
+    for line in output:
+        fields = line.split()
+        try:
+            if line.startswith("[INFO ") or line in ("DATABASE-READ", "TIMING-READ", "DATABASE-END"):
+                continue
+            if line.startswith("PORTS ") and len(fields) == 2:
+                ports = int(fields[1])
+            elif line.startswith("INST ") and len(fields) == 4:
+                instances[plain(fields[1])] = fields[2]
+                if fields[3] == "BLOCK":
+                    macros[plain(fields[1])] = fields[2]
+            elif line.startswith("NET ") and len(fields) == 4:
+                name = plain(fields[1])
+                nets.add(name)
+                if int(fields[2]):
+                    wired.add(name)
+                if int(fields[3]):
+                    special_wired.add(name)
+            elif line.startswith("SLACK ") and len(fields) == 3:
+                figures = (float(fields[1]), float(fields[2]))
+            else:
+                fail(view, f"OpenROAD session: {line.strip()[:160]}")
+        except ValueError:
+            fail(view, f"OpenROAD session, unparsed line: {line.strip()[:160]}")
+    if ports is None or not instances or not nets:
+        fail(view, "the OpenROAD session gave no ports, instances or nets")
+        return
+
+    # Ports, instances with their masters, and macros
+    if ports != len(layout["ports"]):
+        fail(view, f"{ports} ports, the DEF has {len(layout['ports'])}")
+    components = {plain(name): master for name, master in layout["components"].items()}
+    compare_names(view, "instance", set(instances), set(components))
+    changed = sorted((name for name in set(instances) & set(components) if instances[name] != components[name]),
+                     key=natural)
+    for name in changed[:20]:
+        fail(view, f"instance {name} is {instances[name]}, the DEF has {components[name]}")
+    if len(changed) > 20:
+        fail(view, f"{len(changed) - 20} more instances have another master than in the DEF")
+    compare_names(view, "macro", set(macros), set(expected_macros))
+    say(f"{view}: {ports} ports and {len(instances)} instances, the DEF has {len(layout['ports'])} and "
+        f"{len(components)}, and {len(changed)} instances have another master")
+    say(f"{view}: {len(macros)} macros, the DEF has {len(expected_macros)}")
+    for name in sorted(set(macros) | set(expected_macros), key=natural):
+        say(f"{view}: macro {name} {macros.get(name, 'missing')}, the DEF has {expected_macros.get(name, 'none')}")
+
+    # Nets of NETS, SPECIALNETS and PINS, and the nets that carry wires
+    pin_nets = {port["net"] for port in layout["ports"].values() if "net" in port}
+    compare_names(view, "net", nets, layout["nets"] | layout["special"] | pin_nets)
+    compare_names(view, "net", wired, layout["wired"], "is routed in the DEF but has no wire in the database",
+                  "has a wire in the database but is not routed in the DEF")
+    compare_names(view, "net", special_wired, layout["special_wired"],
+                  "has special wiring in the DEF but none in the database",
+                  "has special wiring in the database but none in the DEF")
+    say(f"{view}: {len(nets)} nets, {len(wired)} routed and {len(special_wired)} with special wiring, the DEF has "
+        f"{len(layout['nets'] | layout['special'] | pin_nets)}, {len(layout['wired'])} and "
+        f"{len(layout['special_wired'])}")
+
+    if not timing:
+        say(f"{view}: slack not compared, since no constraints were given")
+        return
+    mode, corner, setup_netlist, hold_netlist = slack
+    if figures is None:
+        fail(view, "the OpenROAD session gave no slack")
+        return
+    for kind, value, reference in (("setup", figures[0], setup_netlist), ("hold", figures[1], hold_netlist)):
+        change = value - reference
+        say(f"{view}: {mode} {corner} worst {kind} slack {value:+.2f} ps, sta on the netlist {reference:+.2f} ps, "
+            f"change {change:+.2f}")
+        if abs(change) > DATABASE_SLACK_TOLERANCE_PS:
+            fail(view, f"{mode} {corner} {kind} slack differs from sta's on the netlist by {change:+.2f} ps, "
+                 f"more than {DATABASE_SLACK_TOLERANCE_PS} ps")
+
+
 def check_sdc(path):
     """A hand-off SDC reads nothing from outside its own folder."""
     view = f"SDC {os.path.basename(path)}"
@@ -853,6 +1067,12 @@ def main():
     parser.add_argument("--routed-def-source")
     parser.add_argument("--database")
     parser.add_argument("--database-source")
+    parser.add_argument("--openroad-database")
+    parser.add_argument("--openroad-liberty", default="", help="Liberty files of the corner, separated by spaces")
+    parser.add_argument("--openroad-sdc")
+    parser.add_argument("--openroad-spef")
+    parser.add_argument("--openroad-slack", help="the sta session's line MODE CORNER SETUP HOLD on the netlist")
+    parser.add_argument("--openroad-threads", type=int, default=1)
     parser.add_argument("--sdc", action="append", default=[])
     parser.add_argument("--scan-chains")
     parser.add_argument("--scan-summary")
@@ -862,8 +1082,9 @@ def main():
     args = parser.parse_args()
 
     views = [args.lef, args.netlist, args.gds, args.routed_def, args.database, args.lib_sdc, args.scan_chains,
-             args.scan_summary] + args.spef + args.sdc \
-        + args.slack + [item.split("=", 1)[-1] for item in args.lib]
+             args.scan_summary, args.openroad_database, args.openroad_sdc, args.openroad_spef, args.openroad_slack] \
+        + args.openroad_liberty.split() + args.spef + args.sdc + args.slack \
+        + [item.split("=", 1)[-1] for item in args.lib]
     views = [path for path in views if path]
     if not views:
         fail("arguments", "no view to check")
@@ -887,6 +1108,15 @@ def main():
             fail("arguments", "--database needs --database-source")
         else:
             check_database(args.database, args.database_source)
+    if args.openroad_database:
+        timing = {"libraries": args.openroad_liberty.split(), "sdc": args.openroad_sdc, "spef": args.openroad_spef,
+                  "slack": args.openroad_slack}
+        given = [key for key, value in timing.items() if value]
+        if given and len(given) < len(timing):
+            fail("arguments", "--openroad-liberty, --openroad-sdc, --openroad-spef and --openroad-slack go together")
+        else:
+            check_openroad_database(args.openroad_database, layout, args.kit_lefs.split(), timing if given else None,
+                                    args.openroad_threads)
     if args.routed_def:
         check_routed_def(args.routed_def, args.routed_def_source, layout)
     if args.lef:
