@@ -4,6 +4,7 @@ ifeq ($(HANDOFF_STEP),)
 
 FLOW_HOME ?= /opt/orfs/flow
 HANDOFF_EXE ?= /usr/local/bin/laypnr
+HANDOFF_OPENROAD_EXE ?= /usr/local/bin/openroad
 HANDOFF_THREADS ?= 4
 HANDOFF_FLOW ?= $(CURDIR)/build/flow
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
@@ -28,7 +29,7 @@ HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vrd_$(corner)
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc)
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vrd_$(mode)_$(corner).lib))
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,vrd.odb vrd.def vrd.gds vrd.lef vrd.v) $(HANDOFF_SPEFS) $(HANDOFF_LIBS) \
-  $(HANDOFF_SDCS) $(addprefix $(HANDOFF_DIR)/,scan_chains.tsv scan_summary.tsv)
+  $(HANDOFF_SDCS) $(addprefix $(HANDOFF_DIR)/,scan_chains.tsv scan_summary.tsv vrd_openroad.odb)
 HANDOFF_SLACK = $(HANDOFF_DIR)/slack_comparison.txt
 
 # Inputs of every view besides its own
@@ -54,12 +55,12 @@ $(addprefix $(HANDOFF_FLOW)/,final.odb final.def final.gds scan_chains.tsv scan_
 	@echo "Hand-off: $@ is missing, run make layout first"
 	@exit 1
 
-# Record the content of the inputs, the tool's version and the thread count, and touch the
-# record only when it changes
+# Record the content of the inputs, the tool's version (laypnr's unless named) and the thread count,
+# and touch the record only when it changes
 define handoff-record
 @mkdir -p $(HANDOFF_WORK)
 @sha256sum $(1) > $@.new
-@$(HANDOFF_EXE) -version >> $@.new
+@$(or $(2),$(HANDOFF_EXE)) -version >> $@.new
 @echo "threads $(HANDOFF_THREADS)" >> $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -96,6 +97,15 @@ $(HANDOFF_WORK)/timing_%.sha256: $(HANDOFF_FLOW)/final.odb FORCE
 $(HANDOFF_WORK)/slack.sha256: $(HANDOFF_DIR)/vrd.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) FORCE
 	$(call handoff-record,$(HANDOFF_DIR)/vrd.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(CURDIR)/flow/handoff_slack.tcl \
 	  $(HANDOFF_SIGNOFF_RECORD) $(HANDOFF_COMMON_INPUTS))
+
+# The OpenROAD database's slack is compared in func mode at SS, with the Liberty files of that slack session
+HANDOFF_DATABASE_LIBS = $(filter %.lib %.lib.gz,$(shell $(HANDOFF_MAKE) print-WC_NLDM_LIB_FILES print-ADDITIONAL_LIBS))
+
+HANDOFF_DATABASE_INPUTS = $(addprefix $(HANDOFF_DIR)/,vrd.def func.sdc vrd_SS.spef)
+
+$(HANDOFF_WORK)/openroad_database.sha256: $(HANDOFF_DATABASE_INPUTS) $(HANDOFF_SLACK) FORCE
+	$(call handoff-record,$(HANDOFF_DATABASE_INPUTS) $(HANDOFF_WORK)/slack/func_SS.txt $(HANDOFF_KIT_LEFS) \
+	  $(HANDOFF_DATABASE_LIBS) $(CURDIR)/flow/handoff_database.tcl $(HANDOFF_COMMON_INPUTS),$(HANDOFF_OPENROAD_EXE))
 
 # Copy the routed GDS as the flow wrote it
 $(HANDOFF_DIR)/vrd.gds: $(HANDOFF_WORK)/gds.sha256
@@ -180,6 +190,26 @@ $(HANDOFF_DIR)/vrd_%.lib: $(HANDOFF_WORK)/timing_%.sha256
 	  --lib-sdc $(HANDOFF_DIR)/$(word 1,$(subst _, ,$*)).sdc
 	mv $(HANDOFF_WORK)/views/vrd_$*.lib $(HANDOFF_DIR)/
 
+# Read the hand-off DEF into openroad with the kit's LEFs and write its database. The check reads the
+# database in a fresh session, compares it with the DEF, and compares its func slack at SS with the sta
+# session's on the netlist.
+$(HANDOFF_DIR)/vrd_openroad.odb: $(HANDOFF_WORK)/openroad_database.sha256
+	@echo "Hand-off: OpenROAD database from vrd.def, $(HANDOFF_THREADS) threads"
+	@mkdir -p $(HANDOFF_WORK)/views $(HANDOFF_DIR)
+	@rm -f $(HANDOFF_WORK)/views/vrd_openroad.odb
+	set -o pipefail; HANDOFF_KIT_LEFS="$(HANDOFF_KIT_LEFS)" HANDOFF_DEF=$(HANDOFF_DIR)/vrd.def \
+	  HANDOFF_DATABASE=$(HANDOFF_WORK)/views/vrd_openroad.odb $(HANDOFF_OPENROAD_EXE) -no_init -no_splash \
+	  -threads $(HANDOFF_THREADS) -exit $(CURDIR)/flow/handoff_database.tcl 2>&1 \
+	  | tee $(HANDOFF_WORK)/openroad_database.log
+	@if grep -E '^\[(WARNING|ERROR)' $(HANDOFF_WORK)/openroad_database.log; then \
+	  echo "Hand-off: vrd.def does not read cleanly into openroad"; exit 1; \
+	fi
+	$(HANDOFF_CHECK) --openroad-database $(HANDOFF_WORK)/views/vrd_openroad.odb --kit-lefs "$(HANDOFF_KIT_LEFS)" \
+	  --openroad-liberty "$(HANDOFF_DATABASE_LIBS)" --openroad-sdc $(HANDOFF_DIR)/func.sdc \
+	  --openroad-spef $(HANDOFF_DIR)/vrd_SS.spef --openroad-slack $(HANDOFF_WORK)/slack/func_SS.txt \
+	  --openroad-threads $(HANDOFF_THREADS)
+	mv $(HANDOFF_WORK)/views/vrd_openroad.odb $@
+
 # Read each mode's hand-off SDC with the hand-off netlist and parasitics in a fresh sta session for
 # each corner, one thread each, and compare the worst slack with sign-off's
 HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
@@ -234,11 +264,22 @@ HANDOFF_BAD_CASES = \
   "--routed-def $(HANDOFF_BAD)/keepout_unplaced.def|no placement blockage in the keep-out" \
   "--scan-chains $(HANDOFF_BAD)/scan_chains_short.tsv --scan-summary $(HANDOFF_BAD)/scan_summary.tsv|chain 0 lists 1 cells" \
   "--sdc $(HANDOFF_BAD)/sources_outside.sdc|sources /opt/signoff/sdc.tcl, outside the hand-off folder" \
-  "--slack $(HANDOFF_BAD)/slack_missing.txt --signoff-record $(HANDOFF_SIGNOFF_RECORD)|no hand-off slack for capture at FF"
+  "--slack $(HANDOFF_BAD)/slack_missing.txt --signoff-record $(HANDOFF_SIGNOFF_RECORD)|no hand-off slack for capture at FF" \
+  "--openroad-database $(HANDOFF_BAD_DATABASES)/macro_added.odb|macro u_extra.u_macro is not in the DEF" \
+  "--openroad-database $(HANDOFF_BAD_DATABASES)/wire_destroyed.odb|net u_tap.tdo_next is routed in the DEF but has no"
+
+# Bad OpenROAD databases of the small layout, written by an openroad session for each run
+HANDOFF_BAD_DATABASES = $(HANDOFF_WORK)/bad_databases
 
 handoff-check-bad:
 	@echo "Hand-off: checking the bad cases in tests/cases/handoff_bad"
-	@mkdir -p $(HANDOFF_WORK)
+	@rm -rf $(HANDOFF_BAD_DATABASES)
+	@mkdir -p $(HANDOFF_BAD_DATABASES)
+	@HANDOFF_KIT_LEFS="$(HANDOFF_KIT_LEFS)" HANDOFF_BAD_DEF=$(HANDOFF_BAD)/vrd.def \
+	  HANDOFF_BAD_DATABASES=$(HANDOFF_BAD_DATABASES) $(HANDOFF_OPENROAD_EXE) -no_init -no_splash -threads 1 \
+	  -exit $(HANDOFF_BAD)/bad_databases.tcl \
+	  > $(HANDOFF_BAD_DATABASES)/session.log 2>&1 || { cat $(HANDOFF_BAD_DATABASES)/session.log; exit 1; }
+	@grep "^Bad databases:" $(HANDOFF_BAD_DATABASES)/session.log
 	@kit_lefs="$(HANDOFF_KIT_LEFS)"; \
 	for case in $(HANDOFF_BAD_CASES); do \
 	  options=$${case%%|*}; expected=$${case#*|}; \
