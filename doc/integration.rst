@@ -126,6 +126,7 @@ file                                               content
 =================================================  ============================================================================================================================================================================================================
 ``vrd.odb``                                        the layout flow's final database, with the keep-out's placement and routing blockages, in the router's format (notes "Tools", section "Hand-off"), which OpenROAD 26Q2 does not read
 ``vrd.def``                                        the same layout as DEF 5.8, with the keep-out's blockages, for other tools
+``vrd_openroad.odb``                               ``vrd.def`` read into OpenROAD 26Q2 with the kit's technology, cell and macro LEFs, which you open with ``read_db``
 ``vrd.gds``                                        the routed layout as the layout flow wrote it
 ``vrd.lef``                                        abstract: every signal pin on its layer, VDD (USE POWER) and VSS (USE GROUND) on the M9 straps and the M8 strap ends, obstructions over the whole block on M1 to M7 and outside the supply pins on M8 and M9
 ``vrd.v``                                          final netlist without fill, decap and tap cells
@@ -185,3 +186,23 @@ mbist    FF      +354.1   +357.8    -3.8    +12.5   +11.9     +0.6
 =======  ======  =======  ========  ======  ======  ========  ======
 
 Sign-off extracts its own parasitics and reads its own copies of some Liberty files, while the comparison reads the hand-off SPEF (the router's extraction) and the kit's files, so the figures differ by a few ps. Where they differ most (setup at SS, 6.4 ps), the hand-off figure is the lower one. The cause of that difference was not traced further. A change over 20 ps in setup slack or 5 ps in hold slack fails ``make handoff``. Both bounds lie under the smallest uncertainty of their kind (33 and 8 ps), so an SDC that lost an uncertainty, a derate, a budget or an exception would show.
+
+OpenROAD database
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes ``vrd_openroad.odb`` in OpenROAD 26Q2. It reads the kit's technology LEF, the RVT, LVT and SLVT cell LEFs and the LEFs of ``fakeram_256x128`` and ``fakeregfile_128x64``, then ``vrd.def``, and writes the database. You open it with ``read_db`` alone, because it holds the technology and the cell abstracts. It holds no Liberty, constraints or parasitics, so for timing you read the Liberty files of your corner, a mode's SDC and that corner's SPEF onto it. It holds what the DEF holds, so the router's own M5 blockages over the macros' pin edges, which ``vrd.odb`` keeps, are not in it.
+
+Before the file is moved into the folder, a fresh OpenROAD session reads it, and the check compares it with ``vrd.def``, which the check parses by itself. On the run 12 layout:
+
+===================================  ========================================================  =====================================
+database                             DEF                                                       run 12
+===================================  ========================================================  =====================================
+ports                                PINS                                                      256
+instances, by name and master        COMPONENTS                                                189,473
+macros, by name and master           components whose master has LEF class BLOCK               6 ``fakeram_256x128``, 2 ``fakeregfile_128x64``
+nets, by name                        NETS, SPECIALNETS and the nets of PINS                    83,475
+nets with a wire, by name            NETS with ROUTED, FIXED or COVER wiring                   82,032
+nets with special wiring, by name    SPECIALNETS with wiring                                   2 (VDD, VSS)
+===================================  ========================================================  =====================================
+
+The same session then reads the SS Liberty files, ``func.sdc`` and ``vrd_SS.spef`` onto the database. Its worst setup and hold slack must equal, to 0.1 ps, those of the sta session that reads the same files with ``vrd.v`` for the slack comparison. On the run 12 layout both give +37.89 ps setup and +32.38 ps hold. Only func mode at SS is compared. A difference in any row, a missing figure, a warning or an unknown line from the session, or a failed session fails ``make handoff``.
