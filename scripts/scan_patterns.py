@@ -541,7 +541,11 @@ def main():
     listed = set(loaded)
     others = sorted(name for name in model.flops if name not in listed)
     print(f"scan_patterns: {len(others)} registers outside the chains: {' '.join(others)}")
-    unlisted = [name for name in others if model.flops[name]["master"].startswith("SDF")]
+    # Spare flip-flops stay off the chains, with every input tied low (make final-check)
+    spares = [name for name in others if re.match(r"spare_g\d+_", name)]
+    if spares:
+        print(f"scan_patterns: {len(spares)} of them are spare flip-flops, which no chain holds")
+    unlisted = [name for name in others if model.flops[name]["master"].startswith("SDF") and name not in spares]
     if unlisted:
         print(f"scan_patterns: FAIL: {len(unlisted)} scan flops of the netlist are in no chain of "
               f"{arguments.chains}, such as {unlisted[0]}")
