@@ -14,7 +14,7 @@ HANDOFF_MODES = func shift capture mbist
 HANDOFF_CHECK = python3 $(CURDIR)/scripts/check_handoff.py --def $(HANDOFF_FLOW)/final.def
 
 # Sign-off's slack of each mode and corner, which the hand-off constraints are compared with
-HANDOFF_SIGNOFF_RECORD ?= $(CURDIR)/runs/r12_two_engine_signoff.rst
+HANDOFF_SIGNOFF_RECORD ?= $(CURDIR)/runs/r14_spare_cells.rst
 
 # The stock flow's make, with the project's settings and the steps at the end of this file.
 # Its own folders go under the work folder, so nothing is written beside the routed layout.
