@@ -3,7 +3,7 @@ Integration notes
 
 ``vrd`` decodes one downlink of the gateway's telemetry, and the chip places four copies of it, one per channel. Each copy is the same hardened block: a rectangle 161.244 um wide and 255.420 um tall (core 156.924 x 251.100 um), with its pins on the west, east and south edges, one supply pair on M8 and M9, and a keep-out in its northeast corner for the chip's process and thermal monitor.
 
-The figures here are from run 12, the routed two-engine layout that signed off (run record "Run 12: whole sign-off at two engines"), or from ``make handoff`` on that layout where the text says so.
+The figures here are from the layout of release 1.0, with its spare cells, which run 14 signed off (run record "Run 14: spare cells") and the release run rebuilt and signed off again (release notes, section "Sign-off figures"), or from ``make handoff`` on that layout where the text says so.
 
 Pins
 ----
@@ -37,17 +37,17 @@ TCK        tck         20 ns        asynchronous to both, and may stop at any ti
 
 Paths between ``core_clk`` and ``ctrl_clk`` are timed as synchronous. The constraints allow the two clock ports to arrive at most 30 ps apart, in either direction, and add that offset to the paths between them as inter-clock uncertainty (63 ps for setup and 38 ps for hold in place of 33 and 8). Your clock tree must hold the two ports within 30 ps of each other at every corner. Inside the block the ctrl and TCK trees are delayed at their roots to match the core tree. Crossings between ``tck`` and ``core_clk`` pass through two-stage synchronizers and are bounded to one core period.
 
-The insertion delay from each clock port to the block's registers, from the skew report of run 12 (mean of the rising-edge registers, and their spread):
+The insertion delay from each clock port to the block's registers, from the skew report of run 14 (mean of the rising-edge registers, and their spread):
 
 =========  ==========================  ==========================  ==========================
 clock      SS                          TT                          FF
 =========  ==========================  ==========================  ==========================
-core_clk   307.6 ps (301.8 to 324.0)   226.7 ps (219.1 to 244.2)   180.8 ps (171.4 to 198.7)
-ctrl_clk   316.6 ps (315.9 to 317.1)   235.8 ps (235.0 to 236.5)   190.2 ps (189.4 to 191.0)
-tck        316.5 ps (313.9 to 316.9)   235.9 ps (233.6 to 236.4)   190.4 ps (188.2 to 190.9)
+core_clk   291.4 ps (278.1 to 311.5)   215.6 ps (205.5 to 227.2)   172.5 ps (163.8 to 182.2)
+ctrl_clk   298.5 ps (297.7 to 299.4)   222.5 ps (221.8 to 223.4)   179.8 ps (179.1 to 180.6)
+tck        300.1 ps (297.2 to 300.6)   223.8 ps (221.3 to 224.3)   181.0 ps (178.5 to 181.4)
 =========  ==========================  ==========================  ==========================
 
-The ctrl tree arrives 8.9 ps (SS), 9.2 ps (TT) and 9.4 ps (FF) after the core tree, inside the 30 ps that the constraints allow. The timing models carry these delays as their clock tree arcs.
+The ctrl tree arrives 7.0 ps (SS), 7.0 ps (TT) and 7.3 ps (FF) after the core tree, inside the 30 ps that the constraints allow. The timing models carry these delays as their clock tree arcs.
 
 Resets
 ------
@@ -69,7 +69,7 @@ Power
 
 The block has one supply pair, VDD and VSS. M1 to M7 carry its signals and its lower grid, and M8 and M9 carry power only. Its VDD and VSS pins are the M9 straps, 2 um wide and running north to south in VDD and VSS pairs, and the ends of the M8 straps at the west and east edges, where your grid can join them. The block expects bumps in one array at a 50 um pitch over it, VDD and VSS alternating in both directions, each with a 16 um pad on the M9 straps of its rail. Place the block so that the array stands 25 um north of the die's centre: 18 bumps (9 VDD and 9 VSS) in three columns at x = 30.622, 80.622 and 130.622 um and six rows from y = 2.710 to 252.710 um, VDD at the southwest one. The pads of the south and north rows reach 5.3 um beyond the die edge, and only their part over the block feeds it.
 
-The block's share of the static drop is 2.4% per rail at the power of four-pass redecoding with every engine busy, which is 3% at 1.25 times that power. Run 12 measured 1.72% on VDD and 2.00% on VSS at 52.5 mW (func mode, SS, over the busy window of the workload), from the bump pads down. The drop from your supply to the bumps comes on top of it. The macros count 5 mW for each 256 x 128 and 3 mW for each 128 x 64 in these figures (36.1 mW of macro power in run 12), and both numbers are estimates, because the memories have no power model of their own.
+The block's share of the static drop is 2.4% per rail at the power of four-pass redecoding with every engine busy, which is 3% at 1.25 times that power. Run 14 measured 1.71% on VDD and 2.00% on VSS at 52.3 mW (func mode, SS, over the busy window of the workload), from the bump pads down. The drop from your supply to the bumps comes on top of it. The macros count 5 mW for each 256 x 128 and 3 mW for each 128 x 64 in these figures (36.1 mW of macro power in run 14), and both numbers are estimates, because the memories have no power model of their own.
 
 Keep-out
 --------
@@ -79,7 +79,7 @@ The northeast corner, 20% of the core's width by 25% of its height and carried o
 Test
 ----
 
-The block has full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Shift them at up to 100 MHz with ``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low and ``test_mode`` still high, at speed. All three clocks run aligned in shift. Hold ``trst_n`` low throughout scan, so that the TAP's non-scan flip-flops stay known. The chains of run 12 are these:
+The block has full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Shift them at up to 100 MHz with ``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low and ``test_mode`` still high, at speed. All three clocks run aligned in shift. Hold ``trst_n`` low throughout scan, so that the TAP's non-scan flip-flops stay known. The chains of run 14 are these:
 
 =============  =================  ====================  =============================================================
 chains         flip-flops each    ``scan_out``          lockup latches
@@ -204,45 +204,45 @@ Constraints
 
 Each mode's SDC is written from the committed constraints on the routed layout, with SS, TT and FF loaded. It reads no other file, so you can time the block flat with ``vrd.v``, a corner's SPEF and the SDC alone. Each port budget counts from the clock pin of one register (``-reference_pin``), the one nearest the mean clock arrival at all three corners. The driving cells name no library, so the file reads at every corner.
 
-``make handoff`` reads each SDC with the hand-off netlist and SPEF in a fresh sta session for each corner, and compares the worst slack with sign-off's figures for that mode in run 12. On the run 12 layout (ps):
+``make handoff`` reads each SDC with the hand-off netlist and SPEF in a fresh sta session for each corner, and compares the worst slack with sign-off's figures for that mode in run 14. On the run 14 layout (ps):
 
 =======  ======  =======  ========  ======  ======  ========  ======
 mode     corner  setup    sign-off  change  hold    sign-off  change
 =======  ======  =======  ========  ======  ======  ========  ======
-func     SS      +37.9    +44.3     -6.4    +32.4   +32.8     -0.4
-func     TT      +257.6   +258.7    -1.1    +23.2   +23.2     +0.0
-func     FF      +342.3   +343.1    -0.8    +12.5   +11.9     +0.6
-shift    SS      +762.8   +763.5    -0.7    +32.4   +32.8     -0.4
-shift    TT      +848.4   +849.1    -0.7    +23.2   +23.2     +0.0
-shift    FF      +892.6   +893.0    -0.4    +12.5   +11.9     +0.6
-capture  SS      +37.9    +44.3     -6.4    +32.4   +32.8     -0.4
-capture  TT      +257.6   +258.7    -1.1    +23.2   +23.2     +0.0
-capture  FF      +342.3   +343.1    -0.8    +12.5   +11.9     +0.6
-mbist    SS      +37.9    +44.3     -6.4    +32.4   +32.8     -0.4
-mbist    TT      +262.2   +266.6    -4.4    +23.2   +23.2     +0.0
-mbist    FF      +354.1   +357.8    -3.8    +12.5   +11.9     +0.6
+func     SS      +22.9    +29.3     -6.4    +34.1   +34.2     -0.1
+func     TT      +260.9   +261.5    -0.6    +21.7   +21.1     +0.6
+func     FF      +350.0   +350.0    +0.0    +13.1   +12.0     +1.1
+shift    SS      +767.0   +768.1    -1.1    +34.1   +34.2     -0.1
+shift    TT      +849.9   +850.7    -0.8    +21.7   +21.1     +0.6
+shift    FF      +893.3   +893.7    -0.4    +13.1   +12.0     +1.1
+capture  SS      +22.9    +29.3     -6.4    +34.1   +34.2     -0.1
+capture  TT      +260.9   +261.5    -0.6    +21.7   +21.1     +0.6
+capture  FF      +350.0   +350.0    +0.0    +13.1   +12.0     +1.1
+mbist    SS      +22.9    +29.3     -6.4    +34.1   +34.2     -0.1
+mbist    TT      +286.0   +286.1    -0.1    +21.7   +21.1     +0.6
+mbist    FF      +377.4   +376.9    +0.5    +13.1   +12.0     +1.1
 =======  ======  =======  ========  ======  ======  ========  ======
 
 Sign-off extracts its own parasitics and reads its own copies of some Liberty files, while the comparison reads the hand-off SPEF (the router's extraction) and the kit's files, so the figures differ by a few ps. Where they differ most (setup at SS, 6.4 ps), the hand-off figure is the lower one.
 
-That difference comes from the parasitics alone. On the run 12 layout, sign-off's worst setup path at SS and the hand-off's are the same path, from ``g_engine[0].u_engine.u_acs.metric[539]`` to ``g_engine[0].u_engine.u_traceback.search_min4_metric[132]``, with no macro on it. The router's SPEF gives the path's 28 data nets 8.64 fF against 7.52 fF in sign-off's extraction (15% more, and 9.3% more over the whole block, with resistance within 2%). That slows the path's cell arcs by 6.7 ps in all, while the launch and capture clocks shift by about the same amount and cancel, so slack falls from +44.3 to +37.9 ps. The trace ran the hand-off netlist and func SDC in sta sessions that swapped only the parasitics or only the Liberty set. With sign-off's SPEF the worst slack was +44.25 ps, sign-off's figure, and with the hand-off SPEF +37.89 ps. Sign-off's own Liberty copies changed neither figure, and derates, uncertainty and clock settings are the same in both. At TT, 1.9 ps of the 1.1 to 4.4 ps comes from the SDC instead, because the hand-off SDC fixes the input-delay reference pin across all corners while sign-off picks one for each corner. Why the router's extraction finds more total and less coupling capacitance than sign-off's, from the same rules, was not established, and capture, mbist, the FF corner and hold were not traced. A change over 20 ps in setup slack or 5 ps in hold slack fails ``make handoff``. Both bounds lie under the smallest uncertainty of their kind (33 and 8 ps), so an SDC that lost an uncertainty, a derate, a budget or an exception would show.
+That difference comes from the parasitics alone. It was traced on the run 12 layout, where it was also 6.4 ps (+37.9 against +44.3). There, sign-off's worst setup path at SS and the hand-off's were the same path, from ``g_engine[0].u_engine.u_acs.metric[539]`` to ``g_engine[0].u_engine.u_traceback.search_min4_metric[132]``, with no macro on it. The router's SPEF gives the path's 28 data nets 8.64 fF against 7.52 fF in sign-off's extraction (15% more, and 9.3% more over the whole block, with resistance within 2%). That slows the path's cell arcs by 6.7 ps in all, while the launch and capture clocks shift by about the same amount and cancel, so slack falls from +44.3 to +37.9 ps. The trace ran the hand-off netlist and func SDC in sta sessions that swapped only the parasitics or only the Liberty set. With sign-off's SPEF the worst slack was +44.25 ps, sign-off's figure, and with the hand-off SPEF +37.89 ps. Sign-off's own Liberty copies changed neither figure, and derates, uncertainty and clock settings are the same in both. At TT, 1.9 ps of the 1.1 to 4.4 ps comes from the SDC instead, because the hand-off SDC fixes the input-delay reference pin across all corners while sign-off picks one for each corner. Why the router's extraction finds more total and less coupling capacitance than sign-off's, from the same rules, was not established, and capture, mbist, the FF corner and hold were not traced. A change over 20 ps in setup slack or 5 ps in hold slack fails ``make handoff``. Both bounds lie under the smallest uncertainty of their kind (33 and 8 ps), so an SDC that lost an uncertainty, a derate, a budget or an exception would show.
 
 OpenROAD database
 ~~~~~~~~~~~~~~~~~
 
 ``make handoff`` writes ``vrd_openroad.odb`` in OpenROAD 26Q2. It reads the kit's technology LEF, the RVT, LVT and SLVT cell LEFs and the LEFs of ``fakeram_256x128`` and ``fakeregfile_128x64``, then ``vrd.def``, and writes the database. You open it with ``read_db`` alone, because it holds the technology and the cell abstracts. It holds no Liberty, constraints or parasitics, so for timing you read the Liberty files of your corner, a mode's SDC and that corner's SPEF onto it. It holds what the DEF holds, so the router's own M5 blockages over the macros' pin edges, which ``vrd.odb`` keeps, are not in it.
 
-Before the file is moved into the folder, a fresh OpenROAD session reads it, and the check compares it with ``vrd.def``, which the check parses by itself. On the run 12 layout:
+Before the file is moved into the folder, a fresh OpenROAD session reads it, and the check compares it with ``vrd.def``, which the check parses by itself. On the run 14 layout:
 
 ===================================  ========================================================  =====================================
-database                             DEF                                                       run 12
+database                             DEF                                                       run 14
 ===================================  ========================================================  =====================================
 ports                                PINS                                                      256
-instances, by name and master        COMPONENTS                                                189,473
+instances, by name and master        COMPONENTS                                                189,362
 macros, by name and master           components whose master has LEF class BLOCK               6 ``fakeram_256x128``, 2 ``fakeregfile_128x64``
-nets, by name                        NETS, SPECIALNETS and the nets of PINS                    83,475
-nets with a wire, by name            NETS with ROUTED, FIXED or COVER wiring                   82,032
+nets, by name                        NETS, SPECIALNETS and the nets of PINS                    83,303
+nets with a wire, by name            NETS with ROUTED, FIXED or COVER wiring                   81,861
 nets with special wiring, by name    SPECIALNETS with wiring                                   2 (VDD, VSS)
 ===================================  ========================================================  =====================================
 
-The same session then reads the SS Liberty files, ``func.sdc`` and ``vrd_SS.spef`` onto the database. Its worst setup and hold slack must equal, to 0.1 ps, those of the sta session that reads the same files with ``vrd.v`` for the slack comparison. On the run 12 layout both give +37.89 ps setup and +32.38 ps hold. Only func mode at SS is compared. A difference in any row, a missing figure, a warning or an unknown line from the session, or a failed session fails ``make handoff``.
+The same session then reads the SS Liberty files, ``func.sdc`` and ``vrd_SS.spef`` onto the database. Its worst setup and hold slack must equal, to 0.1 ps, those of the sta session that reads the same files with ``vrd.v`` for the slack comparison. On the run 14 layout both give +22.93 ps setup and +34.08 ps hold. Only func mode at SS is compared. A difference in any row, a missing figure, a warning or an unknown line from the session, or a failed session fails ``make handoff``.

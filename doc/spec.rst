@@ -296,7 +296,7 @@ The data flow sets the arrangement. The four soft-symbol banks stand in two colu
 
 The column above the store channel and the decoded-bit store carries the store arbitration, the pin builder and the output stage to the decoded-output pins on the east edge, and the south between engine 0 and the mask store carries the registers, the TAP and BIST next to their pins (run 11).
 
-Spare cells are placed for metal-only fixes after tape-out, in 33 groups of 20 cells. A group holds four inverters, two buffers, two each of NAND2, NOR2, AND-OR (AO21), OR-AND (OA21) and AO22 gates, two scan flip-flops, and a tie-low and a tie-high cell. The kit has no 2:1 mux cell, so an AO22 gate with one of the group's inverters serves as one. The groups stand on a grid of 5 x 7 points over the core, 31.4 um by 35.9 um apart, so every point of the core lies within 23.8 um of a grid point. A point that falls on a macro moves to the nearest free stretch of a row, and the two points in the keep-out get no group, which leaves every cell of every unit within 30 um of a group's centre. The set is sized as about 1% of the synthesized cells (660 of 71,037), a usual allowance for metal-only fixes. It takes 72 um2, 0.4% of the 17,400 um2 left free at 53.5% utilization, so it costs placement and routing no measurable room.
+Spare cells are placed for metal-only fixes after tape-out, in 33 groups of 20 cells. A group holds four inverters, two buffers, two each of NAND2, NOR2, AND-OR (AO21), OR-AND (OA21) and AO22 gates, two scan flip-flops, and a tie-low and a tie-high cell. The kit has no 2:1 mux cell, so an AO22 gate with one of the group's inverters serves as one. The groups stand on a grid of 5 x 7 points over the core, 31.4 um by 35.9 um apart, so every point of the core lies within 23.8 um of a grid point. A point that falls on a macro moves to the nearest free stretch of a row, and the two points in the keep-out get no group, which leaves every cell of every unit within 30 um of a group's centre (26.3 um at most, run 14). The set is sized as about 1% of the synthesized cells (660 of 71,037), a usual allowance for metal-only fixes. It takes 72 um2, 0.4% of the 17,400 um2 left free at 53.5% utilization, so it costs placement and routing no measurable room.
 
 The groups are placed and fixed after global placement, before repair and legalization. Every input, the flip-flops' clock, data, scan-in and scan-enable included, is tied low through the group's tie-low cell, and every output is left open. The spare flip-flops stay off the 16 scan chains, which are stitched before the groups are placed. A chain through them would hold state that no function uses, and an ECO that took one would have to restitch that chain and change its length, so the chains keep their 858 to 859 flops and their balance. Cells are named ``spare_gNN_TYPE_N`` (``spare_g07_nand2x1_1``, for example), so a query for ``spare_*`` finds them. The integration notes list each group with its location.
 
