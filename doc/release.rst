@@ -1,0 +1,118 @@
+Veery-VRD release 1.0
+=====================
+
+Release 1.0 is the two-engine Veery-VRD block, signed off for integration into the four channel slots of the gateway chip. It is one flat ASAP7 block of 161.244 x 255.420 um (41,185 um2) at 900 MHz, with 71,037 synthesized cells, eight SRAM macros, 16 scan chains, March C- memory BIST through an IEEE 1149.1 TAP and 33 groups of spare cells for metal-only fixes. The RTL has been frozen since 9c1d0e3.
+
+The tag ``v1.0`` stands on the commit that adds these notes. The release run ran on a654473, and the commits between the two change documents only.
+
+What the release contains
+-------------------------
+
+The repository holds the sources, scripts and settings from which every view is rebuilt, and no view itself. From a checkout of the tag, ``make release`` builds synthesis, the layout, the whole sign-off under the release bars, the project's own checks and the hand-off views, in about an hour and 20 GB (``SIGNOFF_JOBS=10``). ``make layout`` followed by ``make handoff`` builds the views alone. ``make handoff`` puts them in ``build/handoff/``:
+
+===================================================  ===========================================================================
+file                                                 content
+===================================================  ===========================================================================
+``vrd_openroad.odb``                                 routed database for OpenROAD, read from the DEF with the kit's and the macros' LEF
+``vrd.odb``                                          the layout flow's own final database, in the router's format
+``vrd.def``                                          routed layout as DEF 5.8, with the keep-out's blockages
+``vrd.gds``                                          routed layout, without the memories' layouts (see below)
+``vrd.lef``                                          abstract with signal pins, VDD and VSS on the M8 and M9 straps, and obstructions
+``vrd.v``                                            final netlist without fill, decap and tap cells, spare cells included
+``vrd_SS.spef``, ``vrd_TT.spef``, ``vrd_FF.spef``    extracted parasitics
+``vrd_MODE_CORNER.lib``                              12 timing models, for func, shift, capture and mbist at SS, TT and FF
+``func.sdc``, ``shift.sdc``, ``capture.sdc``,        each mode's constraints with every value resolved, reading no other file
+``mbist.sdc``
+``scan_chains.tsv``, ``scan_summary.tsv``            the 16 chains' cells in shift order, and their lengths and polarity
+``slack_comparison.txt``                             worst slack of each hand-off SDC in sta against sign-off's
+``MANIFEST``                                         SHA-256 of every file, with the commit and whether the work tree was clean
+===================================================  ===========================================================================
+
+The GDS refers to ``fakeram_256x128`` and ``fakeregfile_128x64`` from the kit's platform, which have no layout, and your merge must supply them. The integration notes ("Hand-off views") describe each view and how it was checked.
+
+Sign-off figures
+----------------
+
+``make release SIGNOFF_JOBS=10`` ran from a clean checkout of a654473 with an empty build folder. It rebuilt synthesis and the layout from the committed files, ran ``signoff run signoff/vrd.toml --release`` and then the project's steps:
+
+::
+
+   SIGNOFF PASS vrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: 2969 s
+   7 passed, 0 failed
+
+Worst slack in ps, TNS 0 everywhere:
+
+==========  ===============  ===============  ===============
+mode        SS setup / hold  TT setup / hold  FF setup / hold
+==========  ===============  ===============  ===============
+func        +29.3 / +34.2    +261.5 / +21.1   +350.0 / +12.0
+shift       +768.1 / +34.2   +850.7 / +21.1   +893.7 / +12.0
+capture     +29.3 / +34.2    +261.5 / +21.1   +350.0 / +12.0
+mbist       +29.3 / +34.2    +286.1 / +21.1   +376.9 / +12.0
+==========  ===============  ===============  ===============
+
+=====================================  =================================================================
+figure                                 release run (sign-off check, or the project's step)
+=====================================  =================================================================
+die, goal at most 41,185 um2           161.244 x 255.420 um, 41,185 um2 (goals)
+cells                                  71,037 synthesized (size), 79,222 placed with 660 spare (placement)
+cell area, utilization                 11,923 um2, 53.5% (placement)
+``pass_cycles``, goal 7,205            6,138 (goals)
+``frame_latency_cycles``, goal 30,821  24,013 (goals)
+power in the busy window               52.3 mW, ``macro_power_mw`` 36.1 mW (power)
+static drop, limit 2.4%                VDD 1.71%, VSS 2.00% (ir)
+wire length, vias                      591.6 mm, 814,166; 0 router violations (routing)
+DRC, LVS                               0 judged markers, LVS passes (drc, lvs)
+coverage                               99.70% lines, 99.26% branches (coverage)
+mutants, by the design's own bench     29 of 30, 19 of 20 (mutants)
+ctrl minus core at SS, TT, FF          +7.0, +7.0, +7.3 ps, limit 30 ps (skew-report)
+scan chains                            16 of 858 to 859 flops; capture changed 1,577 registers (scan-sim)
+BIST                                   eight pass bits from power-up; a stuck cell fails its macro alone (bist-sim)
+spare cells                            33 groups of 20, farthest unit cell 26.3 um from a group (final-check)
+hand-off SDCs in sta                   within 6.4 ps of sign-off's setup and 1.1 ps of its hold (handoff)
+=====================================  =================================================================
+
+The run took 54 minutes in all, 2,969 s of it after the layout. The seven steps were signoff-run, xcheck, scan-sim, bist-sim, final-check, skew-report and handoff. The release bars left nothing open, so ``signoff/pending`` does not exist and ``tb/pending`` is empty. The die-area goal and the record were both judged, and each of the 19 recorded figures was within 2% of ``runs/signoff.csv``. The final DEF has the same MD5 sum as run 14's, and every sign-off figure equals run 14's.
+
+Power and drop rest on the locked macro estimates (5 mW for each 256 x 128 and 3 mW for each 128 x 64) and on the memories' typical-only timing views, so they are estimates. Run 14 holds the same layout's sign-off with the record, and what the spare cells cost against run 12.
+
+Integration requirements
+------------------------
+
+Your chip must meet these for the figures above to hold. The integration notes give each one in full.
+
+- Bumps: one array at a 50 um pitch with VDD and VSS alternating, each bump a 16 um pad on the M9 straps of its rail, standing 25 um north of the block's centre. That gives 18 bumps (9 VDD, 9 VSS) in three columns at x = 30.622, 80.622 and 130.622 um and six rows from y = 2.710 to 252.710 um, VDD at the southwest one. The pads of the south and north rows reach 5.3 um beyond the die edge.
+- Drop: the block's share is 2.4% per rail at the busy power, 3% at 1.25 times it. The release run measured 1.71% on VDD and 2.00% on VSS at 52.3 mW, from the bump pads down. The drop from your supply to the bumps comes on top.
+- Clock ports: ``ctrl_clk`` is ``core_clk`` divided by two outside the block, and the two ports must arrive within 30 ps of each other at every corner. Inside the block the clocks reach the registers after these mean insertion delays (release run):
+
+  =========  ==========================  ==========================  ==========================
+  clock      SS                          TT                          FF
+  =========  ==========================  ==========================  ==========================
+  core_clk   291.4 ps (278.1 to 311.5)   215.6 ps (205.5 to 227.2)   172.5 ps (163.8 to 182.2)
+  ctrl_clk   298.5 ps (297.7 to 299.4)   222.5 ps (221.8 to 223.4)   179.8 ps (179.1 to 180.6)
+  tck        300.1 ps (297.2 to 300.6)   223.8 ps (221.3 to 224.3)   181.0 ps (178.5 to 181.4)
+  =========  ==========================  ==========================  ==========================
+
+- Ports: budgets outside the block of 445 ps on the symbol input, 500 ps on the decoded output and 1,220 ps on AXI4-Lite, counted from the mean clock arrival at the block's registers. The symbol input is on the west edge, the decoded output on the east edge and all else on the south edge, as the pin order lists.
+- Resets: ``core_rst_n`` and ``ctrl_rst_n`` are synchronized inside the block and must be held low for at least four cycles of their clock. ``trst_n`` resets the TAP asynchronously, and ``tms`` must be held at 1 while it is released. Hold ``trst_n`` low through scan.
+- TAP and BIST: IEEE 1149.1 with a 4-bit instruction register, IDCODE ``1a5d0001``. A BIST run needs ``core_clk`` at speed, the core out of reset and no frame in the block, and takes about 2,600 core cycles.
+- Scan: 16 chains from ``scan_in[i]`` to ``scan_out[i]``, shifted at up to 100 MHz with ``test_mode`` and ``scan_en`` high and all three clocks aligned, and captured at speed with ``scan_en`` low.
+- Keep-out: the northeast corner from x = 127.656 um and y = 190.350 um to the die's corner holds the chip's process and thermal monitor. The block has no cells and no M1 to M7 wiring there, but its abstract obstructs M1 to M7 over the whole block, so your floorplan must allow the monitor's overlap there.
+- Timing models: keep your top's 5% cell derate on the block's clock-to-output and latency arcs, and supply the real drivers, since the models are written without ``set_driving_cell``.
+
+Open items and known weaknesses
+-------------------------------
+
+Release 1.0 is signed off with nothing open in ``signoff/pending`` or ``tb/pending``. These weaknesses remain, and you should know them before you integrate the block:
+
+- Setup margin is +29.3 ps at SS and hold margin +12.0 ps at FF. The spare cells cost 15 ps of setup against run 12 (run 14). With the router's SPEF the hand-off SDCs read +22.9 ps at SS, because that extraction finds more capacitance than sign-off's, for a reason not yet found.
+- The VSS drop is 2.00% of the 2.4% share, and power and drop rest on the locked macro estimates, because the memories have no power model. The memories' timing views are typical only and are derated by 10%.
+- The bump array stands 25 um north of the block's centre, and the pads of its outer rows reach 5.3 um beyond the die.
+- The timing models of func, capture and mbist leave out the bounds between ``tck`` and ``core_clk``, so a port path across those clocks is timed tighter in the model than in the block.
+- The OpenROAD database is read from the DEF, so it lacks the router's own M5 blockages along the macros' pin edges, and its check compares timing in func at SS only.
+- A spare flip-flop has its clock tied low, so a fix that uses one must connect its clock to the tree, and that timing is not checked ahead. The kit has no 2:1 mux cell, so a spare mux is an AO22 gate with an inverter.
+- Mutants that survive without a test are listed in run 09 with their reasons, and the clock-gate watch runs on the RTL alone, so it does not count at a release. Coverage leaves out unreachable RS-controller states with written reasons, and they are not removed from the RTL.
+- The cell count is 1.4 times the requirements' estimate of about 50,000, at 71,037 synthesized cells.
+- The architecture page still describes a TCK synchronizer on the ``trst_n`` release. The block follows the specification, which releases it directly with ``tms`` held at 1.
+- No ECO stage exists yet. A metal-only fix would start from ``vrd.odb`` or ``vrd_openroad.odb`` and the spare cells, with its own sign-off configuration.
