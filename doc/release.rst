@@ -3,7 +3,7 @@ Veery-VRD release 1.0
 
 Release 1.0 is the two-engine Veery-VRD block, signed off for integration into the four channel slots of the gateway chip. It is one flat ASAP7 block of 161.244 x 255.420 um (41,185 um2) at 900 MHz, with 71,037 synthesized cells, eight SRAM macros, 16 scan chains, March C- memory BIST through an IEEE 1149.1 TAP and 33 groups of spare cells for metal-only fixes. The RTL has been frozen since 9c1d0e3.
 
-The tag ``v1.0`` stands on the commit that adds these notes. The release run ran on a654473, and the commits between the two change documents only.
+The tag ``v1.0`` stands on 6e08d14, the commit that adds these notes. The release run ran on a654473, and the commits between the two change documents only.
 
 What the release contains
 -------------------------

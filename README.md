@@ -6,7 +6,7 @@ Veery-VRD is the Reed-Solomon-aided Viterbi redecoder of one downlink channel of
 
 The engine count is two, set from the first synthesis as the count nearest the requirements' estimate of about 50,000 cells (70,461 cells at two engines, 89,478 at three, 108,615 at four). The requirements give the pass and latency goals at three engines and scale their Viterbi share with 3/E, so at two engines the goals are 7,205 and 30,821 cycles. The planned size is about 70,000 cells and eight macros, with nothing cut or added to move the count.
 
-**Release 1.0** is tagged `v1.0` on the commit that adds the release notes (`doc/release.rst`). Its release run, `make release SIGNOFF_JOBS=10` from a clean checkout of **a654473** with an empty build folder, rebuilt synthesis and the layout from the committed files and gave **SIGNOFF PASS** under the release bars, with the die-area goal and the record judged, and all seven of the project's steps passed (`doc/release.rst`). The figures below come from that run unless a row names another source. Commits after a654473 change only documents. Run 15 (`runs/r15_release.rst`) holds the run's report lines. Run 14 (`runs/r14_spare_cells.rst`) signed off the same layout with the record and gives what the spare cells cost against run 12, and run 13 compares the block with the three-engine sign-off of run 07.
+**Release 1.0** is tagged `v1.0` on commit **6e08d14**, which adds the release notes (`doc/release.rst`). Its release run, `make release SIGNOFF_JOBS=10` from a clean checkout of **a654473** with an empty build folder, rebuilt synthesis and the layout from the committed files and gave **SIGNOFF PASS** under the release bars, with the die-area goal and the record judged, and all seven of the project's steps passed (`doc/release.rst`). The figures below come from that run unless a row names another source. Commits after a654473 change only documents. Run 15 (`runs/r15_release.rst`) holds the run's report lines. Run 14 (`runs/r14_spare_cells.rst`) signed off the same layout with the record and gives what the spare cells cost against run 12, and run 13 compares the block with the three-engine sign-off of run 07.
 
 RTL freeze: commit **9c1d0e3**, which set `NUM_ENGINES` to 2 and reopened the freeze of ad5362a with its reason. Every later RTL change needs a reason from a report, a review or a failing test, written in its commit, and none has been made. The outline is fixed at the freeze: core 156.924 x 251.100 um, die 161.244 x 255.420 um (41,185 um2), derived from the scan-inserted netlist at 54% utilization and 1.6:1 (`flow/config.mk`, run 10), and the locked limits hold it as a die-area goal.
 
