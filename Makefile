@@ -29,6 +29,9 @@ include tools/synth.mk
 # Hand-off views of the routed layout (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff/
 include tools/handoff.mk
 
+# Release 1.1 ECO on the release 1.0 layout
+include tools/eco.mk
+
 synth: $(SYNTH_DIR)/vrd.v
 
 bench:
