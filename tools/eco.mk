@@ -1,0 +1,129 @@
+# Release 1.1 ECO on release 1.0's routed layout
+
+ECO_DIR := $(BUILD)/eco
+ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
+ECO_BASE_DEF := $(BUILD)/flow/final.def
+ECO_BASE_ODB := $(BUILD)/flow/final.odb
+ECO_BASE_MD5 := eco/release_1_0.md5
+ECO_EXE := /usr/local/bin/laypnr
+ECO_THREADS := 8
+ECO_BOTTOM_LAYER := M2
+ECO_TOP_LAYER := M3
+
+# Sessions of the router and the equivalence checker
+ECO_SESSION = $(ECO_EXE) -exit -no_init -threads $(ECO_THREADS)
+ECO_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: eco eco-base eco-base-bad
+
+eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v
+
+# Record the content of a stage's inputs, and touch the record only when it changes
+define eco-record
+@mkdir -p $(ECO_DIR)
+@sha256sum $(1) > $@.new
+@echo "threads $(ECO_THREADS)" >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Start only from the DEF whose checksum release 1.0 recorded
+eco-base: $(ECO_DIR)/base.ok
+
+$(ECO_DIR)/base.ok: $(ECO_BASE_DEF) $(ECO_BASE_MD5) | eco-base-bad
+	@mkdir -p $(ECO_DIR)
+	@rm -f $@
+	@echo "eco: checking $(ECO_BASE_DEF) against release 1.0's checksum $$(cut -d' ' -f1 $(ECO_BASE_MD5))"
+	@cd $(dir $(ECO_BASE_DEF)) && md5sum --check --strict $(CURDIR)/$(ECO_BASE_MD5)
+	@md5sum $(ECO_BASE_DEF) > $@
+
+# The check must refuse a DEF with one cell moved by one site
+eco-base-bad: $(ECO_BASE_DEF)
+	@mkdir -p $(ECO_DIR)/bad
+	@sed -E '/^    - spare_g07_invx2_0 /s/\( 76896 /( 76950 /' $(ECO_BASE_DEF) > $(ECO_DIR)/bad/final.def
+	@if cmp -s $(ECO_BASE_DEF) $(ECO_DIR)/bad/final.def; then \
+	  echo "eco: the changed base equals the base"; exit 1; fi
+	@if (cd $(ECO_DIR)/bad && md5sum --check --strict --status $(CURDIR)/$(ECO_BASE_MD5)); then \
+	  echo "eco: the checksum passed a changed base"; exit 1; fi
+	@echo "eco: the checksum refused a base with spare_g07_invx2_0 moved by one site, as it must"
+
+# Edit the netlist on the routed database
+$(ECO_DIR)/edit_inputs.sha256: FORCE
+	$(call eco-record,$(ECO_DIR)/base.ok $(ECO_BASE_ODB) flow/eco_edit.tcl)
+
+$(ECO_DIR)/edit.def: $(ECO_DIR)/base.ok $(ECO_DIR)/edit_inputs.sha256
+	@echo "eco: editing the netlist, log in $(ECO_DIR)/edit.log"
+	@ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_REPORT=$(ECO_DIR)/edit.rpt ECO_EDIT_ODB=$(ECO_DIR)/edit.odb \
+	  ECO_EDIT_DEF=$@.new ECO_EDIT_VERILOG=$(ECO_DIR)/edit.v \
+	  ECO_USED_SPARES=$(ECO_DIR)/spares_used.txt ECO_USED_NETS=$(ECO_DIR)/nets_used.txt \
+	  $(ECO_SESSION) flow/eco_edit.tcl > $(ECO_DIR)/edit.log 2>&1 || { tail -20 $(ECO_DIR)/edit.log; exit 1; }
+	@mv $@.new $@
+
+# Prove the edited netlist equal to the patched RTL before routing
+ECO_EQUIV = tclsh tools/eqcheck.tcl def $(1) files $(ECO_SYNTH_DIR)/files.f stages $(ECO_SYNTH_DIR)/stages \
+  out $(2) threads $(ECO_THREADS) wall 1800
+
+$(ECO_DIR)/equivalence_inputs.sha256: FORCE
+	$(call eco-record,$(ECO_DIR)/edit.def $(ECO_SYNTH_DIR)/inputs.sha256 tools/eqcheck.tcl)
+
+$(ECO_DIR)/eqcheck/passed: $(ECO_DIR)/edit.def $(ECO_DIR)/eqcheck_bad/refused $(ECO_DIR)/equivalence_inputs.sha256
+	@mkdir -p $(ECO_DIR)/eqcheck
+	@rm -f $@
+	@echo "eco: eqcheck, the edited netlist against the patched RTL, log in $(ECO_DIR)/eqcheck/run.log"
+	@$(call ECO_EQUIV,$(ECO_DIR)/edit.def,$(ECO_DIR)/eqcheck) > $(ECO_DIR)/eqcheck/run.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/eqcheck/run.log; exit 1; }
+	@grep -h "Verdict" $(ECO_DIR)/eqcheck/run.log
+	@cp $(ECO_DIR)/equivalence_inputs.sha256 $@
+
+# The proof must find the release 1.0 netlist different from the patched RTL
+$(ECO_DIR)/equivalence_bad_inputs.sha256: FORCE
+	$(call eco-record,$(ECO_DIR)/base.ok $(ECO_SYNTH_DIR)/inputs.sha256 tools/eqcheck.tcl)
+
+$(ECO_DIR)/eqcheck_bad/refused: $(ECO_DIR)/base.ok $(ECO_SYNTH_DIR)/vrd.v $(ECO_DIR)/equivalence_bad_inputs.sha256
+	@mkdir -p $(ECO_DIR)/eqcheck_bad
+	@rm -f $@
+	@echo "eco: eqcheck, the release 1.0 netlist against the patched RTL, which must differ"
+	@$(call ECO_EQUIV,$(ECO_BASE_DEF),$(ECO_DIR)/eqcheck_bad) > $(ECO_DIR)/eqcheck_bad/run.log 2>&1; \
+	  status=$$?; grep -h "Verdict" $(ECO_DIR)/eqcheck_bad/run.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "Verdict: NOT-EQUIVALENT" $(ECO_DIR)/eqcheck_bad/run.log; then \
+	    echo "eco: eqcheck did not find the release 1.0 netlist different (exit $$status)"; exit 1; fi
+	@echo "eco: eqcheck found the release 1.0 netlist different from the patched RTL, as it must"
+	@cp $(ECO_DIR)/equivalence_bad_inputs.sha256 $@
+
+# Route the touched nets alone and splice their wiring into the base DEF
+$(ECO_DIR)/route_inputs.sha256: FORCE
+	$(call eco-record,$(ECO_DIR)/edit.def flow/eco_route.tcl scripts/eco_splice.py)
+	@echo "layers $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER)" >> $@
+
+$(ECO_DIR)/final.def: $(ECO_DIR)/eqcheck/passed $(ECO_DIR)/route_inputs.sha256
+	@echo "eco: routing the touched nets on $(ECO_BOTTOM_LAYER) to $(ECO_TOP_LAYER), log in $(ECO_DIR)/route.log"
+	@ECO_EDIT_ODB=$(ECO_DIR)/edit.odb ECO_USED_NETS=$(ECO_DIR)/nets_used.txt \
+	  ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	  ECO_DRC_REPORT=$(ECO_DIR)/route_drc.rpt ECO_ROUTED_DEF=$(ECO_DIR)/routed.def \
+	  $(ECO_SESSION) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 || { tail -20 $(ECO_DIR)/route.log; exit 1; }
+	@grep -h "^ECO routing\|Number of violations\|Total wire length =\|Total number of vias" $(ECO_DIR)/route.log
+	@python3 scripts/eco_route_check.py --drc $(ECO_DIR)/route_drc.rpt --routed $(ECO_DIR)/routed.def \
+	  --base $(ECO_BASE_DEF) --nets $(ECO_DIR)/nets_used.txt
+	@python3 scripts/eco_splice.py --base $(ECO_BASE_DEF) --routed $(ECO_DIR)/routed.def \
+	  --nets $(ECO_DIR)/nets_used.txt --out $@.new --report $(ECO_DIR)/splice.rpt
+	@cp $(ECO_DIR)/nets_used.txt $(ECO_DIR)/nets_rerouted.txt
+	@mv $@.new $@
+
+# Merge the cells' layouts into the GDS, as the stock flow does for release 1.0
+ECO_GDS_RESULTS = $(ECO_DIR)/flow/results/asap7/vrd/eco
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def
+	@rm -rf $(ECO_DIR)/flow
+	@mkdir -p $(ECO_GDS_RESULTS) $(ECO_DIR)/flow/logs/asap7/vrd/eco $(ECO_DIR)/flow/objects/asap7/vrd/eco \
+	  $(ECO_DIR)/flow/reports/asap7/vrd/eco
+	@cp $< $(ECO_GDS_RESULTS)/6_final.def
+	@echo "eco: merging the GDS, log in $(ECO_DIR)/gds.log"
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ECO_DIR)/flow FLOW_VARIANT=eco OPENROAD_EXE=$(ECO_EXE) NUM_CORES=$(ECO_THREADS) \
+	  do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	@cp $(ECO_GDS_RESULTS)/6_final.gds $@
+
+# Write the netlist of the changed layout
+$(ECO_DIR)/final.v: $(ECO_DIR)/final.def
+	@ECO_LEF_DIR=$(ECO_LEF_DIR) ECO_FINAL_DEF=$< ECO_FINAL_VERILOG=$@.new \
+	  $(ECO_SESSION) flow/eco_netlist.tcl > $(ECO_DIR)/netlist.log 2>&1 || { tail -20 $(ECO_DIR)/netlist.log; exit 1; }
+	@mv $@.new $@
