@@ -1,4 +1,4 @@
-# Netlist of the changed layout
+# Netlist and database of the changed layout
 
 set lef_dir $::env(ECO_LEF_DIR)
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -9,3 +9,4 @@ read_lef $lef_dir/fakeram_256x128.lef
 read_lef $lef_dir/fakeregfile_128x64.lef
 read_def $::env(ECO_FINAL_DEF)
 write_verilog $::env(ECO_FINAL_VERILOG)
+write_db $::env(ECO_FINAL_ODB)
