@@ -14,7 +14,7 @@ ECO_TOP_LAYER := M3
 ECO_SESSION = $(ECO_EXE) -exit -no_init -threads $(ECO_THREADS)
 ECO_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: eco eco-base eco-base-bad
+.PHONY: eco eco-base eco-base-bad eco-paths
 
 eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v
 
@@ -124,6 +124,35 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def
 
 # Write the netlist of the changed layout
 $(ECO_DIR)/final.v: $(ECO_DIR)/final.def
-	@ECO_LEF_DIR=$(ECO_LEF_DIR) ECO_FINAL_DEF=$< ECO_FINAL_VERILOG=$@.new \
+	@ECO_LEF_DIR=$(ECO_LEF_DIR) ECO_FINAL_DEF=$< ECO_FINAL_VERILOG=$@.new ECO_FINAL_ODB=$(ECO_DIR)/final.odb \
 	  $(ECO_SESSION) flow/eco_netlist.tcl > $(ECO_DIR)/netlist.log 2>&1 || { tail -20 $(ECO_DIR)/netlist.log; exit 1; }
 	@mv $@.new $@
+
+# Worst setup and hold slack of the changed registers and through each touched net, in func at SS
+# and FF on sign-off's parasitics of the changed layout
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-1.1
+ECO_PATH_ENDPOINTS = u_regs.irq_status[0]$$_DFF_P_/D u_regs.irq_status[1]$$_DFF_P_/D \
+  u_regs.s_axil_rdata[0]$$_DFFE_PP_/D u_regs.s_axil_rdata[1]$$_DFFE_PP_/D \
+  u_tap.dr_shift[28]$$_DFFE_PP_/D u_tap.dr_shift[29]$$_DFFE_PP_/D
+ECO_KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_PATH_LIBS_SS = $(wildcard $(ECO_KIT_LIBS)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*) \
+  $(ECO_KIT_LIBS)/fakeram_256x128.lib $(ECO_KIT_LIBS)/fakeregfile_128x64.lib
+ECO_PATH_LIBS_FF = $(wildcard $(ECO_KIT_LIBS)/asap7sc7p5t_*_[LRS]*VT_FF_nldm_2*) \
+  $(ECO_KIT_LIBS)/fakeram_256x128.lib $(ECO_KIT_LIBS)/fakeregfile_128x64.lib
+
+eco-paths: $(ECO_DIR)/final.v
+	@rm -f $(ECO_DIR)/paths.txt
+	@for corner in SS FF; do \
+	  if [ ! -f $(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef ]; then \
+	    echo "eco: no sign-off parasitics at $(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef"; exit 1; fi; \
+	  libs="$(ECO_PATH_LIBS_SS)"; [ $$corner = FF ] && libs="$(ECO_PATH_LIBS_FF)"; \
+	  ECO_PATH_CORNER=$$corner ECO_PATH_LIBS="$$libs" ECO_PATH_NETLIST=$(ECO_DIR)/final.v \
+	    ECO_PATH_SDC=constraints/func.sdc ECO_PATH_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    ECO_PATH_ENDPOINTS='$(ECO_PATH_ENDPOINTS)' ECO_PATH_NETS=$(ECO_DIR)/nets_used.txt \
+	    ECO_PATH_REPORT=$(ECO_DIR)/paths.txt \
+	    sta -threads 4 -no_splash -exit flow/eco_paths.tcl > $(ECO_DIR)/paths_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/paths_$$corner.log; exit 1; }; \
+	done
+	@cat $(ECO_DIR)/paths.txt
+	@awk '$$4 ~ /^-[0-9]/ { missed = 1 } END { exit missed }' $(ECO_DIR)/paths.txt \
+	  || { echo "eco: a changed path misses its timing"; exit 1; }
