@@ -26,9 +26,11 @@ PNR_CTS_INPUTS = $(addprefix $(CURDIR)/flow/,cts.tcl post_cts.tcl timing_summary
 PNR_SKEW_INPUTS = $(CURDIR)/flow/clock_skew.tcl
 PNR_ROUTE_INPUTS = $(CURDIR)/flow/route.tcl
 PNR_FINAL_DEF_INPUTS = $(CURDIR)/flow/final_def.tcl
+# The release 1.1 ECO's scripts run on the routed layout and are no input of it
+PNR_ECO_SCRIPTS = $(wildcard $(CURDIR)/flow/eco_*.tcl)
 
 PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CAPTURE_SDC) $(CURDIR)/constraints/common.tcl \
-  $(filter-out $(PNR_CTS_INPUTS) $(PNR_SKEW_INPUTS) $(PNR_ROUTE_INPUTS) $(PNR_FINAL_DEF_INPUTS),$(sort $(wildcard $(CURDIR)/flow/*.tcl))) \
+  $(filter-out $(PNR_CTS_INPUTS) $(PNR_SKEW_INPUTS) $(PNR_ROUTE_INPUTS) $(PNR_FINAL_DEF_INPUTS) $(PNR_ECO_SCRIPTS),$(sort $(wildcard $(CURDIR)/flow/*.tcl))) \
   $(CURDIR)/flow/config.mk $(CURDIR)/tools/pnr.mk $(CURDIR)/tools/pnr_steps.mk
 
 .PHONY: place place-checks place-checks-bad floorplan-check floorplan-check-bad layout-images \
