@@ -138,10 +138,41 @@ CI_STEPS := signoff-quick xcheck place equivalence early check-floorplan
 ci: | $(BUILD)
 	$(call run-steps,$(CI_STEPS),ci,ALREADY_PLACED=1 EQUIV_DESIGN=$(PLACED_DEF))
 
+# Release 1.1: the release 1.0 tree with the patch in eco/, in a copy under build/eco/src
+ECO_PATCH := eco/release_1_1.patch
+ECO_COPY := $(ECO_DIR)/src
+ECO_TREE := design.json Makefile rtl tb tests model tools scripts constraints flow
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+# Record the content of the tree and the patch, and touch the record only when it changes
+$(ECO_DIR)/src.sha256: FORCE
+	@mkdir -p $(ECO_DIR)
+	@find $(ECO_TREE) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum > $@.new
+	@sha256sum $(ECO_PATCH) scripts/patched_design.py >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Copy the tree and apply the patch, failing on any hunk that does not apply
+$(ECO_DESIGN): $(ECO_DIR)/src.sha256
+	@rm -rf $(ECO_COPY) $@
+	@mkdir -p $(ECO_COPY)
+	@cp -r $(ECO_TREE) $(ECO_COPY)/
+	@rm -rf $(ECO_COPY)/build
+	@echo "eco: applying $(ECO_PATCH) to a copy in $(ECO_COPY)"
+	@patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_COPY) < $(ECO_PATCH)
+	@python3 scripts/patched_design.py --copy $(ECO_COPY) --out $@
+
+eco-patch: $(ECO_DESIGN)
+
+# Synthesize the patched RTL as the reference of the ECO's equivalence proof
+eco-synth: eco-patch
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
 clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
 
 .PHONY: power-views synth equivalence bench model xcheck scan-sim bist-sim place unit-maps early check-floorplan layout signoff \
-  signoff-run release final-check skew-report signoff-quick handoff handoff-check-bad ci clean FORCE
+  signoff-run release final-check skew-report signoff-quick handoff handoff-check-bad ci clean FORCE \
+  eco-patch eco-synth

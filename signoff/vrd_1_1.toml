@@ -9,7 +9,7 @@ related_clocks = [["core_clk", "ctrl_clk"]]
 
 # The patched copy's synthesis is the reference of equiv, and the ECO's DEF and GDS are judged
 [files]
-synth = "build/eco/src/build/synth/vrd.v"
+synth = "build/eco/synth/vrd.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
