@@ -24,6 +24,7 @@ UNITS = [
 ]
 OTHER = ("clock tree, repair, scan and top", (150, 150, 150))
 SPARE = ("spare cell groups", (255, 255, 255), r"^spare_g\d+_")
+USED_SPARE = ("used spare cells", (0, 255, 0))
 MACRO = (70, 70, 70)
 KEEPOUT = (110, 40, 60)
 BACKGROUND = (0, 0, 0)
@@ -109,6 +110,7 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--report")
     parser.add_argument("--resolution", type=float, default=0.25, help="um per pixel")
+    parser.add_argument("--used-spares", help="file of spare cell names, one a line, to mark as used")
     args = parser.parse_args()
 
     # Read the layout
@@ -136,6 +138,7 @@ def main():
     stats[OTHER[0]] = [0, 0.0, 0.0, 0.0, [1e9, 1e9, -1e9, -1e9]]
     spare_pattern = re.compile(SPARE[2])
     spare_groups = {}
+    spare_boxes = {}
     stats[SPARE[0]] = [0, 0.0, 0.0, 0.0, [1e9, 1e9, -1e9, -1e9]]
     missing = set()
     for name, master, x, y, orient in components:
@@ -157,6 +160,7 @@ def main():
             group = spare_groups.setdefault(name.split("_")[1], [1e9, 1e9, -1e9, -1e9])
             spare_groups[name.split("_")[1]] = [min(group[0], x), min(group[1], y),
                                                 max(group[2], x + size_x), max(group[3], y + size_y)]
+            spare_boxes[name] = box
         for candidate, candidate_colour, pattern in patterns if unit == OTHER[0] else []:
             if pattern.search(name):
                 unit, colour = candidate, candidate_colour
@@ -175,6 +179,17 @@ def main():
     # Mark each spare group a micron beyond its cells, since one row is a pixel tall
     for box in spare_groups.values():
         fill((box[0] - 1.0, box[1] - 1.0, box[2] + 1.0, box[3] + 1.0), SPARE[1])
+
+    # Mark the used spares over their group, each a micron and a half beyond its cell
+    used = []
+    if args.used_spares:
+        used = [line.strip() for line in open(args.used_spares) if line.strip()]
+        unknown = [name for name in used if name not in spare_boxes]
+        if not used or unknown:
+            sys.exit("unit_map: the used spares name no spare cell of the DEF: " + ", ".join(unknown or ["(none)"]))
+        for name in used:
+            box = spare_boxes[name]
+            fill((box[0] - 1.5, box[1] - 1.5, box[2] + 1.5, box[3] + 1.5), USED_SPARE[1])
     write_png(args.png, pixels)
     print(f"unit_map: wrote {args.png} ({width} x {height} pixels, {args.resolution} um a pixel)")
 
@@ -189,6 +204,13 @@ def main():
         colour = "#%02x%02x%02x" % colours[unit]
         lines.append(f"{unit:36s} {colour:>12s} {count:7d} {area:9.1f} ({sum_x / area:7.1f} {sum_y / area:7.1f})  "
                      f"({extent[0]:.1f} {extent[1]:.1f}) to ({extent[2]:.1f} {extent[3]:.1f})")
+    if used:
+        colour = "#%02x%02x%02x" % USED_SPARE[1]
+        for group in sorted({name.split("_")[1] for name in used}):
+            in_group = sorted(name for name in used if name.split("_")[1] == group)
+            total = sum(1 for name in spare_boxes if name.split("_")[1] == group)
+            lines.append(f"{USED_SPARE[0] + ' ' + group:36s} {colour:>12s} {len(in_group):7d} of {total} in the group: "
+                         + " ".join(name.split("_", 2)[2] for name in in_group))
     for line in lines:
         print(line)
     if args.report:
