@@ -113,6 +113,13 @@ unit-maps: | $(BUILD)
 	python3 scripts/unit_map.py --def $(BUILD)/flow/final.def --lef $(UNIT_MAP_LEFS) \
 	  --png $(BUILD)/images/units_routed.png --report $(BUILD)/images/units_routed.txt
 
+# The changed layout of release 1.1, with its used spare cells marked
+unit-map-1.1: | $(BUILD)
+	@mkdir -p $(BUILD)/images
+	python3 scripts/unit_map.py --def $(BUILD)/eco/final.def --lef $(UNIT_MAP_LEFS) \
+	  --used-spares $(BUILD)/eco/spares_used.txt \
+	  --png $(BUILD)/images/units_1_1.png --report $(BUILD)/images/units_1_1.txt
+
 signoff-quick: power-views
 	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
 
@@ -175,4 +182,4 @@ FORCE:
 
 .PHONY: power-views synth equivalence bench model xcheck scan-sim bist-sim place unit-maps early check-floorplan layout signoff \
   signoff-run release final-check skew-report signoff-quick handoff handoff-check-bad ci clean FORCE \
-  eco-patch eco-synth
+  eco-patch eco-synth unit-map-1.1
