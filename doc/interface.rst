@@ -1,7 +1,7 @@
 Veery-VRD interface
 ===================
 
-This page lists what you see at the ports and registers of ``vrd``, fully enough to verify the block from. The behaviour behind it (code, frame format, passes, BIST) is in the specification.
+This page lists what you see at the ports and registers of ``vrd``, fully enough to verify the block from. The behaviour behind it (code, frame format, passes, BIST) is in the specification. The page describes release 1.1, and where release 1.0 differs, the tables give both values.
 
 Ports
 -----
@@ -95,7 +95,7 @@ Registers are 32 bits wide at byte addresses. Unlisted bits read 0.
    * - 0x00
      - ``ID``
      - RO
-     - ``56524401`` (hex)
+     - ``56524402`` (hex) in release 1.1, ``56524401`` in release 1.0
    * - 0x04
      - ``CTRL``
      - RW
@@ -107,7 +107,7 @@ Registers are 32 bits wide at byte addresses. Unlisted bits read 0.
    * - 0x0C
      - ``IRQ_STATUS``
      - W1C
-     - [0] ``FRAME_DONE``: a frame was sent; [1] ``FRAME_FAILED``: a frame was sent with a codeword not corrected; [2] ``LEN_ERR``: a frame was discarded for its length
+     - [0] ``FRAME_DONE``: a frame was sent with every codeword corrected (release 1.0: a frame was sent, failed or not); [1] ``FRAME_FAILED``: a frame was sent with a codeword not corrected; [2] ``LEN_ERR``: a frame was discarded for its length
    * - 0x10
      - ``IRQ_ENABLE``
      - RW
@@ -150,6 +150,8 @@ Where requests meet
      - May arrive in either order or together. The write takes effect when both have arrived.
    * - An event and a clearing write to ``IRQ_STATUS`` in the same cycle
      - The event's bit stays set.
+   * - The frame-done and frame-failed events of one failed frame
+     - Both reach the registers in the same ctrl cycle. Release 1.1 sets ``FRAME_FAILED`` alone, and release 1.0 sets both bits. The events of two frames never meet, because frames leave at least 29 output beats apart.
    * - ``CTRL`` written while frames are in the block
      - Each frame keeps the depth, pass limit and enable taken at its first beat. Only frames whose first beat comes later see the new value.
    * - Input stage and engines on one soft-symbol bank
@@ -166,3 +168,30 @@ Where requests meet
      - It waits and is sent after the answer. BIST_STATUS reads 0 until its own answer.
    * - Symbol beats offered during a core reset
      - Not accepted: ``s_axis_sym_tready`` is low during reset and in the first cycles after it.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes the two identification values and one interrupt condition. Ports, addresses, reset values, access types and every other field are the same in both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ``ID`` (0x00)
+     - ``56524401``
+     - ``56524402``
+   * - IDCODE (TAP instruction 0001)
+     - ``1A5D0001``, version field (bits 31:28) 1
+     - ``2A5D0001``, version field 2
+   * - ``IRQ_STATUS.FRAME_DONE``
+     - set for every frame sent
+     - set only for a frame sent with every codeword corrected
+   * - ``IRQ_STATUS.FRAME_FAILED`` after a failed frame
+     - set, together with ``FRAME_DONE``
+     - set alone
+
+``FRAMES_OUT``, ``FRAMES_FAILED``, ``LAST_STATUS`` and the status beat do not change, so you count good frames as ``FRAMES_OUT`` minus ``FRAMES_FAILED`` in either release. A testbench that checks ``IRQ_STATUS`` after a failed frame, or checks ``ID`` or IDCODE, must expect the value of the release it runs against.
