@@ -142,3 +142,43 @@ The plan was reviewed twice against the requirements, by reading, and its change
      - low
      - Restated for two engines in the specification and in this table.
      - Sign-off power (``macro_power_mw`` 36.1 mW), run 12 (two-engine sign-off); the workload goals (6,138 of 7,205 and 24,013 of 30,821 cycles), runs 08 and 12
+
+Review of the metal-only change of release 1.1
+----------------------------------------------
+
+The plan's section on release 1.1 was reviewed in the same way, against the requirements, the released specification and interface description, the RTL of the registers, the TAP and the output stage, the spare-cell script and the release 1.1 sign-off configuration. The requested logic holds: a frame counts as done only when it was sent without a failed codeword, and the core reset, clearing writes and ``irq`` act as in release 1.0. The faults found are below. Run 16 is the release run of release 1.1 (``make release-1.1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-22
+     - Incremental detailed routing on the release 1.0 database moves neighbouring nets, can stop on nets that were not touched (DRT-1231), and stalls on FIXED wires. The frozen comparison checks every kept layer shape by shape, so one neighbour moved on a kept layer fails it, and the claim that every other wire stays is false.
+     - high
+     - The router may move other wires only on the change's own layers, and every other layer is kept shape for shape. The release notes list every net moved beyond the touched ones, and a goal bounds ``nets_rerouted``.
+     - The ``[frozen]`` layers (M5 to M9, V4 to V9 and Pad) and the ``nets_rerouted`` goal of at most 20 in the release 1.1 sign-off. Run 16 lists the moved nets and the changed masks
+   * - DR-23
+     - The ``FRAME_DONE`` toggles start in the output stage near the east edge and end in the registers in the south, about 150 um away, on a core-to-ctrl path of about 1,048 ps and not 2,222 ps. A spare input on a toggle net reroutes the whole net.
+     - medium
+     - The change uses spare group 7 (x 76.6 to 83.3 um, y 55.89 um), next to the register and TAP logic that it changes, so its nets stay short. The specification times the new ``FRAME_DONE`` condition as a core-to-ctrl path of 1,048 ps.
+     - Sign-off slack of the changed paths (``make eco-paths``: the changed registers and every touched net) in func at SS and FF, run 16
+   * - DR-24
+     - The top-level, reset-check and BIST benches hold release 1.0's ``ID`` ``56524401``, IDCODE ``1A5D0001`` and ``FRAME_DONE`` on every frame, and the netlist and reset-check scripts compile the tree's own benches, so bist-sim and xcheck stop on the release 1.1 layout. The skew report reads the release 1.0 layout.
+     - medium
+     - The patch in ``eco/`` changes every bench that checks these values, and every release 1.1 step runs the patched copy's benches and scripts on the changed layout.
+     - The release 1.1 run, run 16: bench, gatesim, xcheck, scan-sim, bist-sim and the skew report on the changed layout
+   * - DR-25
+     - A ``[frozen]`` table without ``netlist`` would pass an edit that also moves a load from one repeater to another, since placement, base layers, the clock tree and equiv still pass.
+     - low
+     - ``[frozen]`` keeps ``netlist``, with the nine used spares and the five loads that they now drive under ``except``, and gives the reason.
+     - ``[frozen]`` netlist comparison in the release 1.1 sign-off, run 16
+   * - DR-26
+     - The spare gates, ties and tie nets are dont_touch in the database, so the edit stops at its first disconnect from a tie net.
+     - low
+     - The edit clears dont_touch on exactly the cells and nets that it uses.
+     - The ECO stage runs from a clean build, run 16. The base keeps dont_touch on every other spare, and disconnecting a spare that still carries it fails with the database's error
