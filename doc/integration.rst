@@ -3,7 +3,7 @@ Integration notes
 
 ``vrd`` decodes one downlink of the gateway's telemetry, and the chip places four copies of it, one per channel. Each copy is the same hardened block: a rectangle 161.244 um wide and 255.420 um tall (core 156.924 x 251.100 um), with its pins on the west, east and south edges, one supply pair on M8 and M9, and a keep-out in its northeast corner for the chip's process and thermal monitor.
 
-The figures here are from the layout of release 1.0, with its spare cells, which run 14 signed off (run record "Run 14: spare cells") and the release run rebuilt and signed off again (release notes, section "Sign-off figures"), or from ``make handoff`` on that layout where the text says so.
+The figures here are from the layout of release 1.0, with its spare cells, which run 14 signed off (run record "Run 14: spare cells") and the release run rebuilt and signed off again (release notes, release 1.0, section "Sign-off figures"), or from ``make handoff`` on that layout where the text says so. Release 1.1 is a metal-only change of that layout, and section "Release 1.1" gives what it changes for your chip.
 
 Pins
 ----
@@ -96,7 +96,7 @@ Memory BIST runs March C- on every macro at once, at the core clock, through the
 =============  ======  ==========================================================================
 instruction    code    data register
 =============  ======  ==========================================================================
-IDCODE         0001    32 bits, ``1A5D0001`` (hex), selected after reset
+IDCODE         0001    32 bits, ``2A5D0001`` (hex) in release 1.1 and ``1A5D0001`` in 1.0, selected after reset
 BIST_CTRL      1000    1 bit, where an Update-DR with 1 requests a BIST run
 BIST_STATUS    1001    11 bits: bit 0 accepted, bit 1 done, bits 9:2 the pass bit of macros 0 to 7, bit 10 0
 BYPASS         1111    1 bit, which every other code selects too
@@ -246,3 +246,92 @@ nets with special wiring, by name    SPECIALNETS with wiring                    
 ===================================  ========================================================  =====================================
 
 The same session then reads the SS Liberty files, ``func.sdc`` and ``vrd_SS.spef`` onto the database. Its worst setup and hold slack must equal, to 0.1 ps, those of the sta session that reads the same files with ``vrd.v`` for the slack comparison. On the run 14 layout both give +22.93 ps setup and +34.08 ps hold. Only func mode at SS is compared. A difference in any row, a missing figure, a warning or an unknown line from the session, or a failed session fails ``make handoff``.
+
+Release 1.1
+-----------
+
+Release 1.1 changes release 1.0 on metal and via masks alone, so your chip keeps its base masks. It connects nine spare cells of group 7 into the logic, moves five existing inputs onto them, and adds, removes, moves or resizes no cell. The die, pins, placement, clock trees, scan chains and power grid are those of release 1.0. What you see at the ports changes in two ways only. ``IRQ_STATUS.FRAME_DONE`` is set only for a frame sent with every codeword corrected, and the identification values show the new release.
+
+=================================  ======================  ==========================================
+value                              release 1.0             release 1.1
+=================================  ======================  ==========================================
+``ID`` (0x00)                      ``56524401``            ``56524402``
+IDCODE                             ``1A5D0001``            ``2A5D0001`` (version field 2)
+``IRQ_STATUS`` after a good frame  ``FRAME_DONE``          ``FRAME_DONE``
+``IRQ_STATUS`` after a failed      ``FRAME_DONE`` and      ``FRAME_FAILED`` alone
+frame                              ``FRAME_FAILED``
+=================================  ======================  ==========================================
+
+``FRAMES_OUT``, ``FRAMES_FAILED``, ``LAST_STATUS`` and the status beat are the same in both releases.
+
+What you must change
+~~~~~~~~~~~~~~~~~~~~
+
+- Firmware counts good frames on ``FRAME_DONE``, which a failed frame no longer sets, and counts failed frames on ``FRAME_FAILED``. Firmware that took failed frames out of its ``FRAME_DONE`` count to work around release 1.0 must stop doing so on a release 1.1 part.
+- If ``FRAME_DONE`` is the only bit enabled in ``IRQ_ENABLE``, a failed frame no longer raises ``irq``. Enable ``FRAME_FAILED`` as well wherever firmware must see failed frames.
+- Firmware that runs on both releases reads ``ID`` to tell them apart. Because the ``IRQ_STATUS`` bits are sticky, the counters ``FRAMES_OUT`` and ``FRAMES_FAILED`` give exact numbers in either release, with good frames as their difference.
+- Software and the test program expect ``ID`` ``56524402`` and IDCODE ``2A5D0001`` from a release 1.1 part.
+
+The port budgets are unchanged. The new ``FRAME_DONE`` logic lies between the output stage's toggles and the register file, on a core-to-ctrl path of 1,048 ps inside the block, and the ``ID`` and IDCODE bits lie in the ctrl domain and on TCK. None of these paths reaches a port.
+
+Masks
+~~~~~
+
+The change routes its 20 touched nets on M2 and M3. The router takes the old wires of those nets off every layer and reaches the cell pins on M1, so M4 and V3 change as well, although no new wire is drawn on them.
+
+===========================================  ==============
+masks                                        release 1.1
+===========================================  ==============
+every mask below M1 (the base layers)        kept
+M1, V1, M2, V2, M3, V3, M4                   new
+V4 to V9, M5 to M9, Pad                      kept
+===========================================  ==============
+
+The release 1.1 sign-off compares the kept metal and via layers shape for shape with release 1.0's final layout, and its goals allow no cell added, removed, moved or resized and at most 20 nets routed again. The release run (run 16) gives the change's own figures:
+
+================================================  ==============
+figure                                            release 1.1
+================================================  ==============
+nets routed again, goal at most 20                (run 16)
+nets moved beyond the touched ones                (run 16)
+layers whose shapes differ from release 1.0       (run 16)
+worst setup slack of the changed paths, func SS   (run 16)
+worst hold slack of the changed paths, func FF    (run 16)
+================================================  ==============
+
+Spare cells after release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The nine cells lie on the row at y = 55.89 um between x = 76.6 and 83.3 um, next to the register file and the TAP that they change:
+
+=============================================  =============================================================
+spare cells of group 7                         new load
+=============================================  =============================================================
+``invx2_0``, ``ao21x1_0``, ``oa21x2_0``        ``hold8206/A``, the next state of ``IRQ_STATUS[0]``
+``invx2_1``, ``nor2x1_0``                      ``u_regs._0416_/B``, read data bit 0
+``ao21x1_1``                                   ``u_regs._0425_/C``, read data bit 1
+``invx2_2``, ``nor2x1_1``                      D of ``u_tap.dr_shift[28]``, IDCODE capture
+``ao22x1_0``                                   D of ``u_tap.dr_shift[29]``, IDCODE capture
+=============================================  =============================================================
+
+These cells and the nets that the change uses no longer carry dont_touch. Group 7 keeps an inverter, two buffers, two NAND2, one AO22, one OA21, both flip-flops and its tie cells free, and the other 32 groups are as in release 1.0. A later fix near the registers and the TAP has to use what is left of group 7 or reach a neighbouring group (``spare_g02``, ``spare_g06`` or ``spare_g08``).
+
+Hand-off views of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of release 1.1 are written from the changed layout. The abstract and the pins do not change, so your floorplan and your top's wiring stay as they are. The views that hold wires or cell connections change. Run 16 confirms each row.
+
+=====================================================  ======================================================  ==============
+view                                                   release 1.1                                             run 16
+=====================================================  ======================================================  ==============
+``vrd.lef``                                            unchanged                                               (run 16)
+pin order                                              unchanged                                               (run 16)
+``func.sdc``, ``shift.sdc``, ``capture.sdc``,          unchanged, since the constraints, clock trees and       (run 16)
+``mbist.sdc``                                          reference pins are those of release 1.0
+``scan_chains.tsv``, ``scan_summary.tsv``              unchanged, since no scan connection moves               (run 16)
+``vrd.gds``                                            changed on M1 to M4 and V1 to V3                        (run 16)
+``vrd.def``, ``vrd.odb``, ``vrd_openroad.odb``         changed: the nine spares' connections and 20 nets       (run 16)
+``vrd.v``                                              changed: the nine spares drive the five loads above     (run 16)
+``vrd_SS.spef``, ``vrd_TT.spef``, ``vrd_FF.spef``      changed on the touched nets and their neighbours        (run 16)
+``vrd_MODE_CORNER.lib``                                written again from the changed layout                   (run 16)
+=====================================================  ======================================================  ==============
