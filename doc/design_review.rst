@@ -158,7 +158,7 @@ The plan's section on release 1.1 was reviewed in the same way, against the requ
      - fix
      - covered by
    * - DR-22
-     - Incremental detailed routing on the release 1.0 database moves neighbouring nets, can stop on nets that were not touched (DRT-1231), and stalls on FIXED wires. The frozen comparison checks every kept layer shape by shape, so one neighbour moved on a kept layer fails it, and the claim that every other wire stays is false.
+     - Incremental detailed routing on the release 1.0 database moves neighbouring nets, can stop with an error on nets that were not touched, and stalls on FIXED wires. The frozen comparison checks every kept layer shape by shape, so one neighbour moved on a kept layer fails it, and the claim that every other wire stays is false.
      - high
      - The router may move other wires only on the change's own layers, and every other layer is kept shape for shape. The release notes list every net moved beyond the touched ones, and a goal bounds ``nets_rerouted``.
      - The ``[frozen]`` layers (M5 to M9, V4 to V9 and Pad) and the ``nets_rerouted`` goal of at most 20 in the release 1.1 sign-off. Run 16 lists the moved nets and the changed masks
