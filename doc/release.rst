@@ -1,14 +1,154 @@
-Veery-VRD release 1.0
-=====================
+Veery-VRD release notes
+=======================
+
+Veery-VRD is one channel of the gateway chip's CCSDS telemetry decoder, a flat ASAP7 block of 161.244 x 255.420 um at 900 MHz that the chip places four times. Release 1.0 is the signed-off block that the chip was built with. Release 1.1 changes it on metal and via masks alone, so that the chip keeps its base masks.
+
+Releases and commits
+--------------------
+
+The repository holds no tag, so each release is named by its commit:
+
+=======  ==========  ======================  ===================================
+release  commit      built by                release run
+=======  ==========  ======================  ===================================
+1.1      (run 16)    ``make release-1.1``    (run 16)
+1.0      6e08d14     ``make release``        run 15, of commit a654473
+=======  ==========  ======================  ===================================
+
+If you want a tag, make an annotated one on the release's commit:
+
+::
+
+   git tag -a v1.0 6e08d14 -m "Veery-VRD release 1.0"
+
+Release 1.1 can be tagged in the same way, as ``v1.1`` on its commit in the table.
+
+Both releases build from one tree. The commits after 6e08d14 leave release 1.0's RTL, testbench, constraints and layout scripts as they are, so ``make release`` still rebuilds release 1.0. ``make release-1.1`` takes that build's routed database, starts only if its final DEF matches the checksum recorded for release 1.0, and makes the change on it.
+
+Release 1.1
+-----------
+
+Release 1.1 is a metal-only change of release 1.0, built as an engineering change order on release 1.0's routed layout with its spare cells. It makes ``IRQ_STATUS.FRAME_DONE`` mark good frames only, because the chip's firmware counts good frames on that bit and saw it for failed frames too, and it changes the identification values so that software and the tester can tell the releases apart.
+
+What changes
+~~~~~~~~~~~~
+
+=================================  ======================  ==========================================
+value                              release 1.0             release 1.1
+=================================  ======================  ==========================================
+``ID`` (0x00)                      ``56524401``            ``56524402``
+IDCODE                             ``1A5D0001``            ``2A5D0001`` (version field 2)
+``IRQ_STATUS`` after a good frame  ``FRAME_DONE``          ``FRAME_DONE``
+``IRQ_STATUS`` after a failed      ``FRAME_DONE`` and      ``FRAME_FAILED`` alone
+frame                              ``FRAME_FAILED``
+=================================  ======================  ==========================================
+
+``FRAMES_OUT``, ``FRAMES_FAILED``, ``LAST_STATUS`` and the status beat do not change, nor do the ports, the other registers, the resets, BIST and scan. The specification and the interface description give both releases' values, each in its section "Changes in release 1.1".
+
+The layout keeps every cell of release 1.0 where it was, at its size. Nine spare cells of group 7, on the row at y = 55.89 um between x = 76.6 and 83.3 um, next to the register file and the TAP, now carry the change:
+
+=============================================  =============================================================
+spare cells of group 7                         new load
+=============================================  =============================================================
+``invx2_0``, ``ao21x1_0``, ``oa21x2_0``        ``hold8206/A``, the next state of ``IRQ_STATUS[0]``
+``invx2_1``, ``nor2x1_0``                      ``u_regs._0416_/B``, read data bit 0
+``ao21x1_1``                                   ``u_regs._0425_/C``, read data bit 1
+``invx2_2``, ``nor2x1_1``                      D of ``u_tap.dr_shift[28]``, IDCODE capture
+``ao22x1_0``                                   D of ``u_tap.dr_shift[29]``, IDCODE capture
+=============================================  =============================================================
+
+The change touches 20 nets and routes them again on M2 and M3. Fill, decap and tap cells are unchanged. The masks that change are M1, V1, M2, V2, M3, V3 and M4, and V4 to V9, M5 to M9 and Pad are kept with every mask below M1.
+
+What the release contains
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As for release 1.0, the repository holds the sources and scripts and no view. The release 1.1 RTL and testbench changes are the patch in ``eco/``, which the build applies to a copy of the tree, and the tree's own ``rtl/`` and ``tb/`` stay at release 1.0. ``make release-1.1`` runs these steps:
+
+1. Check release 1.0's final DEF against its recorded checksum, and show that the check refuses a DEF with one spare cell moved by one site.
+2. Apply the patch to a copy of the tree and synthesize the patched RTL, which serves only as the reference for equivalence.
+3. Edit the netlist on release 1.0's routed database. The edit names every spare pin that it connects and every pin that it disconnects, and clears dont_touch on exactly the cells and nets that it uses.
+4. Prove the edited netlist equal to the patched RTL before routing, and show that the proof finds release 1.0's netlist different.
+5. Route the 20 touched nets on M2 and M3 with every other net held, splice them into release 1.0's DEF, and write the GDS and the netlist.
+6. Run the whole sign-off with the release 1.1 configuration under the release bars, then the project's steps on the changed layout with the patched copy's benches and scripts.
+
+The release 1.1 configuration includes the same locked limits as release 1.0. Its ``[frozen]`` table starts from release 1.0's final DEF and keeps the ports, placement, pins, pin order, outline, clock tree, base layers, the layers V4 to V9, M5 to M9 and Pad, and the netlist with only the nine used spares and their five loads excepted. Its goals allow no cell added, removed, moved or resized and at most 20 nets routed again.
+
+The hand-off views are the files of release 1.0, written from the changed layout. The abstract, the pin order, the constraints and the scan tables are expected to stay the same, and the GDS, DEF, databases, netlist, parasitics and timing models change. The integration notes (section "Release 1.1") give each view, and run 16 confirms them.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+``make release-1.1`` ran from a clean checkout of the commit in the table above, with an empty build folder:
+
+=====================================  ==============
+result                                 release run
+=====================================  ==============
+sign-off verdict and checks passed     (run 16)
+project steps passed                   (run 16)
+run time                               (run 16)
+=====================================  ==============
+
+Worst slack in ps:
+
+==========  ===============  ===============  ===============
+mode        SS setup / hold  TT setup / hold  FF setup / hold
+==========  ===============  ===============  ===============
+func        (run 16)         (run 16)         (run 16)
+shift       (run 16)         (run 16)         (run 16)
+capture     (run 16)         (run 16)         (run 16)
+mbist       (run 16)         (run 16)         (run 16)
+==========  ===============  ===============  ===============
+
+=====================================================  ==============
+figure                                                 release run
+=====================================================  ==============
+cells added, removed, moved, resized (goals 0)         (run 16)
+nets routed again (goal at most 20)                    (run 16)
+nets moved beyond the touched ones                     (run 16)
+layers whose shapes differ from release 1.0            (run 16)
+``[frozen]`` comparison                                (run 16)
+equivalence with the patched RTL (equiv)               (run 16)
+changed paths, worst setup at SS in func               (run 16)
+changed paths, worst hold at FF in func                (run 16)
+wire length, vias, router violations                   (run 16)
+DRC, LVS                                               (run 16)
+static drop, limit 2.4%                                (run 16)
+bench and gatesim with the patched testbench           (run 16)
+xcheck, scan-sim, bist-sim                             (run 16)
+ctrl minus core at SS, TT, FF (skew-report)            (run 16)
+hand-off SDCs in sta                                   (run 16)
+=====================================================  ==============
+
+Integration requirements
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every requirement of release 1.0 below holds for release 1.1 unchanged, and these come on top:
+
+- Firmware: ``FRAME_DONE`` counts good frames only, and failed frames are counted on ``FRAME_FAILED``. If ``FRAME_DONE`` is the only bit enabled in ``IRQ_ENABLE``, a failed frame no longer raises ``irq``.
+- Identification: ``ID`` reads ``56524402`` and IDCODE ``2A5D0001``. Firmware that serves both releases reads ``ID`` to tell them apart.
+- Masks: the chip takes new M1 to M4 and V1 to V3 masks for the block and keeps all others.
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The weaknesses of release 1.0 still hold, except the lack of an ECO stage. Release 1.1 adds these:
+
+- The tree's ``rtl/`` and ``tb/`` describe release 1.0. Release 1.1's RTL and benches exist only as the patched copy in the build folder, so a simulation of the tree's own bench shows release 1.0's behaviour.
+- The new ``FRAME_DONE`` condition runs through spare gates placed for reach, on a core-to-ctrl path of 1,048 ps. Its slack at SS is in the table above.
+- Group 7 keeps nine of its eighteen gates and flip-flops free (an inverter, two buffers, two NAND2, one AO22, one OA21 and both flip-flops). A later fix in the register file or the TAP has to use them or reach the neighbouring groups.
+- Parts of release 1.0 and release 1.1 behave differently on a failed frame, and only ``ID`` or IDCODE tells them apart.
+
+Release 1.0
+-----------
 
 Release 1.0 is the two-engine Veery-VRD block, signed off for integration into the four channel slots of the gateway chip. It is one flat ASAP7 block of 161.244 x 255.420 um (41,185 um2) at 900 MHz, with 71,037 synthesized cells, eight SRAM macros, 16 scan chains, March C- memory BIST through an IEEE 1149.1 TAP and 33 groups of spare cells for metal-only fixes. The RTL has been frozen since 9c1d0e3.
 
-The tag ``v1.0`` stands on 6e08d14, the commit that adds these notes. The release run ran on a654473, and the commits between the two change documents only.
+Its commit is 6e08d14, the one that added these notes, and ``make release`` builds it. Its release run (run 15) ran on a654473, and the commits between the two change documents only.
 
 What the release contains
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The repository holds the sources, scripts and settings from which every view is rebuilt, and no view itself. From a checkout of the tag, ``make release`` builds synthesis, the layout, the whole sign-off under the release bars, the project's own checks and the hand-off views, in about an hour and 20 GB (``SIGNOFF_JOBS=10``). ``make layout`` followed by ``make handoff`` builds the views alone. ``make handoff`` puts them in ``build/handoff/``:
+The repository holds the sources, scripts and settings from which every view is rebuilt, and no view itself. From a checkout of 6e08d14, ``make release`` builds synthesis, the layout, the whole sign-off under the release bars, the project's own checks and the hand-off views, in about an hour and 20 GB (``SIGNOFF_JOBS=10``). ``make layout`` followed by ``make handoff`` builds the views alone. ``make handoff`` puts them in ``build/handoff/``:
 
 ===================================================  ===========================================================================
 file                                                 content
@@ -31,7 +171,7 @@ file                                                 content
 The GDS refers to ``fakeram_256x128`` and ``fakeregfile_128x64`` from the kit's platform, which have no layout, and your merge must supply them. The integration notes ("Hand-off views") describe each view and how it was checked.
 
 Sign-off figures
-----------------
+~~~~~~~~~~~~~~~~
 
 ``make release SIGNOFF_JOBS=10`` ran from a clean checkout of a654473 with an empty build folder. It rebuilt synthesis and the layout from the committed files, ran ``signoff run signoff/vrd.toml --release`` and then the project's steps:
 
@@ -78,7 +218,7 @@ The run took 54 minutes in all, 2,969 s of it after the layout. The seven steps 
 Power and drop rest on the locked macro estimates (5 mW for each 256 x 128 and 3 mW for each 128 x 64) and on the memories' typical-only timing views, so they are estimates. Run 14 holds the same layout's sign-off with the record, and what the spare cells cost against run 12.
 
 Integration requirements
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Your chip must meet these for the figures above to hold. The integration notes give each one in full.
 
@@ -102,7 +242,7 @@ Your chip must meet these for the figures above to hold. The integration notes g
 - Timing models: keep your top's 5% cell derate on the block's clock-to-output and latency arcs, and supply the real drivers, since the models are written without ``set_driving_cell``.
 
 Open items and known weaknesses
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 is signed off with nothing open in ``signoff/pending`` or ``tb/pending``. These weaknesses remain, and you should know them before you integrate the block:
 
@@ -114,5 +254,4 @@ Release 1.0 is signed off with nothing open in ``signoff/pending`` or ``tb/pendi
 - A spare flip-flop has its clock tied low, so a fix that uses one must connect its clock to the tree, and that timing is not checked ahead. The kit has no 2:1 mux cell, so a spare mux is an AO22 gate with an inverter.
 - Mutants that survive without a test are listed in run 09 with their reasons, and the clock-gate watch runs on the RTL alone, so it does not count at a release. Coverage leaves out unreachable RS-controller states with written reasons, and they are not removed from the RTL.
 - The cell count is 1.4 times the requirements' estimate of about 50,000, at 71,037 synthesized cells.
-- The architecture page still describes a TCK synchronizer on the ``trst_n`` release. The block follows the specification, which releases it directly with ``tms`` held at 1.
-- No ECO stage exists yet. A metal-only fix would start from ``vrd.odb`` or ``vrd_openroad.odb`` and the spare cells, with its own sign-off configuration.
+- Release 1.0 has no ECO stage. Release 1.1 adds the first one, which starts from release 1.0's routed database and its spare cells, with its own sign-off configuration.
