@@ -287,7 +287,7 @@ M1, V1, M2, V2, M3, V3, M4                   new
 V4 to V9, M5 to M9, Pad                      kept
 ===========================================  ==============
 
-The release 1.1 sign-off compares the kept metal and via layers shape for shape with release 1.0's final layout, and its goals allow no cell added, removed, moved or resized and at most 20 nets routed again. The release run (run 16) gives the change's own figures:
+The release 1.1 sign-off compares the kept metal and via layers shape for shape with release 1.0's final layout, and its goals allow no cell added, removed, moved or resized and at most 20 nets routed again. Run 16, the release run, gives the change's own figures:
 
 ================================================  ==============
 figure                                            release 1.1
