@@ -46,11 +46,19 @@ eco-base-bad: $(ECO_BASE_DEF)
 	  echo "eco: the checksum passed a changed base"; exit 1; fi
 	@echo "eco: the checksum refused a base with spare_g07_invx2_0 moved by one site, as it must"
 
+# The base must refuse to disconnect a dont_touch spare, which is why the edit clears it
+$(ECO_DIR)/dont_touch.ok: $(ECO_DIR)/base.ok flow/eco_dont_touch.tcl
+	@rm -f $@
+	@ECO_BASE_ODB=$(ECO_BASE_ODB) $(ECO_SESSION) flow/eco_dont_touch.tcl > $(ECO_DIR)/dont_touch.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/dont_touch.log; exit 1; }
+	@grep -h "^ECO probe" $(ECO_DIR)/dont_touch.log
+	@cp $(ECO_DIR)/dont_touch.log $@
+
 # Edit the netlist on the routed database
 $(ECO_DIR)/edit_inputs.sha256: FORCE
 	$(call eco-record,$(ECO_DIR)/base.ok $(ECO_BASE_ODB) flow/eco_edit.tcl)
 
-$(ECO_DIR)/edit.def: $(ECO_DIR)/base.ok $(ECO_DIR)/edit_inputs.sha256
+$(ECO_DIR)/edit.def: $(ECO_DIR)/base.ok $(ECO_DIR)/dont_touch.ok $(ECO_DIR)/edit_inputs.sha256
 	@echo "eco: editing the netlist, log in $(ECO_DIR)/edit.log"
 	@ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_REPORT=$(ECO_DIR)/edit.rpt ECO_EDIT_ODB=$(ECO_DIR)/edit.odb \
 	  ECO_EDIT_DEF=$@.new ECO_EDIT_VERILOG=$(ECO_DIR)/edit.v \
