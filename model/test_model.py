@@ -190,5 +190,125 @@ flag[560:740] = 0
 store, conflicts, _ = decoder.viterbi_pass(q1, q2, 2, flag, bits.astype(np.uint8))
 check("confident wrong symbols do cause errors without pins", not np.array_equal(store, bits))
 
+# Decode a good and a failed depth-1 frame for the register checks
+data = random_frame(rng, 1)
+_, _, c1, c2 = transmitter.encode(data, 1)
+q1, q2 = ccsds.Channel(c1, c2).quantized()
+good_status = decoder.decode_frame(q1, q2, 1, 1).status(0)
+data = random_frame(rng, 1)
+_, _, c1, c2 = transmitter.encode(data, 1, lambda b: ccsds.corrupt_codeword(b, 1, 0, range(0, 48, 2), rng))
+q1, q2 = ccsds.Channel(c1, c2).quantized()
+failed_status = decoder.decode_frame(q1, q2, 1, 1).status(1)
+check("register frames: one good, one failed",
+      not vrd_model.status_failed(good_status) and vrd_model.status_failed(failed_status),
+      "%016X %016X" % (good_status, failed_status))
+
+DONE = vrd_model.IRQ_FRAME_DONE
+FAILED = vrd_model.IRQ_FRAME_FAILED
+
+# Expected IRQ_STATUS of each case in each release
+expected_irq = {
+    "1.0": {"failed": DONE | FAILED, "good": DONE, "failed then good": DONE | FAILED,
+            "failed, clear, good": DONE, "reset at a failed status beat": [0, DONE | FAILED],
+            "reset at a good status beat": [0, DONE]},
+    "1.1": {"failed": FAILED, "good": DONE, "failed then good": DONE | FAILED,
+            "failed, clear, good": DONE, "reset at a failed status beat": [0, FAILED],
+            "reset at a good status beat": [0, DONE]},
+}
+expected_ids = {"1.0": (0x56524401, 0x1A5D0001), "1.1": (0x56524402, 0x2A5D0001)}
+
+for release in vrd_model.RELEASES:
+    tag = "release %s" % release
+    want = expected_irq[release]
+
+    # Read ID and IDCODE
+    regs = vrd_model.Registers(release)
+    check("%s: ID and IDCODE" % tag, (regs.read(vrd_model.REG_ID), regs.idcode) == expected_ids[release],
+          "%08X %08X" % (regs.read(vrd_model.REG_ID), regs.idcode))
+
+    # Send a failed frame alone, with irq enabled for FRAME_DONE only
+    regs.write(vrd_model.REG_IRQ_ENABLE, DONE)
+    regs.frame_accepted()
+    regs.frame_sent(failed_status)
+    counts = [regs.read(a) for a in (vrd_model.REG_FRAMES_IN, vrd_model.REG_FRAMES_OUT, vrd_model.REG_FRAMES_FAILED)]
+    check("%s: failed frame alone" % tag,
+          regs.irq_status == want["failed"] and counts == [1, 1, 1] and regs.irq == (release == "1.0")
+          and regs.read(vrd_model.REG_LAST_STATUS_LO) == failed_status & 0xFFFFFFFF
+          and regs.read(vrd_model.REG_LAST_STATUS_HI) == failed_status >> 32,
+          "IRQ_STATUS %X, counts %s, irq %s" % (regs.irq_status, counts, regs.irq))
+
+    # Send a good frame alone
+    regs = vrd_model.Registers(release)
+    regs.write(vrd_model.REG_IRQ_ENABLE, DONE)
+    regs.frame_accepted()
+    regs.frame_sent(good_status)
+    counts = [regs.read(a) for a in (vrd_model.REG_FRAMES_IN, vrd_model.REG_FRAMES_OUT, vrd_model.REG_FRAMES_FAILED)]
+    check("%s: good frame alone" % tag, regs.irq_status == want["good"] and counts == [1, 1, 0] and regs.irq,
+          "IRQ_STATUS %X, counts %s" % (regs.irq_status, counts))
+
+    # Send a failed frame, then a good one, without a clear between them
+    regs = vrd_model.Registers(release)
+    regs.frame_sent(failed_status)
+    regs.frame_sent(good_status)
+    check("%s: failed then good frame" % tag,
+          regs.irq_status == want["failed then good"] and regs.frames_out == 2 and regs.frames_failed == 1,
+          "IRQ_STATUS %X" % regs.irq_status)
+
+    # Clear every bit between the two frames
+    regs = vrd_model.Registers(release)
+    regs.frame_sent(failed_status)
+    regs.write(vrd_model.REG_IRQ_STATUS, 0x7)
+    cleared = regs.irq_status
+    regs.frame_sent(good_status)
+    check("%s: failed frame, W1C, good frame" % tag,
+          cleared == 0 and regs.irq_status == want["failed, clear, good"] and regs.frames_failed == 1,
+          "IRQ_STATUS %X" % regs.irq_status)
+
+    # Clear FRAME_DONE alone after a failed frame
+    regs = vrd_model.Registers(release)
+    regs.frame_sent(failed_status)
+    regs.write(vrd_model.REG_IRQ_STATUS, DONE)
+    check("%s: W1C of FRAME_DONE after a failed frame" % tag, regs.irq_status == FAILED,
+          "IRQ_STATUS %X" % regs.irq_status)
+
+    # Reset the core at the status beat of a failed and of a good frame
+    for kind, status in (("failed", failed_status), ("good", good_status)):
+        outcomes = []
+        ok = True
+        for raised in (False, True):
+            regs = vrd_model.Registers(release)
+            regs.write(vrd_model.REG_IRQ_ENABLE, 0x7)
+            regs.frame_accepted()
+            allowed = regs.reset_outcomes(status)
+            regs.core_reset(status, raised)
+            counts = [regs.read(a) for a in (vrd_model.REG_FRAMES_IN, vrd_model.REG_FRAMES_OUT,
+                                             vrd_model.REG_FRAMES_FAILED, vrd_model.REG_LAST_STATUS_LO)]
+            outcomes.append(regs.irq_status)
+            ok = ok and counts == [0, 0, 0, 0] and regs.irq_status in allowed and regs.irq == (regs.irq_status != 0)
+        check("%s: core reset at a %s frame's status beat" % (tag, kind),
+              ok and outcomes == want["reset at a %s status beat" % kind] and allowed == outcomes,
+              "outcomes %s, allowed %s, counts %s" % (outcomes, allowed, counts))
+
+    # Keep IRQ_STATUS through a core reset, and clear it with a ctrl reset
+    regs = vrd_model.Registers(release)
+    regs.frame_sent(good_status)
+    regs.core_reset()
+    kept = regs.irq_status
+    regs.ctrl_reset()
+    check("%s: core reset keeps IRQ_STATUS, ctrl reset clears it" % tag,
+          kept == DONE and regs.irq_status == 0 and regs.frames_out == 0)
+
+# Refuse a release that does not exist
+try:
+    vrd_model.Registers("1.2")
+    check("unknown release rejected", False, "no error raised")
+except ValueError:
+    check("unknown release rejected", True)
+
+# Show that the 1.0 event rule fails the 1.1 expectation of a failed frame
+check("release 1.0 rule differs from 1.1 for a failed frame",
+      vrd_model.frame_events(failed_status, "1.0") != expected_irq["1.1"]["failed"]
+      and vrd_model.frame_events(good_status, "1.0") == expected_irq["1.1"]["good"])
+
 print("%d passed, %d failed" % (passed, failed))
 sys.exit(1 if failed else 0)

@@ -378,3 +378,126 @@ class Decoder:
         transfer = code_bytes(store)[:ccsds.DATA_SYMBOLS * depth] ^ ccsds.pn_for_block(depth)[:ccsds.DATA_SYMBOLS * depth]
         return FrameResult(depth, pass_limit, passes, corrected, counts, store,
                            [int(v) for v in transfer], records)
+
+
+# Register file by release
+RELEASES = ("1.0", "1.1")
+ID_VALUE = {"1.0": 0x56524401, "1.1": 0x56524402}
+IDCODE = {"1.0": 0x1A5D0001, "1.1": 0x2A5D0001}
+
+REG_ID = 0x00
+REG_IRQ_STATUS = 0x0C
+REG_IRQ_ENABLE = 0x10
+REG_FRAMES_IN = 0x14
+REG_FRAMES_OUT = 0x18
+REG_FRAMES_FAILED = 0x1C
+REG_LEN_ERRORS = 0x20
+REG_LAST_STATUS_LO = 0x24
+REG_LAST_STATUS_HI = 0x28
+
+IRQ_FRAME_DONE = 0x1
+IRQ_FRAME_FAILED = 0x2
+IRQ_LEN_ERR = 0x4
+
+
+def status_failed(status):
+    """True when the status beat shows a codeword of the frame not corrected."""
+    depth = (status >> 5) & 7
+    wanted = (1 << depth) - 1
+    return (~status & wanted) != 0
+
+
+def frame_events(status, release="1.0"):
+    """IRQ_STATUS bits that a frame raises when its status beat leaves."""
+    if release not in RELEASES:
+        raise ValueError("unknown release %s" % release)
+    failed = status_failed(status)
+
+    # Release 1.1 raises FRAME_DONE for good frames only
+    if release == "1.0":
+        return IRQ_FRAME_DONE | (IRQ_FRAME_FAILED if failed else 0)
+    return IRQ_FRAME_FAILED if failed else IRQ_FRAME_DONE
+
+
+class Registers:
+    """Counters, LAST_STATUS, IRQ_STATUS, IRQ_ENABLE, ID and IDCODE of one release."""
+
+    def __init__(self, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError("unknown release %s" % release)
+        self.release = release
+        self.irq_status = 0
+        self.irq_enable = 0
+        self.restart_counts()
+
+    def restart_counts(self):
+        self.frames_in = 0
+        self.frames_out = 0
+        self.frames_failed = 0
+        self.len_errors = 0
+        self.last_status = 0
+
+    @property
+    def idcode(self):
+        return IDCODE[self.release]
+
+    @property
+    def irq(self):
+        return (self.irq_status & self.irq_enable) != 0
+
+    def frame_accepted(self):
+        self.frames_in += 1
+
+    def length_error(self):
+        self.len_errors += 1
+        self.irq_status |= IRQ_LEN_ERR
+
+    def frame_sent(self, status):
+        self.frames_out += 1
+        if status_failed(status):
+            self.frames_failed += 1
+        self.last_status = status
+        self.irq_status |= frame_events(status, self.release)
+
+    def write(self, address, value):
+        if address == REG_IRQ_STATUS:
+            self.irq_status &= ~value & 0x7
+        elif address == REG_IRQ_ENABLE:
+            self.irq_enable = value & 0x7
+        else:
+            raise ValueError("register %02X is not writable in this model" % address)
+
+    def read(self, address):
+        values = {
+            REG_ID: ID_VALUE[self.release],
+            REG_IRQ_STATUS: self.irq_status,
+            REG_IRQ_ENABLE: self.irq_enable,
+            REG_FRAMES_IN: self.frames_in,
+            REG_FRAMES_OUT: self.frames_out,
+            REG_FRAMES_FAILED: self.frames_failed,
+            REG_LEN_ERRORS: self.len_errors,
+            REG_LAST_STATUS_LO: self.last_status & 0xFFFFFFFF,
+            REG_LAST_STATUS_HI: self.last_status >> 32,
+        }
+        if address not in values:
+            raise ValueError("register %02X is not in this model" % address)
+        return values[address]
+
+    def ctrl_reset(self):
+        self.irq_status = 0
+        self.irq_enable = 0
+
+    def core_reset(self, status=None, raised=False):
+        """Restart the counts. The ctrl registers keep their values and the reset raises no event.
+
+        A frame whose status beat meets the reset is counted only until the reset acts, so it either
+        raises its events whole (raised=True) or raises none. Which of the two happens depends on the
+        cycle in which the reset reaches the ctrl domain.
+        """
+        if status is not None and raised:
+            self.irq_status |= frame_events(status, self.release)
+        self.restart_counts()
+
+    def reset_outcomes(self, status):
+        """IRQ_STATUS values that a core reset at the status beat of a frame may leave."""
+        return sorted({self.irq_status, self.irq_status | frame_events(status, self.release)})
