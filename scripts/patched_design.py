@@ -9,12 +9,12 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", default="design.json")
     parser.add_argument("--copy", required=True, help="root of the patched copy, relative to the project")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    design = json.load(open(args.design))
+    # Read the copy's own description, which the patch may change (the bench runs, for example)
+    design = json.load(open(os.path.join(args.copy, "design.json")))
 
     # Point the RTL, the bench and its cases at the copy, and fail on a path it lacks
     def moved(name):
@@ -32,8 +32,8 @@ def main():
     with open(args.out, "w") as out:
         json.dump(design, out, indent=2)
         out.write("\n")
-    print(f"patched_design: {args.out} names {len(design['files'])} RTL files and "
-          f"{len(bench['files'])} bench files under {args.copy}")
+    print(f"patched_design: {args.out} names {len(design['files'])} RTL files, "
+          f"{len(bench['files'])} bench files and {len(bench.get('plusargs', []))} bench runs under {args.copy}")
 
 
 if __name__ == "__main__":
