@@ -1,0 +1,85 @@
+Release 1.1 patch
+=================
+
+Release 1.1 is a metal-only change of release 1.0, made on the spare cells of the routed layout. It
+changes what the register port and the TAP show, and nothing in the decoder:
+
+* ``IRQ_STATUS.FRAME_DONE`` is raised only for a frame sent with every codeword corrected. A frame
+  sent with a codeword not corrected raises ``FRAME_FAILED`` alone.
+* ``ID`` reads ``56524402`` and the TAP's IDCODE reads ``2A5D0001`` (version field 2), so that
+  software and the tester can tell the two releases apart.
+
+``FRAMES_OUT``, ``FRAMES_FAILED``, ``LAST_STATUS`` and the status beat are as in release 1.0. The
+reference model gives both releases (``Registers(release)`` in ``model/vrd_model.py``).
+
+Release 1.0 stays in the tree as it was released. ``rtl/``, ``tb/``, ``tests/cases/`` and the targets
+``bench``, ``ci``, ``signoff`` and ``release`` rebuild and judge 1.0, and the layout of 1.1 starts
+from 1.0's routed database. The RTL and test changes of 1.1 are therefore kept in
+``release_1_1.patch`` and applied to a copy of the tree.
+
+Applying the patch
+------------------
+
+``make eco-patch`` copies ``design.json``, the ``Makefile``, ``rtl``, ``tb``, ``tests``, ``model``,
+``tools``, ``scripts``, ``constraints`` and ``flow`` into ``build/eco/src`` and applies the patch there
+with ``patch -p1``. It stops on any hunk that does not apply. It then writes ``build/eco/design.json``
+(``scripts/patched_design.py``), whose RTL, bench files and bench data point into the copy. The
+target runs again only when a file of the tree or the patch changes.
+
+The sign-off configuration of 1.1, ``signoff/vrd_1_1.toml``, reads that design description, and the
+ECO stage synthesizes the patched RTL as the reference of its equivalence proof. You check the
+patched bench with::
+
+    make eco-patch
+    signoff run signoff/vrd_1_1.toml -j 4 --only design,bench --out build/so-bench
+
+To run one bench run by hand, work inside the copy, for example
+``cd build/eco/src && bash tb/run.sh +test=events``.
+
+Contents
+--------
+
+====================  ====================================================  ============================================
+file                  change                                                reason
+====================  ====================================================  ============================================
+``rtl/vrd_regs.sv``   ``ID`` value ``56524402``, and the ``FRAME_DONE``     the change request. The netlist edit of the
+                      event masked while a ``FRAME_FAILED`` event is seen   ECO implements exactly this line.
+``rtl/vrd_tap.sv``    IDCODE ``2A5D0001``                                   version field 2
+``tb/vrd_tb.sv``      ``ID`` and IDCODE of 1.1, the expected                every run reads ``ID`` and IDCODE after
+                      ``IRQ_STATUS`` of a sent frame, and the new run       reset and compares ``IRQ_STATUS`` with the
+                      ``events``                                            frames it has sent
+``tb/xcheck_tb.sv``   ``ID`` and IDCODE of 1.1                              the reset check reads both after reset
+``tb/bist_tb.sv``     IDCODE of 1.1                                         the netlist BIST simulation reads IDCODE
+                                                                            before its run
+``design.json``       ``+test=events`` in place of ``+test=lenerr``         the new run
+====================  ====================================================  ============================================
+
+The sign-off bench takes at most twelve runs and release 1.0 uses all twelve. The ``events`` run
+therefore starts with the sequence of ``lenerr``, unchanged, and then sends frames of the ``timing``
+case: frame 0 (depth 1, clean, one pass) as the good frame and frame 5 (depth 1, codeword 0 failed
+after four passes) as the failed one. No new case files are needed. The run checks, with
+``IRQ_STATUS``, ``FRAMES_OUT``, ``FRAMES_FAILED`` and ``irq``:
+
+* a failed frame alone, which raises ``FRAME_FAILED`` alone and leaves ``irq`` low while only
+  ``FRAME_DONE`` is enabled
+* a good frame alone, which raises ``FRAME_DONE`` alone
+* a failed frame and then a good one, with and without a clear of ``IRQ_STATUS`` between them
+* a core reset at a frame's status beat
+* the ``ID`` and IDCODE reads, also in the first cycle after a ctrl reset and a TAP reset
+
+For the core reset, the bench holds the frame's status beat at the port and asserts the reset from
+three cycles before the edge that takes the beat to three cycles after it, with that edge on either
+phase of ``ctrl_clk``. Depending on when the reset reaches the ctrl domain, the frame raises its bits
+whole or raises none, and it raises none when the reset cuts the beat. Every other value fails the
+run, and so does a sweep that never sees both outcomes. On the patched RTL the frame keeps its
+bits when the reset is asserted two or more cycles after the edge that takes the beat, and one cycle
+after it on one phase of ``ctrl_clk`` only.
+
+Changing the patch
+------------------
+
+Keep the hunks sma  ll, so that the patch still applies when the tree around them moves. To change
+it, copy the files   of release 1.0 twice, apply the patch to the second copy, edit that copy, and
+write the patch ag  ain with ``diff -ruN a b`` from the folder that holds both copies (``a/`` and ``b/``
+prefixes, with the   dates taken off the file lines). Then check it from an empty ``build/eco`` with
+``make eco-patch``   and the bench run above.
