@@ -97,12 +97,24 @@ $(ECO_DIR)/eqcheck_bad/refused: $(ECO_DIR)/base.ok $(ECO_SYNTH_DIR)/vrd.v $(ECO_
 	@echo "eco: eqcheck found the release 1.0 netlist different from the patched RTL, as it must"
 	@cp $(ECO_DIR)/equivalence_bad_inputs.sha256 $@
 
-# Route the touched nets alone and splice their wiring into the base DEF
-$(ECO_DIR)/route_inputs.sha256: FORCE
-	$(call eco-record,$(ECO_DIR)/edit.def flow/eco_route.tcl scripts/eco_splice.py)
-	@echo "layers $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER)" >> $@
+# Route the touched nets alone, splice their wiring into the base DEF, and repair the result
+# The routing session holds every untouched net as special wiring, and the router leaves out M2's
+# end-of-line rules against special wiring, so the spliced DEF can break them where a new wire or
+# patch ends near an untouched net's. The repair session reads the spliced DEF with every net
+# regular and works only where a rule fails. Nets that it changes are spliced in as neighbours.
+ECO_LAYOUT_TOP_LAYER := M7
+ECO_CHANGE_LAYERS := M1 M2 M3 M4
 
-$(ECO_DIR)/final.def: $(ECO_DIR)/eqcheck/passed $(ECO_DIR)/route_inputs.sha256
+$(ECO_DIR)/route_inputs.sha256: FORCE
+	$(call eco-record,$(ECO_DIR)/edit.def flow/eco_route.tcl flow/eco_repair.tcl flow/eco_check_drc.tcl \
+	  scripts/eco_route_check.py scripts/eco_splice.py scripts/eco_changed_nets.py scripts/eco_final_drc.py)
+	@echo "layers $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) $(ECO_LAYOUT_TOP_LAYER) $(ECO_CHANGE_LAYERS)" >> $@
+
+# Check a DEF with the router's rules, every net as regular wiring
+ECO_CHECK = ECO_LEF_DIR=$(ECO_LEF_DIR) ECO_CHECK_DEF=$(1) ECO_CHECK_REPORT=$(2).rpt \
+  $(ECO_SESSION) flow/eco_check_drc.tcl > $(2).log 2>&1 && python3 scripts/eco_final_drc.py --report $(2).rpt --log $(2).log
+
+$(ECO_DIR)/spliced.def: $(ECO_DIR)/eqcheck/passed $(ECO_DIR)/route_inputs.sha256
 	@echo "eco: routing the touched nets on $(ECO_BOTTOM_LAYER) to $(ECO_TOP_LAYER), log in $(ECO_DIR)/route.log"
 	@ECO_EDIT_ODB=$(ECO_DIR)/edit.odb ECO_USED_NETS=$(ECO_DIR)/nets_used.txt \
 	  ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
@@ -113,8 +125,36 @@ $(ECO_DIR)/final.def: $(ECO_DIR)/eqcheck/passed $(ECO_DIR)/route_inputs.sha256
 	  --base $(ECO_BASE_DEF) --nets $(ECO_DIR)/nets_used.txt
 	@python3 scripts/eco_splice.py --base $(ECO_BASE_DEF) --routed $(ECO_DIR)/routed.def \
 	  --nets $(ECO_DIR)/nets_used.txt --out $@.new --report $(ECO_DIR)/splice.rpt
-	@cp $(ECO_DIR)/nets_used.txt $(ECO_DIR)/nets_rerouted.txt
 	@mv $@.new $@
+
+$(ECO_DIR)/final.def: $(ECO_DIR)/spliced.def $(ECO_DIR)/spliced_drc/refused
+	@echo "eco: repairing the spliced DEF on $(ECO_BOTTOM_LAYER) to $(ECO_LAYOUT_TOP_LAYER), log in $(ECO_DIR)/repair.log"
+	@ECO_LEF_DIR=$(ECO_LEF_DIR) ECO_SPLICED_DEF=$< ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) \
+	  ECO_LAYOUT_TOP_LAYER=$(ECO_LAYOUT_TOP_LAYER) ECO_REPAIR_REPORT=$(ECO_DIR)/repair_drc.rpt \
+	  ECO_REPAIRED_DEF=$(ECO_DIR)/repaired.def \
+	  $(ECO_SESSION) flow/eco_repair.tcl > $(ECO_DIR)/repair.log 2>&1 || { tail -20 $(ECO_DIR)/repair.log; exit 1; }
+	@grep -h "Number of violations" $(ECO_DIR)/repair.log
+	@python3 scripts/eco_changed_nets.py --before $< --after $(ECO_DIR)/repaired.def \
+	  --layers $(ECO_CHANGE_LAYERS) --out $(ECO_DIR)/nets_repaired.txt
+	@python3 scripts/eco_splice.py --base $< --routed $(ECO_DIR)/repaired.def \
+	  --nets $(ECO_DIR)/nets_repaired.txt --out $@.new --report $(ECO_DIR)/repair_splice.rpt
+	@echo "eco: checking the repaired DEF with the router's rules, log in $(ECO_DIR)/final_drc.log"
+	@$(call ECO_CHECK,$@.new,$(ECO_DIR)/final_drc) || { tail -5 $(ECO_DIR)/final_drc.log; exit 1; }
+	@sort -u $(ECO_DIR)/nets_used.txt $(ECO_DIR)/nets_repaired.txt > $(ECO_DIR)/nets_rerouted.txt
+	@echo "eco: $$(wc -l < $(ECO_DIR)/nets_rerouted.txt) nets rerouted; neighbours:" \
+	  $$(sort $(ECO_DIR)/nets_repaired.txt | comm -23 - <(sort $(ECO_DIR)/nets_used.txt))
+	@mv $@.new $@
+
+# The check must refuse the spliced DEF before its repair
+$(ECO_DIR)/spliced_drc/refused: $(ECO_DIR)/spliced.def
+	@mkdir -p $(ECO_DIR)/spliced_drc
+	@rm -f $@
+	@if $(call ECO_CHECK,$<,$(ECO_DIR)/spliced_drc/check); then \
+	  echo "eco: the rule check found no violation in the spliced DEF, so it was not seen to fail"; exit 1; fi
+	@grep -q "violation type" $(ECO_DIR)/spliced_drc/check.rpt \
+	  || { echo "eco: the rule check failed the spliced DEF without a violation"; exit 1; }
+	@echo "eco: the rule check refused the spliced DEF before its repair, as it must"
+	@touch $@
 
 # Merge the cells' layouts into the GDS, as the stock flow does for release 1.0
 ECO_GDS_RESULTS = $(ECO_DIR)/flow/results/asap7/vrd/eco
@@ -156,7 +196,7 @@ eco-paths: $(ECO_DIR)/final.v
 	  libs="$(ECO_PATH_LIBS_SS)"; [ $$corner = FF ] && libs="$(ECO_PATH_LIBS_FF)"; \
 	  ECO_PATH_CORNER=$$corner ECO_PATH_LIBS="$$libs" ECO_PATH_NETLIST=$(ECO_DIR)/final.v \
 	    ECO_PATH_SDC=constraints/func.sdc ECO_PATH_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef \
-	    ECO_PATH_ENDPOINTS='$(ECO_PATH_ENDPOINTS)' ECO_PATH_NETS=$(ECO_DIR)/nets_used.txt \
+	    ECO_PATH_ENDPOINTS='$(ECO_PATH_ENDPOINTS)' ECO_PATH_NETS=$(ECO_DIR)/nets_rerouted.txt \
 	    ECO_PATH_REPORT=$(ECO_DIR)/paths.txt \
 	    sta -threads 4 -no_splash -exit flow/eco_paths.tcl > $(ECO_DIR)/paths_$$corner.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/paths_$$corner.log; exit 1; }; \
