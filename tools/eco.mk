@@ -22,7 +22,7 @@ eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v
 define eco-record
 @mkdir -p $(ECO_DIR)
 @sha256sum $(1) > $@.new
-@echo "threads $(ECO_THREADS)" >> $@.new
+@echo "threads $(ECO_THREADS) $(2)" >> $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -107,8 +107,8 @@ ECO_CHANGE_LAYERS := M1 M2 M3 M4
 
 $(ECO_DIR)/route_inputs.sha256: FORCE
 	$(call eco-record,$(ECO_DIR)/edit.def flow/eco_route.tcl flow/eco_repair.tcl flow/eco_check_drc.tcl \
-	  scripts/eco_route_check.py scripts/eco_splice.py scripts/eco_changed_nets.py scripts/eco_final_drc.py)
-	@echo "layers $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) $(ECO_LAYOUT_TOP_LAYER) $(ECO_CHANGE_LAYERS)" >> $@
+	  scripts/eco_route_check.py scripts/eco_splice.py scripts/eco_changed_nets.py scripts/eco_final_drc.py,\
+	  layers $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) $(ECO_LAYOUT_TOP_LAYER) $(ECO_CHANGE_LAYERS))
 
 # Check a DEF with the router's rules, every net as regular wiring
 ECO_CHECK = ECO_LEF_DIR=$(ECO_LEF_DIR) ECO_CHECK_DEF=$(1) ECO_CHECK_REPORT=$(2).rpt \
