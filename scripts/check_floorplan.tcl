@@ -726,13 +726,45 @@ foreach {name count} [concat [lindex [setting VRD_SPARE_TIE_LOW] 0] 1 [lindex [s
     [setting VRD_SPARE_GROUP]] {
   dict incr expected $name $count
 }
-set spare_groups [dict create]
 set spare_faults 0
+
+# Read the spares that a change after routing uses, one name a line. Such a
+# spare must drive a load from driven inputs, and the rest stay tied and open.
+set used_spares [dict create]
+if {[info exists ::env(USED_SPARES_FILE)] && $::env(USED_SPARES_FILE) ne ""} {
+  if {[catch {open $::env(USED_SPARES_FILE)} file]} {
+    fail "used spare list $::env(USED_SPARES_FILE) cannot be read"
+  } else {
+    while {[gets $file line] >= 0} {
+      set name [string trim $line]
+      if {$name eq ""} {
+        continue
+      }
+      if {![regexp {^spare_g[0-9]+_[A-Za-z0-9_]+$} $name]} {
+        incr spare_faults
+        fail "used spare list names '$name', which is no spare cell"
+      } elseif {[$block findInst $name] eq "NULL"} {
+        incr spare_faults
+        fail "used spare $name is not in the layout"
+      } else {
+        dict set used_spares $name 1
+      }
+    }
+    close $file
+    if {[dict size $used_spares] == 0} {
+      fail "used spare list $::env(USED_SPARES_FILE) names no spare cell of the layout"
+    }
+    puts "  [dict size $used_spares] spare cells listed as used in $::env(USED_SPARES_FILE)"
+  }
+}
+
+set spare_groups [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^(spare_g[0-9]+)_} $name -> group]} {
     continue
   }
+  set used [dict exists $used_spares $name]
   set master [[$inst getMaster] getName]
   dict set spare_groups $group masters $master [expr {[dict exists $spare_groups $group masters $master]
     ? [dict get $spare_groups $group masters $master] + 1 : 1}]
@@ -753,14 +785,25 @@ foreach inst [$block getInsts] {
       continue
     }
     set net [$iterm getNet]
-    if {[$mterm getIoType] eq "INPUT"} {
+    set pins [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$used} {
+      if {[$mterm getIoType] eq "INPUT"} {
+        if {$net eq "NULL" || ([driver_of $net] eq "" && [llength [$net getBTerms]] == 0)} {
+          incr spare_faults
+          fail "used spare $name input [$mterm getName] is undriven"
+        }
+      } elseif {$pins < 2} {
+        incr spare_faults
+        fail "spare $name is listed as used, but its output [$mterm getName] drives nothing"
+      }
+    } elseif {[$mterm getIoType] eq "INPUT"} {
       set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
       if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
         incr spare_faults
         fail "spare cell $name input [$mterm getName] is not tied"
       }
     } elseif {![string match TIE* $master]} {
-      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      if {$pins > 1} {
         incr spare_faults
         fail "spare cell $name output [$mterm getName] drives a net"
       }
@@ -785,7 +828,12 @@ if {$group_count == 0} {
   dict for {name count} $expected {
     incr group_cells $count
   }
-  pass "$group_count spare groups of $group_cells cells, fixed, inputs tied and outputs open"
+  if {[dict size $used_spares] > 0} {
+    pass "$group_count spare groups of $group_cells cells, fixed, [dict size $used_spares] used with driven inputs\
+      and loads, the rest tied and open"
+  } else {
+    pass "$group_count spare groups of $group_cells cells, fixed, inputs tied and outputs open"
+  }
 }
 
 # Reach: the farthest cell of each unit from the centre of its nearest group
