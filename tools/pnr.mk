@@ -208,3 +208,38 @@ final-check: $(PNR_WORK)/final.def floorplan-check-bad
 final-images: $(PNR_WORK)/final.def
 	$(PNR_MAKE) LAYOUT_DEF_FILE=$(PNR_WORK)/final.def IMAGE_DIR=$(PNR_WORK)/images/final \
 	  STEP_SCRIPT=$(CURDIR)/scripts/layout_images.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-layout-images
+
+# Layout changed after routing
+# --------------------------------------------------------------------------------------------------
+# A metal-only change keeps the base layout's cells and chains, so it is held to the same targets.
+# The spares that it uses are named in CHANGED_SPARES, and the check takes those as used.
+
+CHANGED_DEF ?= $(PNR_WORK)/final.def
+CHANGED_ODB ?= $(PNR_WORK)/final.odb
+CHANGED_CHAINS ?= $(PNR_WORK)/scan_chains.tsv
+CHANGED_SPARES ?=
+CHANGED_BAD = $(CURDIR)/tests/cases/spares_used_bad
+
+.PHONY: changed-check changed-check-bad changed-skew
+
+# Floorplan, scan and threshold-voltage targets on the changed DEF
+changed-check: floorplan-check-bad changed-check-bad
+	@mkdir -p $(PNR_LOGS)
+	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(CHANGED_DEF) SCAN_CHAIN_FILE=$(CHANGED_CHAINS) USED_SPARES_FILE=$(CHANGED_SPARES) \
+	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check
+
+# The check must refuse a list of used spares that leaves one out, names an unused one and names a
+# cell that the layout lacks, with each message of the case's expected.txt
+changed-check-bad:
+	@mkdir -p $(PNR_LOGS)
+	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(CHANGED_DEF) SCAN_CHAIN_FILE=$(CHANGED_CHAINS) \
+	  USED_SPARES_FILE=$(CHANGED_BAD)/spares_used.txt CHECK_EXPECTED=$(CHANGED_BAD)/expected.txt \
+	  CHECK_LOG=$(PNR_LOGS)/floorplan_check_spares_used_bad.log \
+	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check-refuses
+
+# Skew between the trees at SS, TT and FF on the changed database's extracted wires
+changed-skew:
+	@mkdir -p $(PNR_LOGS)
+	$(PNR_MAKE) STEP_SCRIPT=$(CURDIR)/flow/clock_skew.tcl SKEW_DB=$(CHANGED_ODB) SKEW_SDC=$(PNR_SDC) \
+	  SKEW_PARASITICS=extraction SKEW_REPORT=$(PNR_REPORTS)/6_clock_skew.rpt.new do-clock-skew
+	mv $(PNR_REPORTS)/6_clock_skew.rpt.new $(PNR_REPORTS)/6_clock_skew.rpt

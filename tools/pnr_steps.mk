@@ -1,7 +1,7 @@
 # Layout steps run inside the stock flow's make, with its settings
 
 .PHONY: do-place-checks do-place-checks-bad do-floorplan-check do-floorplan-check-bad do-layout-images do-clock-skew \
-  do-final-def
+  do-final-def do-floorplan-check-refuses
 
 do-place-checks:
 	set -o pipefail; $(OPENROAD_CMD) $(STEP_SCRIPT) 2>&1 | tee $(LOG_DIR)/3_3_place_checks_$(CHECK_MODE).log
@@ -21,6 +21,18 @@ do-floorplan-check-bad:
 	  echo "Floorplan check passed a bad floorplan"; exit 1; \
 	fi
 	echo "Floorplan check failed on the bad floorplan, as it must"
+
+# The check must fail, and print every line of CHECK_EXPECTED
+do-floorplan-check-refuses:
+	[ -s $(CHECK_EXPECTED) ] || { echo "Floorplan check: no expected messages in $(CHECK_EXPECTED)"; exit 1; }
+	if $(PNR_OPENROAD) -exit -no_init -threads $(NUM_CORES) $(STEP_SCRIPT) > $(CHECK_LOG) 2>&1; then \
+	  echo "Floorplan check passed a bad input, log in $(CHECK_LOG)"; exit 1; \
+	fi
+	while IFS= read -r line; do \
+	  grep -qxF -- "$$line" $(CHECK_LOG) \
+	    || { echo "Floorplan check failed, but without '$$line', log in $(CHECK_LOG)"; exit 1; }; \
+	done < $(CHECK_EXPECTED)
+	echo "Floorplan check failed on the bad input, as it must, with each of the $$(grep -c . $(CHECK_EXPECTED)) expected messages"
 
 do-layout-images:
 	mkdir -p $(IMAGE_DIR)
