@@ -6,7 +6,13 @@ FLOW_HOME ?= /opt/orfs/flow
 HANDOFF_EXE ?= /usr/local/bin/laypnr
 HANDOFF_OPENROAD_EXE ?= /usr/local/bin/openroad
 HANDOFF_THREADS ?= 4
+
+# Routed layout, its scan chain files and the work tree that the manifest names. A layout changed
+# after routing (build/eco) takes the base layout's chain files, and is written from a copy of the tree.
 HANDOFF_FLOW ?= $(CURDIR)/build/flow
+HANDOFF_CHAINS ?= $(HANDOFF_FLOW)
+HANDOFF_REPO ?= $(CURDIR)
+
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_WORK ?= $(CURDIR)/build/handoff-work
 HANDOFF_CORNERS = SS TT FF
@@ -51,7 +57,7 @@ handoff: handoff-check-bad $(HANDOFF_DIR)/MANIFEST
 
 # The views start from the routed layout, which make layout writes. They never run the layout
 # themselves.
-$(addprefix $(HANDOFF_FLOW)/,final.odb final.def final.gds scan_chains.tsv scan_summary.tsv):
+$(addprefix $(HANDOFF_FLOW)/,final.odb final.def final.gds) $(addprefix $(HANDOFF_CHAINS)/,scan_chains.tsv scan_summary.tsv):
 	@echo "Hand-off: $@ is missing, run make layout first"
 	@exit 1
 
@@ -71,8 +77,9 @@ $(HANDOFF_WORK)/gds.sha256: $(HANDOFF_FLOW)/final.gds $(HANDOFF_FLOW)/final.def 
 $(HANDOFF_WORK)/database.sha256: $(HANDOFF_FLOW)/final.odb $(HANDOFF_FLOW)/final.def FORCE
 	$(call handoff-record,$(HANDOFF_FLOW)/final.odb $(HANDOFF_FLOW)/final.def $(HANDOFF_COMMON_INPUTS))
 
-$(HANDOFF_WORK)/scan.sha256: $(addprefix $(HANDOFF_FLOW)/,final.def scan_chains.tsv scan_summary.tsv) FORCE
-	$(call handoff-record,$(addprefix $(HANDOFF_FLOW)/,final.def scan_chains.tsv scan_summary.tsv) $(HANDOFF_COMMON_INPUTS))
+$(HANDOFF_WORK)/scan.sha256: $(HANDOFF_FLOW)/final.def $(addprefix $(HANDOFF_CHAINS)/,scan_chains.tsv scan_summary.tsv) FORCE
+	$(call handoff-record,$(HANDOFF_FLOW)/final.def $(addprefix $(HANDOFF_CHAINS)/,scan_chains.tsv scan_summary.tsv) \
+	  $(HANDOFF_COMMON_INPUTS))
 
 $(HANDOFF_WORK)/abstract.sha256: $(HANDOFF_FLOW)/final.odb $(HANDOFF_FLOW)/final.def FORCE
 	$(call handoff-record,$(HANDOFF_FLOW)/final.odb $(HANDOFF_FLOW)/final.def \
@@ -130,7 +137,7 @@ $(HANDOFF_DIR)/vrd.odb $(HANDOFF_DIR)/vrd.def &: $(HANDOFF_WORK)/database.sha256
 $(HANDOFF_DIR)/scan_chains.tsv $(HANDOFF_DIR)/scan_summary.tsv &: $(HANDOFF_WORK)/scan.sha256
 	@echo "Hand-off: copying the scan chains"
 	@mkdir -p $(HANDOFF_WORK)/views $(HANDOFF_DIR)
-	cp $(HANDOFF_FLOW)/scan_chains.tsv $(HANDOFF_FLOW)/scan_summary.tsv $(HANDOFF_WORK)/views/
+	cp $(HANDOFF_CHAINS)/scan_chains.tsv $(HANDOFF_CHAINS)/scan_summary.tsv $(HANDOFF_WORK)/views/
 	$(HANDOFF_CHECK) --scan-chains $(HANDOFF_WORK)/views/scan_chains.tsv \
 	  --scan-summary $(HANDOFF_WORK)/views/scan_summary.tsv
 	mv $(HANDOFF_WORK)/views/scan_chains.tsv $(HANDOFF_WORK)/views/scan_summary.tsv $(HANDOFF_DIR)/
@@ -228,8 +235,8 @@ $(HANDOFF_SLACK): $(HANDOFF_WORK)/slack.sha256
 # List every view with its SHA-256, the commit and whether the work tree was clean
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_SLACK)
 	@echo "Hand-off: writing the manifest"
-	@commit=$$(git -C $(CURDIR) rev-parse HEAD) || exit 1; \
-	changes=$$(git -C $(CURDIR) --no-optional-locks status --porcelain) || exit 1; \
+	@commit=$$(git -C $(HANDOFF_REPO) rev-parse HEAD) || exit 1; \
+	changes=$$(git -C $(HANDOFF_REPO) --no-optional-locks status --porcelain) || exit 1; \
 	{ \
 	  echo "Veery-VRD hand-off views, written by make handoff (tools/handoff.mk)"; \
 	  echo; \
