@@ -175,6 +175,106 @@ eco-patch: $(ECO_DESIGN)
 eco-synth: eco-patch
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
+# Release 1.1 steps on the changed layout. Each runs the patched copy's own scripts and benches, so
+# that the patch reaches them, and writes under build/eco. The scan chains are release 1.0's,
+# because the change moves no cell.
+ECO_ROOT := $(CURDIR)/$(ECO_DIR)
+ECO_CHAINS := $(CURDIR)/$(BUILD)/flow/scan_chains.tsv
+ECO_CHAIN_SUMMARY := $(CURDIR)/$(BUILD)/flow/scan_summary.tsv
+ECO_STEPS := signoff-run-1.1 xcheck-1.1 scan-sim-1.1 bist-sim-1.1 final-check-1.1 skew-report-1.1 handoff-1.1
+
+# Stop a step whose input is missing, rather than build the ECO inside it
+define eco-inputs
+@for file in $(1); do \
+  [ -f $$file ] || { echo "$@: $$file is missing, run make eco first"; exit 1; }; \
+done
+endef
+
+signoff-1.1: power-views layout eco-patch eco-synth eco | $(BUILD)
+	$(call run-steps,$(ECO_STEPS),signoff-1.1)
+
+release-1.1: power-views layout eco-patch eco-synth eco | $(BUILD)
+	$(call run-steps,$(ECO_STEPS),release-1.1,SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) --release")
+
+signoff-run-1.1: power-views
+	signoff run signoff/vrd_1_1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-1.1
+
+# Four-state reset check on the patched RTL
+xcheck-1.1: eco-patch
+	bash $(ECO_COPY)/tools/xcheck.sh --build $(ECO_ROOT)/xcheck
+
+# Scan flush and capture, and BIST through the TAP, on the netlist of the changed DEF
+ECO_NETSIM_ARGS = --def $(ECO_ROOT)/final.def --chains $(ECO_CHAINS) --summary $(ECO_CHAIN_SUMMARY) \
+  --build $(ECO_ROOT)/netsim
+
+scan-sim-1.1: eco-patch
+	$(call eco-inputs,$(ECO_DIR)/final.def $(ECO_CHAINS) $(ECO_CHAIN_SUMMARY))
+	bash $(ECO_COPY)/tools/netlist_sim.sh $(ECO_NETSIM_ARGS) scan
+
+bist-sim-1.1: eco-patch
+	$(call eco-inputs,$(ECO_DIR)/final.def $(ECO_CHAINS) $(ECO_CHAIN_SUMMARY))
+	bash $(ECO_COPY)/tools/netlist_sim.sh $(ECO_NETSIM_ARGS) bist
+
+# Floorplan, scan and SLVT targets on the changed DEF, with the spares of spares_used.txt as used
+ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(ECO_COPY) -f tools/pnr.mk PNR_THREADS=$(THREADS) \
+  PNR_NETLIST=$(ECO_ROOT)/final.v
+
+final-check-1.1: eco-patch
+	$(call eco-inputs,$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/spares_used.txt $(ECO_CHAINS))
+	$(ECO_LAYOUT_MAKE) PNR_WORK=$(ECO_ROOT)/check CHANGED_DEF=$(ECO_ROOT)/final.def CHANGED_CHAINS=$(ECO_CHAINS) \
+	  CHANGED_SPARES=$(ECO_ROOT)/spares_used.txt changed-check
+
+# Clock tree arrivals at SS, TT and FF, extracted from the changed layout's database
+ECO_SKEW_REPORT := $(ECO_DIR)/reports/asap7/vrd/base/6_clock_skew.rpt
+ECO_BASE_SKEW_REPORT := $(BUILD)/flow/reports/asap7/vrd/base/6_clock_skew.rpt
+
+skew-report-1.1: eco-patch
+	$(call eco-inputs,$(ECO_DIR)/final.odb $(ECO_DIR)/final.v)
+	@rm -f $(ECO_SKEW_REPORT)
+	$(ECO_LAYOUT_MAKE) PNR_WORK=$(ECO_ROOT) CHANGED_ODB=$(ECO_ROOT)/final.odb changed-skew > $(ECO_DIR)/skew.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/skew.log; exit 1; }
+	@echo "skew-report-1.1: measured on $(ECO_DIR)/final.odb, log in $(ECO_DIR)/skew.log"
+	@cat $(ECO_SKEW_REPORT)
+	@if [ ! -f $(ECO_BASE_SKEW_REPORT) ]; then \
+	  echo "skew-report-1.1: no release 1.0 report in $(ECO_BASE_SKEW_REPORT) to compare with"; \
+	elif cmp -s $(ECO_SKEW_REPORT) $(ECO_BASE_SKEW_REPORT); then \
+	  echo "skew-report-1.1: every figure equals release 1.0's"; \
+	else \
+	  echo "skew-report-1.1: lines that differ from release 1.0's (<) on the changed layout (>):"; \
+	  diff $(ECO_BASE_SKEW_REPORT) $(ECO_SKEW_REPORT) | grep '^[<>]' || true; \
+	fi
+
+# Hand-off views of the changed layout, compared with release 1.0's, whose abstract and pin order
+# must not change
+ECO_HANDOFF_MAKE = $(MAKE) --no-print-directory -C $(ECO_COPY) -f tools/handoff.mk HANDOFF_FLOW=$(ECO_ROOT) \
+  HANDOFF_CHAINS=$(CURDIR)/$(BUILD)/flow HANDOFF_REPO=$(CURDIR) HANDOFF_DIR=$(ECO_ROOT)/handoff \
+  HANDOFF_WORK=$(ECO_ROOT)/handoff-work HANDOFF_SIGNOFF_RECORD=$(CURDIR)/runs/r14_spare_cells.rst
+ECO_COMPARE = python3 $(ECO_COPY)/scripts/compare_handoff.py
+
+handoff-1.1: eco-patch handoff compare-handoff-bad
+	$(call eco-inputs,$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_CHAINS) $(ECO_CHAIN_SUMMARY))
+	$(ECO_HANDOFF_MAKE) handoff
+	$(ECO_COMPARE) --base $(CURDIR)/$(BUILD)/handoff --changed $(ECO_ROOT)/handoff \
+	  --report $(ECO_DIR)/handoff_comparison.txt
+
+# The comparison must fail on each bad folder, with its own message
+COMPARE_BAD := $(ECO_COPY)/tests/cases/handoff_compare_bad
+COMPARE_BAD_CASES := "lef_changed|vrd.lef differs from the base" \
+  "pins_swapped|pin order on the south edge differs at position 3" \
+  "view_missing|view_missing/vrd.def is missing"
+
+compare-handoff-bad: eco-patch
+	@for case in $(COMPARE_BAD_CASES); do \
+	  folder=$${case%%|*}; expected=$${case#*|}; \
+	  if $(ECO_COMPARE) --base $(COMPARE_BAD)/base --changed $(COMPARE_BAD)/$$folder > $(ECO_DIR)/compare_bad.log 2>&1; then \
+	    cat $(ECO_DIR)/compare_bad.log; echo "compare-handoff-bad: the comparison passed $$folder"; exit 1; \
+	  fi; \
+	  if ! grep -qF "$$expected" $(ECO_DIR)/compare_bad.log; then \
+	    cat $(ECO_DIR)/compare_bad.log; echo "compare-handoff-bad: $$folder failed, but not with '$$expected'"; exit 1; \
+	  fi; \
+	  echo "compare-handoff-bad: the comparison failed on $$folder, as it must: $$expected"; \
+	done
+
 clean:
 	rm -rf $(BUILD)/*
 
@@ -182,4 +282,5 @@ FORCE:
 
 .PHONY: power-views synth equivalence bench model xcheck scan-sim bist-sim place unit-maps early check-floorplan layout signoff \
   signoff-run release final-check skew-report signoff-quick handoff handoff-check-bad ci clean FORCE \
-  eco-patch eco-synth unit-map-1.1
+  eco-patch eco-synth unit-map-1.1 signoff-1.1 release-1.1 signoff-run-1.1 xcheck-1.1 scan-sim-1.1 bist-sim-1.1 final-check-1.1 \
+  skew-report-1.1 handoff-1.1 compare-handoff-bad
