@@ -142,12 +142,52 @@ def compare_pins(base_path, changed_path):
         say(f"pin order: {len(base_pins)} signal pins ({counts}), equal in edge, order and shape")
 
 
-def first_difference(base_path, changed_path):
-    with open(base_path, errors="replace") as base, open(changed_path, errors="replace") as changed:
-        for number, (before, after) in enumerate(zip(base, changed), 1):
-            if before != after:
-                return f"line {number}: '{before.strip()}' became '{after.strip()}'"
-    return "one file is longer"
+def read_abstract(path):
+    """PIN statements of a LEF as {name: text} in file order, and the rest of the text."""
+    with open(path, errors="replace") as stream:
+        text = stream.read()
+    pattern = re.compile(r"^[ \t]*PIN[ \t]+(\S+)[ \t]*\n.*?^[ \t]*END[ \t]+\1[ \t]*\n", re.M | re.S)
+    pins = {}
+    for match in pattern.finditer(text):
+        if match.group(1) in pins:
+            fail(f"{path} has two PIN statements for {match.group(1)}")
+        pins[match.group(1)] = match.group(0)
+    return pins, pattern.sub("", text)
+
+
+def first_difference(before_text, after_text):
+    for number, (before, after) in enumerate(zip(before_text.splitlines(), after_text.splitlines()), 1):
+        if before != after:
+            return f"line {number} of the text outside the pins: '{before.strip()}' became '{after.strip()}'"
+    return "the text outside the pins is longer in one"
+
+
+def compare_abstract(base_path, changed_path):
+    """The writer lists the ports in the database's order, and a database read back from a DEF holds
+    them in another, so the PIN statements are compared by name."""
+    base_pins, base_rest = read_abstract(base_path)
+    changed_pins, changed_rest = read_abstract(changed_path)
+    if not base_pins:
+        fail(f"{base_path} has no PIN statement")
+        return
+    faults = 0
+    for name in sorted(set(base_pins) | set(changed_pins)):
+        if name not in changed_pins:
+            fail(f"vrd.lef differs from the base: PIN {name} is missing")
+        elif name not in base_pins:
+            fail(f"vrd.lef differs from the base: PIN {name} is added")
+        elif base_pins[name] != changed_pins[name]:
+            fail(f"vrd.lef differs from the base: PIN {name} has other shapes or properties")
+        else:
+            continue
+        faults += 1
+    if base_rest != changed_rest:
+        fail(f"vrd.lef differs from the base, {first_difference(base_rest, changed_rest)}")
+        faults += 1
+    if faults == 0:
+        say(f"vrd.lef: {len(base_pins)} PIN statements and the rest of the abstract equal, the PIN statements "
+            f"in another order")
+    return faults == 0
 
 
 def main():
@@ -191,7 +231,8 @@ def main():
     if "vrd.lef" not in base_views:
         fail("the base lists no vrd.lef")
     elif ("vrd.lef", "changed") in rows:
-        fail(f"vrd.lef differs from the base, {first_difference(os.path.join(args.base, 'vrd.lef'), os.path.join(args.changed, 'vrd.lef'))}")
+        if compare_abstract(os.path.join(args.base, "vrd.lef"), os.path.join(args.changed, "vrd.lef")):
+            rows[rows.index(("vrd.lef", "changed"))] = ("vrd.lef", "reordered")
     if "vrd.def" not in base_views:
         fail("the base lists no vrd.def")
     elif ("vrd.def", "equal") in rows or ("vrd.def", "changed") in rows:
@@ -201,15 +242,17 @@ def main():
     lines = [f"Hand-off views of {args.changed} against {args.base}", "",
              f"{'view':<24} status"]
     lines += [f"{name:<24} {status}" for name, status in rows]
-    lines += ["", f"{len(rows)} views, {len(rows) - len(changed)} equal, {len(changed)} changed"]
+    reordered = [name for name, status in rows if status == "reordered"]
+    lines += ["", f"{len(rows)} views, {len(rows) - len(changed) - len(reordered)} equal, "
+              f"{len(reordered)} reordered, {len(changed)} changed"]
     if args.report:
         with open(args.report, "w") as stream:
             stream.write("\n".join(lines) + "\n")
-    say(lines[-1] + (f": {' '.join(changed)}" if changed else ""))
+    say(lines[-1] + (f", changed: {' '.join(changed)}" if changed else ""))
     if failures:
         say(f"FAIL, {len(failures)} faults")
         return 1
-    say("PASS, the abstract and the pin order are unchanged")
+    say("PASS, the abstract's pins and obstructions and the pin order are unchanged")
     return 0
 
 

@@ -9,22 +9,6 @@ MACRO vrd
   FOREIGN vrd 0 0 ;
   CLASS BLOCK ;
   SIZE 20 BY 32 ;
-  PIN VDD
-    DIRECTION INOUT ;
-    USE POWER ;
-    PORT
-      LAYER M9 ;
-        RECT  4 0 6 32 ;
-    END
-  END VDD
-  PIN VSS
-    DIRECTION INOUT ;
-    USE GROUND ;
-    PORT
-      LAYER M9 ;
-        RECT  11 0 13 32 ;
-    END
-  END VSS
   PIN s_axil_awaddr[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -65,6 +49,22 @@ MACRO vrd
         RECT  6.468 0 6.492 0.084 ;
     END
   END tdo
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M9 ;
+        RECT  4 0 6 32 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M9 ;
+        RECT  11 0 13 32 ;
+    END
+  END VSS
   OBS
     LAYER M1 ;
      RECT  0 0 20 32 ;
