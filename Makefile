@@ -259,7 +259,8 @@ handoff-1.1: eco-patch handoff compare-handoff-bad
 
 # The comparison must fail on each bad folder, with its own message
 COMPARE_BAD := $(ECO_COPY)/tests/cases/handoff_compare_bad
-COMPARE_BAD_CASES := "lef_changed|vrd.lef differs from the base" \
+COMPARE_BAD_CASES := "lef_changed|vrd.lef differs from the base: PIN tdo has other shapes" \
+  "obs_changed|vrd.lef differs from the base, line 26 of the text outside the pins" \
   "pins_swapped|pin order on the south edge differs at position 3" \
   "view_missing|view_missing/vrd.def is missing"
 
