@@ -181,7 +181,8 @@ eco-synth: eco-patch
 ECO_ROOT := $(CURDIR)/$(ECO_DIR)
 ECO_CHAINS := $(CURDIR)/$(BUILD)/flow/scan_chains.tsv
 ECO_CHAIN_SUMMARY := $(CURDIR)/$(BUILD)/flow/scan_summary.tsv
-ECO_STEPS := signoff-run-1.1 xcheck-1.1 scan-sim-1.1 bist-sim-1.1 final-check-1.1 skew-report-1.1 handoff-1.1
+ECO_STEPS := signoff-run-1.1 eco-paths xcheck-1.1 scan-sim-1.1 bist-sim-1.1 final-check-1.1 skew-report-1.1 handoff-1.1 \
+  unit-map-1.1
 
 # Stop a step whose input is missing, rather than build the ECO inside it
 define eco-inputs
