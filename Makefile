@@ -140,7 +140,7 @@ echo "$$passed passed, $$failed failed"; \
 [ $$failed -eq 0 ]
 endef
 
-CI_STEPS := signoff-quick xcheck place equivalence early check-floorplan
+CI_STEPS := signoff-quick signoff-quick-1.1 xcheck place equivalence early check-floorplan
 
 ci: | $(BUILD)
 	$(call run-steps,$(CI_STEPS),ci,ALREADY_PLACED=1 EQUIV_DESIGN=$(PLACED_DEF))
@@ -196,6 +196,10 @@ signoff-1.1: power-views layout eco-patch eco-synth eco | $(BUILD)
 
 release-1.1: power-views layout eco-patch eco-synth eco | $(BUILD)
 	$(call run-steps,$(ECO_STEPS),release-1.1,SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) --release")
+
+# The patched copy's design and bench checks, which CI runs so that the patch keeps applying and passing
+signoff-quick-1.1: eco-patch power-views
+	signoff run signoff/vrd_1_1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff-quick-1.1
 
 signoff-run-1.1: power-views
 	signoff run signoff/vrd_1_1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-1.1
@@ -284,5 +288,5 @@ FORCE:
 
 .PHONY: power-views synth equivalence bench model xcheck scan-sim bist-sim place unit-maps early check-floorplan layout signoff \
   signoff-run release final-check skew-report signoff-quick handoff handoff-check-bad ci clean FORCE \
-  eco-patch eco-synth unit-map-1.1 signoff-1.1 release-1.1 signoff-run-1.1 xcheck-1.1 scan-sim-1.1 bist-sim-1.1 final-check-1.1 \
+  eco-patch eco-synth unit-map-1.1 signoff-quick-1.1 signoff-1.1 release-1.1 signoff-run-1.1 xcheck-1.1 scan-sim-1.1 bist-sim-1.1 final-check-1.1 \
   skew-report-1.1 handoff-1.1 compare-handoff-bad

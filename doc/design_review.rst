@@ -160,8 +160,8 @@ The plan's section on release 1.1 was reviewed in the same way, against the requ
    * - DR-22
      - Incremental detailed routing on the release 1.0 database moves neighbouring nets, can stop with an error on nets that were not touched, and stalls on FIXED wires. The frozen comparison checks every kept layer shape by shape, so one neighbour moved on a kept layer fails it, and the claim that every other wire stays is false.
      - high
-     - The router may move other wires only on the change's own layers, and every other layer is kept shape for shape. The release notes list every net moved beyond the touched ones, and a goal bounds ``nets_rerouted``.
-     - The ``[frozen]`` layers (M5 to M9, V4 to V9 and Pad) and the ``nets_rerouted`` goal of at most 20 in the release 1.1 sign-off. Run 16 lists the moved nets and the changed masks
+     - The router may move other wires only on the change's own layers, and every other layer is kept shape for shape. The routing session holds every untouched net as special wiring, so that the router neither moves nor stops on it. Because the router then leaves out M2's end-of-line rules against those nets, a repair session reads the spliced layout with every net regular and cures only the rules that fail, and every net that it changes is spliced in and counted. The release notes list every net moved beyond the touched ones, and a goal bounds ``nets_rerouted``.
+     - The ``[frozen]`` layers (M5 to M9, V4 to V9 and Pad) and the ``nets_rerouted`` goal of at most 20 in the release 1.1 sign-off. The router's rule check of the changed layout, which finds the three end-of-line violations before the repair. Run 16 lists the moved nets and the changed masks
    * - DR-23
      - The ``FRAME_DONE`` toggles start in the output stage near the east edge and end in the registers in the south, about 150 um away, on a core-to-ctrl path of about 1,048 ps and not 2,222 ps. A spare input on a toggle net reroutes the whole net.
      - medium
@@ -181,4 +181,4 @@ The plan's section on release 1.1 was reviewed in the same way, against the requ
      - The spare gates, ties and tie nets are dont_touch in the database, so the edit stops at its first disconnect from a tie net.
      - low
      - The edit clears dont_touch on exactly the cells and nets that it uses.
-     - The ECO stage runs from a clean build, run 16. The base keeps dont_touch on every other spare, and disconnecting a spare that still carries it fails with the database's error
+     - The ECO stage runs from a clean build, run 16. Before the edit, a probe of the base shows that disconnecting a pin of a spare that carries dont_touch fails with the database's error, and succeeds once dont_touch is cleared

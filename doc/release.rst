@@ -68,7 +68,7 @@ As for release 1.0, the repository holds the sources and scripts and no view. Th
 2. Apply the patch to a copy of the tree and synthesize the patched RTL, which serves only as the reference for equivalence.
 3. Edit the netlist on release 1.0's routed database. The edit names every spare pin that it connects and every pin that it disconnects, and clears dont_touch on exactly the cells and nets that it uses.
 4. Prove the edited netlist equal to the patched RTL before routing, and show that the proof finds release 1.0's netlist different.
-5. Route the 20 touched nets on M2 and M3 with every other net held, splice them into release 1.0's DEF, and write the GDS and the netlist.
+5. Route the 20 touched nets on M2 and M3 with every other net held, and splice them into release 1.0's DEF. Repair the rule failures that the routing session could not see, with every net regular, splice the nets that the repair changes, and check the result with the router's rules. Write the GDS and the netlist.
 6. Run the whole sign-off with the release 1.1 configuration under the release bars, then the project's steps on the changed layout with the patched copy's benches and scripts.
 
 The release 1.1 configuration includes the same locked limits as release 1.0. Its ``[frozen]`` table starts from release 1.0's final DEF and keeps the ports, placement, pins, pin order, outline, clock tree, base layers, the layers V4 to V9, M5 to M9 and Pad, and the netlist with only the nine used spares and their five loads excepted. Its goals allow no cell added, removed, moved or resized and at most 20 nets routed again.
