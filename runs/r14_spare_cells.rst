@@ -58,7 +58,7 @@ The project's own checks
 - ``make final-check`` passes. It now also checks the spare groups: 33 groups of 20 cells, fixed, every input tied and every output open, none on a chain, and every cell of the eight units within 30 um of a group's centre (farthest: engine 0, 26.3 um). The chains keep 858 to 859 flops. SLVT stands on 692 of 79,222 cells (0.9%).
 - ``make scan-sim`` passes: a flush of every chain, then one capture pass, in which 1,577 registers changed, none unknown and none different from the prediction. Its pattern script first failed on this layout, because it counted the 66 spare flip-flops as scan flops on no chain. It now names them as spares and goes on.
 - ``make bist-sim`` passes: all eight pass bits from power-up on clean memory models, and with one stuck cell only that macro fails.
-- The placement gate of CI passes in func and capture, and eqcheck proves the placed netlist with the spare cells equal to the RTL.
+- The placement gate of CI passes in func and capture, and the equivalence checker proves the placed netlist with the spare cells equal to the RTL.
 - Sign-off's structure check passes with no new ``[[allow]]``: the open outputs and tied inputs of the spare cells are not among its faults, and no waiver was added.
 
 The placement picture by unit (``make unit-maps``) shows the groups in white:
