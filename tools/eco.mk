@@ -204,3 +204,24 @@ eco-paths: $(ECO_DIR)/final.v
 	@cat $(ECO_DIR)/paths.txt
 	@awk '$$4 ~ /^-[0-9]/ { missed = 1 } END { exit missed }' $(ECO_DIR)/paths.txt \
 	  || { echo "eco: a changed path misses its timing"; exit 1; }
+
+# The same registers' slack in release 1.0, on its netlist and its own sign-off parasitics
+# (signoff run signoff/vrd.toml --only parasitics --out ECO_BASE_SIGNOFF_OUT)
+ECO_BASE_SIGNOFF_OUT ?= $(BUILD)/signoff/vrd
+
+eco-paths-base: $(ECO_BASE_DEF)
+	@rm -f $(ECO_DIR)/paths_base.txt
+	@mkdir -p $(ECO_DIR)
+	@for corner in SS FF; do \
+	  if [ ! -f $(ECO_BASE_SIGNOFF_OUT)/parasitics/$$corner.spef ]; then \
+	    echo "eco: no release 1.0 parasitics at $(ECO_BASE_SIGNOFF_OUT)/parasitics/$$corner.spef"; exit 1; fi; \
+	  libs="$(ECO_PATH_LIBS_SS)"; [ $$corner = FF ] && libs="$(ECO_PATH_LIBS_FF)"; \
+	  ECO_PATH_CORNER=$$corner ECO_PATH_LIBS="$$libs" ECO_PATH_NETLIST=$(BUILD)/flow/final.v \
+	    ECO_PATH_SDC=constraints/func.sdc ECO_PATH_SPEF=$(ECO_BASE_SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    ECO_PATH_ENDPOINTS='$(ECO_PATH_ENDPOINTS)' ECO_PATH_REPORT=$(ECO_DIR)/paths_base.txt \
+	    sta -threads 4 -no_splash -exit flow/eco_paths.tcl > $(ECO_DIR)/paths_base_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/paths_base_$$corner.log; exit 1; }; \
+	done
+	@cat $(ECO_DIR)/paths_base.txt
+
+.PHONY: eco-paths-base
