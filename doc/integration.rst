@@ -292,11 +292,11 @@ The release 1.1 sign-off compares the kept metal and via layers shape for shape 
 ================================================  ==============
 figure                                            release 1.1
 ================================================  ==============
-nets routed again, goal at most 20                (run 16)
-nets moved beyond the touched ones                (run 16)
-layers whose shapes differ from release 1.0       (run 16)
-worst setup slack of the changed paths, func SS   (run 16)
-worst hold slack of the changed paths, func FF    (run 16)
+nets routed again, goal at most 20                20
+nets moved beyond the touched ones                none
+layers whose shapes differ from release 1.0       M1 to M4, V1 to V3
+worst setup slack of the changed paths, func SS   +431.5 ps
+worst hold slack of the changed paths, func FF    +46.9 ps
 ================================================  ==============
 
 Spare cells after release 1.1
@@ -319,19 +319,23 @@ These cells and the nets that the change uses no longer carry dont_touch. Group 
 Hand-off views of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views of release 1.1 are written from the changed layout. The abstract and the pins do not change, so your floorplan and your top's wiring stay as they are. The views that hold wires or cell connections change. Run 16 confirms each row.
+The views of release 1.1 are written from the changed layout, and run 16 compared each with release 1.0's view from the same run. The pins and the pin order do not change, so your floorplan and your top's wiring stay as they are.
 
-=====================================================  ======================================================  ==============
-view                                                   release 1.1                                             run 16
-=====================================================  ======================================================  ==============
-``vrd.lef``                                            unchanged                                               (run 16)
-pin order                                              unchanged                                               (run 16)
-``func.sdc``, ``shift.sdc``, ``capture.sdc``,          unchanged, since the constraints, clock trees and       (run 16)
-``mbist.sdc``                                          reference pins are those of release 1.0
-``scan_chains.tsv``, ``scan_summary.tsv``              unchanged, since no scan connection moves               (run 16)
-``vrd.gds``                                            changed on M1 to M4 and V1 to V3                        (run 16)
-``vrd.def``, ``vrd.odb``, ``vrd_openroad.odb``         changed: the nine spares' connections and 20 nets       (run 16)
-``vrd.v``                                              changed: the nine spares drive the five loads above     (run 16)
-``vrd_SS.spef``, ``vrd_TT.spef``, ``vrd_FF.spef``      changed on the touched nets and their neighbours        (run 16)
-``vrd_MODE_CORNER.lib``                                written again from the changed layout                   (run 16)
-=====================================================  ======================================================  ==============
+=====================================================  ===========  ============================================================
+view                                                   release 1.1  what differs from release 1.0
+=====================================================  ===========  ============================================================
+pin order                                              equal        nothing: edge, order and shape of all 254 signal pins
+``scan_chains.tsv``, ``scan_summary.tsv``              equal        nothing
+``vrd.lef``                                            reordered    the same 256 pins and obstructions, with the PIN statements
+                                                                    in another order
+``func.sdc``, ``shift.sdc``, ``capture.sdc``,          changed      the register whose clock pin the port budgets name, another
+``mbist.sdc``                                                       one of the same tree; setup at SS in sta reads +21.3 ps
+                                                                    against release 1.0's +22.9 ps
+``vrd.gds``                                            changed      M1 to M4 and V1 to V3
+``vrd.def``, ``vrd.odb``, ``vrd_openroad.odb``         changed      the nine spares' connections and the 20 touched nets
+``vrd.v``                                              changed      the nine spares drive the five loads above
+``vrd_SS.spef``, ``vrd_TT.spef``, ``vrd_FF.spef``      changed      the touched nets' parasitics
+``vrd_MODE_CORNER.lib``                                changed      written again from the changed layout
+=====================================================  ===========  ============================================================
+
+The abstract and the SDCs differ because release 1.1's database is read back from its DEF, which lists the ports and cells in another order than the layout flow's database. If you compare views by text, compare the abstract's pins by name.

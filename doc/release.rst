@@ -11,7 +11,7 @@ The repository holds no tag, so each release is named by its commit:
 =======  ==========  ======================  ===================================
 release  commit      built by                release run
 =======  ==========  ======================  ===================================
-1.1      (run 16)    ``make release-1.1``    (run 16)
+1.1      RELCOMMIT   ``make release-1.1``    run 16, of commit 677ba3a
 1.0      6e08d14     ``make release``        run 15, of commit a654473
 =======  ==========  ======================  ===================================
 
@@ -73,7 +73,7 @@ As for release 1.0, the repository holds the sources and scripts and no view. Th
 
 The release 1.1 configuration includes the same locked limits as release 1.0. Its ``[frozen]`` table starts from release 1.0's final DEF and keeps the ports, placement, pins, pin order, outline, clock tree, base layers, the layers V4 to V9, M5 to M9 and Pad, and the netlist with only the nine used spares and their five loads excepted. Its goals allow no cell added, removed, moved or resized and at most 20 nets routed again.
 
-The hand-off views are the files of release 1.0, written from the changed layout. The abstract, the pin order, the constraints and the scan tables are expected to stay the same, and the GDS, DEF, databases, netlist, parasitics and timing models change. The integration notes (section "Release 1.1") give each view, and run 16 confirms them.
+The hand-off views are the files of release 1.0, written from the changed layout. Run 16 compared them with release 1.0's: the pin order and the scan tables are equal, the abstract holds the same pins and obstructions in another order, and the GDS, DEF, databases, netlist, parasitics, timing models and SDCs changed. The SDCs changed only in the register whose clock pin the port budgets name. The integration notes (section "Release 1.1") give each view.
 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
@@ -83,9 +83,9 @@ Sign-off figures
 =====================================  ==============
 result                                 release run
 =====================================  ==============
-sign-off verdict and checks passed     (run 16)
-project steps passed                   (run 16)
-run time                               (run 16)
+sign-off verdict and checks passed     SIGNOFF PASS, 30 checks
+project steps passed                   9 of 9
+run time                               46 minutes
 =====================================  ==============
 
 Worst slack in ps:
@@ -93,30 +93,30 @@ Worst slack in ps:
 ==========  ===============  ===============  ===============
 mode        SS setup / hold  TT setup / hold  FF setup / hold
 ==========  ===============  ===============  ===============
-func        (run 16)         (run 16)         (run 16)
-shift       (run 16)         (run 16)         (run 16)
-capture     (run 16)         (run 16)         (run 16)
-mbist       (run 16)         (run 16)         (run 16)
+func        +29.3 / +34.2    +261.5 / +21.1   +350.0 / +12.0
+shift       +768.1 / +34.2   +850.7 / +21.1   +893.7 / +12.0
+capture     +29.3 / +34.2    +261.5 / +21.1   +350.0 / +12.0
+mbist       +29.3 / +34.2    +286.1 / +21.1   +376.9 / +12.0
 ==========  ===============  ===============  ===============
 
 =====================================================  ==============
 figure                                                 release run
 =====================================================  ==============
-cells added, removed, moved, resized (goals 0)         (run 16)
-nets routed again (goal at most 20)                    (run 16)
-nets moved beyond the touched ones                     (run 16)
-layers whose shapes differ from release 1.0            (run 16)
-``[frozen]`` comparison                                (run 16)
-equivalence with the patched RTL (equiv)               (run 16)
-changed paths, worst setup at SS in func               (run 16)
-changed paths, worst hold at FF in func                (run 16)
-wire length, vias, router violations                   (run 16)
-DRC, LVS                                               (run 16)
-static drop, limit 2.4%                                (run 16)
-bench and gatesim with the patched testbench           (run 16)
-xcheck, scan-sim, bist-sim                             (run 16)
-ctrl minus core at SS, TT, FF (skew-report)            (run 16)
-hand-off SDCs in sta                                   (run 16)
+cells added, removed, moved, resized (goals 0)         0, 0, 0, 0
+nets routed again (goal at most 20)                    20
+nets moved beyond the touched ones                     none
+layers whose shapes differ from release 1.0            M1 to M4, V1 to V3
+``[frozen]`` comparison                                21 of 21 items
+equivalence with the patched RTL (equiv)               6 of 6 items
+changed paths, worst setup at SS in func               +431.5 ps
+changed paths, worst hold at FF in func                +46.9 ps
+wire length, vias, router violations                   591.9 mm, 814,260, 0
+DRC, LVS                                               pass, pass
+static drop, limit 2.4%                                VDD 1.71%, VSS 2.00%
+bench and gatesim with the patched testbench           17 of 17, 24 of 24 items
+xcheck, scan-sim, bist-sim                             pass, pass, pass
+ctrl minus core at SS, TT, FF (skew-report)            +7.0, +7.0, +7.3 ps
+hand-off SDCs in sta                                   +21.3 ps setup SS, +12.6 ps hold FF
 =====================================================  ==============
 
 Integration requirements
