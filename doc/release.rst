@@ -11,7 +11,7 @@ The repository holds no tag, so each release is named by its commit:
 =======  ==========  ======================  ===================================
 release  commit      built by                release run
 =======  ==========  ======================  ===================================
-1.1      RELCOMMIT   ``make release-1.1``    run 16, of commit 677ba3a
+1.1      ea90fdf     ``make release-1.1``    run 16, of commit 677ba3a
 1.0      6e08d14     ``make release``        run 15, of commit a654473
 =======  ==========  ======================  ===================================
 
@@ -21,7 +21,7 @@ If you want a tag, make an annotated one on the release's commit:
 
    git tag -a v1.0 6e08d14 -m "Veery-VRD release 1.0"
 
-Release 1.1 can be tagged in the same way, as ``v1.1`` on its commit in the table.
+For release 1.1 the command is ``git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"``.
 
 Both releases build from one tree. The commits after 6e08d14 leave release 1.0's RTL, testbench, constraints and layout scripts as they are, so ``make release`` still rebuilds release 1.0. ``make release-1.1`` takes that build's routed database, starts only if its final DEF matches the checksum recorded for release 1.0, and makes the change on it.
 

@@ -8,11 +8,11 @@ Veery-VRD is the Reed-Solomon-aided Viterbi redecoder of one downlink channel of
 
 The engine count is two, set from the first synthesis as the count nearest the requirements' estimate of about 50,000 cells (70,461 cells at two engines, 89,478 at three, 108,615 at four). The requirements give the pass and latency goals at three engines and scale their Viterbi share with 3/E, so at two engines the goals are 7,205 and 30,821 cycles. The planned size is about 70,000 cells and eight macros, with nothing cut or added to move the count.
 
-**Release 1.1** is a metal-only change of release 1.0 on nine spare cells: `IRQ_STATUS.FRAME_DONE` marks good frames only, `ID` reads `56524402` and the TAP's IDCODE `2A5D0001`. Its release run, run 16 (`runs/r16_release_1_1.rst`), was `make release-1.1 SIGNOFF_JOBS=10` from a clean checkout of **677ba3a** with an empty build folder. It rebuilt release 1.0's layout (final DEF MD5 a1e44687619d2c08926e1ea915b2cadf, as recorded in `eco/release_1_0.md5`), applied the patch in `eco/` to a copy of the tree, made the change on the routed database and gave **SIGNOFF PASS** under the release bars with the release 1.1 configuration (`signoff/vrd_1_1.toml`: 30 checks, with `[frozen]` against release 1.0), and all nine of the release 1.1 steps passed. Commits after 677ba3a change documents, records and CI's step list, and the ECO make file gained `eco-paths-base`, which no release step runs. The release notes (`doc/release.rst`) name the commit of release 1.1.
+**Release 1.1** is commit **ea90fdf**, which adds its release run's record and notes. It is a metal-only change of release 1.0 on nine spare cells: `IRQ_STATUS.FRAME_DONE` marks good frames only, `ID` reads `56524402` and the TAP's IDCODE `2A5D0001`. Its release run, run 16 (`runs/r16_release_1_1.rst`), was `make release-1.1 SIGNOFF_JOBS=10` from a clean checkout of **677ba3a** with an empty build folder. It rebuilt release 1.0's layout (final DEF MD5 a1e44687619d2c08926e1ea915b2cadf, as recorded in `eco/release_1_0.md5`), applied the patch in `eco/` to a copy of the tree, made the change on the routed database and gave **SIGNOFF PASS** under the release bars with the release 1.1 configuration (`signoff/vrd_1_1.toml`: 30 checks, with `[frozen]` against release 1.0), and all nine of the release 1.1 steps passed. Commits after 677ba3a change documents, records and CI's step list, and the ECO make file gained `eco-paths-base`, which no release step runs. The README's figures come from run 16 on 677ba3a.
 
 **Release 1.0** is commit **6e08d14**, which adds its release notes, and `make release` builds it; the commits since then leave its RTL, testbench and constraints as they were and change its layout and hand-off scripts only by options that release 1.1 sets, so `make release` rebuilds the same layout from any of them (run 16 rebuilt its final DEF with the recorded MD5). Its release run, run 15, was `make release SIGNOFF_JOBS=10` from a clean checkout of **a654473** and gave **SIGNOFF PASS** under the release bars with all seven of the project's steps. Run 14 (`runs/r14_spare_cells.rst`) signed off the same layout with the record and gives what the spare cells cost against run 12, and run 13 compares the block with the three-engine sign-off of run 07.
 
-The repository holds no tag. To make annotated tags of the releases, run `git tag -a v1.0 6e08d14 -m "Veery-VRD release 1.0"`, and the same for `v1.1` on the commit that the release notes name.
+The repository holds no tag. To make annotated tags of the releases, run `git tag -a v1.0 6e08d14 -m "Veery-VRD release 1.0"` and `git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"`.
 
 RTL freeze: commit **9c1d0e3**, which set `NUM_ENGINES` to 2 and reopened the freeze of ad5362a with its reason. Every later RTL change needs a reason from a report, a review or a failing test, written in its commit, and none has been made. The outline is fixed at the freeze: core 156.924 x 251.100 um, die 161.244 x 255.420 um (41,185 um2), derived from the scan-inserted netlist at 54% utilization and 1.6:1 (`flow/config.mk`, run 10), and the locked limits hold it as a die-area goal.
 
