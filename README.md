@@ -14,7 +14,7 @@ The engine count is two, set from the first synthesis as the count nearest the r
 
 The repository holds no tag. To make annotated tags of the releases, run `git tag -a v1.0 6e08d14 -m "Veery-VRD release 1.0"` and `git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"`.
 
-RTL freeze: commit **9c1d0e3**, which set `NUM_ENGINES` to 2 and reopened the freeze of ad5362a with its reason. Every later RTL change needs a reason from a report, a review or a failing test, written in its commit, and none has been made. The outline is fixed at the freeze: core 156.924 x 251.100 um, die 161.244 x 255.420 um (41,185 um2), derived from the scan-inserted netlist at 54% utilization and 1.6:1 (`flow/config.mk`, run 10), and the locked limits hold it as a die-area goal.
+RTL freeze: commit **9c1d0e3**, which set `NUM_ENGINES` to 2 and reopened the freeze of ad5362a with its reason. Every later RTL change needs a reason from a report, a review or a failing test, written in its commit, and none has been made to `rtl/`: release 1.1 changes the RTL only through its patch in `eco/`, which make applies to a copy. The outline is fixed at the freeze: core 156.924 x 251.100 um, die 161.244 x 255.420 um (41,185 um2), derived from the scan-inserted netlist at 54% utilization and 1.6:1 (`flow/config.mk`, run 10), and the locked limits hold it as a die-area goal.
 
 ## Targets and results
 
