@@ -39,7 +39,7 @@
     {"port": "ctrl_rst_n", "active": "low", "sync": true},
     {"port": "trst_n", "active": "low", "sync": false}
   ],
-  "bench": {"top": "vrd_tb", "files": ["tb/vrd_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 20, "plusargs": ["+test=workload", "+test=depths", "+test=limit1", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=lenerr", "+test=resets", "+test=registers", "+test=bist", "+test=bist_fault +sram_fault=u_macro", "+test=redecode", "+test=clusters"]},
+  "bench": {"top": "vrd_tb", "files": ["tb/vrd_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 20, "plusargs": ["+test=workload", "+test=depths", "+test=limit1", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=events", "+test=resets", "+test=registers", "+test=bist", "+test=bist_fault +sram_fault=u_macro", "+test=redecode", "+test=clusters"]},
   "spec": "doc/spec.rst",
   "model": "model/vrd_model.py",
   "macros": ["fakeram_256x128", "fakeregfile_128x64"],

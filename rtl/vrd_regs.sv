@@ -60,7 +60,7 @@ module vrd_regs (
   localparam logic [5:0] ADDR_LAST_STATUS_LO = 6'h09;
   localparam logic [5:0] ADDR_LAST_STATUS_HI = 6'h0A;
 
-  localparam logic [31:0] ID_VALUE = 32'h5652_4401;
+  localparam logic [31:0] ID_VALUE = 32'h5652_4402;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -173,7 +173,8 @@ module vrd_regs (
 
   // Two length errors in one ctrl cycle leave the toggle as it was, so bit 1 of the count catches them.
   // A core reset returns the toggles and counts to zero, which is no event.
-  assign irq_event[0] = (frame_done_toggle ^ frame_done_seen) & ~core_rst;
+  // The output stage flips both toggles together for a failed frame, which raises FRAME_FAILED alone.
+  assign irq_event[0] = (frame_done_toggle ^ frame_done_seen) & ~(frame_failed_toggle ^ frame_failed_seen) & ~core_rst;
   assign irq_event[1] = (frame_failed_toggle ^ frame_failed_seen) & ~core_rst;
   assign irq_event[2] = ((len_error_toggle ^ len_error_seen) | (len_errors[1] ^ len_errors_bit_seen)) & ~core_rst;
 

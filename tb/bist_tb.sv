@@ -9,7 +9,7 @@ module bist_tb;
   localparam int POLL_LIMIT = 40;
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE = 32'h1a5d_0001;
+  localparam logic [31:0] IDCODE = 32'h2a5d_0001;
   localparam int NUM_MACROS = vrd_pkg::NUM_MACROS;
 
   logic        core_clk = 1'b0;

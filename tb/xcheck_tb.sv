@@ -25,7 +25,7 @@ module xcheck_tb;
   localparam logic [7:0] REG_STATUS = 8'h08;
   localparam logic [7:0] REG_IRQ_STATUS = 8'h0C;
   localparam logic [7:0] REG_IRQ_ENABLE = 8'h10;
-  localparam logic [31:0] ID_VALUE = 32'h5652_4401;
+  localparam logic [31:0] ID_VALUE = 32'h5652_4402;
   localparam int STATUS_BIST_ACTIVE = 3;
 
   // Frame settings (ENABLE, DEPTH 1, PASS_LIMIT 2) and the reset value of CTRL
@@ -37,7 +37,7 @@ module xcheck_tb;
   // TAP instructions
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1A5D_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2A5D_0001;
   localparam int BIST_POLL_LIMIT = 200;
   localparam int BIST_POLL_GAP = 20;
 
