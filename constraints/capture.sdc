@@ -2,10 +2,17 @@
 
 set timing_mode capture
 
+# Find the shared part beside this file, or in the project when the flow reads a copy
+set constraints_dir [file dirname [info script]]
+if {![file exists [file join $constraints_dir common.tcl]]} {
+  set constraints_dir [file join $::env(DESIGN_DIR) .. constraints]
+}
+
+# Periods of the speed grade that VRD_GRADE names
+source [file join $constraints_dir grades.tcl]
+vrd_grade_periods
+
 # Clocks at speed
-set core_period 1111
-set ctrl_period 2222
-set tck_period 20000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ctrl_clk -period $ctrl_period [get_ports ctrl_clk]
 create_clock -name tck -period $tck_period [get_ports tck]
@@ -16,9 +23,4 @@ set_case_analysis 1 [get_ports test_mode]
 # Scan shift is off for the capture cycle
 set_case_analysis 0 [get_ports scan_en]
 
-# Read the shared part from beside this file, or from the project when the flow reads a copy
-set constraints_dir [file dirname [info script]]
-if {![file exists [file join $constraints_dir common.tcl]]} {
-  set constraints_dir [file join $::env(DESIGN_DIR) .. constraints]
-}
 source [file join $constraints_dir common.tcl]

@@ -2,10 +2,17 @@
 
 set timing_mode func
 
+# Find the shared part beside this file, or in the project when the flow reads a copy
+set constraints_dir [file dirname [info script]]
+if {![file exists [file join $constraints_dir common.tcl]]} {
+  set constraints_dir [file join $::env(DESIGN_DIR) .. constraints]
+}
+
+# Periods of the speed grade that VRD_GRADE names
+source [file join $constraints_dir grades.tcl]
+vrd_grade_periods
+
 # Clocks
-set core_period 1111
-set ctrl_period 2222
-set tck_period 20000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ctrl_clk -period $ctrl_period [get_ports ctrl_clk]
 create_clock -name tck -period $tck_period [get_ports tck]
@@ -24,9 +31,4 @@ set bist_active_output [get_pins -of_objects $bist_active_register -filter "dire
 # Its flip-flop drives QN, which holds the complement.
 set_case_analysis [string match *QN [get_full_name $bist_active_output]] $bist_active_output
 
-# Read the shared part from beside this file, or from the project when the flow reads a copy
-set constraints_dir [file dirname [info script]]
-if {![file exists [file join $constraints_dir common.tcl]]} {
-  set constraints_dir [file join $::env(DESIGN_DIR) .. constraints]
-}
 source [file join $constraints_dir common.tcl]
