@@ -1,10 +1,10 @@
-# Release 1.1 ECO on release 1.0's routed layout
+# Metal-only change (ECO) on the routed layout of the last release
 
 ECO_DIR := $(BUILD)/eco
-ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
+ECO_SYNTH_DIR ?= $(BUILD)/synth
 ECO_BASE_DEF := $(BUILD)/flow/final.def
 ECO_BASE_ODB := $(BUILD)/flow/final.odb
-ECO_BASE_MD5 := eco/release_1_0.md5
+ECO_BASE_MD5 := eco/release_2_0.md5
 ECO_EXE := /usr/local/bin/laypnr
 ECO_THREADS := 8
 ECO_BOTTOM_LAYER := M2
@@ -26,13 +26,13 @@ define eco-record
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Start only from the DEF whose checksum release 1.0 recorded
+# Start only from the DEF whose checksum the base release recorded
 eco-base: $(ECO_DIR)/base.ok
 
 $(ECO_DIR)/base.ok: $(ECO_BASE_DEF) $(ECO_BASE_MD5) | eco-base-bad
 	@mkdir -p $(ECO_DIR)
 	@rm -f $@
-	@echo "eco: checking $(ECO_BASE_DEF) against release 1.0's checksum $$(cut -d' ' -f1 $(ECO_BASE_MD5))"
+	@echo "eco: checking $(ECO_BASE_DEF) against the base release's checksum $$(cut -d' ' -f1 $(ECO_BASE_MD5))"
 	@cd $(dir $(ECO_BASE_DEF)) && md5sum --check --strict $(CURDIR)/$(ECO_BASE_MD5)
 	@md5sum $(ECO_BASE_DEF) > $@
 
@@ -66,7 +66,7 @@ $(ECO_DIR)/edit.def: $(ECO_DIR)/base.ok $(ECO_DIR)/dont_touch.ok $(ECO_DIR)/edit
 	  $(ECO_SESSION) flow/eco_edit.tcl > $(ECO_DIR)/edit.log 2>&1 || { tail -20 $(ECO_DIR)/edit.log; exit 1; }
 	@mv $@.new $@
 
-# Prove the edited netlist equal to the patched RTL before routing
+# Prove the edited netlist equal to the changed RTL before routing
 ECO_EQUIV = tclsh tools/eqcheck.tcl def $(1) files $(ECO_SYNTH_DIR)/files.f stages $(ECO_SYNTH_DIR)/stages \
   out $(2) threads $(ECO_THREADS) wall 1800
 
@@ -76,25 +76,25 @@ $(ECO_DIR)/equivalence_inputs.sha256: FORCE
 $(ECO_DIR)/eqcheck/passed: $(ECO_DIR)/edit.def $(ECO_DIR)/eqcheck_bad/refused $(ECO_DIR)/equivalence_inputs.sha256
 	@mkdir -p $(ECO_DIR)/eqcheck
 	@rm -f $@
-	@echo "eco: eqcheck, the edited netlist against the patched RTL, log in $(ECO_DIR)/eqcheck/run.log"
+	@echo "eco: eqcheck, the edited netlist against the changed RTL, log in $(ECO_DIR)/eqcheck/run.log"
 	@$(call ECO_EQUIV,$(ECO_DIR)/edit.def,$(ECO_DIR)/eqcheck) > $(ECO_DIR)/eqcheck/run.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/eqcheck/run.log; exit 1; }
 	@grep -h "Verdict" $(ECO_DIR)/eqcheck/run.log
 	@cp $(ECO_DIR)/equivalence_inputs.sha256 $@
 
-# The proof must find the release 1.0 netlist different from the patched RTL
+# The proof must find the base netlist different from the changed RTL
 $(ECO_DIR)/equivalence_bad_inputs.sha256: FORCE
 	$(call eco-record,$(ECO_DIR)/base.ok $(ECO_SYNTH_DIR)/inputs.sha256 tools/eqcheck.tcl)
 
 $(ECO_DIR)/eqcheck_bad/refused: $(ECO_DIR)/base.ok $(ECO_SYNTH_DIR)/vrd.v $(ECO_DIR)/equivalence_bad_inputs.sha256
 	@mkdir -p $(ECO_DIR)/eqcheck_bad
 	@rm -f $@
-	@echo "eco: eqcheck, the release 1.0 netlist against the patched RTL, which must differ"
+	@echo "eco: eqcheck, the base netlist against the changed RTL, which must differ"
 	@$(call ECO_EQUIV,$(ECO_BASE_DEF),$(ECO_DIR)/eqcheck_bad) > $(ECO_DIR)/eqcheck_bad/run.log 2>&1; \
 	  status=$$?; grep -h "Verdict" $(ECO_DIR)/eqcheck_bad/run.log; \
 	  if [ $$status -ne 1 ] || ! grep -q "Verdict: NOT-EQUIVALENT" $(ECO_DIR)/eqcheck_bad/run.log; then \
-	    echo "eco: eqcheck did not find the release 1.0 netlist different (exit $$status)"; exit 1; fi
-	@echo "eco: eqcheck found the release 1.0 netlist different from the patched RTL, as it must"
+	    echo "eco: eqcheck did not find the base netlist different (exit $$status)"; exit 1; fi
+	@echo "eco: eqcheck found the base netlist different from the changed RTL, as it must"
 	@cp $(ECO_DIR)/equivalence_bad_inputs.sha256 $@
 
 # Route the touched nets alone, splice their wiring into the base DEF, and repair the result
@@ -156,7 +156,7 @@ $(ECO_DIR)/spliced_drc/refused: $(ECO_DIR)/spliced.def
 	@echo "eco: the rule check refused the spliced DEF before its repair, as it must"
 	@touch $@
 
-# Merge the cells' layouts into the GDS, as the stock flow does for release 1.0
+# Merge the cells' layouts into the GDS, as the stock flow does for the base
 ECO_GDS_RESULTS = $(ECO_DIR)/flow/results/asap7/vrd/eco
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def
@@ -178,7 +178,7 @@ $(ECO_DIR)/final.v: $(ECO_DIR)/final.def
 
 # Worst setup and hold slack of the changed registers and through each touched net, in func at SS
 # and FF on sign-off's parasitics of the changed layout
-ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-1.1
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-eco
 ECO_PATH_ENDPOINTS = u_regs.irq_status[0]$$_DFF_P_/D u_regs.irq_status[1]$$_DFF_P_/D \
   u_regs.s_axil_rdata[0]$$_DFFE_PP_/D u_regs.s_axil_rdata[1]$$_DFFE_PP_/D \
   u_tap.dr_shift[28]$$_DFFE_PP_/D u_tap.dr_shift[29]$$_DFFE_PP_/D
@@ -205,7 +205,7 @@ eco-paths: $(ECO_DIR)/final.v
 	@awk '$$4 ~ /^-[0-9]/ { missed = 1 } END { exit missed }' $(ECO_DIR)/paths.txt \
 	  || { echo "eco: a changed path misses its timing"; exit 1; }
 
-# The same registers' slack in release 1.0, on its netlist and its own sign-off parasitics
+# The same registers' slack in the base, on its netlist and its own sign-off parasitics
 # (signoff run signoff/vrd.toml --only parasitics --out ECO_BASE_SIGNOFF_OUT)
 ECO_BASE_SIGNOFF_OUT ?= $(BUILD)/signoff/vrd
 
@@ -214,7 +214,7 @@ eco-paths-base: $(ECO_BASE_DEF)
 	@mkdir -p $(ECO_DIR)
 	@for corner in SS FF; do \
 	  if [ ! -f $(ECO_BASE_SIGNOFF_OUT)/parasitics/$$corner.spef ]; then \
-	    echo "eco: no release 1.0 parasitics at $(ECO_BASE_SIGNOFF_OUT)/parasitics/$$corner.spef"; exit 1; fi; \
+	    echo "eco: no base parasitics at $(ECO_BASE_SIGNOFF_OUT)/parasitics/$$corner.spef"; exit 1; fi; \
 	  libs="$(ECO_PATH_LIBS_SS)"; [ $$corner = FF ] && libs="$(ECO_PATH_LIBS_FF)"; \
 	  ECO_PATH_CORNER=$$corner ECO_PATH_LIBS="$$libs" ECO_PATH_NETLIST=$(BUILD)/flow/final.v \
 	    ECO_PATH_SDC=constraints/func.sdc ECO_PATH_SPEF=$(ECO_BASE_SIGNOFF_OUT)/parasitics/$$corner.spef \

@@ -19,8 +19,9 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift capture mbist
 HANDOFF_CHECK = python3 $(CURDIR)/scripts/check_handoff.py --def $(HANDOFF_FLOW)/final.def
 
-# Sign-off's slack of each mode and corner, which the hand-off constraints are compared with
-HANDOFF_SIGNOFF_RECORD ?= $(CURDIR)/runs/r14_spare_cells.rst
+# Sign-off's slack of each mode and corner, which the hand-off constraints are compared with: the
+# report of the sign-off run at the hand-off's grade, or the slack table of a run record
+HANDOFF_SIGNOFF_RECORD ?= $(CURDIR)/build/signoff/vrd/report.json
 
 # The stock flow's make, with the project's settings and the steps at the end of this file.
 # Its own folders go under the work folder, so nothing is written beside the routed layout.
@@ -67,7 +68,7 @@ define handoff-record
 @mkdir -p $(HANDOFF_WORK)
 @sha256sum $(1) > $@.new
 @$(or $(2),$(HANDOFF_EXE)) -version >> $@.new
-@echo "threads $(HANDOFF_THREADS)" >> $@.new
+@echo "threads $(HANDOFF_THREADS) grade $(VRD_GRADE)" >> $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -91,7 +92,8 @@ $(HANDOFF_WORK)/parasitics_%.sha256: $(HANDOFF_FLOW)/final.odb $(HANDOFF_FLOW)/f
 
 $(HANDOFF_WORK)/sdc_%.sha256: $(HANDOFF_FLOW)/final.odb $(HANDOFF_SPEFS) FORCE
 	$(call handoff-record,$(HANDOFF_FLOW)/final.odb $(HANDOFF_SPEFS) $(CURDIR)/flow/handoff_sdc.tcl \
-	  $(CURDIR)/constraints/$*.sdc $(CURDIR)/constraints/common.tcl /opt/signoff/sdc.tcl $(HANDOFF_COMMON_INPUTS))
+	  $(CURDIR)/constraints/$*.sdc $(CURDIR)/constraints/common.tcl $(CURDIR)/constraints/grades.tcl /opt/signoff/sdc.tcl \
+	  $(HANDOFF_COMMON_INPUTS))
 
 # Each timing model follows its mode's hand-off constraints and its corner's parasitics
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
@@ -271,7 +273,8 @@ HANDOFF_BAD_CASES = \
   "--routed-def $(HANDOFF_BAD)/keepout_unplaced.def|no placement blockage in the keep-out" \
   "--scan-chains $(HANDOFF_BAD)/scan_chains_short.tsv --scan-summary $(HANDOFF_BAD)/scan_summary.tsv|chain 0 lists 1 cells" \
   "--sdc $(HANDOFF_BAD)/sources_outside.sdc|sources /opt/signoff/sdc.tcl, outside the hand-off folder" \
-  "--slack $(HANDOFF_BAD)/slack_missing.txt --signoff-record $(HANDOFF_SIGNOFF_RECORD)|no hand-off slack for capture at FF" \
+  "--slack $(HANDOFF_BAD)/slack_missing.txt --signoff-record $(CURDIR)/runs/r14_spare_cells.rst|no hand-off slack for capture at FF" \
+  "--slack $(HANDOFF_BAD)/slack_missing.txt --signoff-record $(HANDOFF_BAD)/report_no_slack.json|no setup_slack_MODE_CORNER_ns figures" \
   "--openroad-database $(HANDOFF_BAD_DATABASES)/macro_added.odb|macro u_extra.u_macro is not in the DEF" \
   "--openroad-database $(HANDOFF_BAD_DATABASES)/wire_destroyed.odb|net u_tap.tdo_next is routed in the DEF but has no"
 

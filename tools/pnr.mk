@@ -26,15 +26,15 @@ PNR_CTS_INPUTS = $(addprefix $(CURDIR)/flow/,cts.tcl post_cts.tcl timing_summary
 PNR_SKEW_INPUTS = $(CURDIR)/flow/clock_skew.tcl
 PNR_ROUTE_INPUTS = $(CURDIR)/flow/route.tcl
 PNR_FINAL_DEF_INPUTS = $(CURDIR)/flow/final_def.tcl
-# The release 1.1 ECO's scripts run on the routed layout and are no input of it
+# The ECO stage's scripts run on the routed layout and are no input of it
 PNR_ECO_SCRIPTS = $(wildcard $(CURDIR)/flow/eco_*.tcl)
 
-PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CAPTURE_SDC) $(CURDIR)/constraints/common.tcl \
+PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CAPTURE_SDC) $(CURDIR)/constraints/common.tcl $(CURDIR)/constraints/grades.tcl \
   $(filter-out $(PNR_CTS_INPUTS) $(PNR_SKEW_INPUTS) $(PNR_ROUTE_INPUTS) $(PNR_FINAL_DEF_INPUTS) $(PNR_ECO_SCRIPTS),$(sort $(wildcard $(CURDIR)/flow/*.tcl))) \
   $(CURDIR)/flow/config.mk $(CURDIR)/tools/pnr.mk $(CURDIR)/tools/pnr_steps.mk
 
 .PHONY: place place-checks place-checks-bad floorplan-check floorplan-check-bad layout-images \
-  final clock-skew final-images final-check FORCE
+  final clock-skew grade-skew final-images final-check FORCE
 
 # One layout run at a time, at the pinned thread count
 .NOTPARALLEL:
@@ -47,7 +47,7 @@ $(PNR_WORK)/inputs.sha256: FORCE
 	@mkdir -p $(PNR_WORK)
 	@sha256sum $(PNR_INPUTS) > $@.new
 	@$(PNR_EXE) -version >> $@.new
-	@echo "threads $(PNR_THREADS)" >> $@.new
+	@echo "threads $(PNR_THREADS) grade $(VRD_GRADE)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The same for the hooks of a later stage
@@ -156,6 +156,14 @@ $(PNR_REPORTS)/4_clock_skew.rpt: $(PNR_RESULTS)/4_cts.odb $(PNR_WORK)/skew_input
 	$(PNR_MAKE) STEP_SCRIPT=$(CURDIR)/flow/clock_skew.tcl SKEW_DB=$(PNR_RESULTS)/4_cts.odb \
 	  SKEW_SDC=$(PNR_SDC) SKEW_PARASITICS=placement SKEW_REPORT=$@.new do-clock-skew
 	mv $@.new $@
+
+# The routed layout's skew under a grade's constraints, which give the clocks' periods
+grade-skew: $(PNR_RESULTS)/6_final.odb $(PNR_WORK)/skew_inputs.sha256
+	$(PNR_MAKE) STEP_SCRIPT=$(CURDIR)/flow/clock_skew.tcl SKEW_DB=$(PNR_RESULTS)/6_final.odb \
+	  SKEW_SDC=$(PNR_SDC) SKEW_PARASITICS=extraction SKEW_REPORT=$(PNR_REPORTS)/6_clock_skew_$(VRD_GRADE).rpt.new do-clock-skew
+	mv $(PNR_REPORTS)/6_clock_skew_$(VRD_GRADE).rpt.new $(PNR_REPORTS)/6_clock_skew_$(VRD_GRADE).rpt
+	@echo "Clock skew at the $(VRD_GRADE) grade, on $(PNR_RESULTS)/6_final.odb:"
+	@cat $(PNR_REPORTS)/6_clock_skew_$(VRD_GRADE).rpt
 
 $(PNR_REPORTS)/6_clock_skew.rpt: $(PNR_RESULTS)/6_final.odb $(PNR_WORK)/skew_inputs.sha256
 	$(PNR_MAKE) STEP_SCRIPT=$(CURDIR)/flow/clock_skew.tcl SKEW_DB=$(PNR_RESULTS)/6_final.odb \

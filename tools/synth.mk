@@ -8,17 +8,17 @@ SYNTH_KIT_FILES := $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm
                    $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                    $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*[LR]_1x_220121a.lef) \
                    $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/setRC.tcl
-SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.tcl
+SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.tcl constraints/grades.tcl
 
 # Record the content of the inputs and the tool's version, and touch the record only when it changes
 $(SYNTH_DIR)/inputs.sha256: FORCE | $(SYNTH_DIR)
 	@sha256sum $(SYNTH_INPUTS) $(SYNTH_KIT_FILES) > $@.new
 	@gatesyn --version >> $@.new
-	@echo "threads $(THREADS)" >> $@.new
+	@echo "threads $(THREADS) grade $(VRD_GRADE)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/vrd.v: $(SYNTH_DIR)/inputs.sha256
-	@echo "synth: gatesyn on $(words $(RTL_FILES)) sources, $(THREADS) threads, log in $(SYNTH_DIR)/synth.log"
+	@echo "synth: gatesyn on $(words $(RTL_FILES)) sources at the $(VRD_GRADE) grade, $(THREADS) threads, log in $(SYNTH_DIR)/synth.log"
 	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
 	@rm -rf $(SYNTH_DIR)/stages
 	@gatesyn tools/synth.tcl files $(SYNTH_DIR)/files.f out $(SYNTH_DIR) threads $(THREADS) \
