@@ -9,13 +9,13 @@
 # and the Makefile exports it to synthesis, layout and hand-off. There is no default, so that a
 # session that forgets it stops.
 
-set vrd_grades {
+set ::vrd_grades {
   900mhz {core 1111 ctrl 2222 tck 20000}
   1ghz {core 1000 ctrl 2000 tck 20000}
 }
 
 proc vrd_grade_periods {} {
-  global vrd_grades
+  set vrd_grades $::vrd_grades
   if {[info exists ::VRD_GRADE]} {
     set grade $::VRD_GRADE
   } elseif {[info exists ::env(VRD_GRADE)]} {

@@ -2,6 +2,7 @@
 # Hand-off view checks
 
 import argparse
+import json
 import gzip
 import hashlib
 import os
@@ -909,8 +910,29 @@ def check_sdc(path):
 SLACK_TOLERANCE_PS = {"setup": 20.0, "hold": 5.0}
 
 
+def read_signoff_report(path):
+    """{(mode, corner): (setup, hold)} in ps from the figures of a sign-off report."""
+    with open(path) as stream:
+        report_figures = json.load(stream).get("figures", {})
+    figures = {}
+    for name, value in report_figures.items():
+        match = re.fullmatch(r"setup_slack_(\w+)_(SS|TT|FF)_ns", name)
+        if not match:
+            continue
+        mode, corner = match.groups()
+        hold = report_figures.get(f"hold_slack_{mode}_{corner}_ns")
+        if hold is None:
+            raise ValueError(f"setup slack of {mode} at {corner} without its hold slack")
+        figures[(mode, corner)] = (value * 1000.0, hold * 1000.0)
+    if not figures:
+        raise ValueError("no setup_slack_MODE_CORNER_ns figures")
+    return figures
+
+
 def read_signoff_slack(path):
-    """{(mode, corner): (setup, hold)} in ps from the slack table of a run record."""
+    """{(mode, corner): (setup, hold)} in ps from a sign-off report or the slack table of a run record."""
+    if path.endswith(".json"):
+        return read_signoff_report(path)
     figures = {}
     corners = None
     with open(path) as stream:

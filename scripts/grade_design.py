@@ -18,9 +18,9 @@ BASE_GRADE = "900mhz"
 
 def read_grades(path):
     text = open(path).read()
-    block = re.search(r"set vrd_grades \{\n(.*?)\n\}", text, re.S)
+    block = re.search(r"set ::vrd_grades \{\n(.*?)\n\}", text, re.S)
     if not block:
-        sys.exit(f"grade_design: no 'set vrd_grades {{...}}' block in {path}")
+        sys.exit(f"grade_design: no 'set ::vrd_grades {{...}}' block in {path}")
     grades = {}
     for line in block.group(1).splitlines():
         m = re.fullmatch(r"\s*(\w+) \{core (\d+) ctrl (\d+) tck (\d+)\}\s*", line)
