@@ -1,7 +1,7 @@
 Veery-VRD interface
 ===================
 
-This page lists what you see at the ports and registers of ``vrd``, fully enough to verify the block from. The behaviour behind it (code, frame format, passes, BIST) is in the specification. The page describes release 1.1, and where release 1.0 differs, the tables give both values.
+This page lists what you see at the ports and registers of ``vrd``, fully enough to verify the block from. The behaviour behind it (code, frame format, passes, BIST) is in the specification. The page describes the function of release 1.1, which release 2.0 keeps in both its speed grades. Section "Changes in release 1.1" gives what release 1.0 showed instead.
 
 Ports
 -----
@@ -17,7 +17,7 @@ Ports
    * - ``core_clk``
      - in
      -
-     - core clock, 900 MHz
+     - core clock, 900 MHz, or 1 GHz in the 1 GHz grade
    * - ``core_rst_n``
      - in
      - core
@@ -25,7 +25,7 @@ Ports
    * - ``ctrl_clk``
      - in
      -
-     - register clock, 450 MHz, divided from ``core_clk`` with rising edges aligned to every other core edge
+     - register clock, half the core clock (450 MHz, or 500 MHz in the 1 GHz grade), divided from ``core_clk`` with rising edges aligned to every other core edge
    * - ``ctrl_rst_n``
      - in
      - ctrl
@@ -95,7 +95,7 @@ Registers are 32 bits wide at byte addresses. Unlisted bits read 0.
    * - 0x00
      - ``ID``
      - RO
-     - ``56524402`` (hex) in release 1.1, ``56524401`` in release 1.0
+     - ``56524402`` (hex)
    * - 0x04
      - ``CTRL``
      - RW
@@ -107,7 +107,7 @@ Registers are 32 bits wide at byte addresses. Unlisted bits read 0.
    * - 0x0C
      - ``IRQ_STATUS``
      - W1C
-     - [0] ``FRAME_DONE``: a frame was sent with every codeword corrected (release 1.0: a frame was sent, failed or not); [1] ``FRAME_FAILED``: a frame was sent with a codeword not corrected; [2] ``LEN_ERR``: a frame was discarded for its length
+     - [0] ``FRAME_DONE``: a frame was sent with every codeword corrected; [1] ``FRAME_FAILED``: a frame was sent with a codeword not corrected; [2] ``LEN_ERR``: a frame was discarded for its length
    * - 0x10
      - ``IRQ_ENABLE``
      - RW
@@ -151,7 +151,7 @@ Where requests meet
    * - An event and a clearing write to ``IRQ_STATUS`` in the same cycle
      - The event's bit stays set.
    * - The frame-done and frame-failed events of one failed frame
-     - Both reach the registers in the same ctrl cycle. Release 1.1 sets ``FRAME_FAILED`` alone, and release 1.0 sets both bits. The events of two frames never meet, because frames leave at least 29 output beats apart.
+     - Both reach the registers in the same ctrl cycle, and only ``FRAME_FAILED`` is set. The events of two frames never meet, because frames leave at least 29 output beats apart.
    * - ``CTRL`` written while frames are in the block
      - Each frame keeps the depth, pass limit and enable taken at its first beat. Only frames whose first beat comes later see the new value.
    * - Input stage and engines on one soft-symbol bank
@@ -172,7 +172,7 @@ Where requests meet
 Changes in release 1.1
 ----------------------
 
-Release 1.1 changes the two identification values and one interrupt condition. Ports, addresses, reset values, access types and every other field are the same in both releases.
+Release 1.1 changed the two identification values and one interrupt condition of release 1.0, and the tables above give release 1.1's. Ports, addresses, reset values, access types and every other field are the same in both releases. Release 2.0 keeps release 1.1's values.
 
 .. list-table::
    :header-rows: 1
@@ -194,4 +194,4 @@ Release 1.1 changes the two identification values and one interrupt condition. P
      - set, together with ``FRAME_DONE``
      - set alone
 
-``FRAMES_OUT``, ``FRAMES_FAILED``, ``LAST_STATUS`` and the status beat do not change, so you count good frames as ``FRAMES_OUT`` minus ``FRAMES_FAILED`` in either release. A testbench that checks ``IRQ_STATUS`` after a failed frame, or checks ``ID`` or IDCODE, must expect the value of the release it runs against.
+``FRAMES_OUT``, ``FRAMES_FAILED``, ``LAST_STATUS`` and the status beat did not change, so you count good frames as ``FRAMES_OUT`` minus ``FRAMES_FAILED`` in either release. A testbench that checks ``IRQ_STATUS`` after a failed frame, or checks ``ID`` or IDCODE, must expect the value of the release it runs against.

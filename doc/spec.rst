@@ -3,7 +3,7 @@ Veery-VRD specification
 
 Veery-VRD is one channel of a CCSDS telemetry decoder. It takes the soft symbol pairs of one concatenated-code frame, decodes the rate-1/2, K = 7 convolutional code with several Viterbi engines in parallel, derandomizes and decodes the RS(255,223) codewords, and decodes the frame again with every bit of the corrected codewords pinned, until all codewords are corrected or the pass limit is reached. You connect it to a demodulator on the west, a frame processor on the east, and a register fabric, a test access port and scan on the south.
 
-The code is the one of CCSDS TM Synchronization and Channel Coding (the Blue Book), sections 3 (convolutional coding), 4 (Reed-Solomon coding), 9 (frame synchronization) and 10 (pseudo-randomizer). This page gives every number that an implementation or a testbench needs. Ports and registers are listed in the interface description. It describes release 1.1 and gives the values of release 1.0 wherever they differ (section "Changes in release 1.1").
+The code is the one of CCSDS TM Synchronization and Channel Coding (the Blue Book), sections 3 (convolutional coding), 4 (Reed-Solomon coding), 9 (frame synchronization) and 10 (pseudo-randomizer). This page gives every number that an implementation or a testbench needs. Ports and registers are listed in the interface description. It describes the function of release 1.1, which release 2.0 keeps in both its speed grades. Section "Changes in release 1.1" gives what release 1.0 did differently.
 
 Parameters
 ----------
@@ -212,9 +212,9 @@ The mask build requests a decoded word every other cycle and writes its two mask
 Registers
 ---------
 
-The registers sit in the ctrl domain behind the AXI4-Lite port. They are listed with every field in the interface description. ``ID`` reads ``56524402`` (hex) in release 1.1 and ``56524401`` in release 1.0. ``CTRL`` holds the enable (reset 0), the depth (reset 5) and the pass limit (reset 4). A write that would set a depth outside 1 to 5 or a pass limit outside 1 to 4 changes nothing and answers SLVERR. The counters and status live in the core domain and are read by the ctrl domain directly, which is safe because the two clocks are synchronous.
+The registers sit in the ctrl domain behind the AXI4-Lite port. They are listed with every field in the interface description. ``ID`` reads ``56524402`` (hex). ``CTRL`` holds the enable (reset 0), the depth (reset 5) and the pass limit (reset 4). A write that would set a depth outside 1 to 5 or a pass limit outside 1 to 4 changes nothing and answers SLVERR. The counters and status live in the core domain and are read by the ctrl domain directly, which is safe because the two clocks are synchronous.
 
-Events cross from core to ctrl as toggles, and the ctrl domain sees an event in the one ctrl cycle in which a toggle differs from its registered copy. The output stage flips the frame-done toggle for every frame it sends, in the cycle after the status beat, and flips the frame-failed toggle in the same cycle when a codeword of the frame was not corrected. ``IRQ_STATUS.FRAME_FAILED`` is set by the frame-failed event. ``IRQ_STATUS.FRAME_DONE`` is set by a frame-done event without a frame-failed event, so it marks a frame sent with every codeword corrected, and a failed frame sets ``FRAME_FAILED`` alone. In release 1.0 every frame-done event set ``FRAME_DONE``, so a failed frame set both bits. Two frames are at least 29 output beats apart (a depth-1 frame has 28 data beats and a status beat), so the events of two frames never fall in one ctrl cycle. A core reset returns the toggles to zero, which raises no event, and a written one clears a bit unless an event sets it in the same cycle.
+Events cross from core to ctrl as toggles, and the ctrl domain sees an event in the one ctrl cycle in which a toggle differs from its registered copy. The output stage flips the frame-done toggle for every frame it sends, in the cycle after the status beat, and flips the frame-failed toggle in the same cycle when a codeword of the frame was not corrected. ``IRQ_STATUS.FRAME_FAILED`` is set by the frame-failed event. ``IRQ_STATUS.FRAME_DONE`` is set by a frame-done event without a frame-failed event, so it marks a frame sent with every codeword corrected, and a failed frame sets ``FRAME_FAILED`` alone. Two frames are at least 29 output beats apart (a depth-1 frame has 28 data beats and a status beat), so the events of two frames never fall in one ctrl cycle. A core reset returns the toggles to zero, which raises no event, and a written one clears a bit unless an event sets it in the same cycle.
 
 Test access port and memory BIST
 --------------------------------
@@ -224,7 +224,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register:
 =============  ========  ==========================================================================
 instruction    code      data register
 =============  ========  ==========================================================================
-IDCODE         0001      32 bits, ``2A5D0001`` (hex) in release 1.1, ``1A5D0001`` in 1.0; selected after reset
+IDCODE         0001      32 bits, ``2A5D0001`` (hex); selected after reset
 BIST_CTRL      1000      1 bit: an Update-DR with 1 makes a new BIST request
 BIST_STATUS    1001      11 bits: bit 0 accepted, bit 1 done, bits 9:2 pass of macro 0 to 7, bit 10 zero
 BYPASS         1111      1 bit; every other code selects it too
@@ -307,7 +307,7 @@ The supply bumps form one array at a 50 um pitch, with VDD and VSS alternating, 
 Changes in release 1.1
 ----------------------
 
-Release 1.1 is a metal-only change of release 1.0, made on the spare cells of release 1.0's routed layout, so that the chip keeps its base masks. It changes three things that you can see:
+Release 1.1 was a metal-only change of release 1.0, made on the spare cells of release 1.0's routed layout, so that the chip kept its base masks. It changed three things that you can see, and the sections above give release 1.1's behaviour:
 
 =========================  ====================================  ====================================
 item                       release 1.0                           release 1.1
@@ -318,8 +318,8 @@ item                       release 1.0                           release 1.1
 IDCODE                     ``1A5D0001`` (version field 1)        ``2A5D0001`` (version field 2)
 =========================  ====================================  ====================================
 
-A frame sent with a codeword not corrected sets ``FRAME_FAILED`` in both releases, and in release 1.1 it sets that bit alone. ``FRAMES_OUT``, ``FRAMES_FAILED``, ``LAST_STATUS`` and the status beat are the same in both, and so are the clearing of ``IRQ_STATUS``, the rule that raises ``irq`` from its enabled bits and the effect of every reset. Note that with ``FRAME_DONE`` as the only enabled bit, a failed frame no longer raises ``irq`` in release 1.1. The chip's firmware counts good frames on ``FRAME_DONE``, which is why the bit now leaves out failed frames. ``ID`` and IDCODE tell the two releases apart for software and for the tester.
+A frame sent with a codeword not corrected sets ``FRAME_FAILED`` in both releases, and from release 1.1 on it sets that bit alone. ``FRAMES_OUT``, ``FRAMES_FAILED``, ``LAST_STATUS`` and the status beat are the same in both, and so are the clearing of ``IRQ_STATUS``, the rule that raises ``irq`` from its enabled bits and the effect of every reset. Note that with ``FRAME_DONE`` as the only enabled bit, a failed frame no longer raises ``irq``. The chip's firmware counts good frames on ``FRAME_DONE``, which is why the bit now leaves out failed frames. ``ID`` and IDCODE tell the two releases apart for software and for the tester.
 
-The new ``FRAME_DONE`` condition reads toggles launched by ``core_clk`` and is captured by ``ctrl_clk``. Because the ctrl edges fall on every other core edge, it is timed as a core-to-ctrl path of one core period less the inter-clock uncertainty, 1,111 - 63 = 1,048 ps, and not as a ctrl path of 2,222 ps. The ``ID`` read data lies in the ctrl domain (2,222 ps) and the IDCODE capture on TCK (20 ns).
+The ``FRAME_DONE`` condition reads toggles launched by ``core_clk`` and is captured by ``ctrl_clk``. Because the ctrl edges fall on every other core edge, it is timed as a core-to-ctrl path of one core period less the inter-clock uncertainty, 1,111 - 63 = 1,048 ps at 900 MHz and 937 ps in the 1 GHz grade, and not as a ctrl path. The ``ID`` read data lies in the ctrl domain and the IDCODE capture on TCK (20 ns).
 
-The RTL of release 1.0 stays in the tree, so that its routed database can still be rebuilt. Release 1.1's RTL and testbench changes are a patch that the build applies to a copy of the tree, and the netlist change is made on release 1.0's routed database with nine spare cells of group 7, next to the registers and the TAP. No cell is added, removed, moved or resized.
+Release 1.1 was built from a patch of release 1.0's RTL and testbench, applied to a copy of the tree, and its netlist change was made on release 1.0's routed database with nine spare cells of group 7, next to the registers and the TAP. No cell was added, removed, moved or resized. That patch is now part of the RTL and the testbench. The top-level bench's ``events`` run checks the new events and both identification values, and it replaces the ``lenerr`` run among the twelve runs of the sign-off bench, running the length-error sequence first. Releases 1.0 and 1.1 are rebuilt from their own commits.

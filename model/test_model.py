@@ -305,6 +305,16 @@ try:
 except ValueError:
     check("unknown release rejected", True)
 
+# Default to release 1.1, the function of the RTL
+regs = vrd_model.Registers()
+regs.frame_sent(failed_status)
+check("default release is 1.1",
+      (regs.read(vrd_model.REG_ID), regs.idcode) == expected_ids["1.1"]
+      and regs.irq_status == expected_irq["1.1"]["failed"]
+      and vrd_model.frame_events(failed_status) == expected_irq["1.1"]["failed"],
+      "release %s, ID %08X, IDCODE %08X, IRQ_STATUS %X" % (regs.release, regs.read(vrd_model.REG_ID),
+                                                        regs.idcode, regs.irq_status))
+
 # Show that the 1.0 event rule fails the 1.1 expectation of a failed frame
 check("release 1.0 rule differs from 1.1 for a failed frame",
       vrd_model.frame_events(failed_status, "1.0") != expected_irq["1.1"]["failed"]

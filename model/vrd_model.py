@@ -380,8 +380,9 @@ class Decoder:
                            [int(v) for v in transfer], records)
 
 
-# Register file by release
+# Register file by release, the current one last
 RELEASES = ("1.0", "1.1")
+CURRENT_RELEASE = RELEASES[-1]
 ID_VALUE = {"1.0": 0x56524401, "1.1": 0x56524402}
 IDCODE = {"1.0": 0x1A5D0001, "1.1": 0x2A5D0001}
 
@@ -407,13 +408,13 @@ def status_failed(status):
     return (~status & wanted) != 0
 
 
-def frame_events(status, release="1.0"):
+def frame_events(status, release=CURRENT_RELEASE):
     """IRQ_STATUS bits that a frame raises when its status beat leaves."""
     if release not in RELEASES:
         raise ValueError("unknown release %s" % release)
     failed = status_failed(status)
 
-    # Release 1.1 raises FRAME_DONE for good frames only
+    # Release 1.0 raised FRAME_DONE for failed frames too
     if release == "1.0":
         return IRQ_FRAME_DONE | (IRQ_FRAME_FAILED if failed else 0)
     return IRQ_FRAME_FAILED if failed else IRQ_FRAME_DONE
@@ -422,7 +423,7 @@ def frame_events(status, release="1.0"):
 class Registers:
     """Counters, LAST_STATUS, IRQ_STATUS, IRQ_ENABLE, ID and IDCODE of one release."""
 
-    def __init__(self, release="1.0"):
+    def __init__(self, release=CURRENT_RELEASE):
         if release not in RELEASES:
             raise ValueError("unknown release %s" % release)
         self.release = release
