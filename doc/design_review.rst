@@ -182,3 +182,63 @@ The plan's section on release 1.1 was reviewed in the same way, against the requ
      - low
      - The edit clears dont_touch on exactly the cells and nets that it uses.
      - The ECO stage runs from a clean build, run 16. Before the edit, a probe of the base shows that disconnecting a pin of a spare that carries dont_touch fails with the database's error, and succeeds once dont_touch is cleared
+
+Review of release 2.0, the 1 GHz speed grade
+--------------------------------------------
+
+The plan's section on release 2.0 was reviewed in the same way, by reading, against the requirements, the whole plan, the limits of both grades and the locked benches, with facts looked up in the block as released (constraints, flow settings, run records and testbench). No flow was run for it. The budgets that the review worked through hold: core to ctrl at 1,000 - 63 = 937 ps (``u_regs.irq_status[0]`` falls from +587.7 ps in run 16 to about +477 ps), the SLVT cap of 19,805 of run 14's 79,222 cells, about 58 mW in the busy window with a VSS drop of about 2.22% of 2.4%, and hold at FF, which does not depend on the period. Run 17 is the 1 GHz timing analysis of release 1.1's routed layout. The first 1 GHz layout and the release 2.0 run come after it. A row whose run has not been made yet is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-27
+     - At 1 GHz every core path loses 111 ps and every ctrl path 222 ps, so every path with less than +111 ps at 900 MHz fails, not only the engines' paths from the ACS metrics into the best-state search (+29.3 ps in run 14). The RS key equation (``u_rs.u_keyeq.locator`` into ``evaluator``) had +43 ps in run 03, the input stage's bank write enable missed by 61 ps before repair in run 11, and the ports keep only 522, 467 and 747 ps after uncertainty, while sign-off's clocks check holds the port registers near the mean arrival. The plan kept SLVT off by default and aimed its closing steps at the engines alone, which leaves the other paths failing.
+     - high
+     - Before any new layout, release 1.1's routed layout is timed with the 1 GHz constraints and sign-off's parasitics, and every failing endpoint group is listed by unit and interface with its deficit. Each group gets its own closing step. Synthesis and repair may use SLVT wherever the 1 GHz repair needs it, within the 25% cap.
+     - Open: the 1 GHz timing analysis, run 17 (the failing groups with their deficits). Then sign-off slack of ``vrd_1ghz`` in every mode, open until the first 1 GHz layout and the release 2.0 run
+   * - DR-28
+     - The placement areas are sized from each unit's synthesized area at a density of 0.6, inside frozen macros and a frozen outline. Engine 1's area ends 1.2 um above the RS decoder's (y 186.0 and 184.8 um, run 11), so with 5% more area each the two overlap by 7.1 um. The floorplan check holds utilization to 54 ± 1%, which leaves about 378 um2 (3.4%) for the cells to grow.
+     - medium
+     - Growth is budgeted. Vt swaps come first, because an SLVT cell has the footprint of its LVT twin, and the cell area stays within the 3.4%. The areas are derived again from the 1 GHz netlist, and the floorplan check fails when two areas overlap.
+     - Open: the floorplan check, seen to fail once on overlapping areas, and the placement and congestion pictures of the first 1 GHz layout
+   * - DR-29
+     - The locked BIST and reset-check benches run the core at 900 MHz (a half period of 0.5555 ns in the BIST bench, 0.555 and 0.556 ns in the reset check), and the bench script at 1.111 ns, while the plan ran those steps at the grade's clocks. Changing the benches breaks the lock.
+     - medium
+     - The netlist simulations are functional runs without delays at their benches' own clocks, where the period changes no result. BIST at 1 GHz is closed by timing in mbist mode, and only the top-level bench runs at the grade's period (specification, section "1 GHz speed grade").
+     - Open: sign-off slack of ``vrd_1ghz`` in mbist mode, and bist-sim and xcheck on the routed netlist of the first 1 GHz layout
+   * - DR-30
+     - In the plan, ``make release`` ran both grades' sign-off under the release bars, where nothing may stand open, so one missed 1 GHz target failed the whole release, although release 2.0 is still to be released at 900 MHz in that case.
+     - medium
+     - ``make signoff`` and ``make release`` take the grades as a make variable, both by default, so that a release at 900 MHz alone is one command. The README then says that the 1 GHz grade is not signed off.
+     - Open: the release 2.0 run
+   * - DR-31
+     - Moving logic between the stages of the best-state search changes what their registers hold. Equivalence with release 1.1's RTL then fails at every moved register, and equivalence of the new netlist with the new RTL passes whether or not the move kept the function.
+     - medium
+     - Such a move needs a sequential equivalence proof of the changed module against release 1.1's, in a project script that is seen to fail once on a wrong move. Without it the RTL stays as it is.
+     - That script, if a move is made. No move has been made, so it is open
+   * - DR-32
+     - Releases 1.0 and 1.1, rebuilt beside the new lock, fail its files check, because their benches hold release 1.0's values and neither commit has the grade's limits.
+     - medium
+     - A release is rebuilt from its own commit with no lock beside the checkout. The lock check then does not apply, and the limits are that commit's own copies, which equalled the lock of their time. The README gives the commands.
+     - Open: the README's rebuild commands for release 1.0 (6e08d14) and release 1.1 (ea90fdf)
+   * - DR-33
+     - IDCODE stays ``2A5D0001`` although a new layout stitches new chains, so the block's IDCODE cannot tell a release 2.0 die from a release 1.1 die.
+     - low
+     - No change. The block's ``ID`` and IDCODE identify its function and register map, which are release 1.1's. The chip's own IDCODE and revision identify the mask set and select the scan patterns, and the integration notes say so.
+     - Open: the integration notes of release 2.0
+   * - DR-34
+     - The locked pending list's one row ``*`` lets the project list any item, a bench run included, so CI could end SIGNOFF OPEN with a failing run.
+     - low
+     - No change to the lock. Under the release bars nothing may stand open, and every pending row gives its figure and reason.
+     - Open: the release 2.0 run
+   * - DR-35
+     - The grade's die-area goal had a maximum only, so a smaller die passed. The ports under the 40% budget take 40% of the grade's period (400 ps for ``core_rst_n``, 800 ps for ``ctrl_rst_n``), which the plan did not state. The requirements give the memories' 5 and 3 mW without a clock.
+     - low
+     - The grade's limits bound the die area on both sides (41,184 to 41,185 um2) and say that 5 and 3 mW are taken at the requirements' 900 MHz clock, which gives 5.56 and 3.34 mW at 1 GHz. The specification derives the 40% budgets from the grade's periods (section "1 GHz speed grade").
+     - The die-area and macro-power goals of ``vrd_1ghz``, open until the sign-off of the first 1 GHz layout. The specification's section "1 GHz speed grade" gives the budgets

@@ -259,7 +259,7 @@ ctrl       ctrl_clk    2,222 ps        registers; divided from core outside the 
 TCK        tck         20 ns           TAP only, asynchronous to core and ctrl
 =========  ==========  ==============  ========================================================================
 
-Paths between core and ctrl are timed as synchronous. Crossings to and from TCK pass through ``vrd_sync`` two-stage synchronizers: the BIST request into core, and the acknowledge into TCK, whose result bits are then sampled while ``ack`` is stable.
+These are the periods that the requirements give. The 1 GHz grade's follow in section "1 GHz speed grade". Paths between core and ctrl are timed as synchronous. Crossings to and from TCK pass through ``vrd_sync`` two-stage synchronizers: the BIST request into core, and the acknowledge into TCK, whose result bits are then sampled while ``ack`` is stable.
 
 =========  ===============================  =====================================================
 mode       clocks                           case analysis
@@ -271,6 +271,48 @@ mbist      as func                          ``test_mode`` 0, ``scan_en`` 0, BIST
 =========  ===============================  =====================================================
 
 Every flip-flop is a scan flip-flop except the TAP's asynchronously reset ones and the TDO flip-flop. With ``test_mode`` high each macro wrapper returns a registered copy of the macro's write data in place of the read data, so capture sees no unknown values, and the macro takes its functional ports whatever the BIST-active register holds. Every clock gate (``vrd_clock_gate``) in a unit is enabled by ``scan_en``, and the one in each macro wrapper by ``test_mode``, which keeps the wrapper's bypass register clocked through shift and capture. The chains are stitched by location after the first global placement: 16 chains balanced within one flip-flop, with a lockup latch wherever a chain passes from one clock to another.
+
+1 GHz speed grade
+-----------------
+
+Release 2.0 runs the function of release 1.1 at a 1 GHz core clock as well as at 900 MHz. It is one layout with release 1.0's outline, pins and bumps, so that it takes the same place on the chip, and that layout is signed off twice: at 900 MHz against the specification's limits (configuration ``vrd``) and at 1 GHz against the grade's own limits (configuration ``vrd_1ghz``). The mode constraints are one set of files. They take the core, ctrl and TCK periods of the grade that ``VRD_GRADE`` names (``900mhz`` or ``1ghz``) from ``constraints/grades.tcl``, and stop when it is not set. The func, capture and mbist modes run at the grade's periods. Shift runs every clock at the tester's 10 ns in both grades.
+
+The grade keeps the cycle behaviour: the exact cycle counts, the goals of 7,205 cycles for a pass and 30,821 for a four-pass frame, and every bench run. At 1 GHz those goals are 7.2 and 30.8 us, against 8.0 and 34.2 us at 900 MHz. In sign-off the top-level bench runs at the grade's core period, which the grade's design description gives it. The netlist simulations (reset check, scan and BIST) run without delays at their benches' own clocks, where the period changes no result, and BIST at 1 GHz is closed by timing in mbist mode.
+
+Uncertainty, derating and corners are those of 900 MHz: 33 ps for setup and 8 ps for hold on every clock in every mode, 5% on-chip variation (10% on the memories, whose timing views are typical only), and setup and hold at SS with hold also at FF. The two clock ports may arrive up to 30 ps apart, which the constraints add to the uncertainty between core and ctrl (63 ps for setup, 38 ps for hold). A path between the two gets one core period, because the ctrl edges fall on every other core edge.
+
+=======================================  ==========  ==========  ==============================================
+item                                     900 MHz     1 GHz       derivation
+=======================================  ==========  ==========  ==============================================
+``core_clk``                             1,111 ps    1,000 ps
+``ctrl_clk``                             2,222 ps    2,000 ps    twice the core period, rising edges aligned
+``tck``                                  20 ns       20 ns       asynchronous, the same in both grades
+scan shift, every clock                  10 ns       10 ns       the tester's rate
+core to ctrl and ctrl to core            1,048 ps    937 ps      core period - 63 ps
+TCK to core and core to TCK              1,111 ps    1,000 ps    one core period, through ``vrd_sync``
+=======================================  ==========  ==========  ==============================================
+
+The delays outside the block at the symbol input, the decoded output and the AXI4-Lite port are the requirements' figures in ps, and they stay the same in the grade. The block's own share of those paths therefore loses the whole 111 ps of a core period or 222 ps of a ctrl period. Every other port takes 40% of its clock's period outside the block, so that budget follows the grade's clock.
+
+=========================================  ========  ===============  ===============  =======================
+port                                       clock     outside,         outside,         inside at 1 GHz, and
+                                                     900 MHz          1 GHz            after 33 ps uncertainty
+=========================================  ========  ===============  ===============  =======================
+symbol input, in and out                   core      445 ps           445 ps           1,000 - 445 = 555 ps,
+                                                                                       522 ps
+decoded output, in and out                 core      500 ps           500 ps           1,000 - 500 = 500 ps,
+                                                                                       467 ps
+AXI4-Lite and ``irq``                      ctrl      1,220 ps         1,220 ps         2,000 - 1,220 = 780 ps,
+                                                                                       747 ps
+``core_rst_n``, scan and test controls     core      40%, 444.4 ps    40%, 400 ps      600 ps, 567 ps
+``ctrl_rst_n``                             ctrl      40%, 888.8 ps    40%, 800 ps      1,200 ps, 1,167 ps
+TAP                                        tck       40%, 8 ns        40%, 8 ns        12 ns, 11,967 ps
+every port in shift                        all       40%, 4 ns        40%, 4 ns        6 ns, 5,967 ps
+=========================================  ========  ===============  ===============  =======================
+
+For the IR analysis the requirements count each 256 x 128 as 5 mW and each 128 x 64 as 3 mW, as estimates, and give no clock for them. They are taken at the requirements' 900 MHz clock. A memory's power is its energy per access times the access rate, so the grade scales them by 1,000 / 900, to 5.56 and 3.34 mW (5.556 and 3.333 rounded up). The eight macros then count 6 x 5.56 + 2 x 3.34 = 40.0 mW, against 36 mW at 900 MHz, and both figures stay estimates. The drop limit stays 2.4% per rail at the power of the busy window, in func mode at SS. Scaled by the same 1,000 / 900, run 14's 52.3 mW and its VSS drop of 2.00% become about 58 mW and 2.22% at 1 GHz, before the leakage of the SLVT cells that the grade adds. SLVT stays within 25% of the cells in both grades, which allows 19,805 of run 14's 79,222 cells, where run 14 has 692.
+
+The die stays release 1.0's, 161.244 x 255.420 um = 41,184.9 um2, with its core, keep-out, macro places, pins, pin order and bumps. The grade's limits hold the die area between 41,184 and 41,185 um2, so a smaller die fails as well as a larger one.
 
 Micro-architecture
 ------------------
