@@ -33,8 +33,8 @@ PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CAPTURE_SDC) $(CURDIR)/constraints/
   $(filter-out $(PNR_CTS_INPUTS) $(PNR_SKEW_INPUTS) $(PNR_ROUTE_INPUTS) $(PNR_FINAL_DEF_INPUTS) $(PNR_ECO_SCRIPTS),$(sort $(wildcard $(CURDIR)/flow/*.tcl))) \
   $(CURDIR)/flow/config.mk $(CURDIR)/tools/pnr.mk $(CURDIR)/tools/pnr_steps.mk
 
-.PHONY: place place-checks place-checks-bad floorplan-check floorplan-check-bad layout-images \
-  final clock-skew grade-skew final-images final-check FORCE
+.PHONY: place place-checks place-checks-bad floorplan-check floorplan-check-bad floorplan-check-overlap-bad \
+  layout-images final clock-skew grade-skew final-images final-check FORCE
 
 # One layout run at a time, at the pinned thread count
 .NOTPARALLEL:
@@ -104,8 +104,9 @@ place-checks-bad: $(PNR_RESULTS)/3_3_place_gp.odb
 	$(PNR_MAKE) WORK_HOME=$(PNR_BAD) STEP_SCRIPT=$(CURDIR)/flow/check_place.tcl CHECK_MODE=func \
 	  CHECK_SDC=$(CURDIR)/tests/cases/place_gate_bad/constraints.sdc do-place-checks-bad
 
-# Floorplan and scan targets: utilization on the scan-inserted netlist, the rest on the placed DEF
-floorplan-check: $(PNR_RESULTS)/3_3_place_gp.def floorplan-check-bad
+# Floorplan and scan targets: utilization and placement regions on the scan-inserted netlist, the rest
+# on the placed DEF
+floorplan-check: $(PNR_RESULTS)/3_3_place_gp.def floorplan-check-bad floorplan-check-overlap-bad
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_RESULTS)/3_1_place_gp_skip_io.def CHECK_SCOPE=utilization \
 	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_RESULTS)/3_3_place_gp.def SCAN_CHAIN_FILE=$(PNR_RESULTS)/scan_chains.tsv \
@@ -116,6 +117,16 @@ floorplan-check-bad:
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(CURDIR)/tests/cases/floorplan_bad/vrd_bad.def \
 	  SCAN_CHAIN_FILE=$(CURDIR)/tests/cases/floorplan_bad/scan_chains.tsv \
 	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check-bad
+
+# The check must fail on two overlapping placement regions with the message of the case's expected.txt,
+# and with no other message that names a region, since two more regions of the case only share an edge
+PNR_OVERLAP_BAD = $(CURDIR)/tests/cases/floorplan_overlap_bad
+floorplan-check-overlap-bad:
+	@mkdir -p $(PNR_LOGS)
+	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_OVERLAP_BAD)/vrd_overlap.def SCAN_CHAIN_FILE=$(PNR_OVERLAP_BAD)/scan_chains.tsv \
+	  CHECK_SCOPE=utilization CHECK_EXPECTED=$(PNR_OVERLAP_BAD)/expected.txt CHECK_EXPECTED_SCOPE=region \
+	  CHECK_LOG=$(PNR_LOGS)/floorplan_check_overlap_bad.log \
+	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check-refuses
 
 # Placement, density, congestion and grid pictures from the placed DEF
 layout-images: $(PNR_RESULTS)/3_3_place_gp.def
@@ -207,8 +218,11 @@ $(PNR_WORK)/final.def: $(PNR_RESULTS)/6_final.odb $(PNR_WORK)/final_def_inputs.s
 $(PNR_WORK)/final.gds: $(PNR_RESULTS)/6_final.gds
 	cp $< $@
 
-# Floorplan, scan and threshold-voltage targets on the routed layout
-final-check: $(PNR_WORK)/final.def floorplan-check-bad
+# Floorplan, scan and threshold-voltage targets on the routed layout, with the utilization and the
+# placement regions of the scan-inserted netlist, since the regions end at global placement
+final-check: $(PNR_WORK)/final.def floorplan-check-bad floorplan-check-overlap-bad
+	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_RESULTS)/3_1_place_gp_skip_io.def CHECK_SCOPE=utilization \
+	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_WORK)/final.def SCAN_CHAIN_FILE=$(PNR_WORK)/scan_chains.tsv \
 	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check
 
@@ -231,7 +245,7 @@ CHANGED_BAD = $(CURDIR)/tests/cases/spares_used_bad
 .PHONY: changed-check changed-check-bad changed-skew
 
 # Floorplan, scan and threshold-voltage targets on the changed DEF
-changed-check: floorplan-check-bad changed-check-bad
+changed-check: floorplan-check-bad floorplan-check-overlap-bad changed-check-bad
 	@mkdir -p $(PNR_LOGS)
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(CHANGED_DEF) SCAN_CHAIN_FILE=$(CHANGED_CHAINS) USED_SPARES_FILE=$(CHANGED_SPARES) \
 	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check

@@ -22,7 +22,8 @@ do-floorplan-check-bad:
 	fi
 	echo "Floorplan check failed on the bad floorplan, as it must"
 
-# The check must fail, and print every line of CHECK_EXPECTED
+# The check must fail, and print every line of CHECK_EXPECTED. CHECK_EXPECTED_SCOPE, a grep -E pattern,
+# narrows the case further: every FAIL line that it matches must be one of the expected lines.
 do-floorplan-check-refuses:
 	[ -s $(CHECK_EXPECTED) ] || { echo "Floorplan check: no expected messages in $(CHECK_EXPECTED)"; exit 1; }
 	if $(PNR_OPENROAD) -exit -no_init -threads $(NUM_CORES) $(STEP_SCRIPT) > $(CHECK_LOG) 2>&1; then \
@@ -32,6 +33,11 @@ do-floorplan-check-refuses:
 	  grep -qxF -- "$$line" $(CHECK_LOG) \
 	    || { echo "Floorplan check failed, but without '$$line', log in $(CHECK_LOG)"; exit 1; }; \
 	done < $(CHECK_EXPECTED)
+	[ -z '$(CHECK_EXPECTED_SCOPE)' ] || grep '^FAIL: ' $(CHECK_LOG) | grep -E -- '$(CHECK_EXPECTED_SCOPE)' \
+	  | while IFS= read -r line; do \
+	      grep -qxF -- "$$line" $(CHECK_EXPECTED) \
+	        || { echo "Floorplan check failed with the unexpected '$$line', log in $(CHECK_LOG)"; exit 1; }; \
+	    done
 	echo "Floorplan check failed on the bad input, as it must, with each of the $$(grep -c . $(CHECK_EXPECTED)) expected messages"
 
 do-layout-images:
