@@ -119,6 +119,45 @@ if {$scope eq "utilization"} {
   } else {
     pass "utilization [format %.2f $utilization]% against $target%"
   }
+
+  # Placement regions: no two overlap, though they may share an edge. The
+  # boxes are compared in database units, so a shared edge stays exact. The
+  # regions guide global placement only, so the placed DEF has none.
+  puts "Checking placement regions"
+  set region_boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend region_boxes [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set overlapping 0
+  for {set i 0} {$i < [llength $region_boxes]} {incr i} {
+    lassign [lindex $region_boxes $i] name llx lly urx ury
+    foreach other [lrange $region_boxes [expr {$i + 1}] end] {
+      lassign $other other_name other_llx other_lly other_urx other_ury
+      if {$other_name eq $name} {
+        continue
+      }
+      set overlap_llx [expr {max($llx, $other_llx)}]
+      set overlap_lly [expr {max($lly, $other_lly)}]
+      set overlap_urx [expr {min($urx, $other_urx)}]
+      set overlap_ury [expr {min($ury, $other_ury)}]
+      if {$overlap_llx < $overlap_urx && $overlap_lly < $overlap_ury} {
+        incr overlapping
+        fail "regions $name and $other_name overlap in ([fmt [um $overlap_llx]] [fmt [um $overlap_lly]])\
+          to ([fmt [um $overlap_urx]] [fmt [um $overlap_ury]])"
+      }
+    }
+  }
+  if {[llength $region_boxes] == 0} {
+    fail "no placement region in the DEF"
+  } elseif {$overlapping == 0} {
+    set listing [lmap entry $region_boxes {
+      lassign $entry name llx lly urx ury
+      format "%s (%s %s) to (%s %s)" $name [fmt [um $llx]] [fmt [um $lly]] [fmt [um $urx]] [fmt [um $ury]]
+    }]
+    pass "[llength $region_boxes] placement regions apart: [join $listing {, }]"
+  }
   if {$failures > 0} {
     puts "Floorplan check: $failures failures"
     exit 1
@@ -455,44 +494,6 @@ if {!$order_ok} {
   fail "survivor memories are not stacked south to north in engine order"
 } elseif {[llength $survivors] > 0} {
   pass "[llength $survivors] survivor memories stacked south to north"
-}
-
-# Placement regions: no two overlap, though they may share an edge. The
-# boxes are compared in database units, so a shared edge stays exact.
-puts "Checking placement regions"
-set region_boxes {}
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    lappend region_boxes [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set overlapping 0
-for {set i 0} {$i < [llength $region_boxes]} {incr i} {
-  lassign [lindex $region_boxes $i] name llx lly urx ury
-  foreach other [lrange $region_boxes [expr {$i + 1}] end] {
-    lassign $other other_name other_llx other_lly other_urx other_ury
-    if {$other_name eq $name} {
-      continue
-    }
-    set overlap_llx [expr {max($llx, $other_llx)}]
-    set overlap_lly [expr {max($lly, $other_lly)}]
-    set overlap_urx [expr {min($urx, $other_urx)}]
-    set overlap_ury [expr {min($ury, $other_ury)}]
-    if {$overlap_llx < $overlap_urx && $overlap_lly < $overlap_ury} {
-      incr overlapping
-      fail "regions $name and $other_name overlap in ([fmt [um $overlap_llx]] [fmt [um $overlap_lly]])\
-        to ([fmt [um $overlap_urx]] [fmt [um $overlap_ury]])"
-    }
-  }
-}
-if {[llength $region_boxes] == 0} {
-  fail "no placement region in the DEF"
-} elseif {$overlapping == 0} {
-  set listing [lmap entry $region_boxes {
-    lassign $entry name llx lly urx ury
-    format "%s (%s %s) to (%s %s)" $name [fmt [um $llx]] [fmt [um $lly]] [fmt [um $urx]] [fmt [um $ury]]
-  }]
-  pass "[llength $region_boxes] placement regions apart: [join $listing {, }]"
 }
 
 # Scan chains, traced through the netlist
