@@ -27,3 +27,4 @@ One row per run that decided something. Figures are at the SS corner with the co
 | [14](r14_spare_cells.rst) spare cells: 33 fixed groups of 20 cells, whole sign-off with the record: SIGNOFF PASS | 9710845 (layout), 9c1d0e3 (RTL) | sign-off, all checks and the project's checks | +29.3 ps (SS, every mode but shift) | 0 | +12.0 ps (FF) | 2 tracks | 0 | 11,923 um2 cells (53.5%); drop 1.71% / 2.00% |
 | [15](r15_release.rst) release 1.0: `make release` from a clean checkout, SIGNOFF PASS under the release bars with 29 checks, 7 of 7 steps | a654473 | sign-off with the release bars, the project's checks and hand-off | +29.3 ps (SS) | 0 | +12.0 ps (FF) | 2 tracks | 0 | 11,923 um2 cells (53.5%); drop 1.71% / 2.00% |
 | [16](r16_release_1_1.rst) release 1.1: `make release-1.1` from a clean checkout, the ECO on nine spare cells with its own configuration, SIGNOFF PASS under the release bars with 30 checks (frozen among them), 9 of 9 steps | 677ba3a | ECO on the routed layout, sign-off with the release bars, the project's checks and hand-off | +29.3 ps (SS) | 0 | +12.0 ps (FF) | | 0 | 11,923 um2 cells (53.5%); drop 1.71% / 2.00%; 20 nets rerouted, no cell changed |
+| [17](r17_timing_1ghz.rst) release 1.1's layout timed at 1 GHz, no new layout: failing endpoints by unit and interface | 7eb8a66 (configuration), run 16's layout | sign-off slack at the grade's clocks | -81.7 ps (SS, func, capture, mbist; sign-off) | -19.0 ns, 560 endpoints | +12.0 ps (FF) | | | |
