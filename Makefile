@@ -146,6 +146,47 @@ unit-maps: | $(BUILD)
 	python3 scripts/unit_map.py --def $(BUILD)/flow/final.def --lef $(UNIT_MAP_LEFS) \
 	  --png $(BUILD)/images/units_routed.png --report $(BUILD)/images/units_routed.txt
 
+# Drop-in footprint of the routed layout against release 1.0's (doc/footprint_1_0.txt): die, core,
+# keep-out, macros, pins, pin order, bumps, M8 and M9 straps and the abstract of the layout grade's hand-off
+FOOTPRINT := python3 scripts/footprint.py --check
+FOOTPRINT_RESULTS := $(BUILD)/flow/results/asap7/vrd/base
+FOOTPRINT_LEF := $(BUILD)/handoff/$(LAYOUT_GRADE)/vrd.lef
+footprint-inputs = --def $(1)/vrd.def --lef $(1)/vrd.lef --pin-order $(1)/pin_order.rst --bumps $(1)/power_sources.toml
+
+footprint: footprint-bad
+	$(FOOTPRINT) --def $(BUILD)/flow/final.def $(if $(FOOTPRINT_LEF),--lef $(FOOTPRINT_LEF)) \
+	  --pin-order $(FOOTPRINT_RESULTS)/pin_order.rst --bumps $(FOOTPRINT_RESULTS)/power_sources.toml
+
+# The check must pass on release 1.0's footprint written back from the reference, and fail on each
+# bad copy with its own message
+FOOTPRINT_BAD := $(BUILD)/footprint_bad
+FOOTPRINT_BAD_CASES := "pin_moved|pins FAIL: core_clk differs: release 1.0 has 'INPUT SIGNAL FIXED N 53292 42" \
+  "macro_moved|macros FAIL: u_dec_store.u_macro.u_macro differs: release 1.0 has 'fakeram_256x128 FIXED 142364 2160 N'" \
+  "strap_missing|straps FAIL: VSS M9: 'STRIPE 32222 0 34222 255420' of release 1.0 is missing" \
+  "keepout_open|keep-out FAIL: routing M7 is missing" \
+  "bump_moved|bumps FAIL: VDD differs: release 1.0 has 'M9 28022 2710', this layout has 'M9 28022 3710'" \
+  "abstract_pin_moved|abstract FAIL: pin tdo differs" \
+  "pins_swapped|pin order FAIL: south edge, row 2: release 1.0 has scan_in[1]" \
+  "def_missing|die FAIL: $(FOOTPRINT_BAD)/def_missing/vrd.def is missing" \
+  "lef_cut|abstract FAIL: $(FOOTPRINT_BAD)/lef_cut/vrd.lef ends inside MACRO vrd"
+
+footprint-bad: | $(BUILD)
+	python3 tests/cases/footprint_bad/make_cases.py --out $(FOOTPRINT_BAD)
+	@if ! $(FOOTPRINT) $(call footprint-inputs,$(FOOTPRINT_BAD)/good) > $(FOOTPRINT_BAD)/good.log 2>&1; then \
+	  cat $(FOOTPRINT_BAD)/good.log; echo "footprint-bad: the check failed on release 1.0's own footprint"; exit 1; \
+	fi
+	@echo "footprint-bad: the check passed release 1.0's own footprint"
+	@for case in $(FOOTPRINT_BAD_CASES); do \
+	  folder=$${case%%|*}; expected=$${case#*|}; \
+	  if $(FOOTPRINT) $(call footprint-inputs,$(FOOTPRINT_BAD)/$$folder) > $(FOOTPRINT_BAD)/$$folder.log 2>&1; then \
+	    cat $(FOOTPRINT_BAD)/$$folder.log; echo "footprint-bad: the check passed $$folder"; exit 1; \
+	  fi; \
+	  if ! grep -qF "$$expected" $(FOOTPRINT_BAD)/$$folder.log; then \
+	    cat $(FOOTPRINT_BAD)/$$folder.log; echo "footprint-bad: $$folder failed, but not with '$$expected'"; exit 1; \
+	  fi; \
+	  echo "footprint-bad: the check failed on $$folder, as it must: $$expected"; \
+	done
+
 # The bench's checks at both grades, and coverage and mutants at the specification's
 signoff-quick: signoff-inputs
 	signoff run signoff/vrd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
@@ -182,4 +223,4 @@ FORCE:
 
 .PHONY: power-views signoff-inputs synth equivalence bench model xcheck scan-sim bist-sim place unit-maps early \
   check-floorplan layout signoff signoff-run release final-check skew-report signoff-quick signoff-quick-1ghz handoff \
-  handoff-check-bad ci clean FORCE
+  handoff-check-bad ci clean FORCE footprint footprint-bad
