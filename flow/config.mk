@@ -45,6 +45,10 @@ export VRD_MACRO_CHANNEL = 20
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# Lower edges of the survivor memories in release 1.0, engine 0 first. Each
+# one stood at the middle of its engine's area, which a new netlist moves, and
+# the chip's top level takes the block with release 1.0's macro placement.
+export VRD_SURVIVOR_Y = 26.688 202.752
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 # Each engine's and the RS decoder's area holds its cells at the placement
 # density, and the RS decoder's leaves a gap to its west for other units

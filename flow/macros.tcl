@@ -99,10 +99,20 @@ set boxes [vrd::engine_boxes]
 if {[llength $boxes] != [llength $survivors]} {
   utl::error FLW 922 "[llength $boxes] engines in the netlist but [llength $survivors] survivor memories."
 }
+# Release 1.0's lower edges, where VRD_SURVIVOR_Y gives them, hold the macros in place for a
+# netlist whose engine areas differ
+set survivor_y [expr {[info exists ::env(VRD_SURVIVOR_Y)] ? $::env(VRD_SURVIVOR_Y) : {}}]
+if {[llength $survivor_y] != 0 && [llength $survivor_y] != [llength $survivors]} {
+  utl::error FLW 923 "VRD_SURVIVOR_Y gives [llength $survivor_y] positions for [llength $survivors] survivor memories."
+}
 foreach entry $survivors {
   lassign $entry index name inst
   lassign [lindex $boxes $index] llx lly urx ury
-  set y [vrd::snap [expr {($lly + $ury - $regfile_height) / 2.0}] $core_lly $row_height]
+  if {[llength $survivor_y] != 0} {
+    set y [lindex $survivor_y $index]
+  } else {
+    set y [vrd::snap [expr {($lly + $ury - $regfile_height) / 2.0}] $core_lly $row_height]
+  }
   set x [expr {$index == 0 ? $core_llx : $banks_urx}]
   lappend placements [vrd::place $inst "survivor memory" $x $y MY]
 }
