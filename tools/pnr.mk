@@ -15,6 +15,12 @@ PNR_REPORTS = $(PNR_WORK)/reports/asap7/vrd/base
 PNR_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 
+# The constraints take their periods from the grade, and a record without it would start the layout
+# again from the netlist
+ifeq ($(VRD_GRADE),)
+$(error VRD_GRADE is not set: run the layout through the Makefile, or give VRD_GRADE=1ghz)
+endif
+
 # The stock flow's make, with the project's settings and the steps of tools/pnr_steps.mk
 PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/pnr_steps.mk \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(PNR_WORK) \
