@@ -96,9 +96,10 @@ layout: synth
 	$(MAKE) -f tools/pnr.mk final
 
 # Whole sign-off: the layout from the committed scripts, the sign-off command at each grade, the
-# project's own checks on the routed layout, and the hand-off views of each grade
+# project's own checks on the routed layout, the hand-off views of each grade, and the footprint
+# against release 1.0's
 SIGNOFF_STEPS = $(addprefix signoff-run-,$(GRADES)) xcheck scan-sim bist-sim final-check \
-  $(addprefix skew-report-,$(GRADES)) $(addprefix handoff-,$(GRADES))
+  $(addprefix skew-report-,$(GRADES)) $(addprefix handoff-,$(GRADES)) footprint
 
 signoff: signoff-inputs layout | $(BUILD)
 	$(call run-steps,$(SIGNOFF_STEPS),signoff)
