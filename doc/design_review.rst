@@ -201,12 +201,12 @@ The plan's section on release 2.0 was reviewed in the same way, by reading, agai
      - At 1 GHz every core path loses 111 ps and every ctrl path 222 ps, so every path with less than +111 ps at 900 MHz fails, not only the engines' paths from the ACS metrics into the best-state search (+29.3 ps in run 14). The RS key equation (``u_rs.u_keyeq.locator`` into ``evaluator``) had +43 ps in run 03, the input stage's bank write enable missed by 61 ps before repair in run 11, and the ports keep only 522, 467 and 747 ps after uncertainty, while sign-off's clocks check holds the port registers near the mean arrival. The plan kept SLVT off by default and aimed its closing steps at the engines alone, which leaves the other paths failing.
      - high
      - Before any new layout, release 1.1's routed layout is timed with the 1 GHz constraints and sign-off's parasitics, and every failing endpoint group is listed by unit and interface with its deficit. Each group gets its own closing step. Synthesis and repair may use SLVT wherever the 1 GHz repair needs it, within the 25% cap.
-     - Open: the 1 GHz timing analysis, run 17 (the failing groups with their deficits). Then sign-off slack of ``vrd_1ghz`` in every mode, open until the first 1 GHz layout and the release 2.0 run
+     - Run 17: release 1.1's layout at 1 GHz, -81.7 ps at SS, 560 endpoints in 14 groups with their deficits and closing steps. Run 18: every group closed by synthesis and repair at the grade's clock (+37.5 ps at SS, SLVT on 2.4% of cells). The release 2.0 run repeats sign-off of ``vrd_1ghz`` in every mode
    * - DR-28
      - The placement areas are sized from each unit's synthesized area at a density of 0.6, inside frozen macros and a frozen outline. Engine 1's area ends 1.2 um above the RS decoder's (y 186.0 and 184.8 um, run 11), so with 5% more area each the two overlap by 7.1 um. The floorplan check holds utilization to 54 ± 1%, which leaves about 378 um2 (3.4%) for the cells to grow.
      - medium
      - Growth is budgeted. Vt swaps come first, because an SLVT cell has the footprint of its LVT twin, and the cell area stays within the 3.4%. The areas are derived again from the 1 GHz netlist, and the floorplan check fails when two areas overlap.
-     - Open: the floorplan check, seen to fail once on overlapping areas, and the placement and congestion pictures of the first 1 GHz layout
+     - The floorplan check fails on ``tests/cases/floorplan_overlap_bad`` with its overlap line at every run. Run 18: areas derived from the 1 GHz netlist, 1.9 um between engine 1 and the RS decoder, utilization 54.06%, placement and congestion pictures; its first build also showed that engine 1's survivor memory moves with the area, and the memories are now held at release 1.0's places
    * - DR-29
      - The locked BIST and reset-check benches run the core at 900 MHz (a half period of 0.5555 ns in the BIST bench, 0.555 and 0.556 ns in the reset check), and the bench script at 1.111 ns, while the plan ran those steps at the grade's clocks. Changing the benches breaks the lock.
      - medium
@@ -221,7 +221,7 @@ The plan's section on release 2.0 was reviewed in the same way, by reading, agai
      - Moving logic between the stages of the best-state search changes what their registers hold. Equivalence with release 1.1's RTL then fails at every moved register, and equivalence of the new netlist with the new RTL passes whether or not the move kept the function.
      - medium
      - Such a move needs a sequential equivalence proof of the changed module against release 1.1's, in a project script that is seen to fail once on a wrong move. Without it the RTL stays as it is.
-     - That script, if a move is made. No move has been made, so it is open
+     - Not needed: run 18 closed 1 GHz without an RTL change, so no logic moved and ``rtl/`` is release 1.1's
    * - DR-32
      - Releases 1.0 and 1.1, rebuilt beside the new lock, fail its files check, because their benches hold release 1.0's values and neither commit has the grade's limits.
      - medium
