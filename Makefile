@@ -217,6 +217,34 @@ CI_STEPS := signoff-quick signoff-quick-1ghz xcheck place equivalence early chec
 ci: | $(BUILD)
 	$(call run-steps,$(CI_STEPS),ci,ALREADY_PLACED=1 EQUIV_DESIGN=$(PLACED_DEF))
 
+# Hand-off views of a metal-only change against its base release's, whose abstract and pin order
+# must not change (COMPARE_BASE and COMPARE_CHANGED name the two hand-off folders)
+COMPARE_BASE := $(BUILD)/handoff/$(LAYOUT_GRADE)
+COMPARE_CHANGED := $(BUILD)/eco/handoff
+COMPARE_HANDOFF := python3 scripts/compare_handoff.py
+
+compare-handoff: compare-handoff-bad
+	$(COMPARE_HANDOFF) --base $(COMPARE_BASE) --changed $(COMPARE_CHANGED) --report $(BUILD)/handoff_comparison.txt
+
+# The comparison must fail on each bad folder, with its own message
+COMPARE_BAD := tests/cases/handoff_compare_bad
+COMPARE_BAD_CASES := "lef_changed|vrd.lef differs from the base: PIN tdo has other shapes" \
+  "obs_changed|vrd.lef differs from the base, line 26 of the text outside the pins" \
+  "pins_swapped|pin order on the south edge differs at position 3" \
+  "view_missing|view_missing/vrd.def is missing"
+
+compare-handoff-bad: | $(BUILD)
+	@for case in $(COMPARE_BAD_CASES); do \
+	  folder=$${case%%|*}; expected=$${case#*|}; \
+	  if $(COMPARE_HANDOFF) --base $(COMPARE_BAD)/base --changed $(COMPARE_BAD)/$$folder > $(BUILD)/compare_bad.log 2>&1; then \
+	    cat $(BUILD)/compare_bad.log; echo "compare-handoff-bad: the comparison passed $$folder"; exit 1; \
+	  fi; \
+	  if ! grep -qF "$$expected" $(BUILD)/compare_bad.log; then \
+	    cat $(BUILD)/compare_bad.log; echo "compare-handoff-bad: $$folder failed, but not with '$$expected'"; exit 1; \
+	  fi; \
+	  echo "compare-handoff-bad: the comparison failed on $$folder, as it must: $$expected"; \
+	done
+
 clean:
 	rm -rf $(BUILD)/*
 
@@ -224,4 +252,4 @@ FORCE:
 
 .PHONY: power-views signoff-inputs synth equivalence bench model xcheck scan-sim bist-sim place unit-maps early \
   check-floorplan layout signoff signoff-run release final-check skew-report signoff-quick signoff-quick-1ghz handoff \
-  handoff-check-bad ci clean FORCE footprint footprint-bad
+  handoff-check-bad compare-handoff compare-handoff-bad ci clean FORCE footprint footprint-bad

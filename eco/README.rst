@@ -12,29 +12,10 @@ changes what the register port and the TAP show, and nothing in the decoder:
 ``FRAMES_OUT``, ``FRAMES_FAILED``, ``LAST_STATUS`` and the status beat are as in release 1.0. The
 reference model gives both releases (``Registers(release)`` in ``model/vrd_model.py``).
 
-Release 1.0 stays in the tree as it was released. ``rtl/``, ``tb/``, ``tests/cases/`` and the targets
-``bench``, ``ci``, ``signoff`` and ``release`` rebuild and judge 1.0, and the layout of 1.1 starts
-from 1.0's routed database. The RTL and test changes of 1.1 are therefore kept in
-``release_1_1.patch`` and applied to a copy of the tree.
-
-Applying the patch
-------------------
-
-``make eco-patch`` copies ``design.json``, the ``Makefile``, ``rtl``, ``tb``, ``tests``, ``model``,
-``tools``, ``scripts``, ``constraints`` and ``flow`` into ``build/eco/src`` and applies the patch there
-with ``patch -p1``. It stops on any hunk that does not apply. It then writes ``build/eco/design.json``
-(``scripts/patched_design.py``), whose RTL, bench files and bench data point into the copy. The
-target runs again only when a file of the tree or the patch changes.
-
-The sign-off configuration of 1.1, ``signoff/vrd_1_1.toml``, reads that design description, and the
-ECO stage synthesizes the patched RTL as the reference of its equivalence proof. You check the
-patched bench with::
-
-    make eco-patch
-    signoff run signoff/vrd_1_1.toml -j 4 --only design,bench --out build/so-bench
-
-To run one bench run by hand, work inside the copy, for example
-``cd build/eco/src && bash tb/run.sh +test=events``.
+The patch is folded into ``rtl/``, ``tb/`` and ``design.json`` from commit 50ffa31 on, whose diff is the
+patch applied unchanged, so the head describes and builds release 1.1's function. The patch stays here
+as the record of the change that the ECO made on release 1.0's layout. Release 1.1 itself is rebuilt
+from commit ea90fdf with ``make release-1.1``, which applied the patch to a copy of the tree there.
 
 Contents
 --------
@@ -75,11 +56,10 @@ run, and so does a sweep that never sees both outcomes. On the patched RTL the f
 bits when the reset is asserted two or more cycles after the edge that takes the beat, and one cycle
 after it on one phase of ``ctrl_clk`` only.
 
-Changing the patch
-------------------
+The ECO stage
+-------------
 
-Keep the hunks sma  ll, so that the patch still applies when the tree around them moves. To change
-it, copy the files   of release 1.0 twice, apply the patch to the second copy, edit that copy, and
-write the patch ag  ain with ``diff -ruN a b`` from the folder that holds both copies (``a/`` and ``b/``
-prefixes, with the   dates taken off the file lines). Then check it from an empty ``build/eco`` with
-``make eco-patch``   and the bench run above.
+``tools/eco.mk`` and the ``flow/eco_*.tcl`` scripts stay for the next metal-only change. Its base is
+release 2.0's routed layout, whose final DEF checksum ``release_2_0.md5`` holds, and its reference is
+the head's synthesis of the changed RTL. ``flow/eco_edit.tcl`` holds release 1.1's edit, which the next
+change replaces with its own. ``release_1_0.md5`` is the checksum that release 1.1's ECO checked.

@@ -1,291 +1,0 @@
-# Veery-VRD release 1.1 sign-off configuration
-
-include = "signoff/vrd.limits.toml"
-name = "vrd"
-design = "build/eco/design.json"
-
-# ctrl_clk is divided from core_clk outside the block, with aligned rising edges
-related_clocks = [["core_clk", "ctrl_clk"]]
-
-# The patched copy's synthesis is the reference of equiv, and the ECO's DEF and GDS are judged
-[files]
-synth = "build/eco/synth/vrd.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
-# Macros with the project's models
-# The kit's views carry clock energy, which the locked macro power already includes. At SS, the
-# corner of the power run, sign-off therefore reads copies without power data, which
-# scripts/macro_power_views.py writes before the run. Their timing is the kit's typical view.
-[[macro]]
-name = "fakeram_256x128"
-model = ["build/eco/src/rtl/macros/fakeram_256x128.sv"]
-lib = { SS = "build/power_views/fakeram_256x128.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["build/eco/src/rtl/macros/fakeregfile_128x64.sv"]
-lib = { SS = "build/power_views/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
-
-# Clock gate testbench
-# It runs the top-level testbench with a watch bound into every clock gate cell, so it reaches
-# inside the design and runs on the RTL alone. It checks that every gated clock stops while the
-# core is idle, and that each syndrome bank is clocked only for its own codewords.
-[[extra_bench]]
-top = "vrd_gate_tb"
-files = ["build/eco/src/tb/vrd_tb.sv", "build/eco/src/tb/vrd_gate_tb.sv"]
-plusargs = ["+test=bist"]
-
-# Lockup latches
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches (DLLx1) where a scan chain passes from one clock to another, so that shift hold holds across the clock change"
-
-# Byte offset of the register addresses
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
-reason = "every register is a 32-bit word, so the two low address bits select no register"
-
-# Register bytes with no writable field
-[[allow]]
-what = "unread_input"
-names = ["s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
-reason = "every writable register field lies in bits 6:0, so the upper write data bits and the strobes of bytes 1 to 3 set nothing"
-
-# Reserved bits of the symbol lanes
-[[allow]]
-what = "unread_input"
-names = ["s_axis_sym_tdata[6]", "s_axis_sym_tdata[7]", "s_axis_sym_tdata[14]", "s_axis_sym_tdata[15]", "s_axis_sym_tdata[22]", "s_axis_sym_tdata[23]", "s_axis_sym_tdata[30]", "s_axis_sym_tdata[31]"]
-reason = "bits 7:6 of each byte lane of a symbol beat are reserved and ignored"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched by location after the first global placement"
-
-# BIST collar read check
-[[retimed]]
-registers = ["*.u_collar.check"]
-reason = "synthesis leaves running out of the collar's check register, because cmd.enable implies cmd.active in every state reachable from the core reset, and the equivalence checker proves that netlist equal to the RTL"
-
-# Reset synchronizers
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ctrl_rst_n"]
-modes = ["func"]
-reason = "each reset enters its own domain through a two-stage vrd_sync (u_core_rst_sync, u_ctrl_rst_sync) and acts as a synchronous reset from there"
-
-# Reset synchronizers in the test modes
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ctrl_rst_n"]
-modes = ["shift", "capture", "mbist"]
-reason = "the block has no reset bypass, so the test modes keep the vrd_sync of each reset. Its stages are scan flip-flops, and the scan paths through them are left to the chain flush"
-
-# BIST request into the core
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap.bist_req"]
-reason = "the TAP holds the request of the four-phase handshake until it sees the acknowledge, and the request enters the core through u_bist_req_sync"
-
-# BIST acknowledge into the TAP
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mbist.ack"]
-reason = "the core holds the acknowledge of the four-phase handshake until the request falls, and the acknowledge enters the TAP through u_bist_ack_sync"
-
-# BIST result into the TAP
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist.accepted", "u_mbist.done", "u_mbist.pass"]
-reason = "the core sets the result before it raises the acknowledge and holds it until the acknowledge falls, and the TAP status register loads it only while the synchronized acknowledge is high"
-
-# TAP reset
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-reason = "trst_n resets the TAP controller, the instruction register and the BIST request and status registers asynchronously, in assertion and release, with no synchronizer. TMS is held at 1 while trst_n is released, so the controller stays in Test-Logic-Reset whichever TCK edge first sees the release"
-
-# Bump feed points
-# flow/bumps.tcl generates these from the outline and the array's offset (16 um pads at a 50 um
-# pitch, VDD and VSS alternating, as points on the M9 straps under each pad) into the flow's
-# power_sources.toml.
-# They are copied here, so they must be generated again and copied whenever the outline moves.
-[power.sources]
-VDD = [
-  ["M9", 28.022, 2.710],
-  ["M9", 28.022, 5.910],
-  ["M9", 28.022, 9.110],
-  ["M9", 28.022, 96.310],
-  ["M9", 28.022, 99.510],
-  ["M9", 28.022, 102.710],
-  ["M9", 28.022, 105.910],
-  ["M9", 28.022, 109.110],
-  ["M9", 28.022, 196.310],
-  ["M9", 28.022, 199.510],
-  ["M9", 28.022, 202.710],
-  ["M9", 28.022, 205.910],
-  ["M9", 28.022, 209.110],
-  ["M9", 78.022, 46.310],
-  ["M9", 78.022, 49.510],
-  ["M9", 78.022, 52.710],
-  ["M9", 78.022, 55.910],
-  ["M9", 78.022, 59.110],
-  ["M9", 78.022, 146.310],
-  ["M9", 78.022, 149.510],
-  ["M9", 78.022, 152.710],
-  ["M9", 78.022, 155.910],
-  ["M9", 78.022, 159.110],
-  ["M9", 78.022, 246.310],
-  ["M9", 78.022, 249.510],
-  ["M9", 78.022, 252.710],
-  ["M9", 128.022, 2.710],
-  ["M9", 128.022, 5.910],
-  ["M9", 128.022, 9.110],
-  ["M9", 128.022, 96.310],
-  ["M9", 128.022, 99.510],
-  ["M9", 128.022, 102.710],
-  ["M9", 128.022, 105.910],
-  ["M9", 128.022, 109.110],
-  ["M9", 128.022, 196.310],
-  ["M9", 128.022, 199.510],
-  ["M9", 128.022, 202.710],
-  ["M9", 128.022, 205.910],
-  ["M9", 128.022, 209.110]
-]
-VSS = [
-  ["M9", 33.222, 46.310],
-  ["M9", 33.222, 49.510],
-  ["M9", 33.222, 52.710],
-  ["M9", 33.222, 55.910],
-  ["M9", 33.222, 59.110],
-  ["M9", 33.222, 146.310],
-  ["M9", 33.222, 149.510],
-  ["M9", 33.222, 152.710],
-  ["M9", 33.222, 155.910],
-  ["M9", 33.222, 159.110],
-  ["M9", 33.222, 246.310],
-  ["M9", 33.222, 249.510],
-  ["M9", 33.222, 252.710],
-  ["M9", 83.222, 2.710],
-  ["M9", 83.222, 5.910],
-  ["M9", 83.222, 9.110],
-  ["M9", 83.222, 96.310],
-  ["M9", 83.222, 99.510],
-  ["M9", 83.222, 102.710],
-  ["M9", 83.222, 105.910],
-  ["M9", 83.222, 109.110],
-  ["M9", 83.222, 196.310],
-  ["M9", 83.222, 199.510],
-  ["M9", 83.222, 202.710],
-  ["M9", 83.222, 205.910],
-  ["M9", 83.222, 209.110],
-  ["M9", 133.222, 46.310],
-  ["M9", 133.222, 49.510],
-  ["M9", 133.222, 52.710],
-  ["M9", 133.222, 55.910],
-  ["M9", 133.222, 59.110],
-  ["M9", 133.222, 146.310],
-  ["M9", 133.222, 149.510],
-  ["M9", 133.222, 152.710],
-  ["M9", 133.222, 155.910],
-  ["M9", 133.222, 159.110],
-  ["M9", 133.222, 246.310],
-  ["M9", 133.222, 249.510],
-  ["M9", 133.222, 252.710]
-]
-
-# Coverage exclusions
-[[coverage.exclude]]
-module = "vrd_mbist_ctrl"
-text = ["end else if (req) begin"]
-reason = "the sequencer's clock gate is closed in IDLE while the request is low, so IDLE is clocked without a claim only with the request high, and only scan_en, which the functional bench holds low, could clock it otherwise"
-
-[[coverage.exclude]]
-module = "vrd_pass_ctrl"
-text = ["default: begin"]
-reason = "seven state codes in three bits, and no input leads to the eighth"
-
-[[coverage.exclude]]
-module = "vrd_rs_ctrl"
-text = ["if (mem_gnt) begin", "end else if (mem_valid) begin"]
-reason = "the RS decoder starts only after every engine has finished, and only engine writes outrank it at the decoded-bit store, so each of its requests is granted in the cycle it is made and read data never waits for a write grant"
-
-[[coverage.exclude]]
-module = "vrd_rs_syndrome"
-text = ["if (symbol_index[e] < 5'd20) begin"]
-reason = "the codeword index stays below the depth, so the symbol index is at most 4 x depth - 1 = 19"
-
-[[coverage.exclude]]
-module = "vrd_engine"
-text = ["if (sym_valid && i == int'(sym_count) - 1) begin"]
-reason = "at two engines an engine starts at t0 = 0 or t0 = 128k - 48, so its first step falls on lane 0, 4, 8 or 12 of its first soft word and the head word is popped at least 7 steps after the first step, when all three prefetched words have arrived even with an input write in the way; after that a word arrives at most four cycles after the pop that asked for it and the next pop is 20 steps later, so no word arrives in a cycle that pops the head"
-
-[[coverage.exclude]]
-module = "vrd_engine"
-text = ["if (mask_valid && i == int'(mask_count) - 1) begin"]
-reason = "a mask word covers 64 steps and the engine prefetches two, while a mask read is granted within a few cycles, so the next word always arrives long before the head word is popped"
-
-[[coverage.exclude]]
-module = "vrd_traceback"
-text = ["if (launch_normal && launch_block_end == seg_end) begin"]
-reason = "the block that ends at the segment end is always launched by the last step (t1 = end + T for an inner segment, t1 = N for the last), so it never takes a normal launch"
-
-[[coverage.exclude]]
-module = "vrd_traceback"
-text = ["if (seg_end - seg_start > step_t'(BLOCK_BITS)) begin"]
-reason = "every segment spans at least five words (at two engines the shorter segment at depth 1 has eight), so it is always longer than one block"
-
-# Release 1.0 layout, kept but for the spare cells' connections
-# The ECO routes its nets on M2 and M3. The router takes the touched nets' old wires off every layer
-# and reaches the cell pins on M1, so M1 to M4 and V1 to V3 change, and every layer above stays.
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9", "Pad"]
-except = ["spare_g07_invx2_0", "spare_g07_invx2_1", "spare_g07_invx2_2", "spare_g07_nor2x1_0",
-  "spare_g07_nor2x1_1", "spare_g07_ao21x1_0", "spare_g07_ao21x1_1", "spare_g07_ao22x1_0",
-  "spare_g07_oa21x2_0", "hold8206", "u_regs._0416_", "u_regs._0425_", "u_tap.dr_shift[28]$_DFFE_PP_",
-  "u_tap.dr_shift[29]$_DFFE_PP_"]
-reason = "release 1.1 connects the nine spare cells of group 7 to the changed logic, and these spares now drive the five loads listed after them, so exactly these cells change their connections"
-
-# No cell added, removed, resized or moved
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The edit's 20 nets, and no neighbour
-[[goal]]
-figure = "nets_rerouted"
-max = 20
