@@ -3,16 +3,33 @@ vrd,bench_busy_from_ns,37243
 vrd,bench_busy_to_ns,40353
 vrd,bench_frame_latency_cycles,24013
 vrd,bench_pass_cycles,6138
-vrd,cell_area_um2,11922.6
+vrd,cell_area_um2,11958.9
 vrd,core_area_um2,39403.6
 vrd,die_area_um2,41184.9
 vrd,excepted_endpoints,284
 vrd,exceptions,19
-vrd,hold_slack_ns,0.011993
+vrd,hold_slack_ns,0.008254
 vrd,max_delays_ns,33.333
 vrd,period_ns,1.111
-vrd,power_mw,52.3321
-vrd,setup_slack_ns,0.029304
-vrd,synth_cells,71037
+vrd,power_mw,52.6935
+vrd,setup_slack_ns,0.148517
+vrd,synth_cells,71967
 vrd,timed_endpoints,128112
-vrd,wire_length_um,591577
+vrd,wire_length_um,592644
+vrd_1ghz,bench_busy_from_ns,33602
+vrd_1ghz,bench_busy_to_ns,36401
+vrd_1ghz,bench_frame_latency_cycles,24013
+vrd_1ghz,bench_pass_cycles,6138
+vrd_1ghz,cell_area_um2,11958.9
+vrd_1ghz,core_area_um2,39403.6
+vrd_1ghz,die_area_um2,41184.9
+vrd_1ghz,excepted_endpoints,284
+vrd_1ghz,exceptions,19
+vrd_1ghz,hold_slack_ns,0.008254
+vrd_1ghz,max_delays_ns,33
+vrd_1ghz,period_ns,1
+vrd_1ghz,power_mw,58.5511
+vrd_1ghz,setup_slack_ns,0.037517
+vrd_1ghz,synth_cells,71967
+vrd_1ghz,timed_endpoints,128112
+vrd_1ghz,wire_length_um,592644
