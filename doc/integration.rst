@@ -3,7 +3,7 @@ Integration notes
 
 ``vrd`` decodes one downlink of the gateway's telemetry, and the chip places four copies of it, one per channel. Each copy is the same hardened block: a rectangle 161.244 um wide and 255.420 um tall (core 156.924 x 251.100 um), with its pins on the west, east and south edges, one supply pair on M8 and M9, and a keep-out in its northeast corner for the chip's process and thermal monitor.
 
-The figures here are from the layout of release 1.0, with its spare cells, which run 14 signed off (run record "Run 14: spare cells") and the release run rebuilt and signed off again (release notes, release 1.0, section "Sign-off figures"), or from ``make handoff`` on that layout where the text says so. Release 1.1 is a metal-only change of that layout, and section "Release 1.1" gives what it changes for your chip.
+The figures here are from the layout of release 2.0, which run 18 signed off at both speed grades, 900 MHz and 1 GHz (run record "Run 18: the first 1 GHz layout"), or from the hand-off views of that layout where the text says so. Release 2.0 runs release 1.1's function on a new layout with release 1.0's outline, pins and bumps, and section "Release 2.0" gives what it changes for your chip. Section "Release 1.1" gives what the metal-only change of release 1.0 changed.
 
 Pins
 ----
@@ -13,41 +13,44 @@ The pins are small rectangles on the block's edge. The pin order (document "Pin 
 ===================  =====  =====  =====================  =========  ===========================================
 interface            edge   layer  span along the edge    clock      budget outside the block
 ===================  =====  =====  =====================  =========  ===========================================
-symbol input         west   M6     y 134.3 to 204.2 um    core_clk   445 ps of 1,111 ps, in and out
-decoded output       east   M4     y 90.2 to 186.3 um     core_clk   500 ps of 1,111 ps, in and out
-AXI4-Lite, ``irq``   south  M5     x 17.7 to 85.2 um      ctrl_clk   1,220 ps of 2,222 ps
+symbol input         west   M6     y 134.3 to 204.2 um    core_clk   445 ps, in and out
+decoded output       east   M4     y 90.2 to 186.3 um     core_clk   500 ps, in and out
+AXI4-Lite, ``irq``   south  M5     x 17.7 to 85.2 um      ctrl_clk   1,220 ps
 clocks, resets       south  M5     x 52.0 to 53.9 um      their own  40% of the period (resets only)
 TAP                  south  M5     x 88.3 to 91.4 um      tck        40% of 20 ns
 scan in, controls    south  M5     x 4.1 to 14.6 um       core_clk   40% of the period
 scan out             south  M5     x 94.4 to 103.6 um     core_clk   40% of the period
 ===================  =====  =====  =====================  =========  ===========================================
 
-The AXI4-Lite pins lie on both sides of the clock and reset pins: the write channels to the west of them and the read channel and ``irq`` to the east. Budgets count from the mean clock arrival at the block's registers, and the minimum delays are 0. In shift mode each port takes 40% of the 10 ns shift clock. The constraints assume a BUFx4 (RVT) driving each input and a load of 10 fF on the decoded output, AXI4-Lite and ``irq`` outputs and 5 fF on the others, or 5 fF on every output in shift mode.
+The AXI4-Lite pins lie on both sides of the clock and reset pins: the write channels to the west of them and the read channel and ``irq`` to the east. The budgets in ps are the same at both speed grades, so at 1 GHz the block keeps 111 ps (core) or 222 ps (ctrl) less of each port path, and your top keeps what it had. The 40% budgets follow the grade's period. Budgets count from the mean clock arrival at the block's registers, and the minimum delays are 0. In shift mode each port takes 40% of the 10 ns shift clock. The constraints assume a BUFx4 (RVT) driving each input and a load of 10 fF on the decoded output, AXI4-Lite and ``irq`` outputs and 5 fF on the others, or 5 fF on every output in shift mode.
 
 Clocks
 ------
 
-=========  ==========  ===========  ==========================================================================
-clock      port        period       relation
-=========  ==========  ===========  ==========================================================================
-core       core_clk    1,111 ps     the block's main clock
-ctrl       ctrl_clk    2,222 ps     divided from ``core_clk`` outside the block, every other rising core edge
-TCK        tck         20 ns        asynchronous to both, and may stop at any time
-=========  ==========  ===========  ==========================================================================
+=========  ==========  ==========  ==========  ==============================================================
+clock      port        900 MHz     1 GHz       relation
+=========  ==========  ==========  ==========  ==============================================================
+core       core_clk    1,111 ps    1,000 ps    the block's main clock
+ctrl       ctrl_clk    2,222 ps    2,000 ps    divided from ``core_clk`` outside the block, every other rising
+                                               core edge
+TCK        tck         20 ns       20 ns       asynchronous to both, and may stop at any time
+=========  ==========  ==========  ==========  ==============================================================
+
+The 900 MHz grade has the periods of the specification, and the 1 GHz grade those of section "Release 2.0". Scan shift runs every clock at 10 ns in both.
 
 Paths between ``core_clk`` and ``ctrl_clk`` are timed as synchronous. The constraints allow the two clock ports to arrive at most 30 ps apart, in either direction, and add that offset to the paths between them as inter-clock uncertainty (63 ps for setup and 38 ps for hold in place of 33 and 8). Your clock tree must hold the two ports within 30 ps of each other at every corner. Inside the block the ctrl and TCK trees are delayed at their roots to match the core tree. Crossings between ``tck`` and ``core_clk`` pass through two-stage synchronizers and are bounded to one core period.
 
-The insertion delay from each clock port to the block's registers, from the skew report of run 14 (mean of the rising-edge registers, and their spread):
+The insertion delay from each clock port to the block's registers in release 2.0, from the layout flow's skew report of run 18 (mean of the rising-edge registers, and their spread). The trees are the same at both grades:
 
 =========  ==========================  ==========================  ==========================
 clock      SS                          TT                          FF
 =========  ==========================  ==========================  ==========================
-core_clk   291.4 ps (278.1 to 311.5)   215.6 ps (205.5 to 227.2)   172.5 ps (163.8 to 182.2)
-ctrl_clk   298.5 ps (297.7 to 299.4)   222.5 ps (221.8 to 223.4)   179.8 ps (179.1 to 180.6)
-tck        300.1 ps (297.2 to 300.6)   223.8 ps (221.3 to 224.3)   181.0 ps (178.5 to 181.4)
+core_clk   319.6 ps (314.0 to 333.9)   236.2 ps (229.4 to 249.1)   188.8 ps (180.1 to 200.3)
+ctrl_clk   332.7 ps (331.7 to 333.2)   247.7 ps (246.8 to 248.3)   199.8 ps (198.8 to 200.4)
+tck        324.4 ps (321.7 to 325.7)   242.1 ps (239.5 to 243.4)   195.7 ps (193.2 to 197.1)
 =========  ==========================  ==========================  ==========================
 
-The ctrl tree arrives 7.0 ps (SS), 7.0 ps (TT) and 7.3 ps (FF) after the core tree, inside the 30 ps that the constraints allow. The timing models carry these delays as their clock tree arcs.
+The ctrl tree arrives 13.1 ps (SS), 11.6 ps (TT) and 11.0 ps (FF) after the core tree, inside the 30 ps that the constraints allow. The timing models carry these delays as their clock tree arcs.
 
 Resets
 ------
@@ -69,7 +72,17 @@ Power
 
 The block has one supply pair, VDD and VSS. M1 to M7 carry its signals and its lower grid, and M8 and M9 carry power only. Its VDD and VSS pins are the M9 straps, 2 um wide and running north to south in VDD and VSS pairs, and the ends of the M8 straps at the west and east edges, where your grid can join them. The block expects bumps in one array at a 50 um pitch over it, VDD and VSS alternating in both directions, each with a 16 um pad on the M9 straps of its rail. Place the block so that the array stands 25 um north of the die's centre: 18 bumps (9 VDD and 9 VSS) in three columns at x = 30.622, 80.622 and 130.622 um and six rows from y = 2.710 to 252.710 um, VDD at the southwest one. The pads of the south and north rows reach 5.3 um beyond the die edge, and only their part over the block feeds it.
 
-The block's share of the static drop is 2.4% per rail at the power of four-pass redecoding with every engine busy, which is 3% at 1.25 times that power. Run 14 measured 1.71% on VDD and 2.00% on VSS at 52.3 mW (func mode, SS, over the busy window of the workload), from the bump pads down. The drop from your supply to the bumps comes on top of it. The macros count 5 mW for each 256 x 128 and 3 mW for each 128 x 64 in these figures (36.1 mW of macro power in run 14), and both numbers are estimates, because the memories have no power model of their own.
+The block's share of the static drop is 2.4% per rail at the power of four-pass redecoding with every engine busy, which is 3% at 1.25 times that power. Run 18 measured it in func mode at SS, over the busy window of the workload at each grade's clocks, from the bump pads down:
+
+=======  =============  ====================  ========  ========
+grade    busy power     of it, the macros     VDD drop  VSS drop
+=======  =============  ====================  ========  ========
+900 MHz  52.7 mW        36.1 mW (5 and 3 mW)  1.72%     2.00%
+1 GHz    58.6 mW        40.1 mW (5.56 and     1.91%     2.23%
+                        3.34 mW)
+=======  =============  ====================  ========  ========
+
+The drop from your supply to the bumps comes on top of it. The macros count the power in parentheses for each 256 x 128 and each 128 x 64, and these numbers are estimates, because the memories have no power model of their own. At 1 GHz they are the 900 MHz figures scaled with the clock.
 
 Keep-out
 --------
@@ -79,7 +92,7 @@ The northeast corner, 20% of the core's width by 25% of its height and carried o
 Test
 ----
 
-The block has full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Shift them at up to 100 MHz with ``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low and ``test_mode`` still high, at speed. All three clocks run aligned in shift. Hold ``trst_n`` low throughout scan, so that the TAP's non-scan flip-flops stay known. The chains of run 14 are these:
+The block has full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Shift them at up to 100 MHz with ``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low and ``test_mode`` still high, at speed. All three clocks run aligned in shift. Hold ``trst_n`` low throughout scan, so that the TAP's non-scan flip-flops stay known. The chains of release 2.0 (run 18) are these:
 
 =============  =================  ====================  =============================================================
 chains         flip-flops each    ``scan_out``          lockup latches
@@ -96,7 +109,7 @@ Memory BIST runs March C- on every macro at once, at the core clock, through the
 =============  ======  ==========================================================================
 instruction    code    data register
 =============  ======  ==========================================================================
-IDCODE         0001    32 bits, ``2A5D0001`` (hex) in release 1.1 and ``1A5D0001`` in 1.0, selected after reset
+IDCODE         0001    32 bits, ``2A5D0001`` (hex) in releases 1.1 and 2.0 and ``1A5D0001`` in 1.0, selected after reset
 BIST_CTRL      1000    1 bit, where an Update-DR with 1 requests a BIST run
 BIST_STATUS    1001    11 bits: bit 0 accepted, bit 1 done, bits 9:2 the pass bit of macros 0 to 7, bit 10 0
 BYPASS         1111    1 bit, which every other code selects too
@@ -157,7 +170,7 @@ The GDS refers to the kit's ``fakeram_256x128`` (6 instances, 16.72 x 84.0 um) a
 Hand-off views
 --------------
 
-``make handoff`` reads the routed layout of ``make layout`` and writes the views into ``build/handoff/``. It checks each view before it moves it there, and writes a view again only when the content of its inputs changes. You check the files with ``sha256sum -c --ignore-missing MANIFEST`` in that folder.
+``make handoff-900mhz`` and ``make handoff-1ghz`` read the routed layout of ``make layout`` and write each grade's views into ``build/handoff/900mhz/`` and ``build/handoff/1ghz/``. Each checks a view before it moves it there, and writes a view again only when the content of its inputs changes. You check the files with ``sha256sum -c --ignore-missing MANIFEST`` in each folder.
 
 =================================================  ============================================================================================================================================================================================================
 file                                               content
@@ -187,7 +200,7 @@ Each model holds the clocks and case analysis of its mode, and arcs from the clo
 =========  ===============================  ======================================  ==========================================
 mode       clocks                           case analysis                           ports without arcs besides the unread ones
 =========  ===============================  ======================================  ==========================================
-func       1,111 ps, 2,222 ps and 20 ns     ``test_mode`` 0, ``scan_en`` 0,         ``test_mode``, ``scan_en``
+func       the grade's core, ctrl and TCK   ``test_mode`` 0, ``scan_en`` 0,         ``test_mode``, ``scan_en``
                                             BIST-active 0
 shift      all three at 10 ns, aligned      ``test_mode`` 1                         ``test_mode``
 capture    as func                          ``test_mode`` 1, ``scan_en`` 0          ``test_mode``, ``scan_en``
@@ -202,50 +215,50 @@ Each model is written in a session that loads its corner alone, because with sev
 Constraints
 ~~~~~~~~~~~
 
-Each mode's SDC is written from the committed constraints on the routed layout, with SS, TT and FF loaded. It reads no other file, so you can time the block flat with ``vrd.v``, a corner's SPEF and the SDC alone. Each port budget counts from the clock pin of one register (``-reference_pin``), the one nearest the mean clock arrival at all three corners. The driving cells name no library, so the file reads at every corner.
+Each mode's SDC is written from the committed constraints at the grade's clocks on the routed layout, with SS, TT and FF loaded. It reads no other file, so you can time the block flat with ``vrd.v``, a corner's SPEF and the SDC alone. Each port budget counts from the clock pin of one register (``-reference_pin``), the one nearest the mean clock arrival at all three corners. The driving cells name no library, so the file reads at every corner.
 
-``make handoff`` reads each SDC with the hand-off netlist and SPEF in a fresh sta session for each corner, and compares the worst slack with sign-off's figures for that mode in run 14. On the run 14 layout (ps):
+``make handoff-GRADE`` reads each of its SDCs with the hand-off netlist and SPEF in a fresh sta session for each corner, and compares the worst slack with that grade's sign-off report. On the release 2.0 layout (run 18), in ps, with sign-off's figure in parentheses:
 
-=======  ======  =======  ========  ======  ======  ========  ======
-mode     corner  setup    sign-off  change  hold    sign-off  change
-=======  ======  =======  ========  ======  ======  ========  ======
-func     SS      +22.9    +29.3     -6.4    +34.1   +34.2     -0.1
-func     TT      +260.9   +261.5    -0.6    +21.7   +21.1     +0.6
-func     FF      +350.0   +350.0    +0.0    +13.1   +12.0     +1.1
-shift    SS      +767.0   +768.1    -1.1    +34.1   +34.2     -0.1
-shift    TT      +849.9   +850.7    -0.8    +21.7   +21.1     +0.6
-shift    FF      +893.3   +893.7    -0.4    +13.1   +12.0     +1.1
-capture  SS      +22.9    +29.3     -6.4    +34.1   +34.2     -0.1
-capture  TT      +260.9   +261.5    -0.6    +21.7   +21.1     +0.6
-capture  FF      +350.0   +350.0    +0.0    +13.1   +12.0     +1.1
-mbist    SS      +22.9    +29.3     -6.4    +34.1   +34.2     -0.1
-mbist    TT      +286.0   +286.1    -0.1    +21.7   +21.1     +0.6
-mbist    FF      +377.4   +376.9    +0.5    +13.1   +12.0     +1.1
-=======  ======  =======  ========  ======  ======  ========  ======
+=======  ======  ================  ================  ================
+mode     corner  setup, 900 MHz    setup, 1 GHz      hold, both grades
+=======  ======  ================  ================  ================
+func     SS      +140.8 (+148.5)   +29.8 (+37.5)     +32.9 (+32.5)
+func     TT      +321.3 (+324.3)   +210.3 (+213.3)   +16.9 (+16.5)
+func     FF      +373.5 (+374.9)   +274.1 (+276.0)   +9.0 (+8.3)
+shift    SS      +764.0 (+765.8)   +764.0 (+765.8)   +32.9 (+32.5)
+shift    TT      +850.8 (+851.9)   +850.8 (+851.9)   +16.9 (+16.5)
+shift    FF      +895.6 (+896.0)   +895.6 (+896.0)   +9.0 (+8.3)
+capture  SS      +140.8 (+148.5)   +29.8 (+37.5)     +32.9 (+32.5)
+capture  TT      +321.3 (+324.3)   +210.3 (+213.3)   +16.9 (+16.5)
+capture  FF      +373.5 (+374.9)   +274.1 (+276.0)   +9.0 (+8.3)
+mbist    SS      +140.8 (+148.5)   +29.8 (+37.5)     +32.9 (+32.5)
+mbist    TT      +321.3 (+324.3)   +210.3 (+213.3)   +16.9 (+16.5)
+mbist    FF      +373.5 (+374.9)   +274.1 (+276.0)   +9.0 (+8.3)
+=======  ======  ================  ================  ================
 
-Sign-off extracts its own parasitics and reads its own copies of some Liberty files, while the comparison reads the hand-off SPEF (the router's extraction) and the kit's files, so the figures differ by a few ps. Where they differ most (setup at SS, 6.4 ps), the hand-off figure is the lower one.
+Sign-off extracts its own parasitics and reads its own copies of some Liberty files, while the comparison reads the hand-off SPEF (the router's extraction) and the kit's files, so the figures differ by a few ps. Where they differ most (setup at SS, 7.7 ps at both grades, and 6.4 ps on release 1.0's layout), the hand-off figure is the lower one.
 
-That difference comes from the parasitics alone. It was traced on the run 12 layout, where it was also 6.4 ps (+37.9 against +44.3). There, sign-off's worst setup path at SS and the hand-off's were the same path, from ``g_engine[0].u_engine.u_acs.metric[539]`` to ``g_engine[0].u_engine.u_traceback.search_min4_metric[132]``, with no macro on it. The router's SPEF gives the path's 28 data nets 8.64 fF against 7.52 fF in sign-off's extraction (15% more, and 9.3% more over the whole block, with resistance within 2%). That slows the path's cell arcs by 6.7 ps in all, while the launch and capture clocks shift by about the same amount and cancel, so slack falls from +44.3 to +37.9 ps. The trace ran the hand-off netlist and func SDC in sta sessions that swapped only the parasitics or only the Liberty set. With sign-off's SPEF the worst slack was +44.25 ps, sign-off's figure, and with the hand-off SPEF +37.89 ps. Sign-off's own Liberty copies changed neither figure, and derates, uncertainty and clock settings are the same in both. At TT, 1.9 ps of the 1.1 to 4.4 ps comes from the SDC instead, because the hand-off SDC fixes the input-delay reference pin across all corners while sign-off picks one for each corner. Why the router's extraction finds more total and less coupling capacitance than sign-off's, from the same rules, was not established, and capture, mbist, the FF corner and hold were not traced. A change over 20 ps in setup slack or 5 ps in hold slack fails ``make handoff``. Both bounds lie under the smallest uncertainty of their kind (33 and 8 ps), so an SDC that lost an uncertainty, a derate, a budget or an exception would show.
+That difference comes from the parasitics alone. It was traced on the run 12 layout, where it was also 6.4 ps (+37.9 against +44.3). There, sign-off's worst setup path at SS and the hand-off's were the same path, from ``g_engine[0].u_engine.u_acs.metric[539]`` to ``g_engine[0].u_engine.u_traceback.search_min4_metric[132]``, with no macro on it. The router's SPEF gives the path's 28 data nets 8.64 fF against 7.52 fF in sign-off's extraction (15% more, and 9.3% more over the whole block, with resistance within 2%). That slows the path's cell arcs by 6.7 ps in all, while the launch and capture clocks shift by about the same amount and cancel, so slack falls from +44.3 to +37.9 ps. The trace ran the hand-off netlist and func SDC in sta sessions that swapped only the parasitics or only the Liberty set. With sign-off's SPEF the worst slack was +44.25 ps, sign-off's figure, and with the hand-off SPEF +37.89 ps. Sign-off's own Liberty copies changed neither figure, and derates, uncertainty and clock settings are the same in both. At TT, 1.9 ps of the 1.1 to 4.4 ps comes from the SDC instead, because the hand-off SDC fixes the input-delay reference pin across all corners while sign-off picks one for each corner. Why the router's extraction finds more total and less coupling capacitance than sign-off's, from the same rules, was not established, and capture, mbist, the FF corner and hold were not traced. A change over 20 ps in setup slack or 5 ps in hold slack fails the hand-off. Both bounds lie under the smallest uncertainty of their kind (33 and 8 ps), so an SDC that lost an uncertainty, a derate, a budget or an exception would show.
 
 OpenROAD database
 ~~~~~~~~~~~~~~~~~
 
-``make handoff`` writes ``vrd_openroad.odb`` in OpenROAD 26Q2. It reads the kit's technology LEF, the RVT, LVT and SLVT cell LEFs and the LEFs of ``fakeram_256x128`` and ``fakeregfile_128x64``, then ``vrd.def``, and writes the database. You open it with ``read_db`` alone, because it holds the technology and the cell abstracts. It holds no Liberty, constraints or parasitics, so for timing you read the Liberty files of your corner, a mode's SDC and that corner's SPEF onto it. It holds what the DEF holds, so the router's own M5 blockages over the macros' pin edges, which ``vrd.odb`` keeps, are not in it.
+The hand-off writes ``vrd_openroad.odb`` in OpenROAD 26Q2, the same database in both folders. It reads the kit's technology LEF, the RVT, LVT and SLVT cell LEFs and the LEFs of ``fakeram_256x128`` and ``fakeregfile_128x64``, then ``vrd.def``, and writes the database. You open it with ``read_db`` alone, because it holds the technology and the cell abstracts. It holds no Liberty, constraints or parasitics, so for timing you read the Liberty files of your corner, a mode's SDC and that corner's SPEF onto it. It holds what the DEF holds, so the router's own M5 blockages over the macros' pin edges, which ``vrd.odb`` keeps, are not in it.
 
-Before the file is moved into the folder, a fresh OpenROAD session reads it, and the check compares it with ``vrd.def``, which the check parses by itself. On the run 14 layout:
+Before the file is moved into the folder, a fresh OpenROAD session reads it, and the check compares it with ``vrd.def``, which the check parses by itself. On the release 2.0 layout (run 18):
 
 ===================================  ========================================================  =====================================
-database                             DEF                                                       run 14
+database                             DEF                                                       run 18
 ===================================  ========================================================  =====================================
 ports                                PINS                                                      256
-instances, by name and master        COMPONENTS                                                189,362
+instances, by name and master        COMPONENTS                                                190,247
 macros, by name and master           components whose master has LEF class BLOCK               6 ``fakeram_256x128``, 2 ``fakeregfile_128x64``
-nets, by name                        NETS, SPECIALNETS and the nets of PINS                    83,303
-nets with a wire, by name            NETS with ROUTED, FIXED or COVER wiring                   81,861
+nets, by name                        NETS, SPECIALNETS and the nets of PINS                    85,129
+nets with a wire, by name            NETS with ROUTED, FIXED or COVER wiring                   83,202
 nets with special wiring, by name    SPECIALNETS with wiring                                   2 (VDD, VSS)
 ===================================  ========================================================  =====================================
 
-The same session then reads the SS Liberty files, ``func.sdc`` and ``vrd_SS.spef`` onto the database. Its worst setup and hold slack must equal, to 0.1 ps, those of the sta session that reads the same files with ``vrd.v`` for the slack comparison. On the run 14 layout both give +22.93 ps setup and +34.08 ps hold. Only func mode at SS is compared. A difference in any row, a missing figure, a warning or an unknown line from the session, or a failed session fails ``make handoff``.
+The same session then reads the SS Liberty files, ``func.sdc`` and ``vrd_SS.spef`` onto the database. Its worst setup and hold slack must equal, to 0.1 ps, those of the sta session that reads the same files with ``vrd.v`` for the slack comparison. In run 18 both gave +140.79 ps setup at 900 MHz and +29.79 ps at 1 GHz, and +32.85 ps hold at both grades. Only func mode at SS is compared. A difference in any row, a missing figure, a warning or an unknown line from the session, or a failed session fails the hand-off.
 
 Release 1.1
 -----------
@@ -339,3 +352,87 @@ pin order                                              equal        nothing: edg
 =====================================================  ===========  ============================================================
 
 The abstract and the SDCs differ because release 1.1's database is read back from its DEF, which lists the ports and cells in another order than the layout flow's database. If you compare views by text, compare the abstract's pins by name.
+
+Release 2.0
+-----------
+
+Release 2.0 lays out release 1.1's function again so that the block runs at a 1 GHz core clock as well as at the specification's 900 MHz. Every cell is new, but the outline, pins and bumps stay release 1.0's, so the block takes the same place in your floorplan, with the same wiring to its pins. One layout serves both speed grades. You choose the grade by the clocks that you give the block and by the hand-off folder that you take its constraints from.
+
+What stays
+~~~~~~~~~~
+
+``make footprint`` compares each of these parts of the routed layout and the 1 GHz hand-off abstract with release 1.0's footprint, which ``doc/footprint_1_0.txt`` holds as extracted from release 1.0's routed DEF and abstract. In run 18 every part was equal:
+
+==================  ================================================================
+part                release 2.0, equal to release 1.0 (run 18)
+==================  ================================================================
+die                 161.244 x 255.420 um
+core                156.924 x 251.100 um, 930 rows at a 0.270 um pitch
+keep-out            its 8 placement and routing blockages
+macros              all 8 at their places and orientations
+pins                256 pins with 358 shapes
+pin order           254 signal pins, 76 on the east edge, 143 on the south, 35 on the west
+bumps               the 78 feed points of the 18 bumps
+straps              the 65 VDD and VSS shapes on M8 and M9
+abstract            256 pins and 113 obstruction rectangles
+==================  ================================================================
+
+The two survivor memories stay at release 1.0's places because the layout flow holds their lower edges there (``VRD_SURVIVOR_Y`` in its settings).
+
+What changes
+~~~~~~~~~~~~
+
+Release 2.0 is synthesized, placed and routed anew at the 1 GHz grade's clocks, so every mask of the block changes. It has 80,570 placed cells (79,222 in release 1.0), of which 1,904 (2.4%) are SLVT.
+
+- Clock trees: the trees are built anew and reach the registers later than release 1.0's. Section "Clocks" gives their insertion delays. The means have grown by these amounts against releases 1.0 and 1.1 (ps):
+
+  =========  =======  =======  =======
+  clock      SS       TT       FF
+  =========  =======  =======  =======
+  core_clk   +28.2    +20.6    +16.3
+  ctrl_clk   +34.2    +25.2    +20.0
+  tck        +24.3    +18.3    +14.7
+  =========  =======  =======  =======
+
+  The ctrl tree now arrives 13.1 ps after the core tree at SS, against 7.0 ps before. Your top must still hold the two clock ports within 30 ps of each other.
+
+- Scan chains: the 16 chains keep their lengths (858 to 859 flip-flops), polarity and lockup latches, as section "Test" lists, but they are stitched anew from the new placement and hold other flip-flops in another order. Release 1.0's and 1.1's scan patterns therefore do not apply. Generate the patterns again from release 2.0's ``scan_chains.tsv``.
+- Identification: ``ID`` stays ``56524402`` and IDCODE ``2A5D0001``, release 1.1's values, because the block's function and register map are release 1.1's. A release 2.0 die and a release 1.1 die read the same values. Your chip's own IDCODE and revision identify the mask set, so the tester must select the scan patterns by the chip's revision and not by the block's IDCODE.
+- Spare cells: the 33 groups stand at the same places with the same cells, and every spare cell is free again, group 7's included, because release 1.1's change is now part of the logic.
+- Firmware: nothing changes against release 1.1.
+
+Clocks of the two grades
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ================  ================
+clock or budget                             900 MHz           1 GHz
+==========================================  ================  ================
+``core_clk``                                1,111 ps          1,000 ps
+``ctrl_clk``                                2,222 ps          2,000 ps
+``tck``                                     20 ns             20 ns
+scan shift, every clock                     10 ns             10 ns
+symbol input outside the block              445 ps            445 ps
+decoded output outside the block            500 ps            500 ps
+AXI4-Lite and ``irq`` outside the block     1,220 ps          1,220 ps
+``core_rst_n``, scan and test controls      444.4 ps (40%)    400 ps (40%)
+``ctrl_rst_n``                              888.8 ps (40%)    800 ps (40%)
+TAP                                         8 ns (40%)        8 ns (40%)
+==========================================  ================  ================
+
+The budgets of the symbol input, the decoded output and AXI4-Lite stay in ps outside the block, so your top keeps the time that it had, and the block's own share shrinks at 1 GHz. The specification (section "1 GHz speed grade") derives the grade's figures.
+
+Hand-off views of each grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-900mhz`` writes ``build/handoff/900mhz/`` and ``make handoff-1ghz`` writes ``build/handoff/1ghz/``, each with its own SDCs, timing models and slack comparison. The DEF, GDS, LEF, netlist, SPEF, both databases and the scan chain files are the same layout in both folders, with equal SHA-256 sums in the two manifests of run 18. The SDCs of func, capture and mbist carry the grade's clock periods and 40% budgets, and ``shift.sdc`` is the same in both. The timing models are written from each grade's SDC, but their arcs do not depend on the clock period, so the two folders' models hold the same arcs: in run 18 the SS and TT models were equal byte for byte, and the FF models differed in the last digit of one table. Take the SDCs of the grade that your chip runs at.
+
+Section "Constraints" above gives each grade's slack of the hand-off SDCs against its sign-off.
+
+What you must change
+~~~~~~~~~~~~~~~~~~~~
+
+- Floorplan, power grid, bumps and the wiring to the block's pins stay as they are for release 1.1.
+- Masks: the chip takes a new mask set for the block, every layer.
+- Scan: generate new patterns from release 2.0's chain files and select them by the chip's revision.
+- Timing: time your top with the grade's SDC and the new timing models, whose clock tree arcs carry the longer insertion delays.
+- Power: at 1 GHz the block draws 58.6 mW in the busy window with 2.23% VSS drop (section "Power"), and the drop from your supply to the bumps comes on top.
