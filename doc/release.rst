@@ -1,19 +1,20 @@
 Veery-VRD release notes
 =======================
 
-Veery-VRD is one channel of the gateway chip's CCSDS telemetry decoder, a flat ASAP7 block of 161.244 x 255.420 um at 900 MHz that the chip places four times. Release 1.0 is the signed-off block that the chip was built with. Release 1.1 changes it on metal and via masks alone, so that the chip keeps its base masks.
+Veery-VRD is one channel of the gateway chip's CCSDS telemetry decoder, a flat ASAP7 block of 161.244 x 255.420 um that the chip places four times. Release 1.0 is the signed-off block that the chip was built with, at 900 MHz. Release 1.1 changes it on metal and via masks alone, so that the chip keeps its base masks. Release 2.0 lays release 1.1's function out again so that it signs off at a 1 GHz speed grade as well as at 900 MHz, with release 1.0's outline, pins and bumps.
 
 Releases and commits
 --------------------
 
 The repository holds no tag, so each release is named by its commit:
 
-=======  ==========  ======================  ===================================
-release  commit      built by                release run
-=======  ==========  ======================  ===================================
-1.1      ea90fdf     ``make release-1.1``    run 16, of commit 677ba3a
-1.0      6e08d14     ``make release``        run 15, of commit a654473
-=======  ==========  ======================  ===================================
+=======  ==========  ======================================  ===================================
+release  commit      built by                                release run
+=======  ==========  ======================================  ===================================
+2.0      to come     ``make release``, both grades           run 19, to come
+1.1      ea90fdf     ``make release-1.1``                    run 16, of commit 677ba3a
+1.0      6e08d14     ``make release``                        run 15, of commit a654473
+=======  ==========  ======================================  ===================================
 
 If you want a tag, make an annotated one on the release's commit:
 
@@ -21,9 +22,148 @@ If you want a tag, make an annotated one on the release's commit:
 
    git tag -a v1.0 6e08d14 -m "Veery-VRD release 1.0"
 
-For release 1.1 the command is ``git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"``.
+For release 1.1 the command is ``git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"``. Tag release 2.0 as ``v2.0`` in the same way once its release run has passed.
 
-Both releases build from one tree. The commits after 6e08d14 leave release 1.0's RTL, testbench, constraints and layout scripts as they are, so ``make release`` still rebuilds release 1.0. ``make release-1.1`` takes that build's routed database, starts only if its final DEF matches the checksum recorded for release 1.0, and makes the change on it.
+Each release builds from its own commit. The head builds release 2.0, where ``make release`` signs the layout off at both grades and ``make release GRADES=900mhz`` at the specification's grade alone. To rebuild release 1.0 or 1.1, clone the repository afresh with no lock folder beside the checkout, check out the release's commit and run the command of the table there. Sign-off's lock check then has nothing to compare, and the limits are that commit's own copies, which equalled the locked limits of their time. At 6e08d14, ``make release`` builds release 1.0. At ea90fdf, ``make release-1.1`` builds release 1.0's layout first, checks its final DEF against the checksum recorded for release 1.0, and makes the change on it.
+
+Release 2.0
+-----------
+
+Release 2.0 has release 1.1's function and a new layout, synthesized, placed and routed at the clocks of a 1 GHz speed grade, for channels whose downlinks carry higher symbol rates. The one layout is signed off at both grades, 900 MHz (the specification's) and 1 GHz, and takes release 1.1's place on the chip without a change at the top level.
+
+What changes
+~~~~~~~~~~~~
+
+==================================  ===========================================  ===========================================
+item                                release 1.1                                  release 2.0
+==================================  ===========================================  ===========================================
+``core_clk``, ``ctrl_clk``          1,111 and 2,222 ps                           1,111 and 2,222 ps, or 1,000 and 2,000 ps
+                                                                                 in the 1 GHz grade
+``tck``, scan shift                 20 ns, 10 ns                                 the same
+port budgets outside the block      445, 500 and 1,220 ps                        the same in ps at both grades
+function, registers, cycles         release 1.1's                                the same, ``ID`` ``56524402`` and IDCODE
+                                                                                 ``2A5D0001`` included
+die, core, keep-out, macros, pins,  release 1.0's                                equal to release 1.0's (``make footprint``)
+pin order, bumps, straps, abstract
+cells, clock trees, scan chains     release 1.0's                                new, with 80,570 placed cells and SLVT on
+                                                                                 2.4%
+masks                               M1 to M4 and V1 to V3 new                    every layer new
+spare cells                         nine of group 7 used                         all 660 free
+==================================  ===========================================  ===========================================
+
+Because the chains are new, scan patterns must be generated again from release 2.0's chain files. The block's ``ID`` and IDCODE tell its function and register map, which are release 1.1's, so they do not tell a release 2.0 die from a release 1.1 die. The chip's own IDCODE and revision identify the mask set and select the scan patterns. Firmware written for release 1.1 runs unchanged.
+
+Two configurations
+~~~~~~~~~~~~~~~~~~
+
+The one routed layout is judged by two sign-off configurations, which include ``signoff/vrd_common.toml`` for all that holds at either grade (macro models, allowances, crossings, bump feed points and coverage exclusions):
+
+=============================  =======  ====================================================  ================================
+configuration                  grade    limits                                                design description
+=============================  =======  ====================================================  ================================
+``signoff/vrd.toml``           900 MHz  ``signoff/vrd.limits.toml``, the specification's      ``design.json``
+``signoff/vrd_1ghz.toml``      1 GHz    ``signoff/vrd_1ghz.limits.toml``: 1 and 2 ns clocks,  ``build/grades/1ghz/design.json``
+                                        memories at 5.56 and 3.34 mW, die area 41,184 to      (``design.json`` with the grade's
+                                        41,185 um2                                            clocks)
+=============================  =======  ====================================================  ================================
+
+The mode constraints are one set of files, which take the periods of the grade that ``VRD_GRADE`` names from ``constraints/grades.tcl``. The layout is built at the 1 GHz grade. ``make signoff`` and ``make release`` run the configurations of the grades in ``GRADES`` (both by default) one after the other, then the project's steps on the layout: the reset check, the scan and BIST simulations, the floorplan check, the skew report and hand-off views of each grade, and the footprint check against release 1.0. If the release is made with ``GRADES=900mhz``, the 1 GHz grade is not signed off.
+
+What the release contains
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As for the earlier releases, the repository holds the sources and scripts and no view. The hand-off views are those listed for release 1.0 below, written once for each grade into ``build/handoff/900mhz/`` and ``build/handoff/1ghz/``. The DEF, GDS, abstract, netlist, parasitics, databases and scan chain files are the same in both folders. Each folder has its grade's SDCs and slack comparison, and the timing models of the two grades hold the same arcs. The integration notes (section "Release 2.0") give each view.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+Release 2.0's release run, run 19, is still to come. The figures below are from run 18, the whole sign-off runs of the candidate layout, one for each grade, without the release bars. Its final DEF has the MD5 sum be1d71b611ef36e25e819c1e470bd703 and was built by the scripts of d8273cf, and the later commits change no layout input. Both runs passed:
+
+::
+
+   SIGNOFF PASS vrd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vrd_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record check did not apply, because these runs wrote the figures of the record. The 1 GHz goals judged the die area on both sides.
+
+Worst slack in ps at 900 MHz, TNS 0 everywhere:
+
+==========  ===============  ===============  ===============
+mode        SS setup / hold  TT setup / hold  FF setup / hold
+==========  ===============  ===============  ===============
+func        +148.5 / +32.5   +324.3 / +16.5   +374.9 / +8.3
+shift       +765.8 / +32.5   +851.9 / +16.5   +896.0 / +8.3
+capture     +148.5 / +32.5   +324.3 / +16.5   +374.9 / +8.3
+mbist       +148.5 / +32.5   +324.3 / +16.5   +374.9 / +8.3
+==========  ===============  ===============  ===============
+
+Worst slack in ps at 1 GHz, TNS 0 everywhere:
+
+==========  ===============  ===============  ===============
+mode        SS setup / hold  TT setup / hold  FF setup / hold
+==========  ===============  ===============  ===============
+func        +37.5 / +32.5    +213.3 / +16.5   +276.0 / +8.3
+shift       +765.8 / +32.5   +851.9 / +16.5   +896.0 / +8.3
+capture     +37.5 / +32.5    +213.3 / +16.5   +276.0 / +8.3
+mbist       +37.5 / +32.5    +213.3 / +16.5   +276.0 / +8.3
+==========  ===============  ===============  ===============
+
+The worst setup path at SS is the same at both grades, from engine 1's ACS metric register ``metric[286]`` into ``search_min4_index[12]`` of its best-state search. The worst hold path in every mode is the port path from ``tdi`` to ``u_tap.ir_shift[3]``.
+
+==========================================  ================================  ================================
+figure (sign-off check or project step)     900 MHz                           1 GHz
+==========================================  ================================  ================================
+die (goals)                                 161.244 x 255.420 um, 41,185 um2  the same, within 41,184 to
+                                                                              41,185 um2
+cells (size, placement)                     71,967 synthesized, 80,570        the same layout
+                                            placed with 660 spare
+SLVT (final-check)                          1,904 of 80,570 cells, 2.4%       the same layout
+cell area, utilization (placement)          11,959 um2, 53.6%                 the same layout
+``pass_cycles``, goal 7,205 (goals)         6,138                             6,138
+``frame_latency_cycles``, goal 30,821       24,013                            24,013
+power in the busy window (power)            52.7 mW                           58.6 mW
+of it, the macros (estimates)               36.1 mW                           40.1 mW
+of it, leakage                              0.33 mW                           0.33 mW
+static drop, limit 2.4% (ir)                VDD 1.72%, VSS 2.00%              VDD 1.91%, VSS 2.23%
+wire length, vias (routing)                 592.6 mm, 827,064, 0 router       the same layout
+                                            violations
+DRC, LVS                                    0 judged markers, LVS passes      the same
+coverage                                    99.70% lines, 99.26% branches     the same
+mutants, by the design's own bench          29 of 30, 19 of 20                the same
+ctrl minus core at SS, TT, FF (skew)        +13.1, +11.6, +11.0 ps            the same trees
+scan chains (final-check)                   16 of 858 to 859 flops            the same layout
+spare cells (final-check)                   33 groups of 20, farthest unit    the same layout
+                                            cell 26.6 um from a group
+footprint against release 1.0               9 of 9 parts equal                the same layout
+hand-off SDCs in sta (handoff-GRADE)        within 7.7 ps of sign-off's       within 7.7 ps and 0.8 ps
+                                            setup and 0.8 ps of its hold
+==========================================  ================================  ================================
+
+The skew figures come from the layout flow's skew report on the routed layout. The scan and BIST simulations of release 2.0's routed netlist are steps of ``make release`` and have no result until the release run. Power and drop rest on the locked macro estimates and on the memories' typical-only timing views, so they are estimates.
+
+Integration requirements
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements of releases 1.0 and 1.1 below hold for release 2.0, with this section's figures in place of theirs, and the chip takes a new mask set for the block. These come on top:
+
+- Scan: generate the scan patterns again from release 2.0's ``scan_chains.tsv``, and select them by the chip's revision.
+- Clocks: give the block the grade's periods, and hold ``core_clk`` and ``ctrl_clk`` within 30 ps of each other as before. The block's clock trees are longer than release 1.1's (integration notes, section "Clocks").
+- Timing: time your top with the SDCs and timing models of the grade's hand-off folder.
+- Power: at 1 GHz the block draws 58.6 mW in the busy window, with 1.91% drop on VDD and 2.23% on VSS.
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of release 1.0's weaknesses, these still hold: the bump array's offset, the memories' estimated power and typical-only timing views, the limits of the OpenROAD database and of the timing models, the spare flip-flops' tied clocks and the mux made of an AO22 gate, the mutant survivors and coverage exclusions, and the cell count. Release 2.0 adds these:
+
+- The release run, run 19, is still to come.
+- Setup at 1 GHz is +37.5 ps at SS, and 101 endpoints stand under +60 ps, all from the ACS metrics into the best-state search (run 18).
+- Hold is +8.3 ps at FF on one port path, ``tdi`` to ``u_tap.ir_shift[3]``, at both grades. It is the only hold endpoint under +12 ps.
+- The VSS drop at 1 GHz is 2.23% of the 2.4% share, on the scaled memory estimates.
+- Little room is left to grow: 1.9 um between engine 1's placement area and the RS decoder's, and 0.94 points of utilization before the floorplan check's 54 ± 1% fails.
+- The survivor memories stand at release 1.0's places because a setting of the layout flow holds them there.
+- Global routing ends with 19 tracks of overflow, and detailed routing with no violation.
+- The hand-off SDCs with the router's SPEF read 7.7 ps less setup slack at SS than sign-off, at both grades.
 
 Release 1.1
 -----------
@@ -62,7 +202,7 @@ The change touches 20 nets and routes them again on M2 and M3. Fill, decap and t
 What the release contains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-As for release 1.0, the repository holds the sources and scripts and no view. The release 1.1 RTL and testbench changes are the patch in ``eco/``, which the build applies to a copy of the tree, and the tree's own ``rtl/`` and ``tb/`` stay at release 1.0. ``make release-1.1`` runs these steps:
+As for release 1.0, the repository holds the sources and scripts and no view. At release 1.1's commit, the release 1.1 RTL and testbench changes are the patch in ``eco/``, which the build applies to a copy of the tree, and the tree's own ``rtl/`` and ``tb/`` stay at release 1.0. ``make release-1.1`` runs these steps:
 
 1. Check release 1.0's final DEF against its recorded checksum, and show that the check refuses a DEF with one spare cell moved by one site.
 2. Apply the patch to a copy of the tree and synthesize the patched RTL, which serves only as the reference for equivalence.
@@ -133,7 +273,7 @@ Open items and known weaknesses
 
 The weaknesses of release 1.0 still hold, except the lack of an ECO stage. Release 1.1 adds these:
 
-- The tree's ``rtl/`` and ``tb/`` describe release 1.0. Release 1.1's RTL and benches exist only as the patched copy in the build folder, so a simulation of the tree's own bench shows release 1.0's behaviour.
+- At release 1.1's commit the tree's ``rtl/`` and ``tb/`` describe release 1.0. Release 1.1's RTL and benches exist only as the patched copy in the build folder, so a simulation of the tree's own bench shows release 1.0's behaviour.
 - The new ``FRAME_DONE`` condition runs through spare gates placed for reach, on a core-to-ctrl path of 1,048 ps. Its slack at SS is in the table above.
 - Group 7 keeps nine of its eighteen gates and flip-flops free (an inverter, two buffers, two NAND2, one AO22, one OA21 and both flip-flops). A later fix in the register file or the TAP has to use them or reach the neighbouring groups.
 - Parts of release 1.0 and release 1.1 behave differently on a failed frame, and only ``ID`` or IDCODE tells them apart.
