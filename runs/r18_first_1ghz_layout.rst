@@ -75,7 +75,41 @@ The second build has 80,570 placed cells, 1,348 more than release 1.0, with SLVT
 .. image:: images/r18_units_routed.png
    :width: 45%
 
-What was not run
-----------------
+Whole sign-off runs of the second build
+---------------------------------------
 
-This record's figures come from the flow, ``make final-check`` and sign-off's slack check on each build. The first build's whole sign-off run at 1 GHz gave SIGNOFF PASS with 28 checks (VDD drop 1.91%, VSS drop 2.23%, power 58.6 mW), but that layout is replaced, and the whole runs of the second build are in the record's next section.
+``make layout`` at commit 408c542 rebuilt the second build in ``build/flow`` with the same final DEF (MD5 be1d71b611ef36e25e819c1e470bd703). Sign-off then ran whole at each grade with ``--record``, the 1 GHz configuration first, one after the other at ``-j 10``, and wrote the main figures of both into ``runs/signoff.csv`` (commit f2ebd66)::
+
+   SIGNOFF PASS vrd_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vrd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record check was not applicable, since these runs wrote the figures that it compares. The 900 MHz run compared nothing against run 14's figures, whose layout this one replaces.
+
+========  =====================================  =====================================
+mode      900 MHz, SS / TT / FF setup (ps)       1 GHz, SS / TT / FF setup (ps)
+========  =====================================  =====================================
+func      +148.5 / +324.3 / +374.9               +37.5 / +213.3 / +276.0
+shift     +765.8 / +851.9 / +896.0               +765.8 / +851.9 / +896.0
+capture   +148.5 / +324.3 / +374.9               +37.5 / +213.3 / +276.0
+mbist     +148.5 / +324.3 / +374.9               +37.5 / +213.3 / +276.0
+========  =====================================  =====================================
+
+Hold is +32.5, +16.5 and +8.3 ps at SS, TT and FF in every mode and at both grades.
+
+=============================  ================  ================  ========================
+figure                         900 MHz           1 GHz             release 1.1 (run 16)
+=============================  ================  ================  ========================
+power in the busy window       52.69 mW          58.55 mW          52.33 mW
+of it the memories (estimate)  36.06 mW          40.11 mW          36.07 mW
+leakage                        0.326 mW          0.326 mW          0.250 mW
+VDD drop                       1.72%             1.91%             1.71%
+VSS drop                       2.00%             2.23%             2.00%
+SLVT                           1,904 of 80,570 cells (2.4%)         692 of 79,222 (0.9%)
+cell area                      11,959 um2                           11,923 um2
+wire                           592.6 mm                             591.9 mm
+coverage, mutants              99.70% lines, 99.26% branches; 29 of 30 and 19 of 20
+=============================  ================  ================  ========================
+
+The 1 GHz power is 11% above the 900 MHz figure, as the clock is, and the VSS drop of 2.23% stays under the 2.4% limit with the memories' scaled power, so no strap was widened. Leakage rose by 30% with the faster cells and is 0.6% of the power. The bench ran at the grade's period in the 1 GHz run (``[0.5 ns, core 1] test workload, core period 1.000 ns``), and its busy window moved from 37,243 to 33,602 ns at the same 6,138 pass cycles.
+
+Of the project's steps, ``make final-check`` (the lines above), the hand-off views of both grades and ``make footprint`` ran on this build, and the footprint check found all nine parts equal to release 1.0's, the abstract included. The reset check, the scan and BIST simulations and the skew reports ran on the first build only (all passed), and run 19 runs them on this one. The hand-off SDCs read in sta +29.8 ps setup at SS at 1 GHz and +140.8 ps at 900 MHz, 7.7 ps under sign-off's, and hold within 0.8 ps.
