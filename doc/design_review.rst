@@ -226,12 +226,12 @@ The plan's section on release 2.0 was reviewed in the same way, by reading, agai
      - Releases 1.0 and 1.1, rebuilt beside the new lock, fail its files check, because their benches hold release 1.0's values and neither commit has the grade's limits.
      - medium
      - A release is rebuilt from its own commit with no lock beside the checkout. The lock check then does not apply, and the limits are that commit's own copies, which equalled the lock of their time. The README gives the commands.
-     - Open: the README's rebuild commands for release 1.0 (6e08d14) and release 1.1 (ea90fdf)
+     - The README's rebuild commands: ``make release`` in a fresh clone at 6e08d14 and ``make release-1.1`` at ea90fdf, with no lock folder beside the checkout. They were not run again for release 2.0
    * - DR-33
      - IDCODE stays ``2A5D0001`` although a new layout stitches new chains, so the block's IDCODE cannot tell a release 2.0 die from a release 1.1 die.
      - low
      - No change. The block's ``ID`` and IDCODE identify its function and register map, which are release 1.1's. The chip's own IDCODE and revision identify the mask set and select the scan patterns, and the integration notes say so.
-     - Open: the integration notes of release 2.0
+     - Integration notes, section "Release 2.0": the block's ``ID`` and IDCODE stay release 1.1's, and the chip's IDCODE and revision select the mask set and the new scan patterns
    * - DR-34
      - The locked pending list's one row ``*`` lets the project list any item, a bench run included, so CI could end SIGNOFF OPEN with a failing run.
      - low
@@ -241,4 +241,4 @@ The plan's section on release 2.0 was reviewed in the same way, by reading, agai
      - The grade's die-area goal had a maximum only, so a smaller die passed. The ports under the 40% budget take 40% of the grade's period (400 ps for ``core_rst_n``, 800 ps for ``ctrl_rst_n``), which the plan did not state. The requirements give the memories' 5 and 3 mW without a clock.
      - low
      - The grade's limits bound the die area on both sides (41,184 to 41,185 um2) and say that 5 and 3 mW are taken at the requirements' 900 MHz clock, which gives 5.56 and 3.34 mW at 1 GHz. The specification derives the 40% budgets from the grade's periods (section "1 GHz speed grade").
-     - The die-area and macro-power goals of ``vrd_1ghz``, open until the sign-off of the first 1 GHz layout. The specification's section "1 GHz speed grade" gives the budgets
+     - Run 18: the goals of ``vrd_1ghz`` pass, the die area at 41,185 um2 against both bounds, and the IR check takes the memories at 5.56 and 3.34 mW. The specification's section "1 GHz speed grade" gives the budgets
