@@ -211,12 +211,12 @@ The plan's section on release 2.0 was reviewed in the same way, by reading, agai
      - The locked BIST and reset-check benches run the core at 900 MHz (a half period of 0.5555 ns in the BIST bench, 0.555 and 0.556 ns in the reset check), and the bench script at 1.111 ns, while the plan ran those steps at the grade's clocks. Changing the benches breaks the lock.
      - medium
      - The netlist simulations are functional runs without delays at their benches' own clocks, where the period changes no result. BIST at 1 GHz is closed by timing in mbist mode, and only the top-level bench runs at the grade's period (specification, section "1 GHz speed grade").
-     - Open: sign-off slack of ``vrd_1ghz`` in mbist mode, and bist-sim and xcheck on the routed netlist of the first 1 GHz layout
+     - Run 19: the mbist slack of ``vrd_1ghz`` passes (+37.5 ps setup at SS, +8.3 ps hold at FF), and the scan and BIST simulations and the reset check pass on the routed netlist at their benches' own clocks
    * - DR-30
      - In the plan, ``make release`` ran both grades' sign-off under the release bars, where nothing may stand open, so one missed 1 GHz target failed the whole release, although release 2.0 is still to be released at 900 MHz in that case.
      - medium
      - ``make signoff`` and ``make release`` take the grades as a make variable, both by default, so that a release at 900 MHz alone is one command. The README then says that the 1 GHz grade is not signed off.
-     - Open: the release 2.0 run
+     - Run 19: ``make release`` with ``GRADES`` at its default ran both grades and passed; ``make release GRADES=900mhz`` is the 900 MHz release alone, which was not run, since both grades passed
    * - DR-31
      - Moving logic between the stages of the best-state search changes what their registers hold. Equivalence with release 1.1's RTL then fails at every moved register, and equivalence of the new netlist with the new RTL passes whether or not the move kept the function.
      - medium
@@ -236,7 +236,7 @@ The plan's section on release 2.0 was reviewed in the same way, by reading, agai
      - The locked pending list's one row ``*`` lets the project list any item, a bench run included, so CI could end SIGNOFF OPEN with a failing run.
      - low
      - No change to the lock. Under the release bars nothing may stand open, and every pending row gives its figure and reason.
-     - Open: the release 2.0 run
+     - Run 19: SIGNOFF PASS under the release bars at both grades, with nothing open
    * - DR-35
      - The grade's die-area goal had a maximum only, so a smaller die passed. The ports under the 40% budget take 40% of the grade's period (400 ps for ``core_rst_n``, 800 ps for ``ctrl_rst_n``), which the plan did not state. The requirements give the memories' 5 and 3 mW without a clock.
      - low

@@ -11,7 +11,7 @@ The repository holds no tag, so each release is named by its commit:
 =======  ==========  ======================================  ===================================
 release  commit      built by                                release run
 =======  ==========  ======================================  ===================================
-2.0      to come     ``make release``, both grades           run 19, to come
+2.0      f2ebd66     ``make release``, both grades           run 19, of commit f2ebd66
 1.1      ea90fdf     ``make release-1.1``                    run 16, of commit 677ba3a
 1.0      6e08d14     ``make release``                        run 15, of commit a654473
 =======  ==========  ======================================  ===================================
@@ -77,7 +77,7 @@ As for the earlier releases, the repository holds the sources and scripts and no
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-Release 2.0's release run, run 19, is still to come. The figures below are from run 18, the whole sign-off runs of the candidate layout, one for each grade, without the release bars. Its final DEF has the MD5 sum be1d71b611ef36e25e819c1e470bd703 and was built by the scripts of d8273cf, and the later commits change no layout input. Both runs passed:
+Release 2.0's release run, run 19, was ``make release SIGNOFF_JOBS=10`` from a clean checkout of f2ebd66, and gave SIGNOFF PASS under the release bars at both grades (29 checks each, the record among them) with all eleven steps. Its figures equal those below, which are from run 18, the whole sign-off runs of the same layout, one for each grade, without the release bars. Its final DEF has the MD5 sum be1d71b611ef36e25e819c1e470bd703 and was built by the scripts of d8273cf, and the later commits change no layout input. Both runs passed:
 
 ::
 
@@ -156,7 +156,6 @@ Open items and known weaknesses
 
 Of release 1.0's weaknesses, these still hold: the bump array's offset, the memories' estimated power and typical-only timing views, the limits of the OpenROAD database and of the timing models, the spare flip-flops' tied clocks and the mux made of an AO22 gate, the mutant survivors and coverage exclusions, and the cell count. Release 2.0 adds these:
 
-- The release run, run 19, is still to come.
 - Setup at 1 GHz is +37.5 ps at SS, and 101 endpoints stand under +60 ps, all from the ACS metrics into the best-state search (run 18).
 - Hold is +8.3 ps at FF on one port path, ``tdi`` to ``u_tap.ir_shift[3]``, at both grades. It is the only hold endpoint under +12 ps.
 - The VSS drop at 1 GHz is 2.23% of the 2.4% share, on the scaled memory estimates.

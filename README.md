@@ -8,9 +8,9 @@ The engine count is two, set from the first synthesis as the count nearest the r
 
 ## Releases
 
-**Release 2.0** is the head of the repository. It has release 1.1's function (`ID` `56524402`, IDCODE `2A5D0001`, `FRAME_DONE` for good frames only) on a new layout, synthesized, placed and routed at the 1 GHz grade's clocks. The one routed layout is signed off twice: at 900 MHz against the specification's limits (`signoff/vrd.toml`) and at 1 GHz against the grade's own limits (`signoff/vrd_1ghz.toml`). `make release` builds it and runs both grades' sign-off under the release bars, one after the other. `make release GRADES=900mhz` releases the specification's grade alone, and in that case the README must say that the 1 GHz grade is not signed off. Release 2.0's release run, run 19, is still to come.
+**Release 2.0** is the head of the repository. It has release 1.1's function (`ID` `56524402`, IDCODE `2A5D0001`, `FRAME_DONE` for good frames only) on a new layout, synthesized, placed and routed at the 1 GHz grade's clocks. The one routed layout is signed off twice: at 900 MHz against the specification's limits (`signoff/vrd.toml`) and at 1 GHz against the grade's own limits (`signoff/vrd_1ghz.toml`). `make release` builds it and runs both grades' sign-off under the release bars, one after the other. `make release GRADES=900mhz` releases the specification's grade alone, and in that case the README must say that the 1 GHz grade is not signed off. Its release run, run 19 (`runs/r19_release_2_0.rst`), was `make release SIGNOFF_JOBS=10` from a clean checkout of **f2ebd66** with an empty build folder and both grades. It gave **SIGNOFF PASS** under the release bars at both grades, `SIGNOFF PASS vrd: 29 passed` and `SIGNOFF PASS vrd_1ghz: 29 passed` (not applicable at each: frozen, antenna, rebuilt, levels, faults), and all eleven steps passed, in 61 minutes. The 1 GHz grade is signed off.
 
-The figures in this README come from run 18 (`runs/r18_first_1ghz_layout.rst`), the whole sign-off runs of both grades on the release 2.0 candidate layout. That layout was built by the scripts of commit **d8273cf** (final DEF MD5 be1d71b611ef36e25e819c1e470bd703), and the commits after it change no layout input.
+The figures in this README come from run 19, the release run of f2ebd66, whose sign-off figures equal those of run 18 (`runs/r18_first_1ghz_layout.rst`), the whole runs with the record on the same layout. That layout was built by the scripts of commit **d8273cf** (final DEF MD5 be1d71b611ef36e25e819c1e470bd703, which `eco/release_2_0.md5` holds), and the commits after it change no layout input.
 
 **Release 1.1** is commit **ea90fdf**, a metal-only change of release 1.0 on nine spare cells: `IRQ_STATUS.FRAME_DONE` marks good frames only, `ID` reads `56524402` and the TAP's IDCODE `2A5D0001`. Its release run, run 16 (`runs/r16_release_1_1.rst`), was `make release-1.1 SIGNOFF_JOBS=10` from a clean checkout of 677ba3a. It gave **SIGNOFF PASS** under the release bars with 30 checks, `[frozen]` against release 1.0 among them, and all nine of the release 1.1 steps passed. To rebuild it:
 
@@ -55,7 +55,7 @@ Every figure is from run 18 on the layout of d8273cf, at the grade that its colu
 | core-to-ctrl clock offset within the 30 ps the constraints allow | ctrl minus core +13.1 ps SS, +11.6 ps TT, +11.0 ps FF | | layout flow's skew report |
 | 16 scan chains balanced within one flop, lockup latches between clocks | chains of 858 to 859 flops, three lockup latches on chain 15, which crosses core, ctrl and TCK | | `make final-check`, `scan_summary.tsv` |
 | spare cells for metal-only fixes, within about 30 um of every unit's cells, off the chains | 33 fixed groups of 20 cells, inputs tied low, outputs open, every cell free, with the farthest unit cell 26.6 um from a group | | `make final-check` |
-| scan shift, BIST and the reset check on the routed netlist | the steps of `make release`, whose results for release 2.0 come from its release run, still to come | | |
+| scan shift, BIST and the reset check on the routed netlist | flush of all 16 chains and one capture pass (1,765 registers changed, none unknown), all eight BIST pass bits, no control output unknown after reset (8,731 samples), at the benches' own clocks | BIST at 1 GHz by mbist slack (+37.5 ps at SS) | run 19, `make scan-sim`, `bist-sim`, `xcheck` |
 | testbench on RTL and netlists, coverage, mutants | every run passes at 1,111 ps on the RTL, the synthesized and the routed netlist (bench 17 of 17, gatesim 24 of 24 items), with 99.70% of lines and 99.26% of branches covered and 29 of 30 and 19 of 20 mutants caught by the design's own bench | the same at 1,000 ps | sign-off bench, gatesim, coverage, mutants |
 | release 1.1's function: `FRAME_DONE` for good frames only, `ID` `56524402`, IDCODE `2A5D0001` | the `events` and `registers` runs pass | pass | sign-off bench |
 | the routed netlist equal to the synthesized netlist and to the RTL | equiv 6 of 6, rtl 7 of 7 items | the same | sign-off equiv, rtl |
@@ -70,7 +70,8 @@ Closed at release 2.0:
 - the RTL, frozen at 9c1d0e3, with release 1.1 folded in
 - the constraints of the four modes at both grades (`constraints/grades.tcl`)
 - synthesis, scan, floorplan, power grid, spare cells, placement, clock trees, routing and GDS from committed scripts at the 1 GHz grade
-- the whole sign-off of the candidate layout at both grades, SIGNOFF PASS with 28 checks each (run 18), and the hand-off views of each grade
+- the whole sign-off of the candidate layout at both grades, SIGNOFF PASS with 28 checks each and the record (run 18), and the hand-off views of each grade
+- release 2.0: `make release` from a clean checkout, SIGNOFF PASS under the release bars at both grades with 29 checks each and 11 of 11 steps (run 19)
 - the drop-in check against release 1.0 (`make footprint`)
 - releases 1.0 and 1.1, each rebuilt from its own commit
 - the ECO stage, kept for the next metal-only change
@@ -79,7 +80,6 @@ Closed at release 2.0:
 
 Open and known weaknesses:
 
-- Release 2.0's release run, run 19, is still to come: `make release` from a clean checkout, under the release bars at both grades. Run 18's whole runs were made without those bars, and the scan and BIST simulations on release 2.0's routed netlist have no recorded result until then. `eco/release_2_0.md5`, the base checksum that the next metal-only change starts from, is not yet written.
 - Margins are thin at 1 GHz: setup +37.5 ps at SS, and 101 endpoints under +60 ps, all from the ACS metrics into the best-state search. At 900 MHz setup is +148.5 ps. Hold is +8.3 ps at FF on one port path, `tdi` to `u_tap.ir_shift[3]`, in every mode of both grades, where the flow's 15 ps hold margin on estimated wires did not survive extraction. It is the only hold endpoint under +12 ps. The VSS drop at 1 GHz is 2.23% of 2.4%.
 - Power and IR rest on the locked macro estimates (5 and 3 mW at 900 MHz, 5.56 and 3.34 mW at 1 GHz) and on the memories' typical-only timing views, which the constraints derate by 10%.
 - Little room is left to grow. Engine 1's placement area stands 1.9 um from the RS decoder's, which leaves engine 1 about 2.8% more cell area before the floorplan check fails on overlapping areas. The scan-inserted netlist can take 0.94 points of utilization (about 1.7% of its cell area) before the check's 54 ± 1% fails.

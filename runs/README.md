@@ -29,3 +29,4 @@ One row per run that decided something. Figures are at the SS corner with the co
 | [16](r16_release_1_1.rst) release 1.1: `make release-1.1` from a clean checkout, the ECO on nine spare cells with its own configuration, SIGNOFF PASS under the release bars with 30 checks (frozen among them), 9 of 9 steps | 677ba3a | ECO on the routed layout, sign-off with the release bars, the project's checks and hand-off | +29.3 ps (SS) | 0 | +12.0 ps (FF) | | 0 | 11,923 um2 cells (53.5%); drop 1.71% / 2.00%; 20 nets rerouted, no cell changed |
 | [17](r17_timing_1ghz.rst) release 1.1's layout timed at 1 GHz, no new layout: failing endpoints by unit and interface | 7eb8a66 (configuration), run 16's layout | sign-off slack at the grade's clocks | -81.7 ps (SS, func, capture, mbist; sign-off) | -19.0 ns, 560 endpoints | +12.0 ps (FF) | | | |
 | [18](r18_first_1ghz_layout.rst) first 1 GHz layout: synthesis and repair at the grade's clock, survivor memories held at release 1.0's places; whole sign-off at both grades with the record: SIGNOFF PASS vrd and vrd_1ghz | d8273cf (layout), f2ebd66 (record) | sign-off, all checks, hand-off, footprint | +37.5 ps at 1 GHz, +148.5 ps at 900 MHz (SS, sign-off) | 0 | +8.3 ps (FF) | 19 tracks | 0 | 11,959 um2 cells (54.06% scan-inserted); SLVT 2.4%; drop 1.91% / 2.23% at 1 GHz |
+| [19](r19_release_2_0.rst) release 2.0: `make release` from a clean checkout, both grades, SIGNOFF PASS under the release bars for `vrd` and `vrd_1ghz` with 29 checks each, 11 of 11 steps | f2ebd66 | sign-off of both grades with the release bars, the project's checks, hand-off of both grades, footprint | +37.5 ps at 1 GHz, +148.5 ps at 900 MHz (SS) | 0 | +8.3 ps (FF) | 19 tracks | 0 | 11,959 um2 cells; SLVT 2.4%; drop 1.91% / 2.23% at 1 GHz |
