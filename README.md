@@ -8,7 +8,7 @@ The engine count is two, set from the first synthesis as the count nearest the r
 
 ## Releases
 
-**Release 2.0** is the head of the repository. It has release 1.1's function (`ID` `56524402`, IDCODE `2A5D0001`, `FRAME_DONE` for good frames only) on a new layout, synthesized, placed and routed at the 1 GHz grade's clocks. The one routed layout is signed off twice: at 900 MHz against the specification's limits (`signoff/vrd.toml`) and at 1 GHz against the grade's own limits (`signoff/vrd_1ghz.toml`). `make release` builds it and runs both grades' sign-off under the release bars, one after the other. `make release GRADES=900mhz` releases the specification's grade alone, and in that case the README must say that the 1 GHz grade is not signed off. Its release run, run 19 (`runs/r19_release_2_0.rst`), was `make release SIGNOFF_JOBS=10` from a clean checkout of **f2ebd66** with an empty build folder and both grades. It gave **SIGNOFF PASS** under the release bars at both grades, `SIGNOFF PASS vrd: 29 passed` and `SIGNOFF PASS vrd_1ghz: 29 passed` (not applicable at each: frozen, antenna, rebuilt, levels, faults), and all eleven steps passed, in 61 minutes. The 1 GHz grade is signed off.
+**Release 2.0** is commit **e651c6f**, which adds its release run's record, and the head builds it. It has release 1.1's function (`ID` `56524402`, IDCODE `2A5D0001`, `FRAME_DONE` for good frames only) on a new layout, synthesized, placed and routed at the 1 GHz grade's clocks. The one routed layout is signed off twice: at 900 MHz against the specification's limits (`signoff/vrd.toml`) and at 1 GHz against the grade's own limits (`signoff/vrd_1ghz.toml`). `make release` builds it and runs both grades' sign-off under the release bars, one after the other. `make release GRADES=900mhz` releases the specification's grade alone, and in that case the README must say that the 1 GHz grade is not signed off. Its release run, run 19 (`runs/r19_release_2_0.rst`), was `make release SIGNOFF_JOBS=10` from a clean checkout of **f2ebd66** with an empty build folder and both grades. It gave **SIGNOFF PASS** under the release bars at both grades, `SIGNOFF PASS vrd: 29 passed` and `SIGNOFF PASS vrd_1ghz: 29 passed` (not applicable at each: frozen, antenna, rebuilt, levels, faults), and all eleven steps passed, in 61 minutes. The 1 GHz grade is signed off.
 
 The figures in this README come from run 19, the release run of f2ebd66, whose sign-off figures equal those of run 18 (`runs/r18_first_1ghz_layout.rst`), the whole runs with the record on the same layout. That layout was built by the scripts of commit **d8273cf** (final DEF MD5 be1d71b611ef36e25e819c1e470bd703, which `eco/release_2_0.md5` holds), and the commits after it change no layout input.
 
@@ -26,7 +26,7 @@ git clone URL vrd-1.0 && cd vrd-1.0 && git checkout 6e08d14 && make release
 
 Here URL is the repository's address. Rebuild an old release in a fresh clone like this, with no lock folder beside the checkout. Sign-off's lock check then has nothing to compare, and the limits are that commit's own copies, which equalled the locked limits of their time. Beside today's lock an old commit fails the lock's files check, because its benches hold older values and it has no limits of the 1 GHz grade.
 
-The repository holds no tag. To make annotated tags of the releases, run `git tag -a v1.0 6e08d14 -m "Veery-VRD release 1.0"` and `git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"`. Once release 2.0's release run has passed, tag its commit the same way as `v2.0`.
+The repository holds no tag. To make annotated tags of the releases, run `git tag -a v1.0 6e08d14 -m "Veery-VRD release 1.0"` and `git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"`. For release 2.0, run `git tag -a v2.0 e651c6f -m "Veery-VRD release 2.0"`.
 
 RTL freeze: commit **9c1d0e3**, which set `NUM_ENGINES` to 2 and reopened the freeze of ad5362a with its reason. Every later RTL change needs a reason from a report, a review or a failing test, written in its commit. The only one since is 50ffa31, which folds release 1.1 into `rtl/`, `tb/` and `design.json` by applying the patch in `eco/` unchanged. Release 2.0 changes no RTL, because every path that failed at 1 GHz closed by synthesis and repair at the grade's clocks (runs 17 and 18). The outline is fixed at the freeze: core 156.924 x 251.100 um, die 161.244 x 255.420 um (41,185 um2), derived from the scan-inserted netlist at 54% utilization and 1.6:1 (`flow/config.mk`, run 10). The locked limits hold it as a die-area goal.
 
