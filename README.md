@@ -100,8 +100,8 @@ You need the installed tools named in `tools/README.rst` and the sign-off comman
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks of both configurations, coverage and mutants at 900 MHz, the reset check, the layout flow through global placement at the 1 GHz grade, the equivalence check, `signoff --early` with both configurations and the floorplan check. It runs every step even after a failure (704 s in run 18's trial, on a loaded machine). |
-| `make release` | `make signoff` with `signoff run --release`, under which no item may stand open and extra benches do not count, at both grades. `make release GRADES=900mhz` releases the specification's grade alone. |
+| `make ci` | the test command: sign-off's lock, design and bench checks of both configurations, coverage and mutants at 900 MHz, the reset check, the layout flow through global placement at the 1 GHz grade, the equivalence check, `signoff --early` with both configurations and the floorplan check. It runs every step even after a failure (569 s in a trial of a4217b0 from a clean clone with an empty home folder). |
+| `make release` | `make signoff` with `signoff run --release`, under which no item may stand open and extra benches do not count, at both grades. `make release GRADES=900mhz` releases the specification's grade alone. Run 19 took 61 minutes at `SIGNOFF_JOBS=10`. |
 | `make signoff` | the layout from the committed scripts, then the whole sign-off run of each grade in `GRADES` one after the other, the reset check, the scan and BIST simulations, the floorplan check on the routed layout, the skew report and hand-off views of each grade and the footprint check. It names every failed step (run 18's whole runs took 19 minutes at 1 GHz and 18.5 minutes at 900 MHz at ten jobs each) |
 | `make signoff-run-GRADE` | one grade's whole sign-off run (`signoff-run-900mhz` with `signoff/vrd.toml`, `signoff-run-1ghz` with `signoff/vrd_1ghz.toml`), with its report in `build/signoff/vrd/` or `build/signoff/vrd_1ghz/` |
 | `make skew-report-GRADE` | the clock tree arrivals of the routed layout at SS, TT and FF under that grade's constraints, with ctrl and TCK against core |
