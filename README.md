@@ -93,6 +93,7 @@ Open and known weaknesses:
 - The ECO's routing session holds every other net as special wiring, against which the router leaves out M2's end-of-line rules. A repair stage on the spliced DEF with every net regular cures what it misses (one spot in run 16), and the router's rule check and sign-off's routing check judge the result. The next ECO, on release 2.0's layout, reuses that stage, and its repair may move a neighbour, which the stage lists and `nets_rerouted` counts.
 - The bench runs `events` in place of `lenerr`, since sign-off takes at most twelve runs, and `events` starts with the length-error sequence. A core reset within a cycle or two of a frame's status beat can drop that frame's event bits, which the bench and the model allow.
 - The spare flip-flops have their clock tied low, so a fix that uses one must also connect its clock to the tree, and that timing is not checked ahead. The kit has no 2:1 mux cell, so a spare mux is an AO22 gate with an inverter.
+- Not run at release 2.0: `make release GRADES=900mhz` (the release at 900 MHz alone, which run 19 did not need), and the rebuilds of releases 1.0 and 1.1 from their commits, whose commands are above. The unit areas carry no growth factor of their own beyond the placement density of 0.6, and the overlap test of the floorplan check is what stops a netlist that outgrows them.
 
 ## Building
 
