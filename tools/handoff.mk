@@ -13,6 +13,9 @@ HANDOFF_FLOW ?= $(CURDIR)/build/flow
 HANDOFF_CHAINS ?= $(HANDOFF_FLOW)
 HANDOFF_REPO ?= $(CURDIR)
 
+# Layout settings of the outline that the layout was built with
+HANDOFF_CONFIG ?= $(CURDIR)/flow/config.mk
+
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_WORK ?= $(CURDIR)/build/handoff-work
 HANDOFF_CORNERS = SS TT FF
@@ -26,7 +29,7 @@ HANDOFF_SIGNOFF_RECORD ?= $(CURDIR)/build/signoff/vrd/report.json
 # The stock flow's make, with the project's settings and the steps at the end of this file.
 # Its own folders go under the work folder, so nothing is written beside the routed layout.
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/handoff.mk \
-  HANDOFF_STEP=1 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(HANDOFF_WORK)/flow \
+  HANDOFF_STEP=1 DESIGN_CONFIG=$(HANDOFF_CONFIG) WORK_HOME=$(HANDOFF_WORK)/flow \
   OPENROAD_EXE=$(HANDOFF_EXE) NUM_CORES=$(HANDOFF_THREADS)
 
 # Technology and cell LEFs of the kit, as the stock flow names them
@@ -36,11 +39,14 @@ HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vrd_$(corner)
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc)
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vrd_$(mode)_$(corner).lib))
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,vrd.odb vrd.def vrd.gds vrd.lef vrd.v) $(HANDOFF_SPEFS) $(HANDOFF_LIBS) \
-  $(HANDOFF_SDCS) $(addprefix $(HANDOFF_DIR)/,scan_chains.tsv scan_summary.tsv vrd_openroad.odb)
+  $(HANDOFF_SDCS) $(addprefix $(HANDOFF_DIR)/,scan_chains.tsv scan_summary.tsv vrd_openroad.odb) $(HANDOFF_PLAN_FILES)
+
+# Pin order, bump feed points and spare cell groups of the layout, as the flow wrote them
+HANDOFF_PLAN_FILES = $(addprefix $(HANDOFF_DIR)/,pin_order.rst power_sources.toml spare_cells.txt)
 HANDOFF_SLACK = $(HANDOFF_DIR)/slack_comparison.txt
 
 # Inputs of every view besides its own
-HANDOFF_COMMON_INPUTS = $(CURDIR)/flow/config.mk $(CURDIR)/flow/geometry.tcl $(CURDIR)/scripts/check_handoff.py \
+HANDOFF_COMMON_INPUTS = $(HANDOFF_CONFIG) $(CURDIR)/flow/config.mk $(CURDIR)/flow/geometry.tcl $(wildcard $(CURDIR)/flow/compact/*.tcl) $(CURDIR)/scripts/check_handoff.py \
   $(CURDIR)/tools/handoff.mk
 
 .PHONY: handoff handoff-check-bad FORCE
@@ -115,6 +121,15 @@ HANDOFF_DATABASE_INPUTS = $(addprefix $(HANDOFF_DIR)/,vrd.def func.sdc vrd_SS.sp
 $(HANDOFF_WORK)/openroad_database.sha256: $(HANDOFF_DATABASE_INPUTS) $(HANDOFF_SLACK) FORCE
 	$(call handoff-record,$(HANDOFF_DATABASE_INPUTS) $(HANDOFF_WORK)/slack/func_SS.txt $(HANDOFF_KIT_LEFS) \
 	  $(HANDOFF_DATABASE_LIBS) $(CURDIR)/flow/handoff_database.tcl $(HANDOFF_COMMON_INPUTS),$(HANDOFF_OPENROAD_EXE))
+
+# Copy the plan files of the layout
+$(HANDOFF_DIR)/pin_order.rst $(HANDOFF_DIR)/power_sources.toml: $(HANDOFF_DIR)/%: $(HANDOFF_FLOW)/results/asap7/vrd/base/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/spare_cells.txt: $(HANDOFF_FLOW)/reports/asap7/vrd/base/3_3_spare_cells.rpt
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Copy the routed GDS as the flow wrote it
 $(HANDOFF_DIR)/vrd.gds: $(HANDOFF_WORK)/gds.sha256

@@ -3,11 +3,26 @@
 FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_THREADS ?= 8
-PNR_WORK ?= $(CURDIR)/build/flow
+
+# Outline: full (release 2.0's) or compact, each with its settings file, build folder and pin order
+PNR_OUTLINE ?= full
+PNR_CONFIG_full = $(CURDIR)/flow/config.mk
+PNR_CONFIG_compact = $(CURDIR)/flow/compact.mk
+PNR_WORK_full = $(CURDIR)/build/flow
+PNR_WORK_compact = $(CURDIR)/build/flow_compact
+PNR_PIN_ORDER_full = $(CURDIR)/doc/pin_order.rst
+PNR_PIN_ORDER_compact = $(CURDIR)/doc/pin_order_compact.rst
+PNR_OUTLINE_INPUTS_compact = $(CURDIR)/flow/compact.mk $(sort $(wildcard $(CURDIR)/flow/compact/*.tcl)) $(CURDIR)/tools/routed_hold.tcl
+ifeq ($(PNR_CONFIG_$(PNR_OUTLINE)),)
+$(error PNR_OUTLINE is '$(PNR_OUTLINE)', expected full or compact)
+endif
+PNR_CONFIG = $(PNR_CONFIG_$(PNR_OUTLINE))
+
+PNR_WORK ?= $(PNR_WORK_$(PNR_OUTLINE))
 PNR_NETLIST ?= $(CURDIR)/build/synth/vrd.v
 PNR_SDC ?= $(CURDIR)/constraints/func.sdc
 PNR_CAPTURE_SDC ?= $(CURDIR)/constraints/capture.sdc
-PNR_PIN_ORDER ?= $(CURDIR)/doc/pin_order.rst
+PNR_PIN_ORDER ?= $(PNR_PIN_ORDER_$(PNR_OUTLINE))
 PNR_OPENROAD ?= openroad
 PNR_RESULTS = $(PNR_WORK)/results/asap7/vrd/base
 PNR_LOGS = $(PNR_WORK)/logs/asap7/vrd/base
@@ -23,7 +38,7 @@ endif
 
 # The stock flow's make, with the project's settings and the steps of tools/pnr_steps.mk
 PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/pnr_steps.mk \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(PNR_WORK) \
+  DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(PNR_WORK) VRD_CHECK_OUTLINE=$(PNR_OUTLINE) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) CAPTURE_SDC_FILE=$(PNR_CAPTURE_SDC)
 
@@ -37,9 +52,10 @@ PNR_ECO_SCRIPTS = $(wildcard $(CURDIR)/flow/eco_*.tcl)
 
 PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CAPTURE_SDC) $(CURDIR)/constraints/common.tcl $(CURDIR)/constraints/grades.tcl \
   $(filter-out $(PNR_CTS_INPUTS) $(PNR_SKEW_INPUTS) $(PNR_ROUTE_INPUTS) $(PNR_FINAL_DEF_INPUTS) $(PNR_ECO_SCRIPTS),$(sort $(wildcard $(CURDIR)/flow/*.tcl))) \
-  $(CURDIR)/flow/config.mk $(CURDIR)/tools/pnr.mk $(CURDIR)/tools/pnr_steps.mk
+  $(CURDIR)/flow/config.mk $(PNR_OUTLINE_INPUTS_$(PNR_OUTLINE)) $(CURDIR)/tools/pnr.mk $(CURDIR)/tools/pnr_steps.mk
 
 .PHONY: place place-checks place-checks-bad floorplan-check floorplan-check-bad floorplan-check-overlap-bad \
+  floorplan-check-keepout-bad \
   layout-images final clock-skew grade-skew final-images final-check FORCE
 
 # One layout run at a time, at the pinned thread count
@@ -53,7 +69,7 @@ $(PNR_WORK)/inputs.sha256: FORCE
 	@mkdir -p $(PNR_WORK)
 	@sha256sum $(PNR_INPUTS) > $@.new
 	@$(PNR_EXE) -version >> $@.new
-	@echo "threads $(PNR_THREADS) grade $(VRD_GRADE)" >> $@.new
+	@echo "threads $(PNR_THREADS) grade $(VRD_GRADE) outline $(PNR_OUTLINE)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The same for the hooks of a later stage
@@ -112,7 +128,7 @@ place-checks-bad: $(PNR_RESULTS)/3_3_place_gp.odb
 
 # Floorplan and scan targets: utilization and placement regions on the scan-inserted netlist, the rest
 # on the placed DEF
-floorplan-check: $(PNR_RESULTS)/3_3_place_gp.def floorplan-check-bad floorplan-check-overlap-bad
+floorplan-check: $(PNR_RESULTS)/3_3_place_gp.def floorplan-check-bad floorplan-check-overlap-bad floorplan-check-keepout-bad
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_RESULTS)/3_1_place_gp_skip_io.def CHECK_SCOPE=utilization \
 	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_RESULTS)/3_3_place_gp.def SCAN_CHAIN_FILE=$(PNR_RESULTS)/scan_chains.tsv \
@@ -132,6 +148,17 @@ floorplan-check-overlap-bad:
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_OVERLAP_BAD)/vrd_overlap.def SCAN_CHAIN_FILE=$(PNR_OVERLAP_BAD)/scan_chains.tsv \
 	  CHECK_SCOPE=utilization CHECK_EXPECTED=$(PNR_OVERLAP_BAD)/expected.txt CHECK_EXPECTED_SCOPE=region \
 	  CHECK_LOG=$(PNR_LOGS)/floorplan_check_overlap_bad.log \
+	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check-refuses
+
+# The check must fail on the outline's own placed layout with a keep-out narrower than the 20% x 25%
+# corner, with the messages of the outline's expected.txt and no other message that names the keep-out
+PNR_KEEPOUT_BAD = $(CURDIR)/tests/cases/floorplan_keepout_bad/$(PNR_OUTLINE)
+PNR_KEEPOUT_BAD_SETTING_full = VRD_KEEPOUT_WIDTH=0.19
+PNR_KEEPOUT_BAD_SETTING_compact = VRD_KEEPOUT_SIZE="28.134 62.910"
+floorplan-check-keepout-bad: $(PNR_RESULTS)/3_3_place_gp.def
+	$(PNR_MAKE) $(PNR_KEEPOUT_BAD_SETTING_$(PNR_OUTLINE)) FLOORPLAN_DEF_FILE=$(PNR_RESULTS)/3_1_place_gp_skip_io.def \
+	  CHECK_SCOPE=utilization CHECK_EXPECTED=$(PNR_KEEPOUT_BAD)/expected.txt CHECK_EXPECTED_SCOPE=keep-out \
+	  CHECK_LOG=$(PNR_LOGS)/floorplan_check_keepout_bad.log \
 	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check-refuses
 
 # Placement, density, congestion and grid pictures from the placed DEF
@@ -174,13 +201,15 @@ $(PNR_REPORTS)/4_clock_skew.rpt: $(PNR_RESULTS)/4_cts.odb $(PNR_WORK)/skew_input
 	  SKEW_SDC=$(PNR_SDC) SKEW_PARASITICS=placement SKEW_REPORT=$@.new do-clock-skew
 	mv $@.new $@
 
-# The routed layout's skew under a grade's constraints, which give the clocks' periods
+# The routed layout's skew under the constraints of SKEW_GRADE, which give the clocks' periods. The
+# layout stays the one built at VRD_GRADE: the grade goes to the report's session alone.
+SKEW_GRADE ?= $(VRD_GRADE)
 grade-skew: $(PNR_RESULTS)/6_final.odb $(PNR_WORK)/skew_inputs.sha256
-	$(PNR_MAKE) STEP_SCRIPT=$(CURDIR)/flow/clock_skew.tcl SKEW_DB=$(PNR_RESULTS)/6_final.odb \
-	  SKEW_SDC=$(PNR_SDC) SKEW_PARASITICS=extraction SKEW_REPORT=$(PNR_REPORTS)/6_clock_skew_$(VRD_GRADE).rpt.new do-clock-skew
-	mv $(PNR_REPORTS)/6_clock_skew_$(VRD_GRADE).rpt.new $(PNR_REPORTS)/6_clock_skew_$(VRD_GRADE).rpt
-	@echo "Clock skew at the $(VRD_GRADE) grade, on $(PNR_RESULTS)/6_final.odb:"
-	@cat $(PNR_REPORTS)/6_clock_skew_$(VRD_GRADE).rpt
+	$(PNR_MAKE) VRD_GRADE=$(SKEW_GRADE) STEP_SCRIPT=$(CURDIR)/flow/clock_skew.tcl SKEW_DB=$(PNR_RESULTS)/6_final.odb \
+	  SKEW_SDC=$(PNR_SDC) SKEW_PARASITICS=extraction SKEW_REPORT=$(PNR_REPORTS)/6_clock_skew_$(SKEW_GRADE).rpt.new do-clock-skew
+	mv $(PNR_REPORTS)/6_clock_skew_$(SKEW_GRADE).rpt.new $(PNR_REPORTS)/6_clock_skew_$(SKEW_GRADE).rpt
+	@echo "Clock skew at the $(SKEW_GRADE) grade, on $(PNR_RESULTS)/6_final.odb, laid out at the $(VRD_GRADE) grade:"
+	@cat $(PNR_REPORTS)/6_clock_skew_$(SKEW_GRADE).rpt
 
 $(PNR_REPORTS)/6_clock_skew.rpt: $(PNR_RESULTS)/6_final.odb $(PNR_WORK)/skew_inputs.sha256
 	$(PNR_MAKE) STEP_SCRIPT=$(CURDIR)/flow/clock_skew.tcl SKEW_DB=$(PNR_RESULTS)/6_final.odb \
@@ -192,9 +221,17 @@ $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_WORK)/route_inputs.sh
 	$(PNR_MAKE) do-5_1_grt
 	$(call pnr-def,5_1_grt)
 
-# Route in detail and repair antennas
+# Route in detail and repair antennas. The compact derivative then repairs hold on extracted wires
+# in a stage of its own, which keeps the database before it as 5_2_route_unrepaired.odb.
+PNR_HOLD_SCRIPT_compact = $(CURDIR)/tools/routed_hold.tcl
+PNR_HOLD_SCRIPT = $(PNR_HOLD_SCRIPT_$(PNR_OUTLINE))
+
 $(PNR_RESULTS)/5_2_route.odb: $(PNR_RESULTS)/5_1_grt.odb
 	$(PNR_MAKE) do-5_2_route
+ifneq ($(PNR_HOLD_SCRIPT),)
+	mv $@ $(PNR_RESULTS)/5_2_route_unrepaired.odb
+	$(PNR_MAKE) STEP_SCRIPT=$(PNR_HOLD_SCRIPT) do-routed-hold
+endif
 	$(call pnr-def,5_2_route)
 
 # Fill every row
@@ -226,7 +263,7 @@ $(PNR_WORK)/final.gds: $(PNR_RESULTS)/6_final.gds
 
 # Floorplan, scan and threshold-voltage targets on the routed layout, with the utilization and the
 # placement regions of the scan-inserted netlist, since the regions end at global placement
-final-check: $(PNR_WORK)/final.def floorplan-check-bad floorplan-check-overlap-bad
+final-check: $(PNR_WORK)/final.def floorplan-check-bad floorplan-check-overlap-bad floorplan-check-keepout-bad
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_RESULTS)/3_1_place_gp_skip_io.def CHECK_SCOPE=utilization \
 	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_WORK)/final.def SCAN_CHAIN_FILE=$(PNR_WORK)/scan_chains.tsv \

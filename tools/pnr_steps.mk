@@ -1,7 +1,7 @@
 # Layout steps run inside the stock flow's make, with its settings
 
 .PHONY: do-place-checks do-place-checks-bad do-floorplan-check do-floorplan-check-bad do-layout-images do-clock-skew \
-  do-final-def do-floorplan-check-refuses
+  do-final-def do-floorplan-check-refuses do-routed-hold
 
 do-place-checks:
 	set -o pipefail; $(OPENROAD_CMD) $(STEP_SCRIPT) 2>&1 | tee $(LOG_DIR)/3_3_place_checks_$(CHECK_MODE).log
@@ -58,3 +58,6 @@ do-clock-skew:
 
 do-final-def:
 	set -o pipefail; $(OPENROAD_CMD) $(STEP_SCRIPT) 2>&1 | tee $(LOG_DIR)/6_final_def.log
+
+do-routed-hold:
+	set -o pipefail; $(OPENROAD_CMD) $(STEP_SCRIPT) 2>&1 | tee $(LOG_DIR)/5_2_route_hold.log
