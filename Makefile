@@ -24,6 +24,18 @@ GRADE_NAME_900mhz := vrd
 GRADE_NAME_1ghz := vrd_1ghz
 $(foreach grade,$(GRADES),$(if $(GRADE_CONFIG_$(grade)),,$(error GRADES names $(grade), which has no configuration)))
 
+# Outlines
+# The full outline is release 1.0's, signed off at every grade of GRADES. The compact derivative is
+# laid out from the same netlist on a smaller core, at the same layout grade, and signed off at the
+# specification's 900 MHz alone.
+OUTLINES := full compact
+$(foreach outline,$(OUTLINES),$(if $(filter full compact,$(outline)),,$(error OUTLINES names $(outline), which is no outline)))
+COMPACT_CONFIG := signoff/vrd_compact.toml
+COMPACT_NAME := vrd_compact
+COMPACT_GRADE := 900mhz
+COMPACT_FLOW := $(BUILD)/flow_compact
+COMPACT_PLACED_DEF := $(COMPACT_FLOW)/results/asap7/vrd/base/3_3_place_gp.def
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifeq ($(RTL_FILES),)
 $(error design.json names no RTL files)
@@ -70,6 +82,9 @@ PLACE_FIRST := $(if $(ALREADY_PLACED),,place)
 place: synth
 	$(MAKE) -f tools/pnr.mk place
 
+place-compact: synth
+	$(MAKE) -f tools/pnr.mk place PNR_OUTLINE=compact
+
 equivalence: $(if $(filter %.def,$(EQUIV_DESIGN)),$(PLACE_FIRST)) $(EQUIV_PROOF)
 
 # Macro Liberty without power data, which the sign-off configuration names for the SS corner
@@ -89,17 +104,50 @@ signoff-inputs: power-views $(GRADE_DESIGN_1ghz)
 early: signoff-inputs $(PLACE_FIRST)
 	$(foreach grade,$(GRADES),signoff run $(GRADE_CONFIG_$(grade)) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) &&) true
 
+early-compact: signoff-inputs $(if $(ALREADY_PLACED),,place-compact)
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --early $(COMPACT_PLACED_DEF)
+
 check-floorplan: $(PLACE_FIRST)
 	$(MAKE) -f tools/pnr.mk floorplan-check
 
-layout: synth
-	$(MAKE) -f tools/pnr.mk final
+check-floorplan-compact: $(if $(ALREADY_PLACED),,place-compact)
+	$(MAKE) -f tools/pnr.mk floorplan-check PNR_OUTLINE=compact
+	$(MAKE) --no-print-directory pin-order-compact
 
-# Whole sign-off: the layout from the committed scripts, the sign-off command at each grade, the
-# project's own checks on the routed layout, the hand-off views of each grade, and the footprint
-# against release 1.0's
-SIGNOFF_STEPS = $(addprefix signoff-run-,$(GRADES)) xcheck scan-sim bist-sim final-check \
-  $(addprefix skew-report-,$(GRADES)) $(addprefix handoff-,$(GRADES)) footprint
+# The compact derivative's pins keep the full outline's edges, order and layers, respaced: each
+# edge's numbered list of ports and layers equals the one of doc/pin_order.rst
+COMPACT_PIN_ORDER := $(COMPACT_FLOW)/results/asap7/vrd/base/pin_order.rst
+pin-order-keys = grep -E '^ +[0-9]+, ``' $(1) | sed -E 's/^ +//; s/^([0-9]+, ``[^`]+``, M[0-9]+),.*/\1/'
+
+pin-order-compact: pin-order-compact-bad
+	@echo "pin-order-compact: comparing $(COMPACT_PIN_ORDER) with doc/pin_order.rst"
+	@[ "$$($(call pin-order-keys,doc/pin_order.rst) | wc -l)" -gt 0 ] || { echo "pin-order-compact: no pins in doc/pin_order.rst"; exit 1; }
+	diff <($(call pin-order-keys,doc/pin_order.rst)) <($(call pin-order-keys,$(COMPACT_PIN_ORDER)))
+	@echo "pin-order-compact: $$($(call pin-order-keys,$(COMPACT_PIN_ORDER)) | wc -l) pins on the same edges, in the same order and on the same layers"
+
+# The comparison must fail on a copy with two neighbouring south pins swapped
+pin-order-compact-bad: | $(BUILD)
+	@mkdir -p $(BUILD)/pin_order_bad
+	sed -E 's/``tck``/``PIN_A``/; s/``tms``/``tck``/; s/``PIN_A``/``tms``/' $(COMPACT_PIN_ORDER) > $(BUILD)/pin_order_bad/pin_order.rst
+	@if diff <($(call pin-order-keys,doc/pin_order.rst)) <($(call pin-order-keys,$(BUILD)/pin_order_bad/pin_order.rst)) > /dev/null; then \
+	  echo "pin-order-compact-bad: the comparison passed a pin order with tck and tms swapped"; exit 1; fi
+	@echo "pin-order-compact-bad: the comparison failed on tck and tms swapped, as it must"
+
+# Layout of every outline of OUTLINES
+layout: $(addprefix layout-,$(OUTLINES))
+
+layout-%: synth
+	$(MAKE) -f tools/pnr.mk final PNR_OUTLINE=$*
+
+# Whole sign-off: the layout of each outline from the committed scripts, the four-state reset check
+# of the RTL, and on each layout the sign-off command and the project's own checks. The full outline
+# is signed off at each grade, gets each grade's hand-off views, and is held to release 1.0's
+# footprint and to release 2.0's final DEF. The compact derivative gets its own hand-off views.
+FULL_STEPS = $(addprefix signoff-run-,$(GRADES)) scan-sim bist-sim final-check \
+  $(addprefix skew-report-,$(GRADES)) $(addprefix handoff-,$(GRADES)) footprint eco-base
+COMPACT_STEPS = signoff-run-compact scan-sim-compact bist-sim-compact final-check-compact pin-order-compact \
+  skew-report-compact handoff-compact compact-base
+SIGNOFF_STEPS = xcheck $(if $(filter full,$(OUTLINES)),$(FULL_STEPS)) $(if $(filter compact,$(OUTLINES)),$(COMPACT_STEPS))
 
 signoff: signoff-inputs layout | $(BUILD)
 	$(call run-steps,$(SIGNOFF_STEPS),signoff)
@@ -110,11 +158,15 @@ SIGNOFF_FLAGS :=
 
 signoff-run: $(addprefix signoff-run-,$(GRADES))
 
+signoff-run-compact: signoff-inputs
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 signoff-run-%: signoff-inputs
 	signoff run $(GRADE_CONFIG_$*) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Release: the whole sign-off under the release bars, where no item may stand open and the extra
-# benches do not count. GRADES=900mhz releases the specification's grade alone.
+# benches do not count. GRADES=900mhz releases the specification's grade alone, and OUTLINES=full
+# the full outline alone.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) --release"
 
@@ -122,12 +174,39 @@ release:
 final-check:
 	$(MAKE) -f tools/pnr.mk final-check
 
+final-check-compact:
+	$(MAKE) -f tools/pnr.mk final-check PNR_OUTLINE=compact
+
+# Scan flush and capture, and BIST through the TAP, on the compact derivative's routed netlist
+scan-sim-compact:
+	bash tools/netlist_sim.sh --netlist $(COMPACT_FLOW)/final.v --build $(BUILD)/netsim_compact scan
+
+bist-sim-compact:
+	bash tools/netlist_sim.sh --netlist $(COMPACT_FLOW)/final.v --build $(BUILD)/netsim_compact bist
+
 # Clock tree arrivals of the routed layout at SS, TT and FF, with ctrl and TCK against core, under
 # each grade's constraints
 skew-report: $(addprefix skew-report-,$(GRADES))
 
+skew-report-compact:
+	$(MAKE) -f tools/pnr.mk grade-skew PNR_OUTLINE=compact SKEW_GRADE=$(COMPACT_GRADE)
+
 skew-report-%:
-	$(MAKE) -f tools/pnr.mk grade-skew VRD_GRADE=$*
+	$(MAKE) -f tools/pnr.mk grade-skew SKEW_GRADE=$*
+
+# Hand-off views of the compact derivative, with its own abstract, pin order, feed points and spares
+handoff-compact:
+	$(MAKE) handoff VRD_GRADE=$(COMPACT_GRADE) HANDOFF_FLOW=$(CURDIR)/$(COMPACT_FLOW) \
+	  HANDOFF_CONFIG=$(CURDIR)/flow/compact.mk HANDOFF_DIR=$(CURDIR)/$(BUILD)/handoff/compact \
+	  HANDOFF_WORK=$(CURDIR)/$(BUILD)/handoff-work/compact \
+	  HANDOFF_SIGNOFF_RECORD=$(CURDIR)/$(BUILD)/signoff/$(COMPACT_NAME)/report.json
+
+# The compact derivative's final DEF against the checksum that its release recorded, as the base of
+# a later metal-only change
+COMPACT_BASE_MD5 := eco/compact_3_0.md5
+compact-base:
+	@echo "compact-base: checking $(COMPACT_FLOW)/final.def against $$(cut -d' ' -f1 $(COMPACT_BASE_MD5))"
+	cd $(COMPACT_FLOW) && md5sum --check --strict $(CURDIR)/$(COMPACT_BASE_MD5)
 
 # Hand-off views of each grade, with its constraints and timing models, compared with its sign-off slack
 handoff-%:
@@ -195,6 +274,10 @@ signoff-quick: signoff-inputs
 signoff-quick-1ghz: signoff-inputs
 	signoff run signoff/vrd_1ghz.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff-quick-1ghz
 
+# The compact derivative's configuration includes the feed points of its layout, so it is placed first
+signoff-quick-compact: signoff-inputs $(if $(ALREADY_PLACED),,place-compact)
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff-quick-compact
+
 # Run every step of a list, even after a failure, count the results, and fail if any failed
 define run-steps
 @passed=0; failed=0; failures=""; start=$$(date +%s); \
@@ -212,7 +295,8 @@ echo "$$passed passed, $$failed failed"; \
 [ $$failed -eq 0 ]
 endef
 
-CI_STEPS := signoff-quick signoff-quick-1ghz xcheck place equivalence early check-floorplan
+CI_STEPS := signoff-quick signoff-quick-1ghz xcheck place equivalence early check-floorplan \
+  place-compact signoff-quick-compact early-compact check-floorplan-compact
 
 ci: | $(BUILD)
 	$(call run-steps,$(CI_STEPS),ci,ALREADY_PLACED=1 EQUIV_DESIGN=$(PLACED_DEF))
@@ -252,4 +336,6 @@ FORCE:
 
 .PHONY: power-views signoff-inputs synth equivalence bench model xcheck scan-sim bist-sim place unit-maps early \
   check-floorplan layout signoff signoff-run release final-check skew-report signoff-quick signoff-quick-1ghz handoff \
-  handoff-check-bad compare-handoff compare-handoff-bad ci clean FORCE footprint footprint-bad
+  handoff-check-bad compare-handoff compare-handoff-bad ci clean FORCE footprint footprint-bad place-compact \
+  early-compact check-floorplan-compact final-check-compact scan-sim-compact bist-sim-compact skew-report-compact \
+  handoff-compact compact-base signoff-run-compact signoff-quick-compact pin-order-compact pin-order-compact-bad

@@ -39,6 +39,13 @@ proc vrd::keepout_box {} {
   lassign [vrd::site_size] site_width row_height
   set width [expr {$core_urx - $core_llx}]
   set height [expr {$core_ury - $core_lly}]
+  # A keep-out of fixed size in um, where an outline gives one
+  if {[info exists ::env(VRD_KEEPOUT_SIZE)] && $::env(VRD_KEEPOUT_SIZE) ne ""} {
+    lassign $::env(VRD_KEEPOUT_SIZE) keepout_width keepout_height
+    set x [vrd::snap [expr {$core_urx - $keepout_width}] $core_llx $site_width]
+    set y [vrd::snap [expr {$core_ury - $keepout_height}] $core_lly $row_height]
+    return [list $x $y $die_urx $die_ury]
+  }
   set x [vrd::snap [expr {$core_urx - $::env(VRD_KEEPOUT_WIDTH) * $width}] $core_llx $site_width]
   set y [vrd::snap [expr {$core_ury - $::env(VRD_KEEPOUT_HEIGHT) * $height}] $core_lly $row_height]
   return [list $x $y $die_urx $die_ury]
@@ -177,4 +184,9 @@ proc vrd::bumps {} {
 # Instance name without the escapes of the netlist reader
 proc vrd::plain {name} {
   return [string map {\\ ""} $name]
+}
+
+# Unit areas and bumps of an outline other than the full one
+if {[info exists ::env(VRD_OUTLINE_GEOMETRY)] && $::env(VRD_OUTLINE_GEOMETRY) ne ""} {
+  source $::env(VRD_OUTLINE_GEOMETRY)
 }

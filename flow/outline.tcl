@@ -62,8 +62,14 @@ set cell_area [expr {$cell_area + $scan_buffers * $buffer_area}]
 # Size the core: utilization counts the keep-out as lost area
 set utilization [expr {$::env(VRD_UTILIZATION) / 100.0}]
 set ratio $::env(VRD_ASPECT_RATIO)
-set keepout_share [expr {$::env(VRD_KEEPOUT_WIDTH) * $::env(VRD_KEEPOUT_HEIGHT)}]
-set core_area [expr {($cell_area + $macro_area) / $utilization / (1.0 - $keepout_share)}]
+set fixed_keepout [expr {[info exists ::env(VRD_KEEPOUT_SIZE)] && $::env(VRD_KEEPOUT_SIZE) ne ""}]
+if {$fixed_keepout} {
+  lassign $::env(VRD_KEEPOUT_SIZE) keepout_size_x keepout_size_y
+  set core_area [expr {($cell_area + $macro_area) / $utilization + $keepout_size_x * $keepout_size_y}]
+} else {
+  set keepout_share [expr {$::env(VRD_KEEPOUT_WIDTH) * $::env(VRD_KEEPOUT_HEIGHT)}]
+  set core_area [expr {($cell_area + $macro_area) / $utilization / (1.0 - $keepout_share)}]
+}
 set width [expr {sqrt($core_area / $ratio)}]
 set sites [expr {round($width / $site_width)}]
 set width [format %.3f [expr {$sites * $site_width}]]
@@ -82,8 +88,13 @@ if {[info exists ::env(VRD_CORE_WIDTH)] && $::env(VRD_CORE_WIDTH) ne ""} {
 }
 
 # Keep-out snapped as the floorplan hook will draw it
-set keepout_width [expr {$width - floor((1.0 - $::env(VRD_KEEPOUT_WIDTH)) * $width / $site_width + 1e-6) * $site_width}]
-set keepout_height [expr {$height - floor((1.0 - $::env(VRD_KEEPOUT_HEIGHT)) * $height / $row_height + 1e-6) * $row_height}]
+if {$fixed_keepout} {
+  set keepout_width [expr {$width - floor(($width - $keepout_size_x) / $site_width + 1e-6) * $site_width}]
+  set keepout_height [expr {$height - floor(($height - $keepout_size_y) / $row_height + 1e-6) * $row_height}]
+} else {
+  set keepout_width [expr {$width - floor((1.0 - $::env(VRD_KEEPOUT_WIDTH)) * $width / $site_width + 1e-6) * $site_width}]
+  set keepout_height [expr {$height - floor((1.0 - $::env(VRD_KEEPOUT_HEIGHT)) * $height / $row_height + 1e-6) * $row_height}]
+}
 set free_area [expr {$width * $height - $keepout_width * $keepout_height}]
 set achieved [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
 

@@ -42,16 +42,47 @@ if {[setting MAX_ROUTING_LAYER] eq "M7" && [setting MIN_ROUTING_LAYER] eq "M2"} 
 } else {
   fail "signal routing on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), expected M2 to M7"
 }
+# Targets of each outline. The full outline is the specification's, and the
+# compact derivative keeps its keep-out in um at a smaller core.
+set outline_targets {
+  full {utilization 54 utilization_low 53 utilization_high 55 keepout_shares {0.20 0.25} keepout_size {}
+    die_area_max 41185}
+  compact {utilization 65 utilization_low 65 utilization_high 66 keepout_shares {} keepout_size {31.428 62.910}
+    die_area_max 34800}
+}
+set outline [setting VRD_CHECK_OUTLINE]
+if {![dict exists $outline_targets $outline]} {
+  fail "outline '$outline' has no targets"
+  puts "Floorplan check: $failures failures"
+  exit 1
+}
+set targets [dict get $outline_targets $outline]
+puts "Checking the $outline outline's settings"
 set ratio [setting VRD_ASPECT_RATIO]
 set target [setting VRD_UTILIZATION]
-set keepout_width_share [setting VRD_KEEPOUT_WIDTH]
-set keepout_height_share [setting VRD_KEEPOUT_HEIGHT]
 set chain_count [setting VRD_SCAN_CHAINS]
-foreach {name value expected} [list VRD_ASPECT_RATIO $ratio 1.6 VRD_UTILIZATION $target 54 \
-    VRD_KEEPOUT_WIDTH $keepout_width_share 0.20 VRD_KEEPOUT_HEIGHT $keepout_height_share 0.25 \
+foreach {name value expected} [list VRD_ASPECT_RATIO $ratio 1.6 VRD_UTILIZATION $target [dict get $targets utilization] \
     VRD_SCAN_CHAINS $chain_count 16] {
   if {$value eq "" || abs($value - $expected) > 1e-9} {
     fail "$name is $value, the floorplan asks for $expected"
+  }
+}
+set keepout_shares [dict get $targets keepout_shares]
+set keepout_size [dict get $targets keepout_size]
+if {[llength $keepout_shares] == 2} {
+  set keepout_width_share [setting VRD_KEEPOUT_WIDTH]
+  set keepout_height_share [setting VRD_KEEPOUT_HEIGHT]
+  foreach {name value expected} [list VRD_KEEPOUT_WIDTH $keepout_width_share [lindex $keepout_shares 0] \
+      VRD_KEEPOUT_HEIGHT $keepout_height_share [lindex $keepout_shares 1]] {
+    if {$value eq "" || abs($value - $expected) > 1e-9} {
+      fail "$name is $value, the floorplan asks for $expected"
+    }
+  }
+} else {
+  set keepout_setting [setting VRD_KEEPOUT_SIZE]
+  if {[llength $keepout_setting] != 2 || abs([lindex $keepout_setting 0] - [lindex $keepout_size 0]) > 1e-9
+      || abs([lindex $keepout_setting 1] - [lindex $keepout_size 1]) > 1e-9} {
+    fail "VRD_KEEPOUT_SIZE is '$keepout_setting', the floorplan asks for $keepout_size um"
   }
 }
 
@@ -80,13 +111,38 @@ if {abs($core_height / $core_width - 1.6) > 0.01} {
 set row [lindex [$block getRows] 0]
 set site_width [um [[$row getSite] getWidth]]
 set row_height [um [[$row getSite] getHeight]]
-set keepout_llx [expr {$core_llx + floor((1.0 - $keepout_width_share) * $core_width / $site_width + 1e-6) * $site_width}]
-set keepout_lly [expr {$core_lly + floor((1.0 - $keepout_height_share) * $core_height / $row_height + 1e-6) * $row_height}]
+if {[llength $keepout_shares] == 2} {
+  set keepout_llx [expr {$core_llx + floor((1.0 - $keepout_width_share) * $core_width / $site_width + 1e-6) * $site_width}]
+  set keepout_lly [expr {$core_lly + floor((1.0 - $keepout_height_share) * $core_height / $row_height + 1e-6) * $row_height}]
+} else {
+  lassign $keepout_setting keepout_size_x keepout_size_y
+  set keepout_llx [expr {$core_llx + floor(($core_width - $keepout_size_x) / $site_width + 1e-6) * $site_width}]
+  set keepout_lly [expr {$core_lly + floor(($core_height - $keepout_size_y) / $row_height + 1e-6) * $row_height}]
+}
 set keepout_core_area [expr {($core_urx - $keepout_llx) * ($core_ury - $keepout_lly)}]
 puts "Checking the keep-out from ([fmt $keepout_llx] [fmt $keepout_lly]) to ([fmt $die_urx] [fmt $die_ury])"
-if {abs(($core_urx - $keepout_llx) / $core_width - $keepout_width_share) > 0.01
-    || abs(($core_ury - $keepout_lly) / $core_height - $keepout_height_share) > 0.01} {
+if {[llength $keepout_shares] == 2 && (abs(($core_urx - $keepout_llx) / $core_width - $keepout_width_share) > 0.01
+    || abs(($core_ury - $keepout_lly) / $core_height - $keepout_height_share) > 0.01)} {
   fail "keep-out is not [expr {100 * $keepout_width_share}]% by [expr {100 * $keepout_height_share}]% of the core"
+}
+
+# The monitor's corner: at least 20% of the core width by 25% of its height
+set keepout_width_pct [expr {100.0 * ($core_urx - $keepout_llx) / $core_width}]
+set keepout_height_pct [expr {100.0 * ($core_ury - $keepout_lly) / $core_height}]
+if {$keepout_width_pct < 20.0 - 1e-6 || $keepout_height_pct < 25.0 - 1e-6} {
+  fail "keep-out covers [format %.2f $keepout_width_pct]% x [format %.2f $keepout_height_pct]% of the core,\
+    less than the 20% x 25% corner"
+} else {
+  pass "keep-out covers [format %.2f $keepout_width_pct]% x [format %.2f $keepout_height_pct]% of the core,\
+    the 20% x 25% corner included"
+}
+
+# Die area
+set die_area [expr {($die_urx - $die_llx) * ($die_ury - $die_lly)}]
+if {$die_area > [dict get $targets die_area_max] + 1e-6} {
+  fail "die area [format %.1f $die_area] um2, more than [dict get $targets die_area_max] um2"
+} else {
+  pass "die area [format %.1f $die_area] um2, at most [dict get $targets die_area_max] um2"
 }
 proc overlaps_keepout {llx lly urx ury} {
   return [expr {$urx > $::keepout_llx + 1e-6 && $ury > $::keepout_lly + 1e-6}]
@@ -114,10 +170,12 @@ puts "Checking utilization: cells [fmt $cell_area] um2, macros [fmt $macro_area]
 # buffers; a placed layout only reports its figure
 set scope [expr {[info exists ::env(CHECK_SCOPE)] ? $::env(CHECK_SCOPE) : "all"}]
 if {$scope eq "utilization"} {
-  if {abs($utilization - $target) > 1.0} {
-    fail "utilization [format %.2f $utilization]%, target $target%"
+  set low [dict get $targets utilization_low]
+  set high [dict get $targets utilization_high]
+  if {$utilization < $low - 1e-9 || $utilization > $high + 1e-9} {
+    fail "utilization [format %.2f $utilization]%, target $target% ($low% to $high%)"
   } else {
-    pass "utilization [format %.2f $utilization]% against $target%"
+    pass "utilization [format %.2f $utilization]% against $target% ($low% to $high%)"
   }
 
   # Placement regions: no two overlap, though they may share an edge. The

@@ -1,6 +1,6 @@
 # Veery-VRD sign-off configuration: the specification's limits at 900 MHz
 
-include = ["signoff/vrd.limits.toml", "signoff/vrd_common.toml"]
+include = ["signoff/vrd.limits.toml", "signoff/vrd_common.toml", "signoff/outline_full.toml"]
 design = "design.json"
 
 # The layout that this grade judges; -D layout=DIR -D synth=DIR judges another one

@@ -1,6 +1,6 @@
 # Veery-VRD sign-off configuration: the 1 GHz speed grade's limits
 
-include = ["signoff/vrd_1ghz.limits.toml", "signoff/vrd_common.toml"]
+include = ["signoff/vrd_1ghz.limits.toml", "signoff/vrd_common.toml", "signoff/outline_full.toml"]
 # design.json with the grade's clocks, written by scripts/grade_design.py, so that the bench, its busy
 # window, power and the netlist runs are at 1 GHz
 design = "build/grades/1ghz/design.json"

@@ -1,0 +1,30 @@
+# Veery-VRD compact derivative layout settings
+
+# The full outline's settings hold for the compact derivative but for the
+# outline, the unit areas, the memory places and the bumps below
+COMPACT_SETTINGS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+include $(COMPACT_SETTINGS_DIR)/config.mk
+
+# Outline: at least 65% utilization of the scan-inserted netlist over the
+# core less the keep-out, at 1.6:1. Release 2.0's netlist gives the core
+# below. The keep-out keeps the full outline's size in um, since it holds
+# the same monitor.
+export VRD_OUTLINE = compact
+export VRD_OUTLINE_GEOMETRY = $(COMPACT_SETTINGS_DIR)/compact/geometry.tcl
+export VRD_UTILIZATION = 65
+export VRD_CORE_WIDTH = 143.856
+export VRD_CORE_HEIGHT = 230.040
+export VRD_KEEPOUT_WIDTH =
+export VRD_KEEPOUT_HEIGHT =
+export VRD_KEEPOUT_SIZE = 31.428 62.910
+
+# Memories: each survivor memory at the middle of its engine's area
+export VRD_SURVIVOR_Y =
+
+# Unit areas at the density that the smaller core leaves room for
+export VRD_REGION_DENSITY = 0.7
+
+# Bumps: 3 x 5 at 50 um
+export VRD_BUMP_OFFSET_X = 0
+export VRD_BUMP_OFFSET_Y = 0
+export VRD_BUMP_CORNER_RAIL = VSS
