@@ -144,8 +144,8 @@ layout-%: synth
 # is signed off at each grade, gets each grade's hand-off views, and is held to release 1.0's
 # footprint and to release 2.0's final DEF. The compact derivative gets its own hand-off views.
 FULL_STEPS = $(addprefix signoff-run-,$(GRADES)) scan-sim bist-sim final-check \
-  $(addprefix skew-report-,$(GRADES)) $(addprefix handoff-,$(GRADES)) footprint eco-base
-COMPACT_STEPS = signoff-run-compact scan-sim-compact bist-sim-compact final-check-compact pin-order-compact \
+  drop-map-full $(addprefix skew-report-,$(GRADES)) $(addprefix handoff-,$(GRADES)) footprint eco-base
+COMPACT_STEPS = signoff-run-compact drop-map-compact scan-sim-compact bist-sim-compact final-check-compact pin-order-compact \
   skew-report-compact handoff-compact compact-base
 SIGNOFF_STEPS = xcheck $(if $(filter full,$(OUTLINES)),$(FULL_STEPS)) $(if $(filter compact,$(OUTLINES)),$(COMPACT_STEPS))
 
@@ -200,6 +200,31 @@ handoff-compact:
 	  HANDOFF_CONFIG=$(CURDIR)/flow/compact.mk HANDOFF_DIR=$(CURDIR)/$(BUILD)/handoff/compact \
 	  HANDOFF_WORK=$(CURDIR)/$(BUILD)/handoff-work/compact \
 	  HANDOFF_SIGNOFF_RECORD=$(CURDIR)/$(BUILD)/signoff/$(COMPACT_NAME)/report.json
+
+# Static drop map of each outline's sign-off run at 900 MHz, with its layout's feed points and macros
+DROP_MAP := python3 scripts/drop_map.py
+drop-map-inputs = --ir $(BUILD)/signoff/$(1)/ir --sources $(2)/results/asap7/vrd/base/power_sources.toml --def $(2)/final.def \
+  --png $(BUILD)/images/drop_$(3).png --report $(BUILD)/images/drop_$(3).txt
+
+drop-map-full: drop-map-bad
+	@mkdir -p $(BUILD)/images
+	$(DROP_MAP) $(call drop-map-inputs,vrd,$(BUILD)/flow,full)
+	@cat $(BUILD)/images/drop_full.txt
+
+drop-map-compact: drop-map-bad
+	@mkdir -p $(BUILD)/images
+	$(DROP_MAP) $(call drop-map-inputs,$(COMPACT_NAME),$(COMPACT_FLOW),compact)
+	@cat $(BUILD)/images/drop_compact.txt
+
+# The map must fail on a voltage table with a row that lacks a field, with the case's message
+DROP_MAP_BAD := tests/cases/drop_map_bad
+drop-map-bad: | $(BUILD)
+	@if $(DROP_MAP) --ir $(DROP_MAP_BAD)/ir --sources $(DROP_MAP_BAD)/power_sources.toml --png $(BUILD)/drop_map_bad.png \
+	    --report $(BUILD)/drop_map_bad.txt > $(BUILD)/drop_map_bad.log 2>&1; then \
+	  echo "drop-map-bad: the map was drawn from a bad table"; exit 1; fi
+	@grep -qxF -- "$$(cat $(DROP_MAP_BAD)/expected.txt)" $(BUILD)/drop_map_bad.log \
+	  || { cat $(BUILD)/drop_map_bad.log; echo "drop-map-bad: failed, but not with the expected message"; exit 1; }
+	@echo "drop-map-bad: the map failed on the bad table, as it must: $$(cat $(DROP_MAP_BAD)/expected.txt)"
 
 # The compact derivative's final DEF against the checksum that its release recorded, as the base of
 # a later metal-only change
@@ -338,4 +363,5 @@ FORCE:
   check-floorplan layout signoff signoff-run release final-check skew-report signoff-quick signoff-quick-1ghz handoff \
   handoff-check-bad compare-handoff compare-handoff-bad ci clean FORCE footprint footprint-bad place-compact \
   early-compact check-floorplan-compact final-check-compact scan-sim-compact bist-sim-compact skew-report-compact \
-  handoff-compact compact-base signoff-run-compact signoff-quick-compact pin-order-compact pin-order-compact-bad
+  handoff-compact compact-base signoff-run-compact signoff-quick-compact pin-order-compact pin-order-compact-bad \
+  drop-map-full drop-map-compact drop-map-bad

@@ -25,6 +25,7 @@ UNITS = [
 OTHER = ("clock tree, repair, scan and top", (150, 150, 150))
 SPARE = ("spare cell groups", (255, 255, 255), r"^spare_g\d+_")
 USED_SPARE = ("used spare cells", (0, 255, 0))
+OVERFLOW = (255, 255, 255)
 MACRO = (70, 70, 70)
 KEEPOUT = (110, 40, 60)
 BACKGROUND = (0, 0, 0)
@@ -111,6 +112,7 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--resolution", type=float, default=0.25, help="um per pixel")
     parser.add_argument("--used-spares", help="file of spare cell names, one a line, to mark as used")
+    parser.add_argument("--overflow", help="global route congestion report, whose overflowing gcells are outlined")
     args = parser.parse_args()
 
     # Read the layout
@@ -190,6 +192,21 @@ def main():
         for name in used:
             box = spare_boxes[name]
             fill((box[0] - 1.5, box[1] - 1.5, box[2] + 1.5, box[3] + 1.5), USED_SPARE[1])
+
+    # Outline the gcells where global routing overflowed, a micron beyond each
+    overflow = []
+    if args.overflow:
+        text = open(args.overflow).read()
+        overflow = [[float(value) for value in box] for box in re.findall(
+            r"bbox = \(\s*(-?[\d.]+),\s*(-?[\d.]+)\)\s*-\s*\(\s*(-?[\d.]+),\s*(-?[\d.]+)\)", text)]
+        if len(overflow) != text.count("violation type:"):
+            sys.exit(f"unit_map: {args.overflow} has {text.count('violation type:')} entries but {len(overflow)} boxes")
+        for box in overflow:
+            fill((box[0] - 1.0, box[1] - 1.0, box[2] + 1.0, box[1] - 0.5), OVERFLOW)
+            fill((box[0] - 1.0, box[3] + 0.5, box[2] + 1.0, box[3] + 1.0), OVERFLOW)
+            fill((box[0] - 1.0, box[1] - 1.0, box[0] - 0.5, box[3] + 1.0), OVERFLOW)
+            fill((box[2] + 0.5, box[1] - 1.0, box[2] + 1.0, box[3] + 1.0), OVERFLOW)
+        print(f"unit_map: {len(overflow)} overflowing gcells from {args.overflow}")
     write_png(args.png, pixels)
     print(f"unit_map: wrote {args.png} ({width} x {height} pixels, {args.resolution} um a pixel)")
 
@@ -211,6 +228,10 @@ def main():
             total = sum(1 for name in spare_boxes if name.split("_")[1] == group)
             lines.append(f"{USED_SPARE[0] + ' ' + group:36s} {colour:>12s} {len(in_group):7d} of {total} in the group: "
                          + " ".join(name.split("_", 2)[2] for name in in_group))
+    if args.overflow:
+        lines.append(f"{'global route overflow':36s} {'#%02x%02x%02x' % OVERFLOW:>12s} {len(overflow):7d} gcells outlined")
+        for box in overflow:
+            lines.append(f"{'':36s} {'':>12s}         ({box[0]:.1f} {box[1]:.1f}) to ({box[2]:.1f} {box[3]:.1f})")
     for line in lines:
         print(line)
     if args.report:
