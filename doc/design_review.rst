@@ -242,3 +242,45 @@ The plan's section on release 2.0 was reviewed in the same way, by reading, agai
      - low
      - The grade's limits bound the die area on both sides (41,184 to 41,185 um2) and say that 5 and 3 mW are taken at the requirements' 900 MHz clock, which gives 5.56 and 3.34 mW at 1 GHz. The specification derives the 40% budgets from the grade's periods (section "1 GHz speed grade").
      - Run 18: the goals of ``vrd_1ghz`` pass, the die area at 41,185 um2 against both bounds, and the IR check takes the memories at 5.56 and 3.34 mW. The specification's section "1 GHz speed grade" gives the budgets
+
+Review of release 3.0, the compact derivative
+---------------------------------------------
+
+The plan's section on release 3.0 was reviewed as well. Release 3.0 keeps release 2.0's layout as the full outline and adds a compact derivative of the same netlist at 900 MHz (specification, section "Release 3.0: the compact derivative"). Run 20 holds the derivative's floorplan trials, run 21 its first whole sign-off and run 22 the release run of release 3.0. A row whose run has not been made yet is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-36
+     - The plan chose the bump array's offset and the straps from the flow's drop estimate at placement. That estimate reads 0.20 to 0.31 points under sign-off and ranked the two rails the wrong way round. The bump rule also made the southwest bump VDD whatever the array, so in an odd array VDD always took the corners and the extra bump.
+     - high
+     - Each candidate grid is judged by sign-off's power and IR checks on a routed trial. The rail of the southwest bump is a setting of the outline, and the derivative puts VSS there.
+     - Run 20: with VDD at the corners sign-off gave 1.35% on VDD and 2.37% on VSS, and with VSS at the corners 1.82% and 1.59%, at 52.6 mW and with release 2.0's straps
+   * - DR-37
+     - Settings of the derivative or a post-route hold stage in the flow that both outlines share would change release 2.0's layout. Its hold on the path from ``tdi`` (+8.3 ps at FF) lies under the 15 ps margin that the stage repairs to, and a density of 0.7 would narrow engine 0's area from 59.0 to 50.6 um. The full outline's final DEF would then lose release 2.0's MD5 and fail the release run's check.
+     - medium
+     - The derivative has its own settings file (``flow/compact.mk``, which reads the full outline's and overrides the outline, keep-out, unit density, memory places and bumps) and its own build folder (``build/flow_compact``). The routed hold stage runs on the derivative alone.
+     - Run 22, open: the release run's check of the full outline's final DEF against release 2.0's MD5
+   * - DR-38
+     - A target that the derivative misses fails its ``signoff run --release`` and stops ``make release``, so the full outline is not released either.
+     - medium
+     - ``make release`` takes the outlines as a make variable (``OUTLINES``, both by default), and ``make release OUTLINES=full`` releases the full outline alone. A derivative that misses a target other than its die area is delivered from its best routed layout with a sign-off run that ends SIGNOFF OPEN and lists the miss. One that misses its die area is not delivered.
+     - Run 22, open
+   * - DR-39
+     - A gate of zero global-route overflow before detailed routing leaves no way on, since release 2.0 itself routes with 19 tracks of overflow.
+     - medium
+     - Detailed routing follows when the overflow is no worse than release 2.0's 19 tracks, none of it lies in the bank or store channel, and placed timing is nearly met. The routed trial is then judged by the router's violations and sign-off's routing check.
+     - Run 20: 15 tracks, all along the mask store's edges and none inside the channels, 0 violations after routing, and sign-off's routing check passed on the chosen layout
+   * - DR-40
+     - Settings made for the full outline break the derivative. The bump feed points stand in the sign-off file that both share, one of them at y = 252.710 um, 18 um above the derivative's die. The floorplan check requires 54% and keep-out shares of 0.20 and 0.25, and ``VRD_SURVIVOR_Y`` holds the survivor memories above the derivative's core.
+     - low
+     - Feed points, utilization, keep-out and memory places are set for each outline. The full outline's feed points move to ``signoff/outline_full.toml``, and the derivative's sign-off reads the feed points that its layout writes. The floorplan check takes each outline's targets and tests that the keep-out covers 20% x 25% of the core.
+     - The floorplan check in CI on both outlines, and its failure on each outline with a narrower keep-out (``tests/cases/floorplan_keepout_bad``)
+
+Run 19, the release run of release 2.0, has one weakness that these rows do not cover. Its skew report at 900 MHz was taken from a layout that the skew step had rebuilt at the 900 MHz clocks, because the grade went into the layout's input record, and not from the released layout built at 1 GHz. The next step rebuilt the released layout, whose final DEF kept release 2.0's MD5. The skew step now passes the grade to the report alone.

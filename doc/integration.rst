@@ -3,7 +3,7 @@ Integration notes
 
 ``vrd`` decodes one downlink of the gateway's telemetry, and the chip places four copies of it, one per channel. Each copy is the same hardened block: a rectangle 161.244 um wide and 255.420 um tall (core 156.924 x 251.100 um), with its pins on the west, east and south edges, one supply pair on M8 and M9, and a keep-out in its northeast corner for the chip's process and thermal monitor.
 
-The figures here are from the layout of release 2.0, which run 18 signed off at both speed grades, 900 MHz and 1 GHz (run record "Run 18: the first 1 GHz layout"), or from the hand-off views of that layout where the text says so. Release 2.0 runs release 1.1's function on a new layout with release 1.0's outline, pins and bumps, and section "Release 2.0" gives what it changes for your chip. Section "Release 1.1" gives what the metal-only change of release 1.0 changed.
+The figures here are from the layout of release 2.0, which run 18 signed off at both speed grades, 900 MHz and 1 GHz (run record "Run 18: the first 1 GHz layout"), or from the hand-off views of that layout where the text says so. Release 2.0 runs release 1.1's function on a new layout with release 1.0's outline, pins and bumps, and section "Release 2.0" gives what it changes for your chip. Section "Release 1.1" gives what the metal-only change of release 1.0 changed. Release 3.0 adds a compact derivative of the block in a smaller slot, and section "Release 3.0" gives its slot, pins, bumps and hand-off.
 
 Pins
 ----
@@ -436,3 +436,71 @@ What you must change
 - Scan: generate new patterns from release 2.0's chain files and select them by the chip's revision.
 - Timing: time your top with the grade's SDC and the new timing models, whose clock tree arcs carry the longer insertion delays.
 - Power: at 1 GHz the block draws 58.6 mW in the busy window with 2.23% VSS drop (section "Power"), and the drop from your supply to the bumps comes on top.
+
+Release 3.0
+-----------
+
+Release 3.0 delivers the block in two outlines. The full outline is release 2.0's layout, unchanged at both grades, and the sections above hold for it. The compact derivative (configuration ``vrd_compact``) has the same netlist placed and routed in a smaller outline, so that the four copies take less of your chip, and is signed off at the specification's 900 MHz alone. Its figures here come from the routed trial that run 20 chose as its layout (run record "Run 20: floorplan trials of the compact derivative"). Run 21 is the whole sign-off of that layout (run record "Run 21: the compact derivative's first sign-off"), and run 22 releases both outlines (run record "Run 22: the release run of release 3.0").
+
+Slot, pins and keep-out
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative takes a slot of 148.176 x 234.360 um (core 143.856 x 230.040 um, 852 rows), 34,726.5 um2 against the full outline's 41,184.9 um2. The monitor goes in its northeast corner as before. The keep-out runs from x = 114.588 um and y = 169.290 um to the northeast die corner and is 31.428 x 62.910 um inside the core, the full outline's size, so the same monitor fits. Its blockages and the abstract's overlap are as section "Keep-out" describes.
+
+The pins keep the edges, order and layers of document "Pin order", spaced for the smaller die, so the wiring to the block keeps its order and only its positions change. Document "Pin order of the compact derivative" lists each pin's position. The budgets and clocks of section "Pins" hold at 900 MHz.
+
+===================  =====  =====  =====================
+interface            edge   layer  span along the edge
+===================  =====  =====  =====================
+symbol input         west   M6     y 113.2 to 183.2 um
+decoded output       east   M4     y 90.2 to 165.3 um
+AXI4-Lite, ``irq``   south  M5     x 15.9 to 74.6 um
+clocks, resets       south  M5     x 45.8 to 47.4 um
+TAP                  south  M5     x 77.2 to 79.9 um
+scan in, controls    south  M5     x 4.1 to 13.2 um
+scan out             south  M5     x 82.6 to 90.6 um
+===================  =====  =====  =====================
+
+Bumps and power
+~~~~~~~~~~~~~~~
+
+The derivative expects its own bump array of 15 bumps at a 50 um pitch, three columns by five rows centred on the die, with the rails alternating in both directions and VSS at the four corners. That gives 8 VSS and 7 VDD bumps, and every 16 um pad lies on the die. The grid is built as section "Power" describes, with its M8 and M9 straps following this array, and its supply pins are again the M9 straps and the M8 strap ends. ``power_sources.toml`` in the hand-off folder gives the feed points.
+
+==========  ==============  ==============  ===============================
+y (um)      x = 24.088 um   x = 74.088 um   x = 124.088 um
+==========  ==============  ==============  ===============================
+217.180     VSS             VDD             VSS, over the keep-out
+167.180     VDD             VSS             VDD, at the keep-out's edge
+117.180     VSS             VDD             VSS
+67.180      VDD             VSS             VDD
+17.180      VSS             VDD             VSS
+==========  ==============  ==============  ===============================
+
+The two bumps at the keep-out feed the block through M8 and M9 alone, since only those layers carry power there. In run 20 the busy window drew 52.6 mW in func mode at SS, with a drop of 1.82% on VDD and 1.59% on VSS against the 2.4% per rail of section "Power". The macros count 5 and 3 mW, the estimates of section "Power".
+
+Hand-off views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compact`` writes ``build/handoff/compact/`` with the files that section "Hand-off views" lists, written from the derivative's layout at 900 MHz. They include the routed database and DEF with the keep-out's blockages, the GDS, the abstract, the netlist, SPEF at each corner, the four SDCs, 12 timing models (four modes at SS, TT and FF), the scan chain files and the MANIFEST. Three files are new in release 3.0, and the full outline's folders carry them as well:
+
+==========================  ==================================================================
+file                        content
+==========================  ==================================================================
+``pin_order.rst``           the layout's pin order, in the form of document "Pin order"
+``power_sources.toml``      the bump feed points of the layout
+``spare_cells.txt``         the spare cell groups with their lower-left corners
+==========================  ==================================================================
+
+The derivative has 33 spare groups of the same 20 cells, on a 5 x 7 grid over its own core, and every cell of every unit lies within 30 um of a group. Their places differ from the full outline's table in section "Spare cells", so take them from ``spare_cells.txt``.
+
+What stays and what you must change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function, registers, resets, modes and port budgets are release 2.0's at 900 MHz, and so are the clocks, the scan interface with its 16 chains, and BIST. The derivative is not signed off at 1 GHz. ``ID`` reads ``56524402`` and IDCODE ``2A5D0001``, as in release 2.0, because the RTL is unchanged.
+
+- Floorplan: give each copy the derivative's slot, with the monitor in its northeast corner, and wire to the pin positions of document "Pin order of the compact derivative".
+- Bumps: place the array of the table above over each slot, VSS at the corners.
+- Masks: the chip takes a new mask set for the block, every layer.
+- Identification: your chip's own IDCODE and revision must tell the derivative's mask set from release 2.0's, and the tester selects the scan patterns by them.
+- Scan: the chains are stitched from the derivative's own placement, so generate the patterns from its ``scan_chains.tsv``.
+- Timing: time your top with the SDCs and timing models of ``build/handoff/compact/``. The clock trees are the derivative's own, and its models carry their insertion delays.

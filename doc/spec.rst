@@ -3,7 +3,7 @@ Veery-VRD specification
 
 Veery-VRD is one channel of a CCSDS telemetry decoder. It takes the soft symbol pairs of one concatenated-code frame, decodes the rate-1/2, K = 7 convolutional code with several Viterbi engines in parallel, derandomizes and decodes the RS(255,223) codewords, and decodes the frame again with every bit of the corrected codewords pinned, until all codewords are corrected or the pass limit is reached. You connect it to a demodulator on the west, a frame processor on the east, and a register fabric, a test access port and scan on the south.
 
-The code is the one of CCSDS TM Synchronization and Channel Coding (the Blue Book), sections 3 (convolutional coding), 4 (Reed-Solomon coding), 9 (frame synchronization) and 10 (pseudo-randomizer). This page gives every number that an implementation or a testbench needs. Ports and registers are listed in the interface description. It describes the function of release 1.1, which release 2.0 keeps in both its speed grades. Section "Changes in release 1.1" gives what release 1.0 did differently.
+The code is the one of CCSDS TM Synchronization and Channel Coding (the Blue Book), sections 3 (convolutional coding), 4 (Reed-Solomon coding), 9 (frame synchronization) and 10 (pseudo-randomizer). This page gives every number that an implementation or a testbench needs. Ports and registers are listed in the interface description. It describes the function of release 1.1, which release 2.0 keeps in both its speed grades and release 3.0 on both its outlines, release 2.0's full outline and the compact derivative. Section "Changes in release 1.1" gives what release 1.0 did differently.
 
 Parameters
 ----------
@@ -345,6 +345,59 @@ Spare cells are placed for metal-only fixes after tape-out, in 33 groups of 20 c
 The groups are placed and fixed after global placement, before repair and legalization. Every input, the flip-flops' clock, data, scan-in and scan-enable included, is tied low through the group's tie-low cell, and every output is left open. The spare flip-flops stay off the 16 scan chains, which are stitched before the groups are placed. A chain through them would hold state that no function uses, and an ECO that took one would have to restitch that chain and change its length, so the chains keep their 858 to 859 flops and their balance. Cells are named ``spare_gNN_TYPE_N`` (``spare_g07_nand2x1_1``, for example), so a query for ``spare_*`` finds them. The integration notes list each group with its location.
 
 The supply bumps form one array at a 50 um pitch, with VDD and VSS alternating, so each rail has a bump every 70.7 um on the diagonal. The array stands 25 um north of the die's centre, which puts six rows of three on the 255 um die: 9 VDD and 9 VSS bumps, with a bump of each rail at the south and the north edge. The M8 and M9 straps run in VDD and VSS pairs under every bump row and column and three pairs between, and the chip's bump array must match this offset (run 11).
+
+Release 3.0: the compact derivative
+-----------------------------------
+
+Release 3.0 adds a compact derivative of the block, because the chip places four copies and release 2.0's core is only 54% utilized. The derivative keeps release 2.0's RTL, testbench, constraints and design description, and runs at the specification's 900 MHz alone. It takes the full outline's netlist, synthesized with scan at the 1 GHz grade's clocks, and is placed and repaired at those clocks like release 2.0's layout, for margin in the denser layout. It is signed off at 900 MHz as configuration ``vrd_compact``, whose limits are the specification's with the die area at most 34,800 um2. The full outline stays release 2.0's layout. ``make release`` releases both outlines, one sign-off after the other, and ``make release OUTLINES=full`` the full outline alone.
+
+The outline is derived as release 1.0's was, at 1.6:1 and with utilization counted as cell and macro area over the core less the keep-out, but at 65% or more. The keep-out keeps the full outline's size in um, because it holds the same monitor.
+
+===========  ===========================  ==========================================================
+item         value                        derivation
+===========  ===========================  ==========================================================
+cells        11,237.0 um2                 each of the 13,731 flops as its scan twin, with the
+                                          scan-enable tree and scan-out buffers
+macros       8,988.7 um2                  six 16.72 x 84.0 um and two 8.36 x 33.6 um
+keep-out     31.428 x 62.910 um           582 sites by 233 rows, 1,977.1 um2
+core area    33,093.6 um2 at most         20,225.7 / 0.65 + 1,977.1, which is 143.82 um wide at 1.6:1
+core         143.856 x 230.040 um         2,664 sites by 852 rows, 1.599:1, 65.00%
+die          148.176 x 234.360 um         2.16 um margin, 34,726.5 um2, 73 um2 under the goal
+===========  ===========================  ==========================================================
+
+The core is the nearest to 1.6:1 on the site and row grid within that area. The keep-out runs from x = 114.588 um and y = 169.290 um to the northeast die corner, with placement blocked one row lower and M1 to M7 out to the die edges. It takes 21.85% of the core's width and 27.35% of its height, so it covers the requirements' corner of 20% x 25%, which the floorplan check tests on each outline.
+
+The arrangement follows the data flow as on the full outline, with unit areas at a placement density of 0.7 (0.6 on the full outline). Places are lower-left corners in die coordinates (um):
+
+===============================  ========================================  ===========
+macro or unit                    place                                     orientation
+===============================  ========================================  ===========
+soft-symbol banks, west column   x 2.160, y 64.032 and 148.176             MY
+soft-symbol banks, east column   x 38.880, y 64.032 and 148.176            R0
+mask store                       (92.576, 2.160)                           MY
+decoded-bit store                (129.296, 2.160)                          R0
+survivor memory of engine 0      (2.160, 16.176)                           MY
+survivor memory of engine 1      (55.600, 179.520)                         MY
+input stage and bank mux         (18.880, 64.200) to (38.880, 232.200)
+engine 0                         (2.160, 2.160) to (69.902, 64.200)
+engine 1                         (55.600, 160.953) to (114.588, 232.200)
+RS decoder                       (69.600, 86.160) to (129.296, 159.753)
+===============================  ========================================  ===========
+
+The two stacked banks take 168 um of the 230 um core, so engine 0 gets a band 62 um tall below them (83 um on the full outline). The RS decoder covers the stores from 14 um east of the bank columns to the decoded-bit store's west edge, where on the full outline it stood above the mask store alone. The column above the decoded-bit store is left to the output stage, and the south between engine 0 and the stores to the registers, the TAP and BIST. Global routing overflows by 15 tracks (19 on the full outline), all of them along the mask store's two edges and none in the bank or store channel (run 20).
+
+The pins keep release 1.0's edges, order and layers, spaced again: 35 west pins on M6 centred on the bank columns, 76 east pins on M4 from y = 90.2 to 165.3 um and 143 south pins on M5 from x = 4.1 to 90.6 um. ``make check-floorplan-compact`` compares their order with document "Pin order".
+
+The 15 supply bumps form a 3 x 5 array at 50 um centred on the die, and every 16 um pad lies on the die. The rails alternate in both directions, so the rail of the southwest bump takes all four corners and 8 bumps against 7, and a setting (``VRD_BUMP_CORNER_RAIL``) chooses it. The two east bumps of the top rows stand over or at the keep-out and feed the grid through M8 and M9 alone. The grid is the full outline's, because sign-off's drop map of the routed trials asked for no other strap. The rail was chosen on sign-off's power and IR checks of routed trials, at 52.6 mW in the busy window with the memories at 5 and 3 mW (run 20), and not on the flow's drop estimate at placement, which reads low (document "Design review", row DR-36).
+
+============================  =================================  ===============================
+rail of the corner bumps      VDD drop, limit 2.4%               VSS drop, limit 2.4%
+============================  =================================  ===============================
+VDD, the full outline's rule  1.35%                              2.37%
+VSS, chosen                   1.82% at engine 0's clock buffers  1.59% in engine 1's traceback
+============================  =================================  ===============================
+
+The derivative's layout has a routed hold stage of its own. After detailed routing it extracts the wires, repairs hold at FF to the flow's 15 ps margin and routes the changes, so that the margin survives extraction on the port paths. In run 20 it raised sign-off's hold at FF from +7.6 ps (``s_axil_wdata[3]`` to ``u_regs.w_data[3]``) to +16.9 ps with 2,085 hold buffers, while setup at SS stood at +139.2 ps. The full outline has no such stage, which would change release 2.0's layout, and its hold stays +8.3 ps (``tdi`` to ``u_tap.ir_shift[3]``).
 
 Changes in release 1.1
 ----------------------

@@ -63,3 +63,9 @@ The ECO stage
 release 2.0's routed layout, whose final DEF checksum ``release_2_0.md5`` holds, and its reference is
 the head's synthesis of the changed RTL. ``flow/eco_edit.tcl`` holds release 1.1's edit, which the next
 change replaces with its own. ``release_1_0.md5`` is the checksum that release 1.1's ECO checked.
+
+The compact derivative of release 3.0 has a base of its own. ``compact_3_0.md5`` holds the checksum of
+its final DEF in ``build/flow_compact/``, which run 21 built and ``make compact-base`` checks in every
+whole sign-off. A metal-only change of the derivative starts from that DEF. ``tools/eco.mk`` reads
+``build/flow/`` today, so such a change first needs its base and checksum pointed at the derivative's
+folder.
