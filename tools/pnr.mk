@@ -55,7 +55,7 @@ PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CAPTURE_SDC) $(CURDIR)/constraints/
   $(CURDIR)/flow/config.mk $(PNR_OUTLINE_INPUTS_$(PNR_OUTLINE)) $(CURDIR)/tools/pnr.mk $(CURDIR)/tools/pnr_steps.mk
 
 .PHONY: place place-checks place-checks-bad floorplan-check floorplan-check-bad floorplan-check-overlap-bad \
-  floorplan-check-keepout-bad \
+  floorplan-check-keepout-bad floorplan-check-lockup-bad \
   layout-images final clock-skew grade-skew final-images final-check FORCE
 
 # One layout run at a time, at the pinned thread count
@@ -128,7 +128,8 @@ place-checks-bad: $(PNR_RESULTS)/3_3_place_gp.odb
 
 # Floorplan and scan targets: utilization and placement regions on the scan-inserted netlist, the rest
 # on the placed DEF
-floorplan-check: $(PNR_RESULTS)/3_3_place_gp.def floorplan-check-bad floorplan-check-overlap-bad floorplan-check-keepout-bad
+floorplan-check: $(PNR_RESULTS)/3_3_place_gp.def floorplan-check-bad floorplan-check-overlap-bad floorplan-check-keepout-bad \
+  floorplan-check-lockup-bad
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_RESULTS)/3_1_place_gp_skip_io.def CHECK_SCOPE=utilization \
 	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_RESULTS)/3_3_place_gp.def SCAN_CHAIN_FILE=$(PNR_RESULTS)/scan_chains.tsv \
@@ -148,6 +149,16 @@ floorplan-check-overlap-bad:
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_OVERLAP_BAD)/vrd_overlap.def SCAN_CHAIN_FILE=$(PNR_OVERLAP_BAD)/scan_chains.tsv \
 	  CHECK_SCOPE=utilization CHECK_EXPECTED=$(PNR_OVERLAP_BAD)/expected.txt CHECK_EXPECTED_SCOPE=region \
 	  CHECK_LOG=$(PNR_LOGS)/floorplan_check_overlap_bad.log \
+	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check-refuses
+
+# The check must fail on a chain whose lockup latch a synchronizer first stage feeds, with the message
+# of the case's expected.txt and no other message that names a synchronizer
+PNR_LOCKUP_BAD = $(CURDIR)/tests/cases/scan_lockup_bad
+floorplan-check-lockup-bad:
+	@mkdir -p $(PNR_LOGS)
+	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_LOCKUP_BAD)/vrd_lockup.def SCAN_CHAIN_FILE=$(PNR_LOCKUP_BAD)/scan_chains.tsv \
+	  CHECK_EXPECTED=$(PNR_LOCKUP_BAD)/expected.txt CHECK_EXPECTED_SCOPE=synchronizer \
+	  CHECK_LOG=$(PNR_LOGS)/floorplan_check_lockup_bad.log \
 	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check-refuses
 
 # The check must fail on the outline's own placed layout with a keep-out narrower than the 20% x 25%
@@ -263,7 +274,8 @@ $(PNR_WORK)/final.gds: $(PNR_RESULTS)/6_final.gds
 
 # Floorplan, scan and threshold-voltage targets on the routed layout, with the utilization and the
 # placement regions of the scan-inserted netlist, since the regions end at global placement
-final-check: $(PNR_WORK)/final.def floorplan-check-bad floorplan-check-overlap-bad floorplan-check-keepout-bad
+final-check: $(PNR_WORK)/final.def floorplan-check-bad floorplan-check-overlap-bad floorplan-check-keepout-bad \
+  floorplan-check-lockup-bad
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_RESULTS)/3_1_place_gp_skip_io.def CHECK_SCOPE=utilization \
 	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_WORK)/final.def SCAN_CHAIN_FILE=$(PNR_WORK)/scan_chains.tsv \
