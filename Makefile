@@ -201,14 +201,15 @@ handoff-compact:
 	  HANDOFF_WORK=$(CURDIR)/$(BUILD)/handoff-work/compact \
 	  HANDOFF_SIGNOFF_RECORD=$(CURDIR)/$(BUILD)/signoff/$(COMPACT_NAME)/report.json
 
-# Static drop map of each outline's sign-off run at 900 MHz, with its layout's feed points and macros
+# Static drop map of each outline's sign-off run (the first grade of GRADES on the full outline), with its
+# layout's feed points and macros
 DROP_MAP := python3 scripts/drop_map.py
 drop-map-inputs = --ir $(BUILD)/signoff/$(1)/ir --sources $(2)/results/asap7/vrd/base/power_sources.toml --def $(2)/final.def \
   --png $(BUILD)/images/drop_$(3).png --report $(BUILD)/images/drop_$(3).txt
 
 drop-map-full: drop-map-bad
 	@mkdir -p $(BUILD)/images
-	$(DROP_MAP) $(call drop-map-inputs,vrd,$(BUILD)/flow,full)
+	$(DROP_MAP) $(call drop-map-inputs,$(GRADE_NAME_$(firstword $(GRADES))),$(BUILD)/flow,full)
 	@cat $(BUILD)/images/drop_full.txt
 
 drop-map-compact: drop-map-bad

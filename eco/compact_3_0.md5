@@ -1,1 +1,1 @@
-303506fd91139a76bc29c43f88011bc6  final.def
+c32de55812413206c682bcf4f5065373  final.def

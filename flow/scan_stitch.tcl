@@ -202,6 +202,23 @@ for {set i 0} {$i < $chain_count} {incr i} {
       lappend elements [list [lindex $entry 0] $clock]
     }
   }
+  # A clock's stretch that ends on a first stage would feed the lockup latch from it, so the
+  # nearest other flop of that clock takes the stretch's end
+  for {set end 0} {$end < [llength $elements] - 1} {incr end} {
+    lassign [lindex $elements $end] inst clock
+    if {[lindex $elements [expr {$end + 1}] 1] eq $clock || ![vrd::sync_first_stage $inst]} {
+      continue
+    }
+    for {set k $end} {$k > 0 && [lindex $elements $k 1] eq $clock
+        && [vrd::sync_first_stage [lindex $elements $k 0]]} {incr k -1} {}
+    if {[lindex $elements $k 1] ne $clock || [vrd::sync_first_stage [lindex $elements $k 0]]} {
+      utl::error FLW 943 "Chain $i: the $clock flops before [vrd::plain [$inst getName]] are all synchronizer first stages."
+    }
+    set moved [lindex $elements $k]
+    set elements [linsert [lreplace $elements $k $k] $end $moved]
+    puts "Scan: chain $i leaves $clock on [vrd::plain [[lindex $moved 0] getName]] instead of a synchronizer first stage"
+  }
+
   set last [expr {[llength $elements] - 1}]
   for {set k $last} {$k > 0 && [vrd::sync_first_stage [lindex $elements $k 0]]} {incr k -1} {}
   if {$k != $last} {

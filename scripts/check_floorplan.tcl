@@ -727,6 +727,8 @@ dict for {chain elements} $chains {
       set previous_clock $clock
     } elseif {![string match DLL* $master]} {
       fail "chain $chain: $name ($master) is neither a scan flop nor a lockup latch"
+    } elseif {$previous_is_flop && [sync_first_stage $last]} {
+      fail "chain $chain feeds the lockup latch $name from the synchronizer first stage [plain [$last getName]]"
     }
     set previous_is_flop $is_flop
     set last $inst
