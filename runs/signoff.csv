@@ -33,3 +33,20 @@ vrd_1ghz,setup_slack_ns,0.037517
 vrd_1ghz,synth_cells,71967
 vrd_1ghz,timed_endpoints,128112
 vrd_1ghz,wire_length_um,592644
+vrd_compact,bench_busy_from_ns,37243
+vrd_compact,bench_busy_to_ns,40353
+vrd_compact,bench_frame_latency_cycles,24013
+vrd_compact,bench_pass_cycles,6138
+vrd_compact,cell_area_um2,12120.8
+vrd_compact,core_area_um2,33092.6
+vrd_compact,die_area_um2,34726.5
+vrd_compact,excepted_endpoints,284
+vrd_compact,exceptions,19
+vrd_compact,hold_slack_ns,0.017034
+vrd_compact,max_delays_ns,33.333
+vrd_compact,period_ns,1.111
+vrd_compact,power_mw,52.6669
+vrd_compact,setup_slack_ns,0.150164
+vrd_compact,synth_cells,71967
+vrd_compact,timed_endpoints,128112
+vrd_compact,wire_length_um,592626
