@@ -276,7 +276,7 @@ The plan's section on release 3.0 was reviewed as well. Release 3.0 keeps releas
      - A gate of zero global-route overflow before detailed routing leaves no way on, since release 2.0 itself routes with 19 tracks of overflow.
      - medium
      - Detailed routing follows when the overflow is no worse than release 2.0's 19 tracks, none of it lies in the bank or store channel, and placed timing is nearly met. The routed trial is then judged by the router's violations and sign-off's routing check.
-     - Run 20: 15 tracks, all along the mask store's edges and none inside the channels, 0 violations after routing, and sign-off's routing check passed on the chosen layout
+     - Run 20: 15 tracks on the chosen floorplan, all along the mask store's edges and none inside the channels, 0 violations after routing, and sign-off's routing check passed. Run 21's rebuilt layout: 18 tracks, 0 violations, routing check passed
    * - DR-40
      - Settings made for the full outline break the derivative. The bump feed points stand in the sign-off file that both share, one of them at y = 252.710 um, 18 um above the derivative's die. The floorplan check requires 54% and keep-out shares of 0.20 and 0.25, and ``VRD_SURVIVOR_Y`` holds the survivor memories above the derivative's core.
      - low

@@ -440,7 +440,7 @@ What you must change
 Release 3.0
 -----------
 
-Release 3.0 delivers the block in two outlines. The full outline is release 2.0's layout, unchanged at both grades, and the sections above hold for it. The compact derivative (configuration ``vrd_compact``) has the same netlist placed and routed in a smaller outline, so that the four copies take less of your chip, and is signed off at the specification's 900 MHz alone. Its figures here come from the routed trial that run 20 chose as its layout (run record "Run 20: floorplan trials of the compact derivative"). Run 21 is the whole sign-off of that layout (run record "Run 21: the compact derivative's first sign-off"), and run 22 releases both outlines (run record "Run 22: the release run of release 3.0").
+Release 3.0 delivers the block in two outlines. The full outline is release 2.0's layout, unchanged at both grades, and the sections above hold for it. The compact derivative (configuration ``vrd_compact``) has the same netlist placed and routed in a smaller outline, so that the four copies take less of your chip, and is signed off at the specification's 900 MHz alone. Its figures here come from run 21, the whole sign-off of its layout (run record "Run 21: the compact derivative's first sign-off"), on the floorplan that run 20 chose (run record "Run 20: floorplan trials of the compact derivative"). Run 22 releases both outlines (run record "Run 22: the release run of release 3.0").
 
 Slot, pins and keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -476,7 +476,7 @@ y (um)      x = 24.088 um   x = 74.088 um   x = 124.088 um
 17.180      VSS             VDD             VSS
 ==========  ==============  ==============  ===============================
 
-The two bumps at the keep-out feed the block through M8 and M9 alone, since only those layers carry power there. In run 20 the busy window drew 52.6 mW in func mode at SS, with a drop of 1.82% on VDD and 1.59% on VSS against the 2.4% per rail of section "Power". The macros count 5 and 3 mW, the estimates of section "Power".
+The two bumps at the keep-out feed the block through M8 and M9 alone, since only those layers carry power there. In run 21 the busy window drew 52.7 mW in func mode at SS, with a drop of 1.83% on VDD and 1.62% on VSS against the 2.4% per rail of section "Power". The macros count 5 and 3 mW, the estimates of section "Power".
 
 Hand-off views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,7 +491,7 @@ file                        content
 ``spare_cells.txt``         the spare cell groups with their lower-left corners
 ==========================  ==================================================================
 
-The derivative has 33 spare groups of the same 20 cells, on a 5 x 7 grid over its own core, and every cell of every unit lies within 30 um of a group. Their places differ from the full outline's table in section "Spare cells", so take them from ``spare_cells.txt``.
+The derivative has 33 spare groups of the same 20 cells, on a 5 x 7 grid over its own core, and every cell of every unit lies within 30 um of a group (23.1 um at most, run 21). Their places differ from the full outline's table in section "Spare cells", so take them from ``spare_cells.txt``.
 
 What stays and what you must change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

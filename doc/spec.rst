@@ -384,7 +384,7 @@ engine 1                         (55.600, 160.953) to (114.588, 232.200)
 RS decoder                       (69.600, 86.160) to (129.296, 159.753)
 ===============================  ========================================  ===========
 
-The two stacked banks take 168 um of the 230 um core, so engine 0 gets a band 62 um tall below them (83 um on the full outline). The RS decoder covers the stores from 14 um east of the bank columns to the decoded-bit store's west edge, where on the full outline it stood above the mask store alone. The column above the decoded-bit store is left to the output stage, and the south between engine 0 and the stores to the registers, the TAP and BIST. Global routing overflows by 15 tracks (19 on the full outline), all of them along the mask store's two edges and none in the bank or store channel (run 20).
+The two stacked banks take 168 um of the 230 um core, so engine 0 gets a band 62 um tall below them (83 um on the full outline). The RS decoder covers the stores from 14 um east of the bank columns to the decoded-bit store's west edge, where on the full outline it stood above the mask store alone. The column above the decoded-bit store is left to the output stage, and the south between engine 0 and the stores to the registers, the TAP and BIST. On the released layout global routing overflows by 18 tracks (19 on the full outline), 16 of them along the mask store's two edges and none farther inside the bank or store channel, and detailed routing leaves no violation (run 21).
 
 The pins keep release 1.0's edges, order and layers, spaced again: 35 west pins on M6 centred on the bank columns, 76 east pins on M4 from y = 90.2 to 165.3 um and 143 south pins on M5 from x = 4.1 to 90.6 um. ``make check-floorplan-compact`` compares their order with document "Pin order".
 
@@ -397,7 +397,7 @@ VDD, the full outline's rule  1.35%                              2.37%
 VSS, chosen                   1.82% at engine 0's clock buffers  1.59% in engine 1's traceback
 ============================  =================================  ===============================
 
-The derivative's layout has a routed hold stage of its own. After detailed routing it extracts the wires, repairs hold at FF to the flow's 15 ps margin and routes the changes, so that the margin survives extraction on the port paths. In run 20 it raised sign-off's hold at FF from +7.6 ps (``s_axil_wdata[3]`` to ``u_regs.w_data[3]``) to +16.9 ps with 2,085 hold buffers, while setup at SS stood at +139.2 ps. The full outline has no such stage, which would change release 2.0's layout, and its hold stays +8.3 ps (``tdi`` to ``u_tap.ir_shift[3]``).
+The derivative's layout has a routed hold stage of its own. After detailed routing it extracts the wires, repairs hold at FF to the flow's 15 ps margin and routes the changes, so that the margin survives extraction on the port paths. In run 20 it raised sign-off's hold at FF from +7.6 ps (``s_axil_wdata[3]`` to ``u_regs.w_data[3]``) to +16.9 ps with 2,085 hold buffers, while setup at SS stood at +139.2 ps. On the released layout (run 21) hold at FF is +17.0 ps, on a scan shift path inside engine 0, and setup at SS +150.2 ps. The full outline has no such stage, which would change release 2.0's layout, and its hold stays +8.3 ps (``tdi`` to ``u_tap.ir_shift[3]``).
 
 Changes in release 1.1
 ----------------------

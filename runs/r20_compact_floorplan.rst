@@ -115,4 +115,4 @@ The drop maps of sign-off's IR check at the busy power (52.6 mW, of it 36.1 mW t
 Result
 ------
 
-Trial B is the derivative's floorplan. Its settings are those of ``flow/compact.mk``, and run 21 rebuilt it from the committed scripts with the same final DEF (MD5 303506fd91139a76bc29c43f88011bc6). Not run on the trials: sign-off's DRC, LVS, antenna, electrical, clock and the function checks, which run 21 runs on trial B's layout. Trials C, D and E were not timed by sign-off.
+Trial B is the derivative's floorplan. Its settings are those of ``flow/compact.mk``. Run 21's first whole sign-off of that layout then failed the crossing check on one scan chain, and the stitching changed (run 21), so the released layout is trial B's floorplan with the new chain order, not trial B's DEF. Not run on the trials: sign-off's DRC, LVS, antenna, electrical, clock and the function checks, which run 21 runs. Trials C, D and E were not timed by sign-off.
