@@ -186,7 +186,7 @@ The plan's section on release 1.1 was reviewed in the same way, against the requ
 Review of release 2.0, the 1 GHz speed grade
 --------------------------------------------
 
-The plan's section on release 2.0 was reviewed in the same way, by reading, against the requirements, the whole plan, the limits of both grades and the locked benches, with facts looked up in the block as released (constraints, flow settings, run records and testbench). No flow was run for it. The budgets that the review worked through hold: core to ctrl at 1,000 - 63 = 937 ps (``u_regs.irq_status[0]`` falls from +587.7 ps in run 16 to about +477 ps), the SLVT cap of 19,805 of run 14's 79,222 cells, about 58 mW in the busy window with a VSS drop of about 2.22% of 2.4%, and hold at FF, which does not depend on the period. Run 17 is the 1 GHz timing analysis of release 1.1's routed layout. The first 1 GHz layout and the release 2.0 run come after it. A row whose run has not been made yet is marked open.
+The plan's section on release 2.0 was reviewed in the same way, by reading, against the requirements, the whole plan, the limits of both grades and the locked benches, with facts looked up in the block as released (constraints, flow settings, run records and testbench). No flow was run for it. The budgets that the review worked through hold: core to ctrl at 1,000 - 63 = 937 ps (``u_regs.irq_status[0]`` falls from +587.7 ps in run 16 to about +477 ps), the SLVT cap of 19,805 of run 14's 79,222 cells, about 58 mW in the busy window with a VSS drop of about 2.22% of 2.4%, and hold at FF, which does not depend on the period. Run 17 is the 1 GHz timing analysis of release 1.1's routed layout. The first 1 GHz layout and the release 2.0 run come after it.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,7 @@ The plan's section on release 2.0 was reviewed in the same way, by reading, agai
 Review of release 3.0, the compact derivative
 ---------------------------------------------
 
-The plan's section on release 3.0 was reviewed as well. Release 3.0 keeps release 2.0's layout as the full outline and adds a compact derivative of the same netlist at 900 MHz (specification, section "Release 3.0: the compact derivative"). Run 20 holds the derivative's floorplan trials, run 21 its first whole sign-off and run 22 the release run of release 3.0. A row whose run has not been made yet is marked open.
+The plan's section on release 3.0 was reviewed as well. Release 3.0 keeps release 2.0's layout as the full outline and adds a compact derivative of the same netlist at 900 MHz (specification, section "Release 3.0: the compact derivative"). Run 20 holds the derivative's floorplan trials, run 21 its first whole sign-off and run 22 the release run of release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -266,12 +266,12 @@ The plan's section on release 3.0 was reviewed as well. Release 3.0 keeps releas
      - Settings of the derivative or a post-route hold stage in the flow that both outlines share would change release 2.0's layout. Its hold on the path from ``tdi`` (+8.3 ps at FF) lies under the 15 ps margin that the stage repairs to, and a density of 0.7 would narrow engine 0's area from 59.0 to 50.6 um. The full outline's final DEF would then lose release 2.0's MD5 and fail the release run's check.
      - medium
      - The derivative has its own settings file (``flow/compact.mk``, which reads the full outline's and overrides the outline, keep-out, unit density, memory places and bumps) and its own build folder (``build/flow_compact``). The routed hold stage runs on the derivative alone.
-     - Run 22, open: the release run's check of the full outline's final DEF against release 2.0's MD5
+     - Run 22: the release run rebuilt the full outline's final DEF with release 2.0's MD5 (be1d71b611ef36e25e819c1e470bd703) beside the derivative's own
    * - DR-38
      - A target that the derivative misses fails its ``signoff run --release`` and stops ``make release``, so the full outline is not released either.
      - medium
      - ``make release`` takes the outlines as a make variable (``OUTLINES``, both by default), and ``make release OUTLINES=full`` releases the full outline alone. A derivative that misses a target other than its die area is delivered from its best routed layout with a sign-off run that ends SIGNOFF OPEN and lists the miss. One that misses its die area is not delivered.
-     - Run 22, open
+     - Run 22 released both outlines with ``OUTLINES`` at its default. ``make release OUTLINES=full`` was not run, since the derivative had no miss
    * - DR-39
      - A gate of zero global-route overflow before detailed routing leaves no way on, since release 2.0 itself routes with 19 tracks of overflow.
      - medium

@@ -1,7 +1,7 @@
 Veery-VRD release notes
 =======================
 
-Veery-VRD is one channel of the gateway chip's CCSDS telemetry decoder, a flat ASAP7 block of 161.244 x 255.420 um that the chip places four times. Release 1.0 is the signed-off block that the chip was built with, at 900 MHz. Release 1.1 changes it on metal and via masks alone, so that the chip keeps its base masks. Release 2.0 lays release 1.1's function out again so that it signs off at a 1 GHz speed grade as well as at 900 MHz, with release 1.0's outline, pins and bumps.
+Veery-VRD is one channel of the gateway chip's CCSDS telemetry decoder, a flat ASAP7 block of 161.244 x 255.420 um that the chip places four times. Release 1.0 is the signed-off block that the chip was built with, at 900 MHz. Release 1.1 changes it on metal and via masks alone, so that the chip keeps its base masks. Release 2.0 lays release 1.1's function out again so that it signs off at a 1 GHz speed grade as well as at 900 MHz, with release 1.0's outline, pins and bumps. Release 3.0 keeps release 2.0 as the full outline and adds a compact derivative of 148.176 x 234.360 um at 900 MHz, for a chip that gives its four copies smaller slots.
 
 Releases and commits
 --------------------
@@ -11,6 +11,7 @@ The repository holds no tag, so each release is named by its commit:
 =======  ==========  ======================================  ===================================
 release  commit      built by                                release run
 =======  ==========  ======================================  ===================================
+3.0      the record  ``make release``, both outlines         run 22, of commit af68ec1
 2.0      e651c6f     ``make release``, both grades           run 19, of commit f2ebd66
 1.1      ea90fdf     ``make release-1.1``                    run 16, of commit 677ba3a
 1.0      6e08d14     ``make release``                        run 15, of commit a654473
@@ -24,7 +25,92 @@ If you want a tag, make an annotated one on the release's commit:
 
 For release 1.1 the command is ``git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"``. For release 2.0 it is ``git tag -a v2.0 e651c6f -m "Veery-VRD release 2.0"``.
 
-Each release builds from its own commit. The head builds release 2.0, where ``make release`` signs the layout off at both grades and ``make release GRADES=900mhz`` at the specification's grade alone. To rebuild release 1.0 or 1.1, clone the repository afresh with no lock folder beside the checkout, check out the release's commit and run the command of the table there. Sign-off's lock check then has nothing to compare, and the limits are that commit's own copies, which equalled the locked limits of their time. At 6e08d14, ``make release`` builds release 1.0. At ea90fdf, ``make release-1.1`` builds release 1.0's layout first, checks its final DEF against the checksum recorded for release 1.0, and makes the change on it.
+Each release builds from its own commit. The head builds release 3.0, where ``make release`` signs the full outline off at both grades and the compact derivative at 900 MHz, ``make release GRADES=900mhz`` the full outline at the specification's grade alone, and ``make release OUTLINES=full`` the full outline alone. To rebuild release 1.0 or 1.1, clone the repository afresh with no lock folder beside the checkout, check out the release's commit and run the command of the table there. Sign-off's lock check then has nothing to compare, and the limits are that commit's own copies, which equalled the locked limits of their time. At 6e08d14, ``make release`` builds release 1.0. At ea90fdf, ``make release-1.1`` builds release 1.0's layout first, checks its final DEF against the checksum recorded for release 1.0, and makes the change on it.
+
+Release 3.0
+-----------
+
+Release 3.0 delivers the block in two outlines. The full outline is release 2.0's layout, rebuilt from the same scripts with the same final DEF, and release 2.0's notes below hold for it unchanged. The compact derivative is new: release 2.0's netlist placed and routed on a core of 143.856 x 230.040 um at 65% utilization, and signed off at the specification's 900 MHz. Its function, registers, modes and port budgets are release 2.0's at 900 MHz.
+
+What the derivative changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ===========================================  ===========================================
+item                                full outline (release 2.0)                   compact derivative
+==================================  ===========================================  ===========================================
+die                                 161.244 x 255.420 um, 41,185 um2             148.176 x 234.360 um, 34,727 um2
+starting utilization                54.06%                                       65.00%
+keep-out in the northeast           31.428 x 62.910 um of core (20% x 25%)       the same size (21.85% x 27.35%)
+grades                              900 MHz and 1 GHz                            900 MHz
+pins                                release 1.0's places                         release 1.0's edges, order and layers,
+                                                                                 respaced (``doc/pin_order_compact.rst``)
+bumps                               18 at 50 um, array 25 um north of the        15 at 50 um, 3 x 5 centred on the die,
+                                    centre, VDD at the southwest                 VSS at the corners
+power grid                          M1 to M9 straps as in release 1.0            the same straps on the new outline
+routed hold stage                   none                                         hold repaired to 15 ps on extracted wires
+placed cells, SLVT                  80,570, 2.4%                                 83,247, 2.6%
+scan chains, spare cells            16 chains, 33 groups of 20                   16 chains, 33 groups of 20, new places
+masks                               release 2.0's                                every layer new
+``ID``, IDCODE                      ``56524402``, ``2A5D0001``                   the same
+==================================  ===========================================  ===========================================
+
+The derivative's ``ID`` and IDCODE equal release 2.0's, because its RTL is the same. The chip's own IDCODE and revision must tell the two mask sets apart and select the scan patterns, which must be generated from the derivative's chain files. Firmware runs unchanged.
+
+Configuration and steps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is judged by ``signoff/vrd_compact.toml``, which includes its locked limits (the specification's with the die area at most 34,800 um2), the settings that every configuration shares (``signoff/vrd_common.toml``) and the bump feed points that its layout writes. The full outline's feed points moved from the shared file to ``signoff/outline_full.toml``. The derivative's layout settings are in ``flow/compact.mk``, which reads the full outline's ``flow/config.mk`` and sets the outline, keep-out, unit density, memory places and bumps, and it is built in ``build/flow_compact/``. ``make release`` runs the full outline's two sign-offs and then the derivative's, with the project's steps on each layout, and checks each final DEF against its recorded MD5 (``eco/release_2_0.md5``, ``eco/compact_3_0.md5``).
+
+The hand-off views of the derivative are written into ``build/handoff/compact/`` by ``make handoff-compact``, with the same views as the full outline's folders. Every hand-off folder now also holds the layout's pin order, bump feed points and spare cell groups. The integration notes (section "Release 3.0") give the derivative's slot, pins and bump array.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+Release 3.0's release run, run 22, was ``make release SIGNOFF_JOBS=10`` from a clean checkout of af68ec1, and gave SIGNOFF PASS under the release bars in all three configurations with all 22 steps, in 80 minutes. The full outline's final DEF matched release 2.0's MD5 and the derivative's that of run 21::
+
+   SIGNOFF PASS vrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vrd_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vrd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The full outline's figures are release 2.0's, below.
+
+The derivative's figures below are from run 21, its whole sign-off with the record on the same layout (final DEF MD5 c32de55812413206c682bcf4f5065373). Worst slack in ps at 900 MHz, TNS 0 everywhere:
+
+==========  ===============  ===============  ===============
+mode        SS setup / hold  TT setup / hold  FF setup / hold
+==========  ===============  ===============  ===============
+func        +150.2 / +43.1   +297.5 / +27.0   +351.9 / +17.0
+shift       +767.9 / +43.1   +851.3 / +27.0   +894.3 / +17.0
+capture     +150.2 / +43.1   +297.5 / +27.0   +351.9 / +17.0
+mbist       +150.2 / +43.1   +297.5 / +27.0   +351.9 / +17.0
+==========  ===============  ===============  ===============
+
+==========================================  ================================
+figure (sign-off check or project step)     compact derivative, 900 MHz
+==========================================  ================================
+die (goals)                                 148.176 x 234.360 um, 34,727 um2
+cells (size, placement)                     71,967 synthesized, 83,247
+                                            placed with 660 spare
+SLVT (final-check)                          2,129 of 83,247 cells, 2.6%
+cell area, utilization (placement)          12,121 um2, 64.2%
+``pass_cycles``, ``frame_latency_cycles``   6,138 and 24,013
+power in the busy window (power)            52.7 mW, 36.1 mW of it the
+                                            macros (estimates), 0.34 mW
+                                            leakage
+static drop, limit 2.4% (ir)                VDD 1.83%, VSS 1.62%
+global route overflow (layout flow)         18 tracks
+wire length, vias (routing)                 592.6 mm, 852,464, 0 router
+                                            violations
+DRC, LVS                                    0 judged markers, LVS passes
+coverage, mutants                           99.70% lines, 99.26% branches,
+                                            29 of 30 and 19 of 20
+ctrl minus core at SS, TT, FF (skew)        +4.8, +5.8, +6.3 ps
+scan chains (final-check)                   16 of 858 to 859 flops
+spare cells (final-check)                   33 groups of 20, farthest unit
+                                            cell 23.1 um from a group
+hand-off SDCs in sta (handoff-compact)      within 9.5 ps of sign-off's
+                                            setup and 1.2 ps of its hold
+==========================================  ================================
 
 Release 2.0
 -----------

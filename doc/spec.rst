@@ -365,7 +365,7 @@ core         143.856 x 230.040 um         2,664 sites by 852 rows, 1.599:1, 65.0
 die          148.176 x 234.360 um         2.16 um margin, 34,726.5 um2, 73 um2 under the goal
 ===========  ===========================  ==========================================================
 
-The core is the nearest to 1.6:1 on the site and row grid within that area. The keep-out runs from x = 114.588 um and y = 169.290 um to the northeast die corner, with placement blocked one row lower and M1 to M7 out to the die edges. It takes 21.85% of the core's width and 27.35% of its height, so it covers the requirements' corner of 20% x 25%, which the floorplan check tests on each outline.
+The outline is fixed at 2,664 sites by 852 rows, the grid outline that the plan derived from 11,244 um2 of cells and a keep-out counted with its blocked row (63.180 um). This netlist fills it at 65.00%, and on its own figures the flow derives 2,663 sites (143.802 um), so the fixed outline keeps the target with 0.002 points to spare. The keep-out runs from x = 114.588 um and y = 169.290 um to the northeast die corner, with placement blocked one row lower and M1 to M7 out to the die edges. It takes 21.85% of the core's width and 27.35% of its height, so it covers the requirements' corner of 20% x 25%, which the floorplan check tests on each outline.
 
 The arrangement follows the data flow as on the full outline, with unit areas at a placement density of 0.7 (0.6 on the full outline). Places are lower-left corners in die coordinates (um):
 

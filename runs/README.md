@@ -32,3 +32,4 @@ One row per run that decided something. Figures are at the SS corner with the co
 | [19](r19_release_2_0.rst) release 2.0: `make release` from a clean checkout, both grades, SIGNOFF PASS under the release bars for `vrd` and `vrd_1ghz` with 29 checks each, 11 of 11 steps | f2ebd66 | sign-off of both grades with the release bars, the project's checks, hand-off of both grades, footprint | +37.5 ps at 1 GHz, +148.5 ps at 900 MHz (SS) | 0 | +8.3 ps (FF) | 19 tracks | 0 | 11,959 um2 cells; SLVT 2.4%; drop 1.91% / 2.23% at 1 GHz |
 | [20](r20_compact_floorplan.rst) compact derivative: five floorplan and grid trials on the 143.856 x 230.040 um core, judged at global route and by sign-off's routing, slack, power and IR; VSS on the bump corners and a routed hold stage kept | 5855277 and the trial's change | GDS in build/trials, sign-off checks --only | +139.2 ps at 900 MHz (SS, sign-off, trial B) | 0 | +16.9 ps (FF, sign-off, trial B; +7.6 ps without the hold stage) | 15 tracks (B), 16 (D), 98 (E) | 0 | 11,970 um2 cells (trial A, 65.00% scan-inserted); drop 1.82% / 1.59% (B), 1.35% / 2.37% (C) |
 | [21](r21_compact_signoff.rst) compact derivative: whole sign-off at 900 MHz with the record; the first run failed crossings on a scan chain through the ctrl reset synchronizer, the stitching changed, the rebuilt layout gave SIGNOFF PASS vrd_compact with 28 checks and passed every project step | caf3854 (first run), 93e3d15 (second) | sign-off, all checks, the project's steps, hand-off | +150.2 ps at 900 MHz (SS, sign-off) | 0 | +17.0 ps (FF) | 18 tracks | 0 | 12,121 um2 cells (65.00% scan-inserted, 64.2% by sign-off); SLVT 2.6%; drop 1.83% / 1.62%; die 34,726.5 um2 |
+| [22](r22_release_3_0.rst) release 3.0: `make release` from a clean checkout, both outlines, SIGNOFF PASS under the release bars for `vrd`, `vrd_1ghz` and `vrd_compact` with 29 checks each, 22 of 22 steps, the full outline's final DEF equal to release 2.0's | af68ec1 | both layouts, three sign-offs with the release bars, the project's steps and hand-off on each | +148.5 / +37.5 ps (full, 900 MHz / 1 GHz), +150.2 ps (compact) at SS | 0 | +8.3 ps (full), +17.0 ps (compact) at FF | 19 / 18 tracks | 0 | 11,959 / 12,121 um2 cells; die 41,184.9 / 34,726.5 um2; drop 1.72% / 2.00% (full, 900 MHz), 1.83% / 1.62% (compact) |
