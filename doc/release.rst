@@ -11,7 +11,7 @@ The repository holds no tag, so each release is named by its commit:
 =======  ==========  ======================================  ===================================
 release  commit      built by                                release run
 =======  ==========  ======================================  ===================================
-3.0      the record  ``make release``, both outlines         run 22, of commit af68ec1
+3.0      00599fe     ``make release``, both outlines         run 22, of commit af68ec1
 2.0      e651c6f     ``make release``, both grades           run 19, of commit f2ebd66
 1.1      ea90fdf     ``make release-1.1``                    run 16, of commit 677ba3a
 1.0      6e08d14     ``make release``                        run 15, of commit a654473
@@ -23,7 +23,7 @@ If you want a tag, make an annotated one on the release's commit:
 
    git tag -a v1.0 6e08d14 -m "Veery-VRD release 1.0"
 
-For release 1.1 the command is ``git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"``. For release 2.0 it is ``git tag -a v2.0 e651c6f -m "Veery-VRD release 2.0"``.
+For release 1.1 the command is ``git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"``. For release 2.0 it is ``git tag -a v2.0 e651c6f -m "Veery-VRD release 2.0"``, and for release 3.0 ``git tag -a v3.0 00599fe -m "Veery-VRD release 3.0"``.
 
 Each release builds from its own commit. The head builds release 3.0, where ``make release`` signs the full outline off at both grades and the compact derivative at 900 MHz, ``make release GRADES=900mhz`` the full outline at the specification's grade alone, and ``make release OUTLINES=full`` the full outline alone. To rebuild release 1.0 or 1.1, clone the repository afresh with no lock folder beside the checkout, check out the release's commit and run the command of the table there. Sign-off's lock check then has nothing to compare, and the limits are that commit's own copies, which equalled the locked limits of their time. At 6e08d14, ``make release`` builds release 1.0. At ea90fdf, ``make release-1.1`` builds release 1.0's layout first, checks its final DEF against the checksum recorded for release 1.0, and makes the change on it.
 

@@ -8,7 +8,7 @@ The engine count is two, set from the first synthesis as the count nearest the r
 
 ## Releases
 
-**Release 3.0** is the commit that adds its release run's record, and the head builds it. It keeps release 2.0's full outline, whose final DEF the release run rebuilt with release 2.0's MD5, and adds the compact derivative (`signoff/vrd_compact.toml`): release 2.0's netlist laid out on the smaller outline from its own settings (`flow/compact.mk`, `build/flow_compact/`), with VSS on the corners of its 3 x 5 bump array and a routed hold stage of its own, and signed off at 900 MHz against the specification's limits with the die area at most 34,800 um2. `make release` builds both outlines and runs the three sign-offs under the release bars, one after the other, with every project step on each layout. `make release OUTLINES=full` releases the full outline alone. Its release run, run 22 (`runs/r22_release_3_0.rst`), was `make release SIGNOFF_JOBS=10` from a clean checkout of **af68ec1** with an empty build folder. It gave **SIGNOFF PASS** under the release bars in all three configurations, `SIGNOFF PASS vrd: 29 passed`, `SIGNOFF PASS vrd_1ghz: 29 passed` and `SIGNOFF PASS vrd_compact: 29 passed` (not applicable at each: frozen, antenna, rebuilt, levels, faults). The full outline's final DEF matched release 2.0's MD5, the derivative's matched run 21's, and all 22 steps passed, in 80 minutes. Both outlines are signed off, the compact derivative at 900 MHz.
+**Release 3.0** is commit **00599fe**, which adds its release run's record, and the head builds it. It keeps release 2.0's full outline, whose final DEF the release run rebuilt with release 2.0's MD5, and adds the compact derivative (`signoff/vrd_compact.toml`): release 2.0's netlist laid out on the smaller outline from its own settings (`flow/compact.mk`, `build/flow_compact/`), with VSS on the corners of its 3 x 5 bump array and a routed hold stage of its own, and signed off at 900 MHz against the specification's limits with the die area at most 34,800 um2. `make release` builds both outlines and runs the three sign-offs under the release bars, one after the other, with every project step on each layout. `make release OUTLINES=full` releases the full outline alone. Its release run, run 22 (`runs/r22_release_3_0.rst`), was `make release SIGNOFF_JOBS=10` from a clean checkout of **af68ec1** with an empty build folder. It gave **SIGNOFF PASS** under the release bars in all three configurations, `SIGNOFF PASS vrd: 29 passed`, `SIGNOFF PASS vrd_1ghz: 29 passed` and `SIGNOFF PASS vrd_compact: 29 passed` (not applicable at each: frozen, antenna, rebuilt, levels, faults). The full outline's final DEF matched release 2.0's MD5, the derivative's matched run 21's, and all 22 steps passed, in 80 minutes. Both outlines are signed off, the compact derivative at 900 MHz.
 
 **Release 2.0** is commit **e651c6f**, which adds its release run's record, and the head builds it. It has release 1.1's function (`ID` `56524402`, IDCODE `2A5D0001`, `FRAME_DONE` for good frames only) on a new layout, synthesized, placed and routed at the 1 GHz grade's clocks. The one routed layout is signed off twice: at 900 MHz against the specification's limits (`signoff/vrd.toml`) and at 1 GHz against the grade's own limits (`signoff/vrd_1ghz.toml`). `make release` builds it and runs both grades' sign-off under the release bars, one after the other. `make release GRADES=900mhz` releases the specification's grade alone, and in that case the README must say that the 1 GHz grade is not signed off. Its release run, run 19 (`runs/r19_release_2_0.rst`), was `make release SIGNOFF_JOBS=10` from a clean checkout of **f2ebd66** with an empty build folder and both grades. It gave **SIGNOFF PASS** under the release bars at both grades, `SIGNOFF PASS vrd: 29 passed` and `SIGNOFF PASS vrd_1ghz: 29 passed` (not applicable at each: frozen, antenna, rebuilt, levels, faults), and all eleven steps passed, in 61 minutes. The 1 GHz grade is signed off.
 
@@ -28,7 +28,7 @@ git clone URL vrd-1.0 && cd vrd-1.0 && git checkout 6e08d14 && make release
 
 Here URL is the repository's address. Rebuild an old release in a fresh clone like this, with no lock folder beside the checkout. Sign-off's lock check then has nothing to compare, and the limits are that commit's own copies, which equalled the locked limits of their time. Beside today's lock an old commit fails the lock's files check, because its benches hold older values and it has no limits of the 1 GHz grade.
 
-The repository holds no tag. To make annotated tags of the releases, run `git tag -a v1.0 6e08d14 -m "Veery-VRD release 1.0"` and `git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"`. For release 2.0, run `git tag -a v2.0 e651c6f -m "Veery-VRD release 2.0"`.
+The repository holds no tag. To make annotated tags of the releases, run `git tag -a v1.0 6e08d14 -m "Veery-VRD release 1.0"` and `git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"`. For release 2.0, run `git tag -a v2.0 e651c6f -m "Veery-VRD release 2.0"`, and for release 3.0 `git tag -a v3.0 00599fe -m "Veery-VRD release 3.0"`.
 
 RTL freeze: commit **9c1d0e3**, which set `NUM_ENGINES` to 2 and reopened the freeze of ad5362a with its reason. Every later RTL change needs a reason from a report, a review or a failing test, written in its commit. The only one since is 50ffa31, which folds release 1.1 into `rtl/`, `tb/` and `design.json` by applying the patch in `eco/` unchanged. Releases 2.0 and 3.0 change no RTL, because every path that failed at 1 GHz closed by synthesis and repair at the grade's clocks (runs 17 and 18), and the derivative takes the same netlist. The full outline is fixed at the freeze: core 156.924 x 251.100 um, die 161.244 x 255.420 um (41,185 um2), derived from the scan-inserted netlist at 54% utilization and 1.6:1 (`flow/config.mk`, run 10). The compact outline is derived from release 2.0's scan-inserted netlist at 65% and 1.6:1 with the full outline's keep-out in um: core 143.856 x 230.040 um, die 148.176 x 234.360 um (34,727 um2, `flow/compact.mk`, specification section "Release 3.0: the compact derivative"). The locked limits hold each as a die-area goal.
 
