@@ -10,7 +10,7 @@ The engine count is two, set from the first synthesis as the count nearest the r
 
 **Release 3.0** is commit **00599fe**, which adds its release run's record, and the head builds it. It keeps release 2.0's full outline, whose final DEF the release run rebuilt with release 2.0's MD5, and adds the compact derivative (`signoff/vrd_compact.toml`): release 2.0's netlist laid out on the smaller outline from its own settings (`flow/compact.mk`, `build/flow_compact/`), with VSS on the corners of its 3 x 5 bump array and a routed hold stage of its own, and signed off at 900 MHz against the specification's limits with the die area at most 34,800 um2. `make release` builds both outlines and runs the three sign-offs under the release bars, one after the other, with every project step on each layout. `make release OUTLINES=full` releases the full outline alone. Its release run, run 22 (`runs/r22_release_3_0.rst`), was `make release SIGNOFF_JOBS=10` from a clean checkout of **af68ec1** with an empty build folder. It gave **SIGNOFF PASS** under the release bars in all three configurations, `SIGNOFF PASS vrd: 29 passed`, `SIGNOFF PASS vrd_1ghz: 29 passed` and `SIGNOFF PASS vrd_compact: 29 passed` (not applicable at each: frozen, antenna, rebuilt, levels, faults). The full outline's final DEF matched release 2.0's MD5, the derivative's matched run 21's, and all 22 steps passed, in 80 minutes. Both outlines are signed off, the compact derivative at 900 MHz.
 
-**Release 2.0** is commit **e651c6f**, which adds its release run's record, and the head builds it. It has release 1.1's function (`ID` `56524402`, IDCODE `2A5D0001`, `FRAME_DONE` for good frames only) on a new layout, synthesized, placed and routed at the 1 GHz grade's clocks. The one routed layout is signed off twice: at 900 MHz against the specification's limits (`signoff/vrd.toml`) and at 1 GHz against the grade's own limits (`signoff/vrd_1ghz.toml`). `make release` builds it and runs both grades' sign-off under the release bars, one after the other. `make release GRADES=900mhz` releases the specification's grade alone, and in that case the README must say that the 1 GHz grade is not signed off. Its release run, run 19 (`runs/r19_release_2_0.rst`), was `make release SIGNOFF_JOBS=10` from a clean checkout of **f2ebd66** with an empty build folder and both grades. It gave **SIGNOFF PASS** under the release bars at both grades, `SIGNOFF PASS vrd: 29 passed` and `SIGNOFF PASS vrd_1ghz: 29 passed` (not applicable at each: frozen, antenna, rebuilt, levels, faults), and all eleven steps passed, in 61 minutes. The 1 GHz grade is signed off.
+**Release 2.0** is commit **e651c6f**, which adds its release run's record, and the head still builds its layout as release 3.0's full outline. It has release 1.1's function (`ID` `56524402`, IDCODE `2A5D0001`, `FRAME_DONE` for good frames only) on a new layout, synthesized, placed and routed at the 1 GHz grade's clocks. The one routed layout is signed off twice: at 900 MHz against the specification's limits (`signoff/vrd.toml`) and at 1 GHz against the grade's own limits (`signoff/vrd_1ghz.toml`). `make release` builds it and runs both grades' sign-off under the release bars, one after the other. `make release GRADES=900mhz` releases the specification's grade alone, and in that case the README must say that the 1 GHz grade is not signed off. Its release run, run 19 (`runs/r19_release_2_0.rst`), was `make release SIGNOFF_JOBS=10` from a clean checkout of **f2ebd66** with an empty build folder and both grades. It gave **SIGNOFF PASS** under the release bars at both grades, `SIGNOFF PASS vrd: 29 passed` and `SIGNOFF PASS vrd_1ghz: 29 passed` (not applicable at each: frozen, antenna, rebuilt, levels, faults), and all eleven steps passed, in 61 minutes. The 1 GHz grade is signed off.
 
 The full outline's figures in this README come from run 19, the release run of f2ebd66, whose sign-off figures equal those of run 18 (`runs/r18_first_1ghz_layout.rst`), the whole runs with the record on the same layout. That layout was built by the scripts of commit **d8273cf** (final DEF MD5 be1d71b611ef36e25e819c1e470bd703, which `eco/release_2_0.md5` holds), and run 22 rebuilt the same DEF from af68ec1. The compact derivative's figures come from run 21 (`runs/r21_compact_signoff.rst`), its whole sign-off with the record on the layout of **93e3d15** (final DEF MD5 c32de55812413206c682bcf4f5065373, which `eco/compact_3_0.md5` holds), which run 22 rebuilt and signed off again.
 
@@ -105,7 +105,7 @@ You need the installed tools named in `tools/README.rst` and the sign-off comman
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks of the full outline's two configurations, coverage and mutants at 900 MHz, the reset check, the full outline's layout flow through global placement at the 1 GHz grade, the equivalence check, `signoff --early` with both configurations and the floorplan check, then the compact derivative's placement, its lock and design checks, `signoff --early` on its placement, its floorplan check and its pin order check. It runs every step even after a failure (864 s, 11 of 11 steps, in a trial of 6c1193b from a clean clone with an empty home folder). CI places both outlines. |
+| `make ci` | the test command: sign-off's lock, design and bench checks of the full outline's two configurations, coverage and mutants at 900 MHz, the reset check, the full outline's layout flow through global placement at the 1 GHz grade, the equivalence check, `signoff --early` with both configurations and the floorplan check, then the compact derivative's placement, its lock and design checks, `signoff --early` on its placement, its floorplan check and its pin order check. It runs every step even after a failure (843 s, 11 of 11 steps, in a trial of db362e0 from a clean clone with an empty home folder). CI places both outlines. |
 | `make release` | `make signoff` with `signoff run --release`, under which no item may stand open and extra benches do not count, for both grades of the full outline and for the compact derivative. `make release GRADES=900mhz` releases the specification's grade alone, and `make release OUTLINES=full` the full outline alone. Run 22 took 80 minutes at `SIGNOFF_JOBS=10`. |
 | `make signoff` | the layout of each outline from the committed scripts, the reset check, then on the full outline the whole sign-off run of each grade in `GRADES` one after the other, the scan and BIST simulations, the floorplan check, the drop map, the skew report and hand-off views of each grade, the footprint check and its final DEF against `eco/release_2_0.md5`, and on the compact derivative its whole sign-off run, drop map, scan and BIST simulations, floorplan, pin order and skew checks, hand-off views and its final DEF against `eco/compact_3_0.md5`. It names every failed step (run 21's whole run took 20 minutes at ten jobs) |
 | `make signoff-run-GRADE` | one grade's whole sign-off run (`signoff-run-900mhz` with `signoff/vrd.toml`, `signoff-run-1ghz` with `signoff/vrd_1ghz.toml`), with its report in `build/signoff/vrd/` or `build/signoff/vrd_1ghz/`; `signoff-run-compact` runs `signoff/vrd_compact.toml` into `build/signoff/vrd_compact/` |
