@@ -12,7 +12,7 @@ PNR_WORK_full = $(CURDIR)/build/flow
 PNR_WORK_compact = $(CURDIR)/build/flow_compact
 PNR_PIN_ORDER_full = $(CURDIR)/doc/pin_order.rst
 PNR_PIN_ORDER_compact = $(CURDIR)/doc/pin_order_compact.rst
-PNR_OUTLINE_INPUTS_compact = $(CURDIR)/flow/compact.mk $(sort $(wildcard $(CURDIR)/flow/compact/*.tcl)) $(CURDIR)/tools/routed_hold.tcl
+PNR_OUTLINE_INPUTS_compact = $(CURDIR)/flow/compact.mk $(sort $(wildcard $(CURDIR)/flow/compact/*.tcl))
 ifeq ($(PNR_CONFIG_$(PNR_OUTLINE)),)
 $(error PNR_OUTLINE is '$(PNR_OUTLINE)', expected full or compact)
 endif
@@ -45,18 +45,19 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/to
 # Hooks of the stages after placement, which rerun only those stages
 PNR_CTS_INPUTS = $(addprefix $(CURDIR)/flow/,cts.tcl post_cts.tcl timing_summary.tcl)
 PNR_SKEW_INPUTS = $(CURDIR)/flow/clock_skew.tcl
-PNR_ROUTE_INPUTS = $(CURDIR)/flow/route.tcl
+PNR_ROUTE_INPUTS = $(CURDIR)/flow/route.tcl $(CURDIR)/flow/vt_recover.tcl $(CURDIR)/tools/routed_hold.tcl
 PNR_FINAL_DEF_INPUTS = $(CURDIR)/flow/final_def.tcl
 # The ECO stage's scripts run on the routed layout and are no input of it
 PNR_ECO_SCRIPTS = $(wildcard $(CURDIR)/flow/eco_*.tcl)
+PNR_REPORT_SCRIPTS = $(CURDIR)/flow/hold_classes.tcl
 
 PNR_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CAPTURE_SDC) $(CURDIR)/constraints/common.tcl $(CURDIR)/constraints/grades.tcl \
-  $(filter-out $(PNR_CTS_INPUTS) $(PNR_SKEW_INPUTS) $(PNR_ROUTE_INPUTS) $(PNR_FINAL_DEF_INPUTS) $(PNR_ECO_SCRIPTS),$(sort $(wildcard $(CURDIR)/flow/*.tcl))) \
+  $(filter-out $(PNR_CTS_INPUTS) $(PNR_SKEW_INPUTS) $(PNR_ROUTE_INPUTS) $(PNR_FINAL_DEF_INPUTS) $(PNR_ECO_SCRIPTS) $(PNR_REPORT_SCRIPTS),$(sort $(wildcard $(CURDIR)/flow/*.tcl))) \
   $(CURDIR)/flow/config.mk $(PNR_OUTLINE_INPUTS_$(PNR_OUTLINE)) $(CURDIR)/tools/pnr.mk $(CURDIR)/tools/pnr_steps.mk
 
 .PHONY: place place-checks place-checks-bad floorplan-check floorplan-check-bad floorplan-check-overlap-bad \
-  floorplan-check-keepout-bad floorplan-check-lockup-bad \
-  layout-images final clock-skew grade-skew final-images final-check FORCE
+  floorplan-check-keepout-bad floorplan-check-lockup-bad floorplan-check-utilization-bad \
+  layout-images final clock-skew grade-skew final-images final-check hold-classes FORCE
 
 # One layout run at a time, at the pinned thread count
 .NOTPARALLEL:
@@ -129,7 +130,7 @@ place-checks-bad: $(PNR_RESULTS)/3_3_place_gp.odb
 # Floorplan and scan targets: utilization and placement regions on the scan-inserted netlist, the rest
 # on the placed DEF
 floorplan-check: $(PNR_RESULTS)/3_3_place_gp.def floorplan-check-bad floorplan-check-overlap-bad floorplan-check-keepout-bad \
-  floorplan-check-lockup-bad
+  floorplan-check-lockup-bad floorplan-check-utilization-bad
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_RESULTS)/3_1_place_gp_skip_io.def CHECK_SCOPE=utilization \
 	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_RESULTS)/3_3_place_gp.def SCAN_CHAIN_FILE=$(PNR_RESULTS)/scan_chains.tsv \
@@ -170,6 +171,16 @@ floorplan-check-keepout-bad: $(PNR_RESULTS)/3_3_place_gp.def
 	$(PNR_MAKE) $(PNR_KEEPOUT_BAD_SETTING_$(PNR_OUTLINE)) FLOORPLAN_DEF_FILE=$(PNR_RESULTS)/3_1_place_gp_skip_io.def \
 	  CHECK_SCOPE=utilization CHECK_EXPECTED=$(PNR_KEEPOUT_BAD)/expected.txt CHECK_EXPECTED_SCOPE=keep-out \
 	  CHECK_LOG=$(PNR_LOGS)/floorplan_check_keepout_bad.log \
+	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check-refuses
+
+# The check must fail on a netlist too large for the outline's fixed core, with the message of the
+# outline's expected.txt and no other message that names the utilization
+PNR_UTILIZATION_BAD = $(CURDIR)/tests/cases/floorplan_utilization_bad/$(PNR_OUTLINE)
+floorplan-check-utilization-bad:
+	@mkdir -p $(PNR_LOGS)
+	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_UTILIZATION_BAD)/vrd_dense.def CHECK_SCOPE=utilization \
+	  CHECK_EXPECTED=$(PNR_UTILIZATION_BAD)/expected.txt CHECK_EXPECTED_SCOPE=utilization \
+	  CHECK_LOG=$(PNR_LOGS)/floorplan_check_utilization_bad.log \
 	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check-refuses
 
 # Placement, density, congestion and grid pictures from the placed DEF
@@ -232,18 +243,29 @@ $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_WORK)/route_inputs.sh
 	$(PNR_MAKE) do-5_1_grt
 	$(call pnr-def,5_1_grt)
 
-# Route in detail and repair antennas. The compact derivative then repairs hold on extracted wires
-# in a stage of its own, which keeps the database before it as 5_2_route_unrepaired.odb.
-PNR_HOLD_SCRIPT_compact = $(CURDIR)/tools/routed_hold.tcl
-PNR_HOLD_SCRIPT = $(PNR_HOLD_SCRIPT_$(PNR_OUTLINE))
+# Route in detail and repair antennas, unless the overflow gate stops it, then repair hold on
+# extracted wires in a stage of its own, which keeps the database before it as
+# 5_2_route_unrepaired.odb
+PNR_HOLD_SCRIPT = $(CURDIR)/tools/routed_hold.tcl
 
 $(PNR_RESULTS)/5_2_route.odb: $(PNR_RESULTS)/5_1_grt.odb
+	$(PNR_MAKE) STEP_SCRIPT=$(CURDIR)/scripts/overflow_gate.py do-overflow-gate
 	$(PNR_MAKE) do-5_2_route
 ifneq ($(PNR_HOLD_SCRIPT),)
 	mv $@ $(PNR_RESULTS)/5_2_route_unrepaired.odb
 	$(PNR_MAKE) STEP_SCRIPT=$(PNR_HOLD_SCRIPT) do-routed-hold
 endif
 	$(call pnr-def,5_2_route)
+
+# Hold slack by path class at the fast corner, on a database of the results (HOLD_DB, 5_2_route.odb
+# by default) with extracted or estimated wires (HOLD_WIRES)
+HOLD_DB ?= 5_2_route.odb
+HOLD_WIRES ?= extracted
+HOLD_LIMIT ?= 20
+
+hold-classes:
+	$(PNR_MAKE) STEP_SCRIPT=$(CURDIR)/flow/hold_classes.tcl VRD_HOLD_DB=$(HOLD_DB) VRD_HOLD_WIRES=$(HOLD_WIRES) \
+	  VRD_HOLD_LIMIT=$(HOLD_LIMIT) do-hold-classes
 
 # Fill every row
 $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_2_route.odb
@@ -275,7 +297,7 @@ $(PNR_WORK)/final.gds: $(PNR_RESULTS)/6_final.gds
 # Floorplan, scan and threshold-voltage targets on the routed layout, with the utilization and the
 # placement regions of the scan-inserted netlist, since the regions end at global placement
 final-check: $(PNR_WORK)/final.def floorplan-check-bad floorplan-check-overlap-bad floorplan-check-keepout-bad \
-  floorplan-check-lockup-bad
+  floorplan-check-lockup-bad floorplan-check-utilization-bad
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_RESULTS)/3_1_place_gp_skip_io.def CHECK_SCOPE=utilization \
 	  STEP_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PNR_OPENROAD=$(PNR_OPENROAD) do-floorplan-check
 	$(PNR_MAKE) FLOORPLAN_DEF_FILE=$(PNR_WORK)/final.def SCAN_CHAIN_FILE=$(PNR_WORK)/scan_chains.tsv \

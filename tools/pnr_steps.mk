@@ -1,7 +1,7 @@
 # Layout steps run inside the stock flow's make, with its settings
 
 .PHONY: do-place-checks do-place-checks-bad do-floorplan-check do-floorplan-check-bad do-layout-images do-clock-skew \
-  do-final-def do-floorplan-check-refuses do-routed-hold
+  do-final-def do-floorplan-check-refuses do-routed-hold do-overflow-gate do-hold-classes
 
 do-place-checks:
 	set -o pipefail; $(OPENROAD_CMD) $(STEP_SCRIPT) 2>&1 | tee $(LOG_DIR)/3_3_place_checks_$(CHECK_MODE).log
@@ -61,3 +61,14 @@ do-final-def:
 
 do-routed-hold:
 	set -o pipefail; $(OPENROAD_CMD) $(STEP_SCRIPT) 2>&1 | tee $(LOG_DIR)/5_2_route_hold.log
+
+do-hold-classes:
+	set -o pipefail; VRD_HOLD_DB=$(VRD_HOLD_DB) VRD_HOLD_WIRES=$(VRD_HOLD_WIRES) VRD_HOLD_LIMIT=$(VRD_HOLD_LIMIT) \
+	  $(OPENROAD_CMD) $(STEP_SCRIPT) 2>&1 | tee $(LOG_DIR)/hold_classes_$(basename $(VRD_HOLD_DB))_$(VRD_HOLD_WIRES).log
+
+# Check the global-route overflow against the macros' channels before detailed routing.
+# OVERFLOW_GATE_ARGS can give other bounds.
+do-overflow-gate:
+	set -o pipefail; python3 $(STEP_SCRIPT) --def $(RESULTS_DIR)/5_1_grt.def --lef $(ADDITIONAL_LEFS) \
+	  --report $(REPORTS_DIR)/congestion.rpt --incremental $(REPORTS_DIR)/congestion_post_recover_power.rpt \
+	  --log $(LOG_DIR)/5_1_grt.log $(OVERFLOW_GATE_ARGS) 2>&1 | tee $(LOG_DIR)/5_1_overflow_gate.log

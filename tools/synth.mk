@@ -73,3 +73,31 @@ $(EQCHECK_DIR):
 	mkdir -p $@
 
 .PHONY: synth-engines
+
+# Prove each module that gained clock gates equal to release 3.0's, with the gates as enables
+GATE_RELEASE := 00599fe
+GATE_DIR := $(BUILD)/gate_equivalence
+GATE_BAD := tests/cases/gate_enable_bad
+
+gate-equivalence: gate-equivalence-bad
+	@mkdir -p $(GATE_DIR)
+	@echo "gate-equivalence: the changed modules against release $(GATE_RELEASE), log in $(GATE_DIR)/run.log"
+	@tclsh tools/gate_equivalence.tcl release $(GATE_RELEASE) out $(GATE_DIR)/modules threads $(THREADS) wall 900 \
+	  2>&1 | tee $(GATE_DIR)/run.log; exit $${PIPESTATUS[0]}
+
+# The proof must find a copy of the RTL with one wrong gate enable not equivalent
+gate-equivalence-bad: | $(BUILD)
+	@rm -rf $(GATE_DIR)/bad_rtl
+	@mkdir -p $(GATE_DIR)/bad_rtl
+	@cp rtl/*.sv $(GATE_DIR)/bad_rtl/
+	@sed -f $(GATE_BAD)/enable.sed rtl/vrd_traceback.sv > $(GATE_DIR)/bad_rtl/vrd_traceback.sv
+	@if cmp -s rtl/vrd_traceback.sv $(GATE_DIR)/bad_rtl/vrd_traceback.sv; then \
+	  echo "gate-equivalence-bad: $(GATE_BAD)/enable.sed changed nothing in rtl/vrd_traceback.sv"; exit 1; fi
+	@echo "gate-equivalence-bad: vrd_traceback with a wrong enable on u_dec_data_gate, log in $(GATE_DIR)/bad.log"
+	@status=0; tclsh tools/gate_equivalence.tcl release $(GATE_RELEASE) out $(GATE_DIR)/bad rtl $(GATE_DIR)/bad_rtl \
+	  modules vrd_traceback threads $(THREADS) wall 900 > $(GATE_DIR)/bad.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -qxF -- "$$(cat $(GATE_BAD)/expected.txt)" $(GATE_DIR)/bad.log; then \
+	  cat $(GATE_DIR)/bad.log; echo "gate-equivalence-bad: the proof did not fail as expected (exit $$status)"; exit 1; fi
+	@echo "gate-equivalence-bad: the proof failed on the wrong enable, as it must: $$(cat $(GATE_BAD)/expected.txt)"
+
+.PHONY: gate-equivalence gate-equivalence-bad
