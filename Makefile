@@ -136,18 +136,42 @@ pin-order-compact-bad: | $(BUILD)
 # Layout of every outline of OUTLINES
 layout: $(addprefix layout-,$(OUTLINES))
 
-layout-%: synth
+layout-%: synth overflow-gate-bad
 	$(MAKE) -f tools/pnr.mk final PNR_OUTLINE=$*
 
+# The gate before detailed routing must fail on overflow beyond 19 tracks and inside the bank and
+# store channels, with every line of the case's expected.txt and no other gcell
+OVERFLOW_GATE := python3 scripts/overflow_gate.py
+OVERFLOW_BAD := tests/cases/overflow_bad
+MACRO_LEFS = $(KIT_LEF_DIR)/fakeram_256x128.lef $(KIT_LEF_DIR)/fakeregfile_128x64.lef
+
+overflow-gate-bad: | $(BUILD)
+	@if $(OVERFLOW_GATE) --def $(OVERFLOW_BAD)/vrd_grt.def --lef $(MACRO_LEFS) --report $(OVERFLOW_BAD)/congestion.rpt \
+	    --log $(OVERFLOW_BAD)/global_route.log > $(BUILD)/overflow_gate_bad.log 2>&1; then \
+	  cat $(BUILD)/overflow_gate_bad.log; echo "overflow-gate-bad: the gate passed the bad case"; exit 1; fi
+	@while IFS= read -r line; do \
+	  grep -qxF -- "$$line" $(BUILD)/overflow_gate_bad.log \
+	    || { cat $(BUILD)/overflow_gate_bad.log; echo "overflow-gate-bad: the gate failed, but without '$$line'"; exit 1; }; \
+	done < $(OVERFLOW_BAD)/expected.txt
+	@grep 'FAIL: .*: gcell' $(BUILD)/overflow_gate_bad.log | while IFS= read -r line; do \
+	  grep -qxF -- "$$line" $(OVERFLOW_BAD)/expected.txt \
+	    || { echo "overflow-gate-bad: the gate failed with the unexpected '$$line'"; exit 1; }; \
+	done
+	@echo "overflow-gate-bad: the gate failed on the bad case, as it must, with each of the $$(grep -c . $(OVERFLOW_BAD)/expected.txt) expected messages"
+
 # Whole sign-off: the layout of each outline from the committed scripts, the four-state reset check
-# of the RTL, and on each layout the sign-off command and the project's own checks. The full outline
-# is signed off at each grade, gets each grade's hand-off views, and is held to release 1.0's
-# footprint and to release 2.0's final DEF. The compact derivative gets its own hand-off views.
-FULL_STEPS = $(addprefix signoff-run-,$(GRADES)) scan-sim bist-sim final-check \
+# of the RTL, and on each layout the sign-off command and the project's own checks. Each layout's
+# feed points must be the committed ones that its sign-off reads. The full outline is signed off at
+# each grade, gets each grade's hand-off views, and is held to release 1.0's footprint and to release
+# 2.0's final DEF. The compact derivative gets its own hand-off views and is held to release 3.0's
+# compact footprint.
+FULL_STEPS = feed-points-full $(addprefix signoff-run-,$(GRADES)) \
+  $(foreach grade,$(GRADES),power-breakdown-$(GRADE_NAME_$(grade))) scan-sim bist-sim final-check \
   drop-map-full $(addprefix skew-report-,$(GRADES)) $(addprefix handoff-,$(GRADES)) footprint eco-base
-COMPACT_STEPS = signoff-run-compact drop-map-compact scan-sim-compact bist-sim-compact final-check-compact pin-order-compact \
-  skew-report-compact handoff-compact compact-base
-SIGNOFF_STEPS = xcheck $(if $(filter full,$(OUTLINES)),$(FULL_STEPS)) $(if $(filter compact,$(OUTLINES)),$(COMPACT_STEPS))
+COMPACT_STEPS = feed-points-compact signoff-run-compact power-breakdown-$(COMPACT_NAME) drop-map-compact \
+  scan-sim-compact bist-sim-compact \
+  final-check-compact pin-order-compact skew-report-compact handoff-compact footprint-compact compact-base
+SIGNOFF_STEPS = xcheck gate-equivalence gate-bench $(if $(filter full,$(OUTLINES)),$(FULL_STEPS)) $(if $(filter compact,$(OUTLINES)),$(COMPACT_STEPS))
 
 signoff: signoff-inputs layout | $(BUILD)
 	$(call run-steps,$(SIGNOFF_STEPS),signoff)
@@ -201,6 +225,27 @@ handoff-compact:
 	  HANDOFF_WORK=$(CURDIR)/$(BUILD)/handoff-work/compact \
 	  HANDOFF_SIGNOFF_RECORD=$(CURDIR)/$(BUILD)/signoff/$(COMPACT_NAME)/report.json
 
+# Feed points that each outline's layout drew, against the committed ones that its sign-off reads
+FEED_POINTS := python3 scripts/feed_points.py
+
+feed-points-full: feed-points-bad
+	$(FEED_POINTS) --layout $(BUILD)/flow/results/asap7/vrd/base/power_sources.toml --committed signoff/outline_full.toml
+
+feed-points-compact: feed-points-bad
+	$(FEED_POINTS) --layout $(COMPACT_FLOW)/results/asap7/vrd/base/power_sources.toml --committed signoff/outline_compact.toml
+
+# The comparison must fail on a moved and a missing feed point, with every line of the case's expected.txt
+FEED_POINTS_BAD := tests/cases/feed_points_bad
+feed-points-bad: | $(BUILD)
+	@if $(FEED_POINTS) --layout $(FEED_POINTS_BAD)/power_sources.toml --committed $(FEED_POINTS_BAD)/outline.toml \
+	    > $(BUILD)/feed_points_bad.log 2>&1; then \
+	  cat $(BUILD)/feed_points_bad.log; echo "feed-points-bad: the comparison passed changed feed points"; exit 1; fi
+	@while IFS= read -r line; do \
+	  grep -qxF -- "$$line" $(BUILD)/feed_points_bad.log \
+	    || { cat $(BUILD)/feed_points_bad.log; echo "feed-points-bad: the comparison failed, but without '$$line'"; exit 1; }; \
+	done < $(FEED_POINTS_BAD)/expected.txt
+	@echo "feed-points-bad: the comparison failed on the changed feed points, as it must"
+
 # Static drop map of each outline's sign-off run (the first grade of GRADES on the full outline), with its
 # layout's feed points and macros
 DROP_MAP := python3 scripts/drop_map.py
@@ -226,6 +271,24 @@ drop-map-bad: | $(BUILD)
 	@grep -qxF -- "$$(cat $(DROP_MAP_BAD)/expected.txt)" $(BUILD)/drop_map_bad.log \
 	  || { cat $(BUILD)/drop_map_bad.log; echo "drop-map-bad: failed, but not with the expected message"; exit 1; }
 	@echo "drop-map-bad: the map failed on the bad table, as it must: $$(cat $(DROP_MAP_BAD)/expected.txt)"
+
+# Standard-cell power of a sign-off run by unit, kind of cell and register bank, beside its report
+POWER_BREAKDOWN := python3 scripts/power_breakdown.py
+POWER_BREAKDOWN_BAD := tests/cases/power_breakdown_bad
+
+power-breakdown-%: power-breakdown-bad
+	$(POWER_BREAKDOWN) --signoff $(BUILD)/signoff/$* --name $* --out $(BUILD)/signoff/$*.breakdown.json \
+	  --report $(BUILD)/signoff/$*.breakdown.txt
+	@sed -n '3,4p' $(BUILD)/signoff/$*.breakdown.txt
+
+# The breakdown must fail on an instance table with a row that lacks a field, with the case's message
+power-breakdown-bad: | $(BUILD)
+	@if $(POWER_BREAKDOWN) --signoff $(POWER_BREAKDOWN_BAD) --out $(BUILD)/power_breakdown_bad.json \
+	    --report $(BUILD)/power_breakdown_bad.txt > $(BUILD)/power_breakdown_bad.log 2>&1; then \
+	  echo "power-breakdown-bad: the breakdown passed a bad table"; exit 1; fi
+	@grep -qxF -- "$$(cat $(POWER_BREAKDOWN_BAD)/expected.txt)" $(BUILD)/power_breakdown_bad.log \
+	  || { cat $(BUILD)/power_breakdown_bad.log; echo "power-breakdown-bad: failed, but not with the expected message"; exit 1; }
+	@echo "power-breakdown-bad: the breakdown failed on the bad table, as it must: $$(cat $(POWER_BREAKDOWN_BAD)/expected.txt)"
 
 # The compact derivative's final DEF against the checksum that its release recorded, as the base of
 # a later metal-only change
@@ -277,21 +340,49 @@ FOOTPRINT_BAD_CASES := "pin_moved|pins FAIL: core_clk differs: release 1.0 has '
   "lef_cut|abstract FAIL: $(FOOTPRINT_BAD)/lef_cut/vrd.lef ends inside MACRO vrd"
 
 footprint-bad: | $(BUILD)
-	python3 tests/cases/footprint_bad/make_cases.py --out $(FOOTPRINT_BAD)
-	@if ! $(FOOTPRINT) $(call footprint-inputs,$(FOOTPRINT_BAD)/good) > $(FOOTPRINT_BAD)/good.log 2>&1; then \
-	  cat $(FOOTPRINT_BAD)/good.log; echo "footprint-bad: the check failed on release 1.0's own footprint"; exit 1; \
-	fi
-	@echo "footprint-bad: the check passed release 1.0's own footprint"
-	@for case in $(FOOTPRINT_BAD_CASES); do \
-	  folder=$${case%%|*}; expected=$${case#*|}; \
-	  if $(FOOTPRINT) $(call footprint-inputs,$(FOOTPRINT_BAD)/$$folder) > $(FOOTPRINT_BAD)/$$folder.log 2>&1; then \
-	    cat $(FOOTPRINT_BAD)/$$folder.log; echo "footprint-bad: the check passed $$folder"; exit 1; \
-	  fi; \
-	  if ! grep -qF "$$expected" $(FOOTPRINT_BAD)/$$folder.log; then \
-	    cat $(FOOTPRINT_BAD)/$$folder.log; echo "footprint-bad: $$folder failed, but not with '$$expected'"; exit 1; \
-	  fi; \
-	  echo "footprint-bad: the check failed on $$folder, as it must: $$expected"; \
-	done
+	$(call footprint-cases,footprint-bad,full,1.0,$(FOOTPRINT_BAD),$(FOOTPRINT_BAD_CASES))
+
+# Drop-in footprint of the compact derivative against release 3.0's (doc/footprint_compact_3_0.txt), with
+# the abstract of its own hand-off and its pin order against doc/pin_order_compact.rst
+COMPACT_RESULTS := $(COMPACT_FLOW)/results/asap7/vrd/base
+
+footprint-compact: footprint-compact-bad
+	$(FOOTPRINT) --outline compact --def $(COMPACT_FLOW)/final.def --lef $(BUILD)/handoff/compact/vrd.lef \
+	  --pin-order $(COMPACT_RESULTS)/pin_order.rst --bumps $(COMPACT_RESULTS)/power_sources.toml
+
+FOOTPRINT_COMPACT_BAD := $(BUILD)/footprint_compact_bad
+FOOTPRINT_COMPACT_BAD_CASES := "pin_moved|pins FAIL: core_clk differs: release 3.0 has 'INPUT SIGNAL FIXED N 46812 42" \
+  "macro_moved|macros FAIL: u_dec_store.u_macro.u_macro differs: release 3.0 has 'fakeram_256x128 FIXED 129296 2160 N'" \
+  "strap_missing|straps FAIL: VSS M9: 'STRIPE 25688 0 27688 234360' of release 3.0 is missing" \
+  "keepout_open|keep-out FAIL: routing M7 is missing" \
+  "bump_moved|bumps FAIL: VDD differs: release 3.0 has 'M9 21488 60780', this layout has 'M9 21488 61780'" \
+  "abstract_pin_moved|abstract FAIL: pin tdo differs" \
+  "pins_swapped|pin order FAIL: south edge, row 2: release 3.0 has scan_in[1]" \
+  "def_missing|die FAIL: $(FOOTPRINT_COMPACT_BAD)/def_missing/vrd.def is missing" \
+  "lef_cut|abstract FAIL: $(FOOTPRINT_COMPACT_BAD)/lef_cut/vrd.lef ends inside MACRO vrd"
+
+footprint-compact-bad: | $(BUILD)
+	$(call footprint-cases,footprint-compact-bad,compact,3.0,$(FOOTPRINT_COMPACT_BAD),$(FOOTPRINT_COMPACT_BAD_CASES))
+
+# Write an outline's cases, pass the good one and fail each bad one with its message: $(1) step, $(2)
+# outline, $(3) release, $(4) case folder, $(5) cases as "folder|message"
+define footprint-cases
+python3 tests/cases/footprint_bad/make_cases.py --outline $(2) --out $(4)
+@if ! $(FOOTPRINT) --outline $(2) $(call footprint-inputs,$(4)/good) > $(4)/good.log 2>&1; then \
+  cat $(4)/good.log; echo "$(1): the check failed on release $(3)'s own footprint"; exit 1; \
+fi
+@echo "$(1): the check passed release $(3)'s own footprint"
+@for case in $(5); do \
+  folder=$${case%%|*}; expected=$${case#*|}; \
+  if $(FOOTPRINT) --outline $(2) $(call footprint-inputs,$(4)/$$folder) > $(4)/$$folder.log 2>&1; then \
+    cat $(4)/$$folder.log; echo "$(1): the check passed $$folder"; exit 1; \
+  fi; \
+  if ! grep -qF "$$expected" $(4)/$$folder.log; then \
+    cat $(4)/$$folder.log; echo "$(1): $$folder failed, but not with '$$expected'"; exit 1; \
+  fi; \
+  echo "$(1): the check failed on $$folder, as it must: $$expected"; \
+done
+endef
 
 # The bench's checks at both grades, and coverage and mutants at the specification's
 signoff-quick: signoff-inputs
@@ -300,8 +391,7 @@ signoff-quick: signoff-inputs
 signoff-quick-1ghz: signoff-inputs
 	signoff run signoff/vrd_1ghz.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff-quick-1ghz
 
-# The compact derivative's configuration includes the feed points of its layout, so it is placed first
-signoff-quick-compact: signoff-inputs $(if $(ALREADY_PLACED),,place-compact)
+signoff-quick-compact: signoff-inputs
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff-quick-compact
 
 # Run every step of a list, even after a failure, count the results, and fail if any failed
@@ -321,8 +411,8 @@ echo "$$passed passed, $$failed failed"; \
 [ $$failed -eq 0 ]
 endef
 
-CI_STEPS := signoff-quick signoff-quick-1ghz xcheck place equivalence early check-floorplan \
-  place-compact signoff-quick-compact early-compact check-floorplan-compact
+CI_STEPS := signoff-quick signoff-quick-1ghz xcheck gate-equivalence gate-bench power-breakdown-bad place equivalence \
+  early check-floorplan place-compact signoff-quick-compact early-compact check-floorplan-compact
 
 ci: | $(BUILD)
 	$(call run-steps,$(CI_STEPS),ci,ALREADY_PLACED=1 EQUIV_DESIGN=$(PLACED_DEF))
@@ -365,4 +455,42 @@ FORCE:
   handoff-check-bad compare-handoff compare-handoff-bad ci clean FORCE footprint footprint-bad place-compact \
   early-compact check-floorplan-compact final-check-compact scan-sim-compact bist-sim-compact skew-report-compact \
   handoff-compact compact-base signoff-run-compact signoff-quick-compact pin-order-compact pin-order-compact-bad \
-  drop-map-full drop-map-compact drop-map-bad
+  drop-map-full drop-map-compact drop-map-bad feed-points-full feed-points-compact feed-points-bad footprint-compact \
+  footprint-compact-bad overflow-gate-bad power-breakdown-bad
+
+# Clock gate testbench
+# Sign-off runs it as an extra bench. It is built here in its own folder, so that its census can be
+# seen to fail on a gate left off its list.
+GATE_BENCH_DIR := $(BUILD)/gate_bench
+GATE_BENCH := $(GATE_BENCH_DIR)/obj/vrd_gate_tb
+GATE_BENCH_RUN := +test=bist
+GATE_BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+GATE_BENCH_CELL = $(shell grep -l 'module ICGx1_ASAP7_75t_R' $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v | head -n 1)
+GATE_CENSUS_BAD := tests/cases/gate_census_bad
+
+$(GATE_BENCH): $(RTL_FILES) $(wildcard rtl/macros/*.sv) tb/vrd_tb.sv tb/vrd_gate_tb.sv | $(BUILD)
+	@[ -n "$(GATE_BENCH_CELL)" ] || { echo "gate-bench: no model of ICGx1_ASAP7_75t_R in the platform"; exit 1; }
+	@mkdir -p $(GATE_BENCH_DIR)
+	@echo "gate-bench: building vrd_gate_tb, log in $(GATE_BENCH_DIR)/build.log"
+	@verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module vrd_gate_tb \
+	  -Mdir $(GATE_BENCH_DIR)/obj -o vrd_gate_tb $(RTL_FILES) $(wildcard rtl/macros/*.sv) $(GATE_BENCH_CELL) \
+	  tb/vrd_tb.sv tb/vrd_gate_tb.sv > $(GATE_BENCH_DIR)/build.log 2>&1 || { tail -30 $(GATE_BENCH_DIR)/build.log; exit 1; }
+
+gate-bench: gate-bench-census-bad
+	@echo "gate-bench: $(GATE_BENCH_RUN), log in $(GATE_BENCH_DIR)/run.log"
+	@status=0; $(GATE_BENCH) $(GATE_BENCH_RUN) +period_ns=$(GATE_BENCH_PERIOD) > $(GATE_BENCH_DIR)/run.log 2>&1 || status=$$?; \
+	grep -E 'clock gate watch|window|BENCH' $(GATE_BENCH_DIR)/run.log; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(GATE_BENCH_DIR)/run.log | grep -v '^$$' | tail -n 1)" != "BENCH PASS" ] \
+	    || grep -q 'BENCH FAIL' $(GATE_BENCH_DIR)/run.log; then \
+	  echo "gate-bench: FAIL (exit $$status)"; exit 1; fi
+
+# The census must fail with the gate of dropped.txt left off the list
+gate-bench-census-bad: $(GATE_BENCH)
+	@status=0; $(GATE_BENCH) $(GATE_BENCH_RUN) +census_drop=$$(cat $(GATE_CENSUS_BAD)/dropped.txt) \
+	  +period_ns=$(GATE_BENCH_PERIOD) > $(GATE_BENCH_DIR)/census_bad.log 2>&1 || status=$$?; \
+	if ! grep -q 'BENCH FAIL' $(GATE_BENCH_DIR)/census_bad.log \
+	    || ! grep -qF -- "$$(cat $(GATE_CENSUS_BAD)/expected.txt)" $(GATE_BENCH_DIR)/census_bad.log; then \
+	  tail -20 $(GATE_BENCH_DIR)/census_bad.log; echo "gate-bench-census-bad: the census did not fail as expected (exit $$status)"; exit 1; fi
+	@echo "gate-bench-census-bad: the census failed without $$(cat $(GATE_CENSUS_BAD)/dropped.txt), as it must: $$(cat $(GATE_CENSUS_BAD)/expected.txt)"
+
+.PHONY: gate-bench gate-bench-census-bad

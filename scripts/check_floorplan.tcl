@@ -43,12 +43,15 @@ if {[setting MAX_ROUTING_LAYER] eq "M7" && [setting MIN_ROUTING_LAYER] eq "M2"} 
   fail "signal routing on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), expected M2 to M7"
 }
 # Targets of each outline. The full outline is the specification's, and the
-# compact derivative keeps its keep-out in um at a smaller core.
+# compact derivative keeps its keep-out in um at a smaller core. Each core
+# stays fixed while the netlist changes, so a netlist is held to the core and
+# to a utilization bound alone. The netlists that fixed the outlines gave 54%
+# (full) and 65% (compact).
 set outline_targets {
-  full {utilization 54 utilization_low 53 utilization_high 55 keepout_shares {0.20 0.25} keepout_size {}
-    die_area_max 41185}
-  compact {utilization 65 utilization_low 65 utilization_high 66 keepout_shares {} keepout_size {31.428 62.910}
-    die_area_max 34800}
+  full {core {156.924 251.100} utilization_fixed 54 utilization_max 55 keepout_shares {0.20 0.25}
+    keepout_size {} die_area_max 41185}
+  compact {core {143.856 230.040} utilization_fixed 65 utilization_max 66 keepout_shares {}
+    keepout_size {31.428 62.910} die_area_max 34800}
 }
 set outline [setting VRD_CHECK_OUTLINE]
 if {![dict exists $outline_targets $outline]} {
@@ -59,10 +62,10 @@ if {![dict exists $outline_targets $outline]} {
 set targets [dict get $outline_targets $outline]
 puts "Checking the $outline outline's settings"
 set ratio [setting VRD_ASPECT_RATIO]
-set target [setting VRD_UTILIZATION]
 set chain_count [setting VRD_SCAN_CHAINS]
-foreach {name value expected} [list VRD_ASPECT_RATIO $ratio 1.6 VRD_UTILIZATION $target [dict get $targets utilization] \
-    VRD_SCAN_CHAINS $chain_count 16] {
+lassign [dict get $targets core] fixed_width fixed_height
+foreach {name value expected} [list VRD_ASPECT_RATIO $ratio 1.6 VRD_CORE_WIDTH [setting VRD_CORE_WIDTH] $fixed_width \
+    VRD_CORE_HEIGHT [setting VRD_CORE_HEIGHT] $fixed_height VRD_SCAN_CHAINS $chain_count 16] {
   if {$value eq "" || abs($value - $expected) > 1e-9} {
     fail "$name is $value, the floorplan asks for $expected"
   }
@@ -101,6 +104,11 @@ set core_width [expr {$core_urx - $core_llx}]
 set core_height [expr {$core_ury - $core_lly}]
 puts "Checking the outline: die [fmt [expr {$die_urx - $die_llx}]] x [fmt [expr {$die_ury - $die_lly}]] um,\
   core [fmt $core_width] x [fmt $core_height] um"
+if {abs($core_width - $fixed_width) > 1e-6 || abs($core_height - $fixed_height) > 1e-6} {
+  fail "core is [fmt $core_width] x [fmt $core_height] um, the $outline outline fixes it at $fixed_width x $fixed_height um"
+} else {
+  pass "core [fmt $core_width] x [fmt $core_height] um, as the $outline outline fixes it"
+}
 if {abs($core_height / $core_width - 1.6) > 0.01} {
   fail "core height over width is [format %.3f [expr {$core_height / $core_width}]], expected 1.6"
 } else {
@@ -166,16 +174,17 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height - $keepout_core_area)}]
 puts "Checking utilization: cells [fmt $cell_area] um2, macros [fmt $macro_area] um2, [format %.2f $utilization]%"
 
-# The target holds for the scan-inserted netlist, before placement adds
-# buffers; a placed layout only reports its figure
+# The bound holds for the scan-inserted netlist, before placement adds
+# buffers; a placed layout only reports its figure. A smaller netlist only
+# leaves the fixed core emptier, so there is no lower bound.
 set scope [expr {[info exists ::env(CHECK_SCOPE)] ? $::env(CHECK_SCOPE) : "all"}]
 if {$scope eq "utilization"} {
-  set low [dict get $targets utilization_low]
-  set high [dict get $targets utilization_high]
-  if {$utilization < $low - 1e-9 || $utilization > $high + 1e-9} {
-    fail "utilization [format %.2f $utilization]%, target $target% ($low% to $high%)"
+  set bound [dict get $targets utilization_max]
+  set fixed_at [dict get $targets utilization_fixed]
+  if {$utilization > $bound + 1e-9} {
+    fail "utilization [format %.2f $utilization]%, more than the $outline outline's $bound%"
   } else {
-    pass "utilization [format %.2f $utilization]% against $target% ($low% to $high%)"
+    pass "utilization [format %.2f $utilization]%, at most $bound% (the outline was fixed at $fixed_at%)"
   }
 
   # Placement regions: no two overlap, though they may share an edge. The

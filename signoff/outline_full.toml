@@ -8,6 +8,7 @@
 # pitch, VDD and VSS alternating, as points on the M9 straps under each pad) into the flow's
 # power_sources.toml.
 # They are copied here, so they must be generated again and copied whenever the outline moves.
+# make feed-points-full fails when the flow's file differs.
 [power.sources]
 VDD = [
   ["M9", 28.022, 2.710],

@@ -34,3 +34,9 @@ name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 vars = { VRD_GRADE = "900mhz" }
 
+
+# Standard-cell power in the busy window, at most 90% of release 3.0's 16.633 mW (run 22)
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 14.97

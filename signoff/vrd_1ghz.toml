@@ -36,3 +36,9 @@ name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 vars = { VRD_GRADE = "1ghz" }
 
+
+# Standard-cell power in the busy window, at most 90% of release 3.0's 18.444 mW (run 22)
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.60

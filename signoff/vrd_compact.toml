@@ -1,8 +1,8 @@
 # Veery-VRD sign-off configuration: the compact derivative at 900 MHz
 
-# The bump feed points are the ones that flow/bumps.tcl wrote for the layout judged, since the
-# array's offset and rail parity are settings of the compact outline
-include = ["signoff/vrd_compact.limits.toml", "signoff/vrd_common.toml", "$layout/results/asap7/vrd/base/power_sources.toml"]
+# The bump feed points are release 3.0's, committed in signoff/outline_compact.toml, so that a layout
+# whose bumps moved is judged at the feed points that the chip provides
+include = ["signoff/vrd_compact.limits.toml", "signoff/vrd_common.toml", "signoff/outline_compact.toml"]
 design = "design.json"
 
 # The layout that this configuration judges; -D layout=DIR judges another one
@@ -35,3 +35,9 @@ vars = { VRD_GRADE = "900mhz" }
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 vars = { VRD_GRADE = "900mhz" }
+
+# Standard-cell power in the busy window, at most 90% of release 3.0's 16.616 mW (run 22)
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 14.95

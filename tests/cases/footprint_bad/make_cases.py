@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Bad footprint cases from the release 1.0 reference
+# Bad footprint cases from an outline's reference
 
 import argparse
 import os
@@ -186,20 +186,38 @@ def swap_rows(path, first, second):
         stream.write("\n".join(lines))
 
 
-# Cases as the reference with one fault, and the kind of file that carries it
+# Cases as each outline's reference with one fault, and the kind of file that carries it
 CASES = {
-    "pin_moved": ("def", lambda parts: replace(
-        parts, "pins", "core_clk INPUT SIGNAL FIXED N 53292 42 M5 53280 0 53304 84",
-        "core_clk INPUT SIGNAL FIXED N 53340 42 M5 53328 0 53352 84")),
-    "macro_moved": ("def", lambda parts: replace(
-        parts, "macros", "u_dec_store.u_macro.u_macro fakeram_256x128 FIXED 142364 2160 N",
-        "u_dec_store.u_macro.u_macro fakeram_256x128 FIXED 142418 2160 N")),
-    "strap_missing": ("def", lambda parts: replace(parts, "straps", "VSS M9 STRIPE 32222 0 34222 255420", None)),
-    "keepout_open": ("def", lambda parts: replace(parts, "keep-out", "routing M7 rect 127656 190350 161244 255420",
-                                                  None)),
-    "bump_moved": ("bumps", lambda parts: replace(parts, "bumps", "VDD M9 28022 2710", "VDD M9 28022 3710")),
-    "abstract_pin_moved": ("lef", lambda parts: replace(
-        parts, "abstract", "pin tdo OUTPUT SIGNAL M5 90144 0 90168 84", "pin tdo OUTPUT SIGNAL M5 90192 0 90216 84")),
+    "full": {
+        "pin_moved": ("def", lambda parts: replace(
+            parts, "pins", "core_clk INPUT SIGNAL FIXED N 53292 42 M5 53280 0 53304 84",
+            "core_clk INPUT SIGNAL FIXED N 53340 42 M5 53328 0 53352 84")),
+        "macro_moved": ("def", lambda parts: replace(
+            parts, "macros", "u_dec_store.u_macro.u_macro fakeram_256x128 FIXED 142364 2160 N",
+            "u_dec_store.u_macro.u_macro fakeram_256x128 FIXED 142418 2160 N")),
+        "strap_missing": ("def", lambda parts: replace(parts, "straps", "VSS M9 STRIPE 32222 0 34222 255420", None)),
+        "keepout_open": ("def", lambda parts: replace(parts, "keep-out", "routing M7 rect 127656 190350 161244 255420",
+                                                      None)),
+        "bump_moved": ("bumps", lambda parts: replace(parts, "bumps", "VDD M9 28022 2710", "VDD M9 28022 3710")),
+        "abstract_pin_moved": ("lef", lambda parts: replace(
+            parts, "abstract", "pin tdo OUTPUT SIGNAL M5 90144 0 90168 84",
+            "pin tdo OUTPUT SIGNAL M5 90192 0 90216 84")),
+    },
+    "compact": {
+        "pin_moved": ("def", lambda parts: replace(
+            parts, "pins", "core_clk INPUT SIGNAL FIXED N 46812 42 M5 46800 0 46824 84",
+            "core_clk INPUT SIGNAL FIXED N 46860 42 M5 46848 0 46872 84")),
+        "macro_moved": ("def", lambda parts: replace(
+            parts, "macros", "u_dec_store.u_macro.u_macro fakeram_256x128 FIXED 129296 2160 N",
+            "u_dec_store.u_macro.u_macro fakeram_256x128 FIXED 129350 2160 N")),
+        "strap_missing": ("def", lambda parts: replace(parts, "straps", "VSS M9 STRIPE 25688 0 27688 234360", None)),
+        "keepout_open": ("def", lambda parts: replace(parts, "keep-out", "routing M7 rect 114588 169290 148176 234360",
+                                                      None)),
+        "bump_moved": ("bumps", lambda parts: replace(parts, "bumps", "VDD M9 21488 60780", "VDD M9 21488 61780")),
+        "abstract_pin_moved": ("lef", lambda parts: replace(
+            parts, "abstract", "pin tdo OUTPUT SIGNAL M5 78816 0 78840 84",
+            "pin tdo OUTPUT SIGNAL M5 78864 0 78888 84")),
+    },
 }
 
 
@@ -212,17 +230,19 @@ def write_case(parts, folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write release 1.0's footprint and bad copies of it")
-    parser.add_argument("--reference", default=footprint.REFERENCE)
+    parser = argparse.ArgumentParser(description="Write an outline's release footprint and bad copies of it")
+    parser.add_argument("--outline", choices=sorted(CASES), default="full")
+    parser.add_argument("--reference", help="reference file (default: the outline's)")
     parser.add_argument("--out", required=True, help="folder for the cases")
     args = parser.parse_args()
+    footprint.use_outline(args.outline)
 
-    reference = footprint.read_reference(args.reference)
+    reference = footprint.read_reference(args.reference or footprint.REFERENCE)
     shutil.rmtree(args.out, ignore_errors=True)
     write_case(reference, os.path.join(args.out, "good"))
-    print(f"make_cases: good: release 1.0's footprint as DEF, LEF, bumps and pin order", flush=True)
+    print(f"make_cases: good: release {footprint.RELEASE}'s footprint as DEF, LEF, bumps and pin order", flush=True)
 
-    for name, (kind, fault) in CASES.items():
+    for name, (kind, fault) in CASES[args.outline].items():
         parts = {part: list(lines) for part, lines in reference.items()}
         fault(parts)
         write_case(parts, os.path.join(args.out, name))
