@@ -289,6 +289,7 @@ module vrd
   vrd_mask_store u_mask_store (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .bist_cmd   (bist_cmd),
     .bist_fail  (bist_fail[5]),
@@ -306,6 +307,7 @@ module vrd
   vrd_dec_store u_dec_store (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .bist_cmd   (bist_cmd),
     .bist_fail  (bist_fail[4]),

@@ -5,6 +5,7 @@ module vrd_dec_store
 (
   input  logic                                       clk,
   input  logic                                       rst,
+  input  logic                                       scan_en,
   input  logic                                       test_mode,
   input  bist_cmd_t                                  bist_cmd,
   output logic                                       bist_fail,
@@ -111,10 +112,17 @@ module vrd_dec_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|read_delayed) begin
-      rd_data <= macro_rdata;
-    end
+  logic rd_data_clk;
+
+  vrd_clock_gate u_rd_data_gate (
+    .clk         (clk),
+    .enable      (|read_delayed),
+    .test_enable (scan_en),
+    .gated_clk   (rd_data_clk)
+  );
+
+  always_ff @(posedge rd_data_clk) begin
+    rd_data <= macro_rdata;
   end
 
   assign rs_valid = read_valid[0];

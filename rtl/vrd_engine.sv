@@ -71,15 +71,22 @@ module vrd_engine
   step_t setup_first_step;
   step_t tail_end;
 
-  always_ff @(posedge gated_clk) begin
-    if (start) begin
-      segment_start <= seg_start;
-      segment_end <= seg_end;
-      frame_length <= frame_bits;
-      segment_first <= seg_first;
-      segment_last <= seg_last;
-      mask_used <= use_mask;
-    end
+  logic segment_clk;
+
+  vrd_clock_gate u_segment_gate (
+    .clk         (gated_clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    segment_start <= seg_start;
+    segment_end <= seg_end;
+    frame_length <= frame_bits;
+    segment_first <= seg_first;
+    segment_last <= seg_last;
+    mask_used <= use_mask;
   end
 
   // Find steps t0 and t1 in the setup cycle after start
@@ -135,7 +142,16 @@ module vrd_engine
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  logic step_limit_clk;
+
+  vrd_clock_gate u_step_limit_gate (
+    .clk         (gated_clk),
+    .enable      (setup | dividing),
+    .test_enable (scan_en),
+    .gated_clk   (step_limit_clk)
+  );
+
+  always_ff @(posedge step_limit_clk) begin
     if (setup) begin
       first_step <= setup_first_step;
       step_end <= (segment_last || tail_end > frame_length) ? frame_length : tail_end;
@@ -237,7 +253,16 @@ module vrd_engine
   end
 
   // Keep the head word in slot 0
-  always_ff @(posedge gated_clk) begin
+  logic sym_buffer_clk;
+
+  vrd_clock_gate u_sym_buffer_gate (
+    .clk         (gated_clk),
+    .enable      (sym_pop | sym_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sym_buffer_clk)
+  );
+
+  always_ff @(posedge sym_buffer_clk) begin
     for (int i = 0; i < SYM_SLOTS; i++) begin
       if (sym_pop) begin
         if (sym_valid && i == int'(sym_count) - 1) begin
@@ -290,7 +315,16 @@ module vrd_engine
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  logic mask_buffer_clk;
+
+  vrd_clock_gate u_mask_buffer_gate (
+    .clk         (gated_clk),
+    .enable      (mask_pop | mask_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mask_buffer_clk)
+  );
+
+  always_ff @(posedge mask_buffer_clk) begin
     for (int i = 0; i < MASK_SLOTS; i++) begin
       if (mask_pop) begin
         if (mask_valid && i == int'(mask_count) - 1) begin
@@ -434,6 +468,7 @@ module vrd_engine
     .clk                (gated_clk),
     .memory_clk         (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .test_mode          (test_mode),
     .bist_cmd           (bist_cmd),
     .bist_fail          (bist_fail),

@@ -221,14 +221,23 @@ module vrd_pass_ctrl
   end
 
   // Capture the frame when its first pass is launched
-  always_ff @(posedge gated_clk) begin
+  logic launch_clk;
+
+  vrd_clock_gate u_launch_gate (
+    .clk         (gated_clk),
+    .enable      (rst | launch),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
     if (rst) begin
       slot <= 1'b0;
       half <= 1'b0;
       depth <= 3'd1;
       pass_limit <= 3'd1;
       seq <= '0;
-    end else if (launch) begin
+    end else begin
       slot <= frame_slot;
       half <= free_half;
       depth <= frame_depth;
@@ -237,12 +246,12 @@ module vrd_pass_ctrl
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge launch_clk) begin
     if (rst) begin
       eng_frame_bits <= '0;
       eng_seg_start <= '0;
       eng_seg_end <= '0;
-    end else if (launch) begin
+    end else begin
       eng_frame_bits <= frame_bits(frame_depth);
       for (int e = 0; e < E; e++) begin
         eng_seg_start[e] <= SEGMENT_START[frame_depth][e];
@@ -321,10 +330,17 @@ module vrd_pass_ctrl
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (push) begin
-      queue[queue_write] <= push_entry;
-    end
+  logic queue_clk;
+
+  vrd_clock_gate u_queue_gate (
+    .clk         (gated_clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue[queue_write] <= push_entry;
   end
 
   assign out_frame_valid = (queue_count != 2'd0);

@@ -239,12 +239,19 @@ module vrd_sym_in
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (beat_write) begin
-      wr_slot <= beat_slot;
-      wr_word <= beat_word;
-      wr_data <= {(beat_lane == 3'd4) ? beat_pairs : 24'h0, pack_next};
-    end
+  logic write_clk;
+
+  vrd_clock_gate u_write_gate (
+    .clk         (gated_clk),
+    .enable      (beat_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    wr_slot <= beat_slot;
+    wr_word <= beat_word;
+    wr_data <= {(beat_lane == 3'd4) ? beat_pairs : 24'h0, pack_next};
   end
 
   // Count in the cycle after the beat, to keep tvalid out of the counters
@@ -258,7 +265,16 @@ module vrd_sym_in
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  logic counter_clk;
+
+  vrd_clock_gate u_counter_gate (
+    .clk         (gated_clk),
+    .enable      (rst | frame_counted | error_counted),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
     if (rst) begin
       frames_in <= '0;
       len_errors <= '0;

@@ -6,6 +6,7 @@ module vrd_traceback
   input  logic                          clk,
   input  logic                          memory_clk,
   input  logic                          rst,
+  input  logic                          scan_en,
   input  logic                          test_mode,
   input  bist_cmd_t                     bist_cmd,
   output logic                          bist_fail,
@@ -66,15 +67,25 @@ module vrd_traceback
   assign pointer_restart[0] = decision_step[5:0] == 6'd0;
   assign pointer_restart[1] = decision_step[5:0] == 6'd32;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (decision_valid && pointer_running[k]) begin
-        for (int n = 0; n < 64; n++) begin
-          if (pointer_restart[k]) begin
-            pointer[k][n] <= {5'(n), decision[n]};
-          end else begin
-            pointer[k][n] <= pointer[k][{5'(n), decision[n]}];
-          end
+  for (genvar k = 0; k < 2; k++) begin : g_pointer
+    logic             pointer_clk;
+    logic [63:0][5:0] pointer_set;
+
+    assign pointer[k] = pointer_set;
+
+    vrd_clock_gate u_pointer_gate (
+      .clk         (clk),
+      .enable      (decision_valid & pointer_running[k]),
+      .test_enable (scan_en),
+      .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
+      for (int n = 0; n < 64; n++) begin
+        if (pointer_restart[k]) begin
+          pointer_set[n] <= {5'(n), decision[n]};
+        end else begin
+          pointer_set[n] <= pointer_set[{5'(n), decision[n]}];
         end
       end
     end
@@ -164,15 +175,36 @@ module vrd_traceback
     min64_index = min64_upper ? {1'b1, min32_index[1]} : {1'b0, min32_index[0]};
   end
 
+  // Clock each search level only in the cycle that it takes a result, with no
+  // enable logic between the metrics and the first level
+  logic search_min4_clk;
+  logic search_min16_clk;
+
+  vrd_clock_gate u_search_min4_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (search_min4_clk)
+  );
+
+  vrd_clock_gate u_search_min16_gate (
+    .clk         (clk),
+    .enable      (search_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (search_min16_clk)
+  );
+
+  always_ff @(posedge search_min4_clk) begin
+    search_min4_metric <= min4_metric;
+    search_min4_index <= min4_index;
+  end
+
+  always_ff @(posedge search_min16_clk) begin
+    search_min16_metric <= min16_metric;
+    search_min16_index <= min16_index;
+  end
+
   always_ff @(posedge clk) begin
-    if (launch) begin
-      search_min4_metric <= min4_metric;
-      search_min4_index <= min4_index;
-    end
-    if (search_valid[1]) begin
-      search_min16_metric <= min16_metric;
-      search_min16_index <= min16_index;
-    end
     if (search_valid[2]) begin
       best_state <= min64_index;
     end
@@ -256,10 +288,17 @@ module vrd_traceback
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_push) begin
-      job_state[job_write_index] <= job_start_state;
-    end
+  logic job_state_clk;
+
+  vrd_clock_gate u_job_state_gate (
+    .clk         (clk),
+    .enable      (job_push),
+    .test_enable (scan_en),
+    .gated_clk   (job_state_clk)
+  );
+
+  always_ff @(posedge job_state_clk) begin
+    job_state[job_write_index] <= job_start_state;
   end
 
   // Keep decisions and pins at address step mod 128
@@ -465,22 +504,35 @@ module vrd_traceback
     word_merged[3 - emit_quarter] = block_bits_next;
   end
 
-  always_ff @(posedge clk) begin
+  logic word_quarters_clk;
+  logic dec_data_clk;
+
+  vrd_clock_gate u_word_quarters_gate (
+    .clk         (clk),
+    .enable      (start | (emit_valid & emit_last)),
+    .test_enable (scan_en),
+    .gated_clk   (word_quarters_clk)
+  );
+
+  always_ff @(posedge word_quarters_clk) begin
     if (start) begin
       word_quarters <= '0;
-    end else if (emit_valid && emit_last) begin
-      if (emit_completes_word) begin
-        word_quarters <= '0;
-      end else begin
-        word_quarters <= word_merged[3:1];
-      end
+    end else if (emit_completes_word) begin
+      word_quarters <= '0;
+    end else begin
+      word_quarters <= word_merged[3:1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (deposit) begin
-      dec_data <= word_merged;
-    end
+  vrd_clock_gate u_dec_data_gate (
+    .clk         (clk),
+    .enable      (deposit),
+    .test_enable (scan_en),
+    .gated_clk   (dec_data_clk)
+  );
+
+  always_ff @(posedge dec_data_clk) begin
+    dec_data <= word_merged;
   end
 
   always_ff @(posedge clk) begin

@@ -24,7 +24,9 @@ lib = { SS = "build/power_views/fakeregfile_128x64.lib", typical = "$FLOW_HOME/p
 # Clock gate testbench
 # It runs the top-level testbench with a watch bound into every clock gate cell, so it reaches
 # inside the design and runs on the RTL alone. It checks that every gated clock stops while the
-# core is idle, and that each syndrome bank is clocked only for its own codewords.
+# core is idle, and that each syndrome bank is clocked only for its own codewords. The BIST run
+# ends with a two-pass frame decoded alone, during which the gate of every single register bank
+# must open, and less often than the clock it gates.
 [[extra_bench]]
 top = "vrd_gate_tb"
 files = ["tb/vrd_tb.sv", "tb/vrd_gate_tb.sv"]

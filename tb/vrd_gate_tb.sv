@@ -36,6 +36,9 @@ module vrd_gate_tb;
 
   // Gates that every idle unit must close
   function automatic void expected_gates(ref string names [$]);
+    string gates [$];
+    string references [$];
+    string dropped;
     names.delete();
     for (int e = 0; e < NUM_ENGINES; e++) begin
       names.push_back($sformatf("g_engine[%0d].u_engine.u_clock_gate", e));
@@ -51,6 +54,50 @@ module vrd_gate_tb;
     names.push_back("u_mbist.u_clock_gate");
     names.push_back("u_sym_in.u_clock_gate");
     names.push_back("u_out.u_clock_gate");
+    bank_gates(gates, references);
+    foreach (gates[i]) names.push_back(gates[i]);
+
+    // Leave the name of +census_drop off the list
+    if ($value$plusargs("census_drop=%s", dropped)) begin
+      foreach (names[i]) begin
+        if (names[i] == dropped) begin
+          names.delete(i);
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // Gates of single register banks, each with the gates that it must pulse less often than
+  function automatic void bank_gates(ref string gates [$], ref string references [$]);
+    string engine_gates [11] = '{"u_segment_gate", "u_step_limit_gate", "u_sym_buffer_gate", "u_mask_buffer_gate",
+                                "u_traceback.g_pointer[0].u_pointer_gate", "u_traceback.g_pointer[1].u_pointer_gate",
+                                "u_traceback.u_search_min4_gate", "u_traceback.u_search_min16_gate",
+                                "u_traceback.u_job_state_gate", "u_traceback.u_word_quarters_gate",
+                                "u_traceback.u_dec_data_gate"};
+    gates.delete();
+    references.delete();
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      foreach (engine_gates[g]) begin
+        gates.push_back($sformatf("g_engine[%0d].u_engine.%s", e, engine_gates[g]));
+        references.push_back($sformatf("g_engine[%0d].u_engine.u_clock_gate", e));
+      end
+    end
+    gates.push_back("u_pass_ctrl.u_launch_gate");
+    references.push_back("u_pass_ctrl.u_clock_gate");
+    gates.push_back("u_pass_ctrl.u_queue_gate");
+    references.push_back("u_pass_ctrl.u_clock_gate");
+    gates.push_back("u_sym_in.u_write_gate");
+    references.push_back("u_sym_in.u_clock_gate");
+    gates.push_back("u_sym_in.u_counter_gate");
+    references.push_back("u_sym_in.u_clock_gate");
+
+    // The stores' read data registers sit on the free core clock, and the macro wrappers' gates
+    // clock only BIST, so these are held against the count of core clock cycles
+    gates.push_back("u_mask_store.u_rd_data_gate");
+    references.push_back("core_clk");
+    gates.push_back("u_dec_store.u_rd_data_gate");
+    references.push_back("core_clk");
   endfunction
 
   function automatic bit contains(input string text, input string part);
@@ -58,6 +105,15 @@ module vrd_gate_tb;
       if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  // Sum the pulses since a snapshot of every watched gate whose path holds the text
+  function automatic longint unsigned pulses_since(input string part, input longint unsigned opened [string]);
+    longint unsigned total = 0;
+    foreach (vrd_gate_watch_pkg::pulses[path]) begin
+      if (contains(path, part)) total = total + vrd_gate_watch_pkg::pulses[path] - opened[path];
+    end
+    return total;
   endfunction
 
   // Check that the watch sits on every gate of the list, once
@@ -73,6 +129,11 @@ module vrd_gate_tb;
       found = 0;
       foreach (vrd_gate_watch_pkg::pulses[path]) if (contains(path, names[i])) found = found + 1;
       if (found != 1) u_bench.error($sformatf("clock gate watch finds %s %0d times", names[i], found));
+    end
+    foreach (vrd_gate_watch_pkg::pulses[path]) begin
+      found = 0;
+      foreach (names[i]) if (contains(path, names[i])) found = found + 1;
+      if (found == 0) u_bench.error($sformatf("clock gate watch found %s, which is on no list", path));
     end
     $display("[%0.1f ns] clock gate watch on %0d gate cells", $realtime, vrd_gate_watch_pkg::pulses.size());
   end
@@ -130,6 +191,43 @@ module vrd_gate_tb;
         end
       end
       if (wrong == 0) u_bench.progress($sformatf("sweep window %0d: every syndrome bank clocked as its codewords need", sweeps));
+    end
+  end
+
+  // Each bank gate must open during the sweep, in which the engines run, and pulse less often
+  // than the gates it is held against
+  initial begin : busy_check
+    longint unsigned opened [string];
+    string gates [$];
+    string references [$];
+    longint unsigned counted;
+    longint unsigned reference;
+    longint opened_cycle;
+    int window = 0;
+    int wrong;
+    bank_gates(gates, references);
+    forever begin
+      wait (u_bench.sweep_window);
+      opened = vrd_gate_watch_pkg::pulses;
+      opened_cycle = u_bench.core_cycle;
+      wait (!u_bench.sweep_window);
+      window = window + 1;
+      wrong = 0;
+      foreach (gates[i]) begin
+        counted = pulses_since(gates[i], opened);
+        if (references[i] == "core_clk") reference = u_bench.core_cycle - opened_cycle;
+        else reference = pulses_since(references[i], opened);
+        if (counted == 0 || counted >= reference) begin
+          wrong = wrong + 1;
+          u_bench.error($sformatf("%s pulsed %0d times during the sweep and %s %0d, expected at least once and fewer",
+                                  gates[i], counted, references[i], reference));
+        end
+        else begin
+          u_bench.progress($sformatf("sweep window %0d: %s pulsed %0d times, %s %0d", window, gates[i], counted,
+                                     references[i], reference));
+        end
+      end
+      if (wrong == 0) u_bench.progress($sformatf("sweep window %0d: every bank gate opened, less often than the clock it gates", window));
     end
   end
 

@@ -1,0 +1,1 @@
+s/\.enable      (deposit),/.enable      (emit_valid \& emit_last),/
