@@ -52,7 +52,7 @@ foreach name $head_files {
 
 set modules [dict get $options modules]
 if {$modules eq ""} {
-  set modules {vrd_sym_in vrd_sym_store vrd_mask_store vrd_dec_store vrd_pass_ctrl vrd_traceback vrd_engine vrd}
+  set modules {vrd_sym_in vrd_mask_store vrd_dec_store vrd_pass_ctrl vrd_traceback vrd_engine vrd}
 }
 
 # Collect the SS views that synthesis maps to
