@@ -21,8 +21,12 @@ export VRD_KEEPOUT_SIZE = 31.428 62.910
 # Memories: each survivor memory at the middle of its engine's area
 export VRD_SURVIVOR_Y =
 
-# Unit areas at the density that the smaller core leaves room for
+# Unit areas at the density that the smaller core leaves room for. The RS
+# decoder's is denser, which leaves 8 um between the stores and it for the
+# nets that pass round the mask store's north end.
 export VRD_REGION_DENSITY = 0.7
+export VRD_RS_DENSITY = 0.78
+export VRD_STORE_GAP = 8
 
 # Bumps: 3 x 5 at 50 um
 export VRD_BUMP_OFFSET_X = 0

@@ -51,9 +51,12 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export VRD_SURVIVOR_Y = 26.688 202.752
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 # Each engine's and the RS decoder's area holds its cells at the placement
-# density, and the RS decoder's leaves a gap to its west for other units
+# density, and the RS decoder's leaves a gap to its west for other units and
+# a band of 4 um above the stores, where global routing overflowed around
+# the mask store's north end (run 24)
 export VRD_REGION_DENSITY = 0.6
 export VRD_UNIT_GAP = 14
+export VRD_STORE_GAP = 4
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -120,11 +123,22 @@ export VRD_MATCH_TRIM_CELLS = $(foreach size,4f 5 6f 8 10 12f 16f 24,BUFx$(size)
 export VRD_MATCH_MAX = 24
 export VRD_PORT_BUFFER = BUFx4f_ASAP7_75t_L
 
-# Repair after the tree and on the global routes, at the slow and the fast
-# corner. Sign-off reads hold on extracted wires after detailed routing,
-# which nothing repairs, so hold is repaired to 15 ps on the estimates.
-# Extraction of the routed design took about 9 ps of that at FF.
-export HOLD_SLACK_MARGIN = 15
+# Hold repair, to the 10 ps floor plus each path class's loss between the
+# repair and sign-off. After the tree and on the global routes, at the slow
+# and the fast corner, paths between registers (internal and scan shift)
+# lost up to 2.6 ps to extraction, so they are repaired to 13 ps on the
+# estimates. Port paths lost 6.8 ps there, so the routed stage repairs them,
+# and any other path that extraction took under the floor, to 12 ps on
+# extracted wires, since a port path lost 1.7 ps from that stage to sign-off.
+export HOLD_SLACK_MARGIN = 13
+export VRD_ROUTED_HOLD_MARGIN = 12
+
+# Threshold recovery in the routed stage, ahead of its hold repair: a logic
+# cell moves up one threshold where every path through it keeps 50 ps at
+# the slow corner and the 1 GHz layout grade, so that the repair's SLVT and
+# LVT cells off the critical paths do not raise the leakage
+export VRD_VT_RECOVER_TCL = $(FLOW_DIR)/vt_recover.tcl
+export VRD_VT_RECOVER_FLOOR = 50
 
 # Routing: the hook blocks M5 along the macros' pin edges, so that pins are
 # entered on M4

@@ -150,6 +150,9 @@ proc vrd::engine_boxes {} {
   return $boxes
 }
 
+# The RS decoder's area starts VRD_STORE_GAP above the stores, which keeps a
+# band free for the nets that pass round the mask store's north end, between
+# its pin edge in the store channel and the logic west of it
 proc vrd::rs_box {} {
   lassign [vrd::core_box] core_llx core_lly core_urx core_ury
   lassign [vrd::bank_columns_box] banks_llx banks_lly banks_urx banks_ury
@@ -157,8 +160,9 @@ proc vrd::rs_box {} {
   lassign [vrd::master_size fakeram_256x128] ram_width ram_height
   set llx [expr {$banks_urx + $::env(VRD_UNIT_GAP)}]
   set urx [expr {$stores_llx + $ram_width}]
+  set lly [expr {$stores_ury + $::env(VRD_STORE_GAP)}]
   set height [expr {[vrd::unit_area {^u_rs[./]}] / $::env(VRD_REGION_DENSITY) / ($urx - $llx)}]
-  return [list $llx $stores_ury $urx [expr {$stores_ury + $height}]]
+  return [list $llx $lly $urx [expr {$lly + $height}]]
 }
 
 # Bump array: one array at the bump pitch, centred on the die but for the

@@ -24,17 +24,19 @@ proc vrd::engine_boxes {} {
   return $boxes
 }
 
-# The RS decoder sits on both stores, from the unit gap east of the bank
+# The RS decoder sits above both stores, from the unit gap east of the bank
 # columns to the decoded-bit store's west edge. The column above the
-# decoded-bit store stays free for the output stage and the east pins.
+# decoded-bit store stays free for the output stage and the east pins. The
+# band of VRD_STORE_GAP above the stores stays free as on the full outline.
 proc vrd::rs_box {} {
   lassign [vrd::bank_columns_box] banks_llx banks_lly banks_urx banks_ury
   lassign [vrd::east_stores_box] stores_llx stores_lly stores_urx stores_ury
   lassign [vrd::master_size fakeram_256x128] ram_width ram_height
   set llx [expr {$banks_urx + $::env(VRD_UNIT_GAP)}]
   set urx [expr {$stores_urx - $ram_width}]
-  set height [expr {[vrd::unit_area {^u_rs[./]}] / $::env(VRD_REGION_DENSITY) / ($urx - $llx)}]
-  return [list $llx $stores_ury $urx [expr {$stores_ury + $height}]]
+  set lly [expr {$stores_ury + $::env(VRD_STORE_GAP)}]
+  set height [expr {[vrd::unit_area {^u_rs[./]}] / $::env(VRD_RS_DENSITY) / ($urx - $llx)}]
+  return [list $llx $lly $urx [expr {$lly + $height}]]
 }
 
 # Bump array as on the full outline, with the rail of the southwest bump
