@@ -162,9 +162,9 @@ overflow-gate-bad: | $(BUILD)
 # Whole sign-off: the layout of each outline from the committed scripts, the four-state reset check
 # of the RTL, and on each layout the sign-off command and the project's own checks. Each layout's
 # feed points must be the committed ones that its sign-off reads. The full outline is signed off at
-# each grade, gets each grade's hand-off views, and is held to release 1.0's footprint and to release
-# 2.0's final DEF. The compact derivative gets its own hand-off views and is held to release 3.0's
-# compact footprint.
+# each grade, gets each grade's hand-off views, and is held to release 1.0's footprint and to its
+# release's final DEF. The compact derivative gets its own hand-off views and is held to release 3.0's
+# compact footprint and to its release's final DEF.
 FULL_STEPS = feed-points-full $(addprefix signoff-run-,$(GRADES)) \
   $(foreach grade,$(GRADES),power-breakdown-$(GRADE_NAME_$(grade))) scan-sim bist-sim final-check \
   drop-map-full $(addprefix skew-report-,$(GRADES)) $(addprefix handoff-,$(GRADES)) footprint eco-base
@@ -292,7 +292,7 @@ power-breakdown-bad: | $(BUILD)
 
 # The compact derivative's final DEF against the checksum that its release recorded, as the base of
 # a later metal-only change
-COMPACT_BASE_MD5 := eco/compact_3_0.md5
+COMPACT_BASE_MD5 := eco/compact_4_0.md5
 compact-base:
 	@echo "compact-base: checking $(COMPACT_FLOW)/final.def against $$(cut -d' ' -f1 $(COMPACT_BASE_MD5))"
 	cd $(COMPACT_FLOW) && md5sum --check --strict $(CURDIR)/$(COMPACT_BASE_MD5)

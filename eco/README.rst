@@ -60,12 +60,13 @@ The ECO stage
 -------------
 
 ``tools/eco.mk`` and the ``flow/eco_*.tcl`` scripts stay for the next metal-only change. Its base is
-release 2.0's routed layout, whose final DEF checksum ``release_2_0.md5`` holds, and its reference is
-the head's synthesis of the changed RTL. ``flow/eco_edit.tcl`` holds release 1.1's edit, which the next
-change replaces with its own. ``release_1_0.md5`` is the checksum that release 1.1's ECO checked.
+release 4.0's routed layout of the full outline, whose final DEF checksum ``release_4_0.md5`` holds, and
+its reference is the head's synthesis of the changed RTL. ``flow/eco_edit.tcl`` holds release 1.1's
+edit, which the next change replaces with its own. ``release_1_0.md5`` is the checksum that release
+1.1's ECO checked, and ``release_2_0.md5`` the base of releases 2.0 and 3.0's full outline.
 
-The compact derivative of release 3.0 has a base of its own. ``compact_3_0.md5`` holds the checksum of
-its final DEF in ``build/flow_compact/``, which run 21 built and ``make compact-base`` checks in every
-whole sign-off. A metal-only change of the derivative starts from that DEF. ``tools/eco.mk`` reads
+The compact derivative has a base of its own. ``compact_4_0.md5`` holds the checksum of release 4.0's
+final DEF in ``build/flow_compact/``, which ``make compact-base`` checks in every whole sign-off, and
+``compact_3_0.md5`` that of release 3.0. A metal-only change of the derivative starts from that DEF. ``tools/eco.mk`` reads
 ``build/flow/`` today, so such a change first needs its base and checksum pointed at the derivative's
 folder.
