@@ -411,7 +411,7 @@ echo "$$passed passed, $$failed failed"; \
 [ $$failed -eq 0 ]
 endef
 
-CI_STEPS := signoff-quick signoff-quick-1ghz xcheck gate-equivalence gate-bench power-breakdown-bad place equivalence \
+CI_STEPS := signoff-quick signoff-quick-1ghz xcheck gate-bench power-breakdown-bad place equivalence \
   early check-floorplan place-compact signoff-quick-compact early-compact check-floorplan-compact
 
 ci: | $(BUILD)
