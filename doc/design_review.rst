@@ -284,3 +284,43 @@ The plan's section on release 3.0 was reviewed as well. Release 3.0 keeps releas
      - The floorplan check in CI on both outlines, and its failure on each outline with a narrower keep-out (``tests/cases/floorplan_keepout_bad``)
 
 Run 19, the release run of release 2.0, has one weakness that these rows do not cover. Its skew report at 900 MHz was taken from a layout that the skew step had rebuilt at the 900 MHz clocks, because the grade went into the layout's input record, and not from the released layout built at 1 GHz. The next step rebuilt the released layout, whose final DEF kept release 2.0's MD5. The skew step now passes the grade to the report alone.
+
+Review of release 4.0, power recovery
+-------------------------------------
+
+The plan's section on release 4.0 was reviewed as well (specification, section "Release 4.0: power recovery"). Run 23 holds the breakdown of release 3.0's power, run 24 the trials and run 25 the release run of release 4.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-41
+     - The clock-gate testbench counted exactly release 3.0's 21 gates and failed with one more. It runs as an extra bench, which coverage and the mutants use, so the plan's main lever would have failed CI from its first change.
+     - high
+     - The testbench lists every gate, 49 in release 4.0. It checks that each is closed while the core is idle and that each new gate pulses less often than the clock it gates while the engines run, and its census names any gate that is on no list.
+     - ``make gate-bench`` in CI and in the release, with the census seen to fail on ``tests/cases/gate_census_bad`` (``u_pass_ctrl.u_queue_gate`` left off the list). Coverage and mutants passed with the new bench (run 24).
+   * - DR-42
+     - The floorplan check held the derivative's netlist to 65 to 66% of its fixed outline, so a smaller netlist, better by the plan's own measure, failed it.
+     - high
+     - The check holds each netlist to its fixed core and to an upper bound of 55% (full) and 66% (compact), with no floor, and reports the utilization. The 54% and 65% stay as the figures of the netlists that fixed each outline.
+     - The floorplan check on both outlines in CI, with the release 4.0 netlist at 53.03% and 63.78%, and its failure on ``tests/cases/floorplan_utilization_bad``.
+   * - DR-43
+     - The paths from the ACS metrics into the best-state search bind the 1 GHz grade, and the plan's data gating would have put an AND stage of 22 to 34 ps on them.
+     - medium
+     - No data gating or other logic goes on those paths. Their capture registers take a clock gate on ``launch`` and lose their enable logic, and a routed 1 GHz layout must keep the +25 ps floor.
+     - Sign-off slack at 1 GHz on each routed trial (+46.2, +20.9 and +26.0 ps in trials t1, t2 and t5 of run 24, t2 with smaller cluster drivers, which were rejected) and in run 25 (+26.0 ps).
+   * - DR-44
+     - Hold margins set to the measured loss alone would have landed sign-off's hold near 0 ps, and the derivative's routed stage added 1,929 buffers for 35 ends under its margin.
+     - medium
+     - Each class is repaired to the 10 ps floor plus its own loss: 13 ps on the estimates between registers, and 12 ps on extracted wires in a routed stage on both outlines, which pads only the ends under its margin. Run 23 gives the cause of the 1,929 buffers: the stage also padded the ends that met the margin narrowly, up to +17.7 ps, which took in 364 scan shift paths.
+     - Hold at FF in run 25 (+11.8 ps on the full outline at both grades, +12.1 ps on the derivative), and the hold buffers by class in runs 23, 24 and 25.
+   * - DR-45
+     - The overflow gate "none in a bank or store channel" fails release 3.0's own layouts, whose overflowing gcells reach past the mask store's pin edge into the store channel.
+     - low
+     - Detailed routing starts only with at most 19 tracks of overflow, in the first global route and in the last one before it, and with no overflowing gcell more than 0.2 um past a store's pin edge into a channel. Release 3.0's gcells at the pin edge reach 0.144 um (derivative) and 0.186 um (full).
+     - ``scripts/overflow_gate.py`` in every layout, seen to fail on ``tests/cases/overflow_bad`` and on six trials of run 24, with the overflow maps there.

@@ -504,3 +504,39 @@ The function, registers, resets, modes and port budgets are release 2.0's at 900
 - Identification: your chip's own IDCODE and revision must tell the derivative's mask set from release 2.0's, and the tester selects the scan patterns by them.
 - Scan: the chains are stitched from the derivative's own placement, so generate the patterns from its ``scan_chains.tsv``.
 - Timing: time your top with the SDCs and timing models of ``build/handoff/compact/``. The clock trees are the derivative's own, and its models carry their insertion delays.
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.0's function in both outlines, with less power in the window in which every engine runs. The block's pins, bumps, keep-out, macros, straps and abstract stay those of each outline (release 1.0's for the full outline, release 3.0's for the derivative), so it takes the same slots and wiring. ``ID`` reads ``56524402`` and IDCODE ``2A5D0001`` as before, because the function is unchanged. Its figures come from run 25, its release run (run record "Run 25: the release run of release 4.0").
+
+Power for your budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip places four copies, so budget four times these figures. They are sign-off's power check in func mode at SS over the busy window of the workload. The memories' share is the locked estimate for each instance (5 mW for each 256 x 128 and 3 mW for each 128 x 64 at 900 MHz, scaled with the clock at 1 GHz), since the memories have no power model of their own.
+
+==========================  =============  ====================  ===============  ============  =================
+configuration               busy power     of it, the memories   standard cells   leakage       release 3.0's
+                                           (estimates)                                          standard cells
+==========================  =============  ====================  ===============  ============  =================
+``vrd`` (full, 900 MHz)     49.26 mW       36.05 mW              13.21 mW         0.302 mW      16.633 mW
+``vrd_1ghz`` (full, 1 GHz)  54.74 mW       40.10 mW              14.64 mW         0.302 mW      18.444 mW
+``vrd_compact`` (900 MHz)   49.19 mW       36.06 mW              13.13 mW         0.285 mW      16.616 mW
+==========================  =============  ====================  ===============  ============  =================
+
+The static drop at that power stays within the 2.4% per rail of section "Power" and below release 3.0's on every rail: VDD 1.66% and VSS 1.95% on the full outline at 900 MHz, 1.85% and 2.16% at 1 GHz, and 1.81% and 1.62% on the compact derivative.
+
+Clock gating
+~~~~~~~~~~~~
+
+28 new clock gates stop the clocks of register banks in the cycles in which they load nothing (specification, section "Release 4.0: power recovery"). Each gate has ``scan_en`` as its test enable, so every gated register shifts in scan like any other. In capture the gates follow their functional enables, as the units' gates did. The clock trees of both outlines were built again, with a subtree behind each new gate. The hand-off timing models carry the new insertion delays, so time your top with the SDCs and models of release 4.0's hand-off folders.
+
+What you must change
+~~~~~~~~~~~~~~~~~~~~
+
+- Masks: every layer of the block is new on both outlines.
+- Scan: the chains were stitched again from the new placement, with the same 16 chains and ports, so generate the patterns from release 4.0's ``scan_chains.tsv`` of each outline.
+- Identification: the block's ``ID`` and IDCODE are unchanged, so your chip's own IDCODE and revision must tell release 4.0's mask sets from the earlier ones, and the tester selects the scan patterns by them.
+- Timing: use release 4.0's SDCs and timing models. The port budgets, clocks and modes are unchanged.
+- Power: take the figures above for your budget.
+

@@ -399,6 +399,69 @@ VSS, chosen                   1.82% at engine 0's clock buffers  1.59% in engine
 
 The derivative's layout has a routed hold stage of its own. After detailed routing it extracts the wires, repairs hold at FF to the flow's 15 ps margin and routes the changes, so that the margin survives extraction on the port paths. In run 20 it raised sign-off's hold at FF from +7.6 ps (``s_axil_wdata[3]`` to ``u_regs.w_data[3]``) to +16.9 ps with 2,085 hold buffers, while setup at SS stood at +139.2 ps. On the released layout (run 21) hold at FF is +17.0 ps, on a scan shift path inside engine 0, and setup at SS +150.2 ps. The full outline has no such stage, which would change release 2.0's layout, and its hold stays +8.3 ps (``tdi`` to ``u_tap.ir_shift[3]``).
 
+Release 4.0: power recovery
+---------------------------
+
+Release 4.0 keeps release 3.0's function, cycle counts, ``ID``, IDCODE, outlines, grades and footprints, and draws less standard-cell power in the busy window, because the chip places four copies of the block. The memories' power is the locked estimate for each instance, so the recovery is in the standard cells: ``power_mw`` less ``macro_power_mw`` must fall by at least 10% in each configuration. Each sign-off configuration holds that bound as a goal.
+
+============================  ==============  ==============  ==============
+configuration                 release 3.0     bound           release 4.0
+============================  ==============  ==============  ==============
+``vrd`` (full, 900 MHz)       16.633 mW       14.97 mW        13.206 mW
+``vrd_1ghz`` (full, 1 GHz)    18.444 mW       16.60 mW        14.639 mW
+``vrd_compact`` (900 MHz)     16.616 mW       14.95 mW        13.128 mW
+============================  ==============  ==============  ==============
+
+The release 3.0 figures come from run 23, sign-off's power check on release 3.0's layouts rebuilt from the head, and equal run 22's. The release 4.0 figures come from run 25, the release run.
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+In release 3.0 the flip-flops took 7.8 of the 16.6 mW at 900 MHz, of it about 6.5 mW in their clock pins, and the clock tree 3.4 mW, while outside the ACS metrics fewer than one flip-flop in twenty took a new value in a cycle. Every unit's clock gate is open for the whole busy window, so a bank that loads once in 20 or 128 steps was clocked on every step. The engines took 85% of the figure: the traceback 5.7 mW, the ACS arrays 4.9 mW and the rest of the engines 3.5 mW (run 23).
+
+Clock gates of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 gates the banks that hold their value in most busy cycles. Each gate is a ``vrd_clock_gate`` whose enable is the bank's own load enable, with ``scan_en`` as its test enable like every unit's gate, and it sits on the clock that fed the bank before (the unit's gated clock, or the free core clock in the decoded-bit store). Where the bank's old load condition equalled the gate's enable, the enable logic went with it. 28 gates join release 3.0's 21:
+
+===========================================  ==========================================  ============================  =====
+gate (per engine where named so)             bank                                        enable                        flops
+===========================================  ==========================================  ============================  =====
+engine ``u_segment_gate``                    segment limits, frame length and flags      ``start``                     54
+engine ``u_step_limit_gate``                 first, end and last step                    ``setup | dividing``          51
+engine ``u_sym_buffer_gate``                 three soft words                            ``sym_pop | sym_valid``       360
+engine ``u_mask_buffer_gate``                two mask words                              ``mask_pop | mask_valid``     256
+traceback ``g_pointer[k].u_pointer_gate``    trace-forward pointer set k                 ``decision_valid`` and set    384
+                                                                                         k's phase
+traceback ``u_search_min4_gate``             first search level                          ``launch``                    208
+traceback ``u_search_min16_gate``            second search level                         ``search_valid[1]``           60
+traceback ``u_job_state_gate``               start state queue                           ``job_push``                  24
+traceback ``u_word_quarters_gate``           quarter words                               ``start``, or a block's last  96
+                                                                                         bit
+traceback ``u_dec_data_gate``                decoded word                                ``deposit``                   128
+``u_dec_store.u_rd_data_gate``               read data                                   a read two cycles on          128
+``u_mask_store.u_rd_data_gate``              read data                                   a read two cycles on          128
+``u_pass_ctrl.u_launch_gate``                frame and segment registers                 ``rst | launch``              94
+``u_pass_ctrl.u_queue_gate``                 output queue                                ``push``                      136
+``u_sym_in.u_write_gate``                    write word, slot and address                ``beat_write``                130
+``u_sym_in.u_counter_gate``                  frame and length-error counters             ``rst`` or a counted frame    65
+===========================================  ==========================================  ============================  =====
+
+The soft-symbol store keeps release 3.0's read register on the free clock, because its gate moved the read mux and global routing then overflowed in the bank channel (run 24). The ACS metrics, which take a new value in over a quarter of the cycles, and the pin flags, which load one bit a step by address, keep their clocks. No data gating or other logic was put on the paths from the ACS metrics into the first search level, which bind the 1 GHz grade. Their capture registers lost their enable logic to the ``launch`` gate, and the routed 1 GHz layout keeps the +25 ps floor with +26.0 ps.
+
+Each changed module is proved equal to release 3.0's with every new gate taken as its enable (``make gate-equivalence``), and the proof fails on a wrong enable. The clock-gate testbench lists all 49 gates, checks that each is closed while the core is idle, and that each new gate pulses less often than the clock it gates while the engines run.
+
+Layout
+~~~~~~
+
+The layouts keep both outlines, their pins, bumps, straps and macros. Three layout settings changed with the netlist:
+
+- Hold is repaired to the 10 ps floor plus the loss that each class of path showed between the repair and sign-off (run 23): 13 ps on the estimates for paths between registers, whose loss was up to 2.6 ps, and 12 ps on extracted wires in a routed stage, now on both outlines, for port paths (6.8 ps lost from the estimates) and any other path that extraction took under the floor. The routed stage pads only the ends under its margin, where release 3.0's stage also padded 364 scan shift paths that met it.
+- Before its hold repair the routed stage moves a logic cell up one threshold where every path through it keeps 50 ps at the slow corner and the 1 GHz layout grade. The repair of the layout grade otherwise leaves SLVT and LVT cells off the critical paths, which raised leakage from 0.326 to 0.369 mW in the first trial.
+- The RS decoder's placement area starts 4 um (full) or 8 um (compact) above the stores, which leaves a band for the nets round the mask store's north end. The derivative's RS area is placed at a density of 0.78 to make room for it.
+
+The netlist's utilization is reported against each fixed outline with an upper bound of 55% (full) and 66% (compact). The 54% and 65% above are the figures of the netlists that fixed each outline. Release 4.0's netlist gives 53.03% and 63.78%.
+
 Changes in release 1.1
 ----------------------
 
