@@ -508,7 +508,7 @@ The function, registers, resets, modes and port budgets are release 2.0's at 900
 Release 4.0
 -----------
 
-Release 4.0 is release 3.0's function in both outlines, with less power in the window in which every engine runs. The block's pins, bumps, keep-out, macros, straps and abstract stay those of each outline (release 1.0's for the full outline, release 3.0's for the derivative), so it takes the same slots and wiring. ``ID`` reads ``56524402`` and IDCODE ``2A5D0001`` as before, because the function is unchanged. Its figures come from run 25, its release run (run record "Run 25: the release run of release 4.0").
+Release 4.0 is release 3.0's function in both outlines, with less power in the window in which every engine runs. The block's pins, bumps, keep-out, macros, straps and abstract stay those of each outline (release 1.0's for the full outline, release 3.0's for the derivative), so it takes the same slots and wiring. ``ID`` reads ``56524402`` and IDCODE ``2A5D0001`` as before, because the function is unchanged. Its figures come from run 25, its release run (run record "Run 25: the release run of release 4.0"). Release 4.0 is not released yet: in run 25's derivative engine 1's survivor memory stood 1.92 um north of release 3.0's place, which its footprint check failed, and the released derivative must hold release 3.0's macro places.
 
 Power for your budget
 ~~~~~~~~~~~~~~~~~~~~~

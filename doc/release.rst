@@ -1,7 +1,7 @@
 Veery-VRD release notes
 =======================
 
-Veery-VRD is one channel of the gateway chip's CCSDS telemetry decoder, a flat ASAP7 block of 161.244 x 255.420 um that the chip places four times. Release 1.0 is the signed-off block that the chip was built with, at 900 MHz. Release 1.1 changes it on metal and via masks alone, so that the chip keeps its base masks. Release 2.0 lays release 1.1's function out again so that it signs off at a 1 GHz speed grade as well as at 900 MHz, with release 1.0's outline, pins and bumps. Release 3.0 keeps release 2.0 as the full outline and adds a compact derivative of 148.176 x 234.360 um at 900 MHz, for a chip that gives its four copies smaller slots.
+Veery-VRD is one channel of the gateway chip's CCSDS telemetry decoder, a flat ASAP7 block of 161.244 x 255.420 um that the chip places four times. Release 1.0 is the signed-off block that the chip was built with, at 900 MHz. Release 1.1 changes it on metal and via masks alone, so that the chip keeps its base masks. Release 2.0 lays release 1.1's function out again so that it signs off at a 1 GHz speed grade as well as at 900 MHz, with release 1.0's outline, pins and bumps. Release 3.0 keeps release 2.0 as the full outline and adds a compact derivative of 148.176 x 234.360 um at 900 MHz, for a chip that gives its four copies smaller slots. Release 4.0, not yet released, keeps release 3.0's function, outlines and grades, and draws at least 10% less standard-cell power in the busy window in each configuration.
 
 Releases and commits
 --------------------
@@ -23,9 +23,56 @@ If you want a tag, make an annotated one on the release's commit:
 
    git tag -a v1.0 6e08d14 -m "Veery-VRD release 1.0"
 
-For release 1.1 the command is ``git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"``. For release 2.0 it is ``git tag -a v2.0 e651c6f -m "Veery-VRD release 2.0"``, and for release 3.0 ``git tag -a v3.0 00599fe -m "Veery-VRD release 3.0"``.
+For release 1.1 the command is ``git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"``. For release 2.0 it is ``git tag -a v2.0 e651c6f -m "Veery-VRD release 2.0"``, for release 3.0 ``git tag -a v3.0 00599fe -m "Veery-VRD release 3.0"``.
 
-Each release builds from its own commit. The head builds release 3.0, where ``make release`` signs the full outline off at both grades and the compact derivative at 900 MHz, ``make release GRADES=900mhz`` the full outline at the specification's grade alone, and ``make release OUTLINES=full`` the full outline alone. To rebuild release 1.0 or 1.1, clone the repository afresh with no lock folder beside the checkout, check out the release's commit and run the command of the table there. Sign-off's lock check then has nothing to compare, and the limits are that commit's own copies, which equalled the locked limits of their time. At 6e08d14, ``make release`` builds release 1.0. At ea90fdf, ``make release-1.1`` builds release 1.0's layout first, checks its final DEF against the checksum recorded for release 1.0, and makes the change on it.
+Each release builds from its own commit. The head builds the candidate of release 4.0, which is not released yet (below), where ``make release`` signs the full outline off at both grades and the compact derivative at 900 MHz, ``make release GRADES=900mhz`` the full outline at the specification's grade alone, and ``make release OUTLINES=full`` the full outline alone. To rebuild an earlier release, clone the repository afresh with no lock folder beside the checkout, check out the release's commit and run the command of the table there. Sign-off's lock check then has nothing to compare, and the limits are that commit's own copies, which equalled the locked limits of their time. At 00599fe, ``make release`` builds release 3.0 and at e651c6f release 2.0. At 6e08d14, ``make release`` builds release 1.0. At ea90fdf, ``make release-1.1`` builds release 1.0's layout first, checks its final DEF against the checksum recorded for release 1.0, and makes the change on it.
+
+Release 4.0
+-----------
+
+Release 4.0 is not released yet: its release run passed every sign-off and every step but the derivative's footprint check (below). Release 4.0 keeps release 3.0's function, cycle counts, ``ID`` and IDCODE, both outlines with their pins, bumps, keep-out and macros, and both grades, and draws about a fifth less standard-cell power in the window in which every engine runs. The chip places four copies of the block, and its power budget asked each copy for at least 10% less. The memories' power is the locked estimate for each instance, so the saving is in the standard cells.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: 28 clock gates on register banks that hold their value in most busy cycles, each a ``vrd_clock_gate`` with the bank's existing load enable and ``scan_en`` as test enable (specification, section "Release 4.0: power recovery"). Where a bank's old enable equalled its gate's, the enable logic went, and synthesis gives 68,064 cells against 71,967. Each changed module is proved equal to release 3.0's with each gate taken as its enable.
+- Clock-gate testbench: it lists all 49 gates and checks that each new one pulses less often than the clock it gates. It left the lock for this release.
+- Layout: hold repaired by path class, a routed hold stage with threshold recovery on both outlines, and a band free of the RS decoder's cells above the stores. Both layouts were placed, routed and stitched again, so every mask layer is new.
+- Checks: the floorplan check holds each netlist to its fixed outline with an upper utilization bound, the derivative has a footprint check against release 3.0 and committed feed points, global routing must pass an overflow gate before detailed routing, and each sign-off file holds the standard-cell power bound as a goal.
+
+=============================  ==============  ===============  ===================
+item                           ``vrd``         ``vrd_1ghz``     ``vrd_compact``
+=============================  ==============  ===============  ===================
+standard-cell power, 3.0       16.633 mW       18.444 mW        16.616 mW
+standard-cell power, 4.0       13.206 mW       14.639 mW        13.128 mW
+bound (90% of 3.0's)           14.97 mW        16.60 mW         14.95 mW
+leakage, 3.0 and 4.0           0.326, 0.302    0.326, 0.302     0.344, 0.285 mW
+setup at SS, 3.0 and 4.0       +148.5, +137.0  +37.5, +26.0 ps  +150.2, +140.5 ps
+hold at FF, 3.0 and 4.0        +8.3, +11.8 ps  +8.3, +11.8 ps   +17.0, +12.1 ps
+drop VDD / VSS, 4.0            1.66% / 1.95%   1.85% / 2.16%    1.81% / 1.62%
+placed cell area, 3.0 and 4.0  11,959, 11,682                   12,121, 11,646 um2
+=============================  ==============  ===============  ===================
+
+The three largest savings, at 900 MHz on the full outline (run 24, from the breakdown of each layout):
+
+- The flip-flops' clock pins in banks that now stop between loads: the flip-flops fell from 7.82 to 5.13 mW.
+- The clock tree below the new gates, whose cluster drivers stop with their banks: the clock group fell from 3.39 to 2.82 mW.
+- The engines' other units: the engine outside the ACS array and the traceback fell from 3.52 to 2.18 mW, the pass control from 0.40 to 0.13 mW, and the two stores with gated read data from 0.51 to 0.11 mW.
+
+Release run
+~~~~~~~~~~~
+
+Run 25 was ``make release SIGNOFF_JOBS=10`` from a clean checkout of 1bfae40 with an empty build folder, both outlines and both grades. It took 110 minutes, and its final DEFs have the MD5 sums of ``eco/release_4_0.md5`` and ``eco/compact_4_0.md5``::
+
+   SIGNOFF PASS vrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vrd_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vrd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: failed: footprint-compact
+   29 passed, 1 failed
+
+The full outline passed every step, the footprint check against release 1.0 among them. The derivative's footprint check found engine 1's survivor memory 1.92 um north of release 3.0's place, because the derivative placed each survivor memory at the middle of its engine's area and release 4.0's smaller engine moved that area. Release 4.0 is released once the derivative holds release 3.0's memory places (run record "Run 25: the release run of release 4.0") and a release run passes every step.
+
+What you must change is in the integration notes, section "Release 4.0": the new masks, the scan patterns from the new chain files, the chip's own IDCODE and revision to select them, and the power figures for the chip's budget.
 
 Release 3.0
 -----------

@@ -412,7 +412,7 @@ configuration                 release 3.0     bound           release 4.0
 ``vrd_compact`` (900 MHz)     16.616 mW       14.95 mW        13.128 mW
 ============================  ==============  ==============  ==============
 
-The release 3.0 figures come from run 23, sign-off's power check on release 3.0's layouts rebuilt from the head, and equal run 22's. The release 4.0 figures come from run 25, the release run.
+The release 3.0 figures come from run 23, sign-off's power check on release 3.0's layouts rebuilt from the head, and equal run 22's. The release 4.0 figures come from run 25, the release run, which passed the three sign-offs under the release bars and failed the derivative's footprint check (engine 1's survivor memory 1.92 um north of release 3.0's place), so release 4.0 is not released yet.
 
 Where the power went
 ~~~~~~~~~~~~~~~~~~~~

@@ -33,3 +33,6 @@ One row per run that decided something. Figures are at the SS corner with the co
 | [20](r20_compact_floorplan.rst) compact derivative: five floorplan and grid trials on the 143.856 x 230.040 um core, judged at global route and by sign-off's routing, slack, power and IR; VSS on the bump corners and a routed hold stage kept | 5855277 and the trial's change | GDS in build/trials, sign-off checks --only | +139.2 ps at 900 MHz (SS, sign-off, trial B) | 0 | +16.9 ps (FF, sign-off, trial B; +7.6 ps without the hold stage) | 15 tracks (B), 16 (D), 98 (E) | 0 | 11,970 um2 cells (trial A, 65.00% scan-inserted); drop 1.82% / 1.59% (B), 1.35% / 2.37% (C) |
 | [21](r21_compact_signoff.rst) compact derivative: whole sign-off at 900 MHz with the record; the first run failed crossings on a scan chain through the ctrl reset synchronizer, the stitching changed, the rebuilt layout gave SIGNOFF PASS vrd_compact with 28 checks and passed every project step | caf3854 (first run), 93e3d15 (second) | sign-off, all checks, the project's steps, hand-off | +150.2 ps at 900 MHz (SS, sign-off) | 0 | +17.0 ps (FF) | 18 tracks | 0 | 12,121 um2 cells (65.00% scan-inserted, 64.2% by sign-off); SLVT 2.6%; drop 1.83% / 1.62%; die 34,726.5 um2 |
 | [22](r22_release_3_0.rst) release 3.0: `make release` from a clean checkout, both outlines, SIGNOFF PASS under the release bars for `vrd`, `vrd_1ghz` and `vrd_compact` with 29 checks each, 22 of 22 steps, the full outline's final DEF equal to release 2.0's | af68ec1 | both layouts, three sign-offs with the release bars, the project's steps and hand-off on each | +148.5 / +37.5 ps (full, 900 MHz / 1 GHz), +150.2 ps (compact) at SS | 0 | +8.3 ps (full), +17.0 ps (compact) at FF | 19 / 18 tracks | 0 | 11,959 / 12,121 um2 cells; die 41,184.9 / 34,726.5 um2; drop 1.72% / 2.00% (full, 900 MHz), 1.83% / 1.62% (compact) |
+| [23](r23_power_breakdown.rst) release 3.0's standard-cell power broken down before release 4.0: sign-off's power check on release 3.0's layouts rebuilt from the head, summed by group, unit, kind of cell and bank, with the share of flip-flops that take a new value and the levers ranked; the cause of the derivative's 1,929 routed hold buffers | cceb8eb | release 3.0's layouts, sign-off power and IR | +148.5 / +37.5 / +150.2 ps (run 22) | 0 | +8.3 / +17.0 ps (run 22) | 19 / 18 tracks | 0 | 16.633 / 18.444 / 16.616 mW standard cells (`vrd` / `vrd_1ghz` / `vrd_compact`) |
+| [24](r24_power_trials.rst) power recovery trials: clock gates on holding banks, cluster drivers (rejected), hold by path class with a routed stage on both outlines, threshold recovery, a band above the stores against overflow; 14 trials judged at the overflow gate and by sign-off's power, slack and IR | c3f8363 to 96b04f6 | routed trials, sign-off power, slack and IR | +137.0 / +26.0 / +140.5 ps (t5, t5g) | 0 | +11.8 / +12.1 ps (sign-off) | 9 / 16 tracks | 0 | 13.206 / 14.639 / 13.128 mW standard cells |
+| [25](r25_release_4_0.rst) release run of release 4.0: `make release` from a clean checkout, both outlines, SIGNOFF PASS under the release bars for `vrd`, `vrd_1ghz` and `vrd_compact` with 29 checks each, 29 of 30 steps; `footprint-compact` failed on engine 1's survivor memory, 1.92 um north of release 3.0's place, so release 4.0 is not released | 1bfae40 | both layouts, three sign-offs with the release bars, the project's steps and hand-off on each | +137.0 / +26.0 / +140.5 ps | 0 | +11.8 / +12.1 ps | 9 / 16 tracks | 0 | 13.206 / 14.639 / 13.128 mW standard cells; cell area 11,682 / 11,646 um2 |
