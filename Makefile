@@ -136,7 +136,7 @@ pin-order-compact-bad: | $(BUILD)
 # Layout of every outline of OUTLINES
 layout: $(addprefix layout-,$(OUTLINES))
 
-layout-%: synth overflow-gate-bad
+layout-%: synth overflow-gate-bad overflow-gate-rerouted-bad
 	$(MAKE) -f tools/pnr.mk final PNR_OUTLINE=$*
 
 # The gate before detailed routing must fail on overflow beyond 19 tracks and inside the bank and
@@ -158,6 +158,33 @@ overflow-gate-bad: | $(BUILD)
 	    || { echo "overflow-gate-bad: the gate failed with the unexpected '$$line'"; exit 1; }; \
 	done
 	@echo "overflow-gate-bad: the gate failed on the bad case, as it must, with each of the $$(grep -c . $(OVERFLOW_BAD)/expected.txt) expected messages"
+
+# The gate must fail on the derivative's second complete route after the repairs, with a gcell inside
+# the bank channel and a log whose second table disagrees, with every line of the case's expected.txt
+# and no other gcell; and it must fail when the log holds the first route's table alone
+OVERFLOW_REROUTED_BAD := tests/cases/overflow_rerouted_bad
+OVERFLOW_REROUTED_ARGS = --def $(OVERFLOW_BAD)/vrd_grt.def --lef $(MACRO_LEFS) --report $(OVERFLOW_REROUTED_BAD)/congestion.rpt \
+  --rerouted $(OVERFLOW_REROUTED_BAD)/congestion_rerouted.rpt
+
+overflow-gate-rerouted-bad: | $(BUILD)
+	@if $(OVERFLOW_GATE) $(OVERFLOW_REROUTED_ARGS) --log $(OVERFLOW_REROUTED_BAD)/global_route.log \
+	    > $(BUILD)/overflow_rerouted_bad.log 2>&1; then \
+	  cat $(BUILD)/overflow_rerouted_bad.log; echo "overflow-gate-rerouted-bad: the gate passed the bad case"; exit 1; fi
+	@while IFS= read -r line; do \
+	  grep -qxF -- "$$line" $(BUILD)/overflow_rerouted_bad.log \
+	    || { cat $(BUILD)/overflow_rerouted_bad.log; echo "overflow-gate-rerouted-bad: the gate failed, but without '$$line'"; exit 1; }; \
+	done < $(OVERFLOW_REROUTED_BAD)/expected.txt
+	@grep 'FAIL: .*: gcell' $(BUILD)/overflow_rerouted_bad.log | while IFS= read -r line; do \
+	  grep -qxF -- "$$line" $(OVERFLOW_REROUTED_BAD)/expected.txt \
+	    || { echo "overflow-gate-rerouted-bad: the gate failed with the unexpected '$$line'"; exit 1; }; \
+	done
+	@sed '/^Global routing again/,$$d' $(OVERFLOW_REROUTED_BAD)/global_route.log > $(BUILD)/overflow_first_only.log
+	@if $(OVERFLOW_GATE) $(OVERFLOW_REROUTED_ARGS) --log $(BUILD)/overflow_first_only.log > $(BUILD)/overflow_first_only_bad.log 2>&1; then \
+	  cat $(BUILD)/overflow_first_only_bad.log; echo "overflow-gate-rerouted-bad: the gate passed a log without the second route"; exit 1; fi
+	@grep -qxF 'overflow-gate: FAIL: overflow_first_only.log has 1 final congestion tables, expected 2: the first route and the second' \
+	    $(BUILD)/overflow_first_only_bad.log \
+	  || { cat $(BUILD)/overflow_first_only_bad.log; echo "overflow-gate-rerouted-bad: the gate failed on the log without the second route, but not for its table count"; exit 1; }
+	@echo "overflow-gate-rerouted-bad: the gate failed on the bad case, as it must, with each of the $$(grep -c . $(OVERFLOW_REROUTED_BAD)/expected.txt) expected messages, and on a log without the second route"
 
 # Whole sign-off: the layout of each outline from the committed scripts, the four-state reset check
 # of the RTL, and on each layout the sign-off command and the project's own checks. Each layout's
@@ -456,7 +483,7 @@ FORCE:
   early-compact check-floorplan-compact final-check-compact scan-sim-compact bist-sim-compact skew-report-compact \
   handoff-compact compact-base signoff-run-compact signoff-quick-compact pin-order-compact pin-order-compact-bad \
   drop-map-full drop-map-compact drop-map-bad feed-points-full feed-points-compact feed-points-bad footprint-compact \
-  footprint-compact-bad overflow-gate-bad power-breakdown-bad
+  footprint-compact-bad overflow-gate-bad overflow-gate-rerouted-bad power-breakdown-bad
 
 # Clock gate testbench
 # Sign-off runs it as an extra bench. It is built here in its own folder, so that its census can be

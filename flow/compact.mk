@@ -18,8 +18,11 @@ export VRD_KEEPOUT_WIDTH =
 export VRD_KEEPOUT_HEIGHT =
 export VRD_KEEPOUT_SIZE = 31.428 62.910
 
-# Memories: each survivor memory at the middle of its engine's area
-export VRD_SURVIVOR_Y =
+# Memories: the survivor memories at release 3.0's lower edges, engine 0
+# first, which stood at the middle of each engine's area in release 3.0's
+# netlist. The chip's top level takes the derivative with release 3.0's
+# macro placement.
+export VRD_SURVIVOR_Y = 16.176 179.520
 
 # Unit areas at the density that the smaller core leaves room for. The RS
 # decoder's is denser, which leaves 8 um between the stores and it for the
@@ -27,6 +30,15 @@ export VRD_SURVIVOR_Y =
 export VRD_REGION_DENSITY = 0.7
 export VRD_RS_DENSITY = 0.78
 export VRD_STORE_GAP = 8
+
+# Global routing again after the repairs on the global routes. Their
+# incremental routes route only the nets that changed, and with the survivor
+# memories at release 3.0's places one such route overflowed a gcell inside
+# the bank channel where the first route had none. The second complete
+# route negotiates every net again, and the gate before detailed routing
+# judges it with the first (run 26).
+export VRD_GRT_REROUTE = 1
+export POST_GLOBAL_ROUTE_TCL = $(COMPACT_SETTINGS_DIR)/grt_reroute.tcl
 
 # Bumps: 3 x 5 at 50 um
 export VRD_BUMP_OFFSET_X = 0

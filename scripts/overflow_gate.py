@@ -189,18 +189,24 @@ def read_report(path):
     return gcells
 
 
-def log_tracks(path):
-    """Total overflow of the last final congestion table of a global route log."""
+def log_tables(path):
+    """Total overflow of each final congestion table of a global route log, in order."""
     lines = read_text(path).splitlines()
     starts = [index for index, line in enumerate(lines) if "Final congestion report" in line]
     if not starts:
         raise InputError(f"{path} has no final congestion report")
-    for line in lines[starts[-1]:]:
-        if line.startswith("Total"):
-            numbers = re.findall(r"\d+", line)
-            if numbers:
-                return int(numbers[-1])
-    raise InputError(f"{path}: the final congestion report has no Total row")
+    totals = []
+    for number, start in enumerate(starts):
+        end = starts[number + 1] if number + 1 < len(starts) else len(lines)
+        for line in lines[start:end]:
+            if line.startswith("Total"):
+                numbers = re.findall(r"\d+", line)
+                if numbers:
+                    totals.append(int(numbers[-1]))
+                    break
+        else:
+            raise InputError(f"{path}: final congestion report {number + 1} has no Total row")
+    return totals
 
 
 def fmt(box):
@@ -237,7 +243,11 @@ def main():
     parser.add_argument("--report", required=True, help="congestion report of the global route")
     parser.add_argument("--incremental", nargs="*", default=[],
                         help="congestion reports of the incremental routes after repair")
-    parser.add_argument("--log", help="global route log, whose final congestion table must match --report")
+    parser.add_argument("--rerouted",
+                        help="congestion report of a second complete global route after the repairs, "
+                             "whose routes detailed routing takes")
+    parser.add_argument("--log", help="global route log, whose first final congestion table must match --report, "
+                                      "and whose second and last one --rerouted")
     parser.add_argument("--max-tracks", type=int, default=MAX_TRACKS, help=f"default {MAX_TRACKS}")
     parser.add_argument("--reach", type=float, default=REACH,
                         help=f"how far in um a gcell may reach past a pin edge into a channel (default {REACH})")
@@ -256,18 +266,26 @@ def main():
         for label, box in channels:
             say(f"  {label}: {fmt(box)}")
 
-        for path in [args.report] + args.incremental:
+        tables = None
+        if args.log:
+            say(f"reading {args.log}")
+            tables = log_tables(args.log)
+            expected = 2 if args.rerouted else 1
+            if len(tables) != expected:
+                raise InputError(f"{os.path.basename(args.log)} has {len(tables)} final congestion tables, "
+                                 f"expected {expected}: {'the first route and the second' if args.rerouted else 'the first route'}")
+        for path in [args.report] + args.incremental + ([args.rerouted] if args.rerouted else []):
             say(f"reading {path}")
             found, tracks = judge(path, read_report(path), channels, args.max_tracks, args.reach)
             failures += found
-            if path == args.report and args.log:
-                say(f"reading {args.log}")
-                logged = log_tracks(args.log)
+            if tables is not None and path in (args.report, args.rerouted):
+                logged = tables[0] if path == args.report else tables[-1]
+                which = "first" if path == args.report else "second"
                 if logged != tracks:
-                    failures.append(f"{os.path.basename(args.log)} gives {logged} tracks of overflow, "
-                                    f"{os.path.basename(path)} {tracks}")
+                    failures.append(f"{os.path.basename(args.log)} gives {logged} tracks of overflow in its {which} "
+                                    f"final congestion table, {os.path.basename(path)} {tracks}")
                 else:
-                    say(f"{os.path.basename(args.log)} gives the same {logged} tracks")
+                    say(f"{os.path.basename(args.log)} gives the same {logged} tracks in its {which} final congestion table")
     except InputError as error:
         failures.append(str(error))
 
