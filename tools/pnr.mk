@@ -45,7 +45,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/to
 # Hooks of the stages after placement, which rerun only those stages
 PNR_CTS_INPUTS = $(addprefix $(CURDIR)/flow/,cts.tcl post_cts.tcl timing_summary.tcl)
 PNR_SKEW_INPUTS = $(CURDIR)/flow/clock_skew.tcl
-PNR_ROUTE_INPUTS = $(CURDIR)/flow/route.tcl $(CURDIR)/flow/vt_recover.tcl $(CURDIR)/tools/routed_hold.tcl
+PNR_ROUTE_INPUTS = $(CURDIR)/flow/route.tcl $(CURDIR)/flow/grt_reroute.tcl $(CURDIR)/flow/vt_recover.tcl $(CURDIR)/tools/routed_hold.tcl
 PNR_FINAL_DEF_INPUTS = $(CURDIR)/flow/final_def.tcl
 # The ECO stage's scripts run on the routed layout and are no input of it
 PNR_ECO_SCRIPTS = $(wildcard $(CURDIR)/flow/eco_*.tcl)

@@ -66,9 +66,13 @@ do-hold-classes:
 	set -o pipefail; VRD_HOLD_DB=$(VRD_HOLD_DB) VRD_HOLD_WIRES=$(VRD_HOLD_WIRES) VRD_HOLD_LIMIT=$(VRD_HOLD_LIMIT) \
 	  $(OPENROAD_CMD) $(STEP_SCRIPT) 2>&1 | tee $(LOG_DIR)/hold_classes_$(basename $(VRD_HOLD_DB))_$(VRD_HOLD_WIRES).log
 
-# Check the global-route overflow against the macros' channels before detailed routing.
+# Check the global-route overflow against the macros' channels before detailed routing: the first
+# route, and the last one, whose routes detailed routing takes. That is the complete route again
+# after the repairs where VRD_GRT_REROUTE is 1, and else the incremental route after the last repair.
 # OVERFLOW_GATE_ARGS can give other bounds.
+OVERFLOW_LAST_ROUTE = $(if $(filter 1,$(VRD_GRT_REROUTE)),--rerouted $(REPORTS_DIR)/congestion_rerouted.rpt,\
+  --incremental $(REPORTS_DIR)/congestion_post_recover_power.rpt)
 do-overflow-gate:
 	set -o pipefail; python3 $(STEP_SCRIPT) --def $(RESULTS_DIR)/5_1_grt.def --lef $(ADDITIONAL_LEFS) \
-	  --report $(REPORTS_DIR)/congestion.rpt --incremental $(REPORTS_DIR)/congestion_post_recover_power.rpt \
+	  --report $(REPORTS_DIR)/congestion.rpt $(OVERFLOW_LAST_ROUTE) \
 	  --log $(LOG_DIR)/5_1_grt.log $(OVERFLOW_GATE_ARGS) 2>&1 | tee $(LOG_DIR)/5_1_overflow_gate.log
