@@ -40,6 +40,10 @@ export VRD_STORE_GAP = 8
 export VRD_GRT_REROUTE = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMPACT_SETTINGS_DIR)/grt_reroute.tcl
 
+# One more M5 pair over the first sites of the rows that begin at the east
+# bank column, whose rails ran 4.5 um to the nearest VSS strap (run 26)
+export VRD_BANK_EDGE_STRAPS = 1
+
 # Bumps: 3 x 5 at 50 um
 export VRD_BUMP_OFFSET_X = 0
 export VRD_BUMP_OFFSET_Y = 0

@@ -40,6 +40,31 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.513
 
+# Where VRD_BANK_EDGE_STRAPS is 1, one more M5 pair stands over the first
+# sites of the rows that begin at the east bank column. The pitch above puts
+# the nearest pair 4.2 um (VDD) and 4.5 um (VSS) east of those rows' west
+# ends on the compact derivative, and each M1 and M2 rail there ends without
+# a via: the cells at that end drew their current along the rails, and the
+# worst VSS drop of the derivative lay there (run 26).
+if {[info exists ::env(VRD_BANK_EDGE_STRAPS)] && $::env(VRD_BANK_EDGE_STRAPS) == 1} {
+  lassign [vrd::bank_columns_box] banks_llx banks_lly banks_urx banks_ury
+  set row_start ""
+  foreach row [[ord::get_db_block] getRows] {
+    set x [expr {[[$row getBBox] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$x >= $banks_urx && ($row_start eq "" || $x < $row_start)} {
+      set row_start $x
+    }
+  }
+  if {$row_start eq ""} {
+    utl::error FLW 982 "VRD_BANK_EDGE_STRAPS is 1, but no row begins east of the bank columns."
+  }
+  # The pair's VDD strap begins two sites into the rows; a pitch of the core's width leaves one pair
+  set edge_offset [expr {$row_start + 0.108 - $core_llx}]
+  puts [format "Power grid: M5 pair at the rows east of the bank columns, from x = %.3f um" [expr {$core_llx + $edge_offset}]]
+  add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch [expr {$core_urx - $core_llx}] \
+    -offset $edge_offset
+}
+
 # M7 at a fixed pitch, drawn before any signal routing
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
