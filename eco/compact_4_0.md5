@@ -1,1 +1,1 @@
-0d183e1d876aa910d41035a663986663  final.def
+d26d5244be246991f0bab19a8916d2ef  final.def

@@ -39,17 +39,17 @@ vrd_compact,bench_busy_from_ns,37243
 vrd_compact,bench_busy_to_ns,40353
 vrd_compact,bench_frame_latency_cycles,24013
 vrd_compact,bench_pass_cycles,6138
-vrd_compact,cell_area_um2,11645.7
+vrd_compact,cell_area_um2,11569.3
 vrd_compact,core_area_um2,33092.6
 vrd_compact,die_area_um2,34726.5
 vrd_compact,excepted_endpoints,284
 vrd_compact,exceptions,19
-vrd_compact,hold_slack_ns,0.012122
+vrd_compact,hold_slack_ns,0.011412
 vrd_compact,max_delays_ns,33.333
 vrd_compact,period_ns,1.111
-vrd_compact,power_mw,49.1861
-vrd_compact,setup_slack_ns,0.140512
-vrd_compact,standard_cell_power_mw,13.1283
+vrd_compact,power_mw,48.6933
+vrd_compact,setup_slack_ns,0.14538
+vrd_compact,standard_cell_power_mw,12.6322
 vrd_compact,synth_cells,68064
 vrd_compact,timed_endpoints,128076
-vrd_compact,wire_length_um,552150
+vrd_compact,wire_length_um,548674
