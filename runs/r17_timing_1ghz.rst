@@ -28,27 +28,27 @@ Failing endpoints by unit and interface
 
 ``scripts/endpoint_groups.py build/r17/timing --by register`` grouped sign-off's endpoint table of func at SS. Capture has the same 560 endpoints, and mbist the same less the three port endpoints, which are held there.
 
-=====================================  ======================  ======  ========  ========
-from                                   to (register)           count   worst ps  total ps
-=====================================  ======================  ======  ========  ========
-engine 1 ACS (``u_acs.metric``)        search ``min4_metric``  173     -81.7     -6,983
-engine 0 ACS                           search ``min4_metric``  176     -71.0     -7,651
-engine 0 ACS                           search ``min4_index``   29      -63.3     -922
-engine 1 ACS                           search ``min4_index``   29      -53.6     -780
-RS key equation                        ``evaluator``           8       -58.9     -283
-RS key equation                        ``discrepancy``         8       -57.1     -259
-RS key equation                        ``locator``             3       -13.3     -29
-input stage                            ``frames_in``           2       -58.7     -72
-input stage                            ``len_errors``          3       -37.2     -67
-engine 1 search, later stages          ``best_state``,         47      -46.0     -834
+=====================================  ==========================  ======  ========  ========
+from                                   to (register)               count   worst ps  total ps
+=====================================  ==========================  ======  ========  ========
+engine 1 ACS (``u_acs.metric``)        search ``min4_metric``      173     -81.7     -6,983
+engine 0 ACS                           search ``min4_metric``      176     -71.0     -7,651
+engine 0 ACS                           search ``min4_index``       29      -63.3     -922
+engine 1 ACS                           search ``min4_index``       29      -53.6     -780
+RS key equation                        ``evaluator``               8       -58.9     -283
+RS key equation                        ``discrepancy``             8       -57.1     -259
+RS key equation                        ``locator``                 3       -13.3     -29
+input stage                            ``frames_in``               2       -58.7     -72
+input stage                            ``len_errors``              3       -37.2     -67
+engine 1 search, later stages          ``best_state``,             47      -46.0     -834
                                        ``min16``, ``job_state``
-engine 0 search, later stages          the same                47      -34.1     -748
-RS Chien search                        Forney ``pending``,     3       -42.0     -81
+engine 0 search, later stages          the same                    47      -34.1     -748
+RS Chien search                        Forney ``pending``,         3       -42.0     -81
                                        ``held_evaluator``
-ACS metrics, engine control            ``u_acs.metric``        29      -30.5     -243
-symbol input ports                     ``u_sym_in`` (``word``, 3       -16.5     -49
+ACS metrics, engine control            ``u_acs.metric``            29      -30.5     -243
+symbol input ports                     ``u_sym_in`` (``word``,     3       -16.5     -49
                                        ``depth``, ``ready``)
-=====================================  ======================  ======  ========  ========
+=====================================  ==========================  ======  ========  ========
 
 Nothing else fails. The input stage's bank write enables reach the symbol banks with +19.8 ps, the decoded-bit store +41.9 ps and the decoded output ports +64.1 ps. The output ports keep +79.8 ps (``s_axis_sym_tready``), and every ctrl-domain path, the AXI4-Lite ports and ``irq`` keep more than +400 ps. Recovery from ``trst_n`` keeps 11.6 ns.
 

@@ -104,10 +104,14 @@ of it the memories (estimate)  36.06 mW          40.11 mW          36.07 mW
 leakage                        0.326 mW          0.326 mW          0.250 mW
 VDD drop                       1.72%             1.91%             1.71%
 VSS drop                       2.00%             2.23%             2.00%
-SLVT                           1,904 of 80,570 cells (2.4%)         692 of 79,222 (0.9%)
-cell area                      11,959 um2                           11,923 um2
-wire                           592.6 mm                             591.9 mm
-coverage, mutants              99.70% lines, 99.26% branches; 29 of 30 and 19 of 20
+SLVT                           1,904 of 80,570   the same layout   692 of 79,222 (0.9%)
+                               cells (2.4%)
+cell area                      11,959 um2        the same layout   11,923 um2
+wire                           592.6 mm          the same layout   591.9 mm
+coverage, mutants              99.70% lines,     the same          99.70% lines, 99.26%
+                               99.26% branches;                    branches; 29 of 30 and
+                               29 of 30 and 19                     19 of 20
+                               of 20
 =============================  ================  ================  ========================
 
 The 1 GHz power is 11% above the 900 MHz figure, as the clock is, and the VSS drop of 2.23% stays under the 2.4% limit with the memories' scaled power, so no strap was widened. Leakage rose by 30% with the faster cells and is 0.6% of the power. The bench ran at the grade's period in the 1 GHz run (``[0.5 ns, core 1] test workload, core period 1.000 ns``), and its busy window moved from 37,243 to 33,602 ns at the same 6,138 pass cycles.
