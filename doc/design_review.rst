@@ -288,7 +288,7 @@ Run 19, the release run of release 2.0, has one weakness that these rows do not 
 Review of release 4.0, power recovery
 -------------------------------------
 
-The plan's section on release 4.0 was reviewed as well (specification, section "Release 4.0: power recovery"). Run 23 holds the breakdown of release 3.0's power, run 24 the trials and run 25 the release run of release 4.0.
+The plan's section on release 4.0 was reviewed as well (specification, section "Release 4.0: power recovery"). Run 23 holds the breakdown of release 3.0's power, run 24 the trials, run 25 the first release run of release 4.0, run 26 the derivative's survivor memories at release 3.0's places and run 27 the release run of release 4.0.
 
 .. list-table::
    :header-rows: 1
@@ -313,14 +313,14 @@ The plan's section on release 4.0 was reviewed as well (specification, section "
      - The paths from the ACS metrics into the best-state search bind the 1 GHz grade, and the plan's data gating would have put an AND stage of 22 to 34 ps on them.
      - medium
      - No data gating or other logic goes on those paths. Their capture registers take a clock gate on ``launch`` and lose their enable logic, and a routed 1 GHz layout must keep the +25 ps floor.
-     - Sign-off slack at 1 GHz on each routed trial (+46.2, +20.9 and +26.0 ps in trials t1, t2 and t5 of run 24, t2 with smaller cluster drivers, which were rejected) and in run 25 (+26.0 ps).
+     - Sign-off slack at 1 GHz on each routed trial (+46.2, +20.9 and +26.0 ps in trials t1, t2 and t5 of run 24, t2 with smaller cluster drivers, which were rejected) and in runs 25 and 27 (+26.0 ps, the same layout).
    * - DR-44
      - Hold margins set to the measured loss alone would have landed sign-off's hold near 0 ps, and the derivative's routed stage added 1,929 buffers for 35 ends under its margin.
      - medium
      - Each class is repaired to the 10 ps floor plus its own loss: 13 ps on the estimates between registers, and 12 ps on extracted wires in a routed stage on both outlines, which pads only the ends under its margin. Run 23 gives the cause of the 1,929 buffers: the stage also padded the ends that met the margin narrowly, up to +17.7 ps, which took in 364 scan shift paths.
-     - Hold at FF in run 25 (+11.8 ps on the full outline at both grades, +12.1 ps on the derivative), and the hold buffers by class in runs 23, 24 and 25.
+     - Hold at FF in run 25 (+11.8 ps on the full outline at both grades, +12.1 ps on the derivative) and in run 27 (+11.8 ps on the full outline, +11.4 ps on run 26's derivative), and the hold buffers by class in runs 23 to 27.
    * - DR-45
      - The overflow gate "none in a bank or store channel" fails release 3.0's own layouts, whose overflowing gcells reach past the mask store's pin edge into the store channel.
      - low
-     - Detailed routing starts only with at most 19 tracks of overflow, in the first global route and in the last one before it, and with no overflowing gcell more than 0.2 um past a store's pin edge into a channel. Release 3.0's gcells at the pin edge reach 0.144 um (derivative) and 0.186 um (full).
-     - ``scripts/overflow_gate.py`` in every layout, seen to fail on ``tests/cases/overflow_bad`` and on six trials of run 24, with the overflow maps there.
+     - Detailed routing starts only with at most 19 tracks of overflow, in the first global route and in the last one before it, and with no overflowing gcell more than 0.2 um past a store's pin edge into a channel. Release 3.0's gcells at the pin edge reach 0.144 um (derivative) and 0.186 um (full). On the derivative the last route is a second complete global route after the repairs, since an incremental route after the hold repair put one overflowing gcell 9.8 um inside the bank channel (run 26).
+     - ``scripts/overflow_gate.py`` in every layout, seen to fail on ``tests/cases/overflow_bad`` and ``tests/cases/overflow_rerouted_bad``, on six trials of run 24 and on trial t8 of run 26, with the overflow maps of run 24.

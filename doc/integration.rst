@@ -508,7 +508,7 @@ The function, registers, resets, modes and port budgets are release 2.0's at 900
 Release 4.0
 -----------
 
-Release 4.0 is release 3.0's function in both outlines, with less power in the window in which every engine runs. The block's pins, bumps, keep-out, macros, straps and abstract stay those of each outline (release 1.0's for the full outline, release 3.0's for the derivative), so it takes the same slots and wiring. ``ID`` reads ``56524402`` and IDCODE ``2A5D0001`` as before, because the function is unchanged. Its figures come from run 25, its release run (run record "Run 25: the release run of release 4.0"). Release 4.0 is not released yet: in run 25's derivative engine 1's survivor memory stood 1.92 um north of release 3.0's place, which its footprint check failed, and the released derivative must hold release 3.0's macro places.
+Release 4.0 is release 3.0's function in both outlines, with less power in the window in which every engine runs. The block's pins, bumps, keep-out, macros, straps and abstract stay those of each outline (release 1.0's for the full outline, release 3.0's for the derivative), so it takes the same slots and wiring. ``ID`` reads ``56524402`` and IDCODE ``2A5D0001`` as before, because the function is unchanged. Its figures come from run 27, its release run (run record "Run 27: the release run of release 4.0"). The derivative holds release 3.0's macro places: in an earlier build of release 4.0 (run 25) engine 1's survivor memory stood 1.92 um north of them, which the footprint check failed, and run 26 fixed it. The derivative's grid has one more M5 strap pair than release 3.0's, inside the block, along the rows east of the east bank column, so nothing that your top connects to changes.
 
 Power for your budget
 ~~~~~~~~~~~~~~~~~~~~~
@@ -521,10 +521,10 @@ configuration               busy power     of it, the memories   standard cells 
 ==========================  =============  ====================  ===============  ============  =================
 ``vrd`` (full, 900 MHz)     49.26 mW       36.05 mW              13.21 mW         0.302 mW      16.633 mW
 ``vrd_1ghz`` (full, 1 GHz)  54.74 mW       40.10 mW              14.64 mW         0.302 mW      18.444 mW
-``vrd_compact`` (900 MHz)   49.19 mW       36.06 mW              13.13 mW         0.285 mW      16.616 mW
+``vrd_compact`` (900 MHz)   48.69 mW       36.06 mW              12.63 mW         0.275 mW      16.616 mW
 ==========================  =============  ====================  ===============  ============  =================
 
-The static drop at that power stays within the 2.4% per rail of section "Power" and below release 3.0's on every rail: VDD 1.66% and VSS 1.95% on the full outline at 900 MHz, 1.85% and 2.16% at 1 GHz, and 1.81% and 1.62% on the compact derivative.
+The static drop at that power stays within the 2.4% per rail of section "Power" and below release 3.0's on every rail: VDD 1.66% and VSS 1.95% on the full outline at 900 MHz, 1.85% and 2.16% at 1 GHz, and 1.78% and 1.49% on the compact derivative.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -25,12 +25,12 @@ If you want a tag, make an annotated one on the release's commit:
 
 For release 1.1 the command is ``git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"``. For release 2.0 it is ``git tag -a v2.0 e651c6f -m "Veery-VRD release 2.0"``, for release 3.0 ``git tag -a v3.0 00599fe -m "Veery-VRD release 3.0"``.
 
-Each release builds from its own commit. The head builds the candidate of release 4.0, which is not released yet (below), where ``make release`` signs the full outline off at both grades and the compact derivative at 900 MHz, ``make release GRADES=900mhz`` the full outline at the specification's grade alone, and ``make release OUTLINES=full`` the full outline alone. To rebuild an earlier release, clone the repository afresh with no lock folder beside the checkout, check out the release's commit and run the command of the table there. Sign-off's lock check then has nothing to compare, and the limits are that commit's own copies, which equalled the locked limits of their time. At 00599fe, ``make release`` builds release 3.0 and at e651c6f release 2.0. At 6e08d14, ``make release`` builds release 1.0. At ea90fdf, ``make release-1.1`` builds release 1.0's layout first, checks its final DEF against the checksum recorded for release 1.0, and makes the change on it.
+Each release builds from its own commit. At release 4.0's commit and at the head, ``make release`` signs the full outline off at both grades and the compact derivative at 900 MHz, ``make release GRADES=900mhz`` the full outline at the specification's grade alone, and ``make release OUTLINES=full`` the full outline alone. To rebuild an earlier release, clone the repository afresh with no lock folder beside the checkout, check out the release's commit and run the command of the table there. Sign-off's lock check then has nothing to compare, and the limits are that commit's own copies, which equalled the locked limits of their time. At 00599fe, ``make release`` builds release 3.0 and at e651c6f release 2.0. At 6e08d14, ``make release`` builds release 1.0. At ea90fdf, ``make release-1.1`` builds release 1.0's layout first, checks its final DEF against the checksum recorded for release 1.0, and makes the change on it.
 
 Release 4.0
 -----------
 
-Release 4.0 is not released yet: its release run passed every sign-off and every step but the derivative's footprint check (below). Release 4.0 keeps release 3.0's function, cycle counts, ``ID`` and IDCODE, both outlines with their pins, bumps, keep-out and macros, and both grades, and draws about a fifth less standard-cell power in the window in which every engine runs. The chip places four copies of the block, and its power budget asked each copy for at least 10% less. The memories' power is the locked estimate for each instance, so the saving is in the standard cells.
+Release 4.0 was built and signed off by its release run, run 27 (below), from a clean checkout of 1eadf9c. Release 4.0 keeps release 3.0's function, cycle counts, ``ID`` and IDCODE, both outlines with their pins, bumps, keep-out and macros, and both grades, and draws about a fifth less standard-cell power in the window in which every engine runs. The chip places four copies of the block, and its power budget asked each copy for at least 10% less. The memories' power is the locked estimate for each instance, so the saving is in the standard cells.
 
 What changed
 ~~~~~~~~~~~~
@@ -38,19 +38,20 @@ What changed
 - RTL: 28 clock gates on register banks that hold their value in most busy cycles, each a ``vrd_clock_gate`` with the bank's existing load enable and ``scan_en`` as test enable (specification, section "Release 4.0: power recovery"). Where a bank's old enable equalled its gate's, the enable logic went, and synthesis gives 68,064 cells against 71,967. Each changed module is proved equal to release 3.0's with each gate taken as its enable.
 - Clock-gate testbench: it lists all 49 gates and checks that each new one pulses less often than the clock it gates. It left the lock for this release.
 - Layout: hold repaired by path class, a routed hold stage with threshold recovery on both outlines, and a band free of the RS decoder's cells above the stores. Both layouts were placed, routed and stitched again, so every mask layer is new.
+- The compact derivative holds its survivor memories at release 3.0's places, routes globally a second time once the repairs on the global routes are done, and has one more M5 strap pair along the rows east of the east bank column (run 26).
 - Checks: the floorplan check holds each netlist to its fixed outline with an upper utilization bound, the derivative has a footprint check against release 3.0 and committed feed points, global routing must pass an overflow gate before detailed routing, and each sign-off file holds the standard-cell power bound as a goal.
 
 =============================  ==============  ===============  ===================
 item                           ``vrd``         ``vrd_1ghz``     ``vrd_compact``
 =============================  ==============  ===============  ===================
 standard-cell power, 3.0       16.633 mW       18.444 mW        16.616 mW
-standard-cell power, 4.0       13.206 mW       14.639 mW        13.128 mW
+standard-cell power, 4.0       13.206 mW       14.639 mW        12.632 mW
 bound (90% of 3.0's)           14.97 mW        16.60 mW         14.95 mW
-leakage, 3.0 and 4.0           0.326, 0.302    0.326, 0.302     0.344, 0.285 mW
-setup at SS, 3.0 and 4.0       +148.5, +137.0  +37.5, +26.0 ps  +150.2, +140.5 ps
-hold at FF, 3.0 and 4.0        +8.3, +11.8 ps  +8.3, +11.8 ps   +17.0, +12.1 ps
-drop VDD / VSS, 4.0            1.66% / 1.95%   1.85% / 2.16%    1.81% / 1.62%
-placed cell area, 3.0 and 4.0  11,959, 11,682                   12,121, 11,646 um2
+leakage, 3.0 and 4.0           0.326, 0.302    0.326, 0.302     0.344, 0.275 mW
+setup at SS, 3.0 and 4.0       +148.5, +137.0  +37.5, +26.0 ps  +150.2, +145.4 ps
+hold at FF, 3.0 and 4.0        +8.3, +11.8 ps  +8.3, +11.8 ps   +17.0, +11.4 ps
+drop VDD / VSS, 4.0            1.66% / 1.95%   1.85% / 2.16%    1.78% / 1.49%
+placed cell area, 3.0 and 4.0  11,959, 11,682                   12,121, 11,569 um2
 =============================  ==============  ===============  ===================
 
 The three largest savings, at 900 MHz on the full outline (run 24, from the breakdown of each layout):
@@ -62,17 +63,30 @@ The three largest savings, at 900 MHz on the full outline (run 24, from the brea
 Release run
 ~~~~~~~~~~~
 
-Run 25 was ``make release SIGNOFF_JOBS=10`` from a clean checkout of 1bfae40 with an empty build folder, both outlines and both grades. It took 110 minutes, and its final DEFs have the MD5 sums of ``eco/release_4_0.md5`` and ``eco/compact_4_0.md5``::
+Run 27 was ``make release SIGNOFF_JOBS=10`` from a clean checkout of 1eadf9c with an empty build folder, both outlines and both grades. It took 85 minutes, and its final DEFs have the MD5 sums of ``eco/release_4_0.md5`` and ``eco/compact_4_0.md5``::
 
    SIGNOFF PASS vrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS vrd_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS vrd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   signoff: failed: footprint-compact
-   29 passed, 1 failed
+   30 passed, 0 failed
 
-The full outline passed every step, the footprint check against release 1.0 among them. The derivative's footprint check found engine 1's survivor memory 1.92 um north of release 3.0's place, because the derivative placed each survivor memory at the middle of its engine's area and release 4.0's smaller engine moved that area. Release 4.0 is released once the derivative holds release 3.0's memory places (run record "Run 25: the release run of release 4.0") and a release run passes every step.
+The full outline is run 25's layout, whose release run passed every full-outline step but failed the derivative's footprint check: engine 1's survivor memory stood 1.92 um north of release 3.0's place, because the derivative placed each survivor memory at the middle of its engine's area. Run 26 holds both at release 3.0's places. That move let an incremental global route after the hold repair overflow inside the bank channel, which a second complete route removed, and it put the worst VSS drop at row ends 4.5 um from a strap, which one more M5 pair removed.
 
 What you must change is in the integration notes, section "Release 4.0": the new masks, the scan patterns from the new chain files, the chip's own IDCODE and revision to select them, and the power figures for the chip's budget.
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The weaknesses of release 3.0 still hold. Release 4.0 adds or changes these:
+
+- Setup at 1 GHz is +26.0 ps, 1 ps above release 4.0's floor of +25 ps, on the paths from the ACS metrics into the first search level. Three builds in run 24 read +46.2, +20.9 and +26.0 ps there, so a rebuild with another layout input can fall under the floor, and the hand-off SDCs read +19.9 ps at SS.
+- Hold at FF is +11.8 ps on the full outline and +11.4 ps on the derivative, against the +10 ps floor. The full outline has 3,036 hold buffers against release 3.0's 1,817, because the new gates put banks on clocks that arrive at different times.
+- The derivative's global routing depends on its second complete route after the repairs: the incremental routes left one overflowing gcell inside the bank channel in trial t8 of run 26. The full outline keeps the incremental route, which passed the gate with 9 and 7 tracks.
+- Three banks keep their clocks, each for a stated reason (specification, section "Release 4.0: power recovery"), and no data gating is used.
+- Power and drop rest on the locked estimates of the memories' power and on their typical-only timing views.
+- ``make gate-equivalence`` needs release 3.0's commit in the history, so it runs in ``make signoff`` and ``make release`` but not in CI.
+- The compact derivative is signed off at 900 MHz only.
+- Not run at release 4.0: ``make release GRADES=900mhz``, ``make release OUTLINES=full`` and the rebuilds of releases 1.0 to 3.0 from their commits.
 
 Release 3.0
 -----------

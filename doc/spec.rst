@@ -409,10 +409,10 @@ configuration                 release 3.0     bound           release 4.0
 ============================  ==============  ==============  ==============
 ``vrd`` (full, 900 MHz)       16.633 mW       14.97 mW        13.206 mW
 ``vrd_1ghz`` (full, 1 GHz)    18.444 mW       16.60 mW        14.639 mW
-``vrd_compact`` (900 MHz)     16.616 mW       14.95 mW        13.128 mW
+``vrd_compact`` (900 MHz)     16.616 mW       14.95 mW        12.632 mW
 ============================  ==============  ==============  ==============
 
-The release 3.0 figures come from run 23, sign-off's power check on release 3.0's layouts rebuilt from the head, and equal run 22's. The release 4.0 figures come from run 25, the release run, which passed the three sign-offs under the release bars and failed the derivative's footprint check (engine 1's survivor memory 1.92 um north of release 3.0's place), so release 4.0 is not released yet.
+The release 3.0 figures come from run 23, sign-off's power check on release 3.0's layouts rebuilt from the head, and equal run 22's. The release 4.0 figures come from run 27, the release run. Its full outline is run 25's layout. The derivative's is run 26's, which holds the survivor memories at release 3.0's places: run 25's derivative had engine 1's memory 1.92 um north of it and failed its footprint check.
 
 Where the power went
 ~~~~~~~~~~~~~~~~~~~~
@@ -459,6 +459,12 @@ The layouts keep both outlines, their pins, bumps, straps and macros. Three layo
 - Hold is repaired to the 10 ps floor plus the loss that each class of path showed between the repair and sign-off (run 23): 13 ps on the estimates for paths between registers, whose loss was up to 2.6 ps, and 12 ps on extracted wires in a routed stage, now on both outlines, for port paths (6.8 ps lost from the estimates) and any other path that extraction took under the floor. The routed stage pads only the ends under its margin, where release 3.0's stage also padded 364 scan shift paths that met it.
 - Before its hold repair the routed stage moves a logic cell up one threshold where every path through it keeps 50 ps at the slow corner and the 1 GHz layout grade. The repair of the layout grade otherwise leaves SLVT and LVT cells off the critical paths, which raised leakage from 0.326 to 0.369 mW in the first trial.
 - The RS decoder's placement area starts 4 um (full) or 8 um (compact) above the stores, which leaves a band for the nets round the mask store's north end. The derivative's RS area is placed at a density of 0.78 to make room for it.
+
+Three settings of the derivative alone came with holding its survivor memories at release 3.0's lower edges, 16.176 and 179.520 um (run 26):
+
+- ``VRD_SURVIVOR_Y`` holds them there, as ``flow/config.mk`` holds the full outline's at release 1.0's. Before, each stood at the middle of its engine's area, which the smaller netlist moved.
+- Global routing runs a second time over every net once the repairs on the global routes are done, and detailed routing takes that route. With the memories moved, an incremental route after the hold repair left one overflowing gcell inside the bank channel, and the second route left none there. The overflow gate judges the first route and the second.
+- One more M5 pair stands over the first sites of the rows that begin at the east bank column. The regular pitch left those rows' rails 4.5 um without a via to VSS, and the worst VSS drop lay there. With the pair the derivative's drop is 1.7797% on VDD and 1.4898% on VSS, against release 3.0's 1.8281% and 1.6195%.
 
 The netlist's utilization is reported against each fixed outline with an upper bound of 55% (full) and 66% (compact). The 54% and 65% above are the figures of the netlists that fixed each outline. Release 4.0's netlist gives 53.03% and 63.78%.
 

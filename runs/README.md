@@ -36,3 +36,5 @@ One row per run that decided something. Figures are at the SS corner with the co
 | [23](r23_power_breakdown.rst) release 3.0's standard-cell power broken down before release 4.0: sign-off's power check on release 3.0's layouts rebuilt from the head, summed by group, unit, kind of cell and bank, with the share of flip-flops that take a new value and the levers ranked; the cause of the derivative's 1,929 routed hold buffers | cceb8eb | release 3.0's layouts, sign-off power and IR | +148.5 / +37.5 / +150.2 ps (run 22) | 0 | +8.3 / +17.0 ps (run 22) | 19 / 18 tracks | 0 | 16.633 / 18.444 / 16.616 mW standard cells (`vrd` / `vrd_1ghz` / `vrd_compact`) |
 | [24](r24_power_trials.rst) power recovery trials: clock gates on holding banks, cluster drivers (rejected), hold by path class with a routed stage on both outlines, threshold recovery, a band above the stores against overflow; 14 trials judged at the overflow gate and by sign-off's power, slack and IR | c3f8363 to 96b04f6 | routed trials, sign-off power, slack and IR | +137.0 / +26.0 / +140.5 ps (t5, t5g) | 0 | +11.8 / +12.1 ps (sign-off) | 9 / 16 tracks | 0 | 13.206 / 14.639 / 13.128 mW standard cells |
 | [25](r25_release_4_0.rst) release run of release 4.0: `make release` from a clean checkout, both outlines, SIGNOFF PASS under the release bars for `vrd`, `vrd_1ghz` and `vrd_compact` with 29 checks each, 29 of 30 steps; `footprint-compact` failed on engine 1's survivor memory, 1.92 um north of release 3.0's place, so release 4.0 is not released | 1bfae40 | both layouts, three sign-offs with the release bars, the project's steps and hand-off on each | +137.0 / +26.0 / +140.5 ps | 0 | +11.8 / +12.1 ps | 9 / 16 tracks | 0 | 13.206 / 14.639 / 13.128 mW standard cells; cell area 11,682 / 11,646 um2 |
+| [26](r26_compact_places.rst) the derivative's survivor memories at release 3.0's places: trial t8 stopped by the overflow gate (a gcell inside the bank channel after the incremental route of the hold repair), a second complete global route after the repairs (t9, VSS drop 1.6681% above release 3.0's), one more M5 pair at the east bank column (t10); whole sign-off of the derivative with the record: SIGNOFF PASS `vrd_compact`, footprint against release 3.0 passes | 8ab5ded, f8ba654, 4185507 (scripts), 1eadf9c (record) | the derivative's layout, whole sign-off with the record, hand-off and footprint | +145.4 ps (compact, sign-off) | 0 | +11.4 ps (sign-off) | 8 / 14 tracks (first / second route) | 0 | 12.632 mW standard cells; cell area 11,569 um2; drop 1.7797% / 1.4898% |
+| [27](r27_release_4_0.rst) release run of release 4.0: `make release` from a clean checkout, both outlines, SIGNOFF PASS under the release bars for `vrd`, `vrd_1ghz` and `vrd_compact` with 29 checks each, all 30 steps, `footprint` and `footprint-compact` among them; release 4.0 is released | 1eadf9c | both layouts, three sign-offs with the release bars, the project's steps and hand-off on each | +137.0 / +26.0 / +145.4 ps | 0 | +11.8 / +11.4 ps | 9 / 14 tracks (last route, full / compact) | 0 | 13.206 / 14.639 / 12.632 mW standard cells; cell area 11,682 / 11,569 um2 |
