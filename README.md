@@ -8,7 +8,11 @@ The engine count is two, set from the first synthesis as the count nearest the r
 
 ## Releases
 
-**Release 4.0** is not released yet, and the head builds its candidate. It keeps release 3.0's function, outlines, grades and footprints, and cuts the standard-cell power in the busy window (`power_mw` less `macro_power_mw`) by about a fifth in each configuration: 16.633 to 13.206 mW on the full outline at 900 MHz, 18.444 to 14.639 mW at 1 GHz and 16.616 to 13.128 mW on the compact derivative, against bounds of 14.97, 16.60 and 14.95 mW that each sign-off file holds as a goal. Run 23 (`runs/r23_power_breakdown.rst`) broke release 3.0's power down by unit and bank, and run 24 (`runs/r24_power_trials.rst`) tried the levers: 28 clock gates on banks that hold their value (RTL, proved equal to release 3.0's with each gate as its enable), hold repaired by path class, threshold recovery in a routed stage on both outlines, and a free band above the stores for global routing. Its release run, run 25 (`runs/r25_release_4_0.rst`), was `make release SIGNOFF_JOBS=10` from a clean checkout of **1bfae40** with an empty build folder, both outlines and both grades. It gave `SIGNOFF PASS vrd: 29 passed`, `SIGNOFF PASS vrd_1ghz: 29 passed` and `SIGNOFF PASS vrd_compact: 29 passed` under the release bars (not applicable at each: frozen, antenna, rebuilt, levels, faults), but 29 of its 30 steps: `footprint-compact` failed, because the derivative's engine 1 survivor memory stands 1.92 um north of release 3.0's place. The full outline passed every step, `make footprint` against release 1.0 among them. The figures in this README come from that run, on layouts built by the scripts of 96b04f6 (final DEF MD5 04f0322fba57008f4737867675ebd849 and 0d183e1d876aa910d41035a663986663, which `eco/release_4_0.md5` and `eco/compact_4_0.md5` hold), whose whole sign-off runs with the record (`runs/signoff.csv`) gave the same figures.
+**Release 4.0** is released at commit **68bedb7**, which adds its release run's record. It keeps release 3.0's function, outlines, grades and footprints, and cuts the standard-cell power in the busy window (`power_mw` less `macro_power_mw`) by a fifth to a quarter in each configuration: 16.633 to 13.206 mW on the full outline at 900 MHz, 18.444 to 14.639 mW at 1 GHz and 16.616 to 12.632 mW on the compact derivative, against bounds of 14.97, 16.60 and 14.95 mW that each sign-off file holds as a goal. Run 23 (`runs/r23_power_breakdown.rst`) broke release 3.0's power down by unit and bank, and run 24 (`runs/r24_power_trials.rst`) tried the levers: 28 clock gates on banks that hold their value (RTL, proved equal to release 3.0's with each gate as its enable), hold repaired by path class, threshold recovery in a routed stage on both outlines, and a free band above the stores for global routing. A first release run, run 25 (`runs/r25_release_4_0.rst`), passed the three sign-offs but failed the derivative's footprint check, because engine 1's survivor memory stood 1.92 um north of release 3.0's place. Run 26 (`runs/r26_compact_places.rst`) holds the derivative's survivor memories at release 3.0's places, with a second complete global route after the repairs and one more M5 strap pair. Its release run, run 27 (`runs/r27_release_4_0.rst`), was `make release SIGNOFF_JOBS=10` from a clean checkout of **1eadf9c** with an empty build folder, both outlines and both grades, in 85 minutes. It gave `SIGNOFF PASS vrd: 29 passed`, `SIGNOFF PASS vrd_1ghz: 29 passed` and `SIGNOFF PASS vrd_compact: 29 passed` under the release bars (not applicable at each: frozen, antenna, rebuilt, levels, faults) and all 30 steps, `make footprint` against release 1.0 and `make footprint-compact` against release 3.0 among them. Its final DEFs have the MD5 sums 04f0322fba57008f4737867675ebd849 and d26d5244be246991f0bab19a8916d2ef, which `eco/release_4_0.md5` and `eco/compact_4_0.md5` hold as the base of a later metal-only change. To rebuild it:
+
+```
+git clone URL vrd-4.0 && cd vrd-4.0 && git checkout 68bedb7 && make release
+```
 
 **Release 3.0** is commit **00599fe**, which adds its release run's record. It kept release 2.0's layout as the full outline and added the compact derivative. Its release run, run 22 (`runs/r22_release_3_0.rst`), was `make release SIGNOFF_JOBS=10` from a clean checkout of **af68ec1**, and gave SIGNOFF PASS under the release bars for `vrd`, `vrd_1ghz` and `vrd_compact` with 29 checks each and all 22 steps. Its full outline's final DEF had release 2.0's MD5 (be1d71b611ef36e25e819c1e470bd703, `eco/release_2_0.md5`) and its derivative's MD5 c32de55812413206c682bcf4f5065373 (`eco/compact_3_0.md5`). To rebuild it:
 
@@ -32,45 +36,45 @@ git clone URL vrd-1.0 && cd vrd-1.0 && git checkout 6e08d14 && make release
 
 Here URL is the repository's address. Rebuild an old release in a fresh clone like this, with no lock folder beside the checkout. Sign-off's lock check then has nothing to compare, and the limits are that commit's own copies, which equalled the locked limits of their time. Beside today's lock an old commit fails the lock's files check, because its benches hold older values and it has no limits of the 1 GHz grade.
 
-The repository holds no tag. To make annotated tags of the releases, run `git tag -a v1.0 6e08d14 -m "Veery-VRD release 1.0"` and `git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"`. For release 2.0, run `git tag -a v2.0 e651c6f -m "Veery-VRD release 2.0"`, for release 3.0 `git tag -a v3.0 00599fe -m "Veery-VRD release 3.0"`. Release 2.0 is rebuilt the same way at e651c6f with `make release`.
+The repository holds no tag. To make annotated tags of the releases, run `git tag -a v1.0 6e08d14 -m "Veery-VRD release 1.0"` and `git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"`. For release 2.0, run `git tag -a v2.0 e651c6f -m "Veery-VRD release 2.0"`, for release 3.0 `git tag -a v3.0 00599fe -m "Veery-VRD release 3.0"` and for release 4.0 `git tag -a v4.0 68bedb7 -m "Veery-VRD release 4.0"`. Release 2.0 is rebuilt the same way at e651c6f with `make release`.
 
 RTL freeze: commit **9c1d0e3**, which set `NUM_ENGINES` to 2 and reopened the freeze of ad5362a with its reason. Every later RTL change needs a reason from a report, a review or a failing test, written in its commit. There are two since: 50ffa31, which folds release 1.1 into `rtl/`, `tb/` and `design.json` by applying the patch in `eco/` unchanged, and 9f95804, release 4.0's clock gates, whose reason is run 23's breakdown (banks clocked in every busy cycle that take a new value in one cycle of 20 to 128). Releases 2.0 and 3.0 changed no RTL. The full outline is fixed at the freeze: core 156.924 x 251.100 um, die 161.244 x 255.420 um (41,185 um2), derived from the scan-inserted netlist at 54% utilization and 1.6:1 (`flow/config.mk`, run 10). The compact outline was derived from release 2.0's scan-inserted netlist at 65% and 1.6:1 with the full outline's keep-out in um: core 143.856 x 230.040 um, die 148.176 x 234.360 um (34,727 um2, `flow/compact.mk`, specification section "Release 3.0: the compact derivative"). Both outlines stay fixed, and the floorplan check holds a netlist to an upper bound of 55% and 66% with no floor. The locked limits hold each die area as a goal.
 
 ## Targets and results
 
-Every figure below is from run 25 on the layouts of 96b04f6, release 4.0's candidate, at the grade that its column names, and equals the whole sign-off runs with the record on the same layouts. The source is sign-off's check of that configuration, or the project's step. One layout serves both grades of the full outline, so a figure of that layout alone is given once, in its 900 MHz column.
+Every figure below is from run 27, the release run of release 4.0 from a clean checkout of 1eadf9c, at the grade that its column names, and equals the whole sign-off runs with the record on the same layouts. The source is sign-off's check of that configuration, or the project's step. One layout serves both grades of the full outline, so a figure of that layout alone is given once, in its 900 MHz column.
 
 | target (specification, the 1 GHz grade's limits and the compact derivative's) | full, 900 MHz | full, 1 GHz | compact, 900 MHz | source |
 |---|---|---|---|---|
-| standard-cell power in the busy window (`power_mw` less `macro_power_mw`), at most 90% of release 3.0's (run 22) | 13.206 mW against 16.633 mW (-20.6%), bound 14.97 mW | 14.639 mW against 18.444 mW (-20.6%), bound 16.60 mW | 13.128 mW against 16.616 mW (-21.0%), bound 14.95 mW | sign-off goals, power |
-| leakage no higher than release 3.0's | 0.302 mW against 0.326 mW | 0.302 mW against 0.326 mW | 0.285 mW against 0.344 mW | sign-off power |
-| core clock at SS with 5% OCV and 33 ps setup uncertainty: 1,111 ps at 900 MHz, 1,000 ps at 1 GHz; release 4.0 floors +120, +25 and +120 ps | worst setup slack +137.0 ps at SS in func, capture and mbist (`g_engine[1]` ACS metric to the first search level), TNS 0 | +26.0 ps at SS in func, capture and mbist, the same path, TNS 0 | +140.5 ps at SS in func, capture and mbist, TNS 0 | sign-off slack |
-| hold at FF, uncertainty 8 ps; release 4.0 floor +10 ps | +11.8 ps at FF in every mode, on a scan shift path inside engine 0; `tdi` +13.1 ps, the worst port path `s_axil_wstrb[0]` +12.1 ps | +11.8 ps, the same path | +12.1 ps at FF in every mode | sign-off slack |
+| standard-cell power in the busy window (`power_mw` less `macro_power_mw`), at most 90% of release 3.0's (run 22) | 13.206 mW against 16.633 mW (-20.6%), bound 14.97 mW | 14.639 mW against 18.444 mW (-20.6%), bound 16.60 mW | 12.632 mW against 16.616 mW (-24.0%), bound 14.95 mW | sign-off goals, power |
+| leakage no higher than release 3.0's | 0.302 mW against 0.326 mW | 0.302 mW against 0.326 mW | 0.275 mW against 0.344 mW | sign-off power |
+| core clock at SS with 5% OCV and 33 ps setup uncertainty: 1,111 ps at 900 MHz, 1,000 ps at 1 GHz; release 4.0 floors +120, +25 and +120 ps | worst setup slack +137.0 ps at SS in func, capture and mbist (`g_engine[1]` ACS metric to the first search level), TNS 0 | +26.0 ps at SS in func, capture and mbist, the same path, TNS 0 | +145.4 ps at SS in func, capture and mbist, TNS 0 | sign-off slack |
+| hold at FF, uncertainty 8 ps; release 4.0 floor +10 ps | +11.8 ps at FF in every mode, on a scan shift path inside engine 0; `tdi` +13.1 ps, the worst port path `s_axil_wstrb[0]` +12.1 ps | +11.8 ps, the same path | +11.4 ps at FF, the worst on a scan shift path into the pass controller's queue | sign-off slack |
 | ctrl at half the core clock, TCK 50 MHz, scan shift 100 MHz, all four modes closed | 84 of 84 slack items pass (shift setup +4,572 ps at SS) | 84 of 84 | 84 of 84 | sign-off slack |
 | port budgets outside the block, the same in ps at both grades: symbol 445 ps, decoded output 500 ps, AXI4-Lite 1,220 ps | met, with the registers at each interface within sign-off's skew bound (worst 51.1 ps, on `tck`) | met | met | sign-off sdc, slack, clocks |
 | one pass over a depth-5 frame within 7,205 cycles at two engines | `pass_cycles` 6,138 | 6,138 | 6,138 | sign-off goals |
 | four-pass frame leaves within 30,821 cycles of its last symbol | `frame_latency_cycles` 24,013 | 24,013 | 24,013 | sign-off goals |
 | die area at most 41,185 um2, in the 1 GHz grade at least 41,184 um2, and at most 34,800 um2 for the compact derivative | 41,185 um2 (161.244 x 255.420 um) | 41,185 um2 | 34,727 um2 (148.176 x 234.360 um) | sign-off goals |
-| about 50,000 standard cells (the plan: about 70,000 at two engines) | 68,064 synthesized at the 1 GHz grade's clocks (71,967 in release 3.0), 76,934 placed, 660 of them spare and all unused | | the same netlist, 77,122 placed | sign-off size, `make final-check` |
-| placed cell area no higher than release 3.0's | 11,682 um2 against 11,959 um2 | | 11,646 um2 against 12,121 um2 | sign-off placement |
-| SRAM macros (eight at two engines) | 8, at release 1.0's places | | 8; engine 1's survivor memory 1.92 um north of release 3.0's place, the others at it | sign-off macros, `make footprint`, `make footprint-compact` |
-| SLVT at most 25% of cells | 1.8% of the routed cells (1,418 of 76,934) | | 1.5% (1,125 of 77,122) | `make final-check` |
+| about 50,000 standard cells (the plan: about 70,000 at two engines) | 68,064 synthesized at the 1 GHz grade's clocks (71,967 in release 3.0), 76,934 placed, 660 of them spare and all unused | | the same netlist, 76,503 placed | sign-off size, `make final-check` |
+| placed cell area no higher than release 3.0's | 11,682 um2 against 11,959 um2 | | 11,569 um2 against 12,121 um2 | sign-off placement |
+| SRAM macros (eight at two engines) | 8, at release 1.0's places | | 8, at release 3.0's places | sign-off macros, `make footprint`, `make footprint-compact` |
+| SLVT at most 25% of cells | 1.8% of the routed cells (1,418 of 76,934) | | 1.5% (1,180 of 76,503) | `make final-check` |
 | outline fixed, utilization of the netlist at most 55% (full) and 66% (compact) | core 156.924 x 251.100 um, 53.03% in the floorplan check | | core 143.856 x 230.040 um, 63.78% | floorplan check |
 | north-east keep-out, 20% x 25%, no cells, no routing through M7 | no cell, placement blockage and M1-M7 routing blockage in the final DEF | | the full outline's size, 31.428 x 62.910 um of core, no cell, placement and M1-M7 routing blockage | `make final-check` |
-| drop-in footprint: die, core, keep-out, macros, pins, pin order, bump feed points, M8 and M9 straps, abstract | all nine parts equal to release 1.0's (`doc/footprint_1_0.txt`) | | **fails**: eight parts equal to release 3.0's compact layout (`doc/footprint_compact_3_0.txt`), but engine 1's survivor memory stands 1.92 um north of its place | `make footprint`, `make footprint-compact` |
+| drop-in footprint: die, core, keep-out, macros, pins, pin order, bump feed points, M8 and M9 straps, abstract | all nine parts equal to release 1.0's (`doc/footprint_1_0.txt`) | | all nine parts equal to release 3.0's compact layout (`doc/footprint_compact_3_0.txt`) | `make footprint`, `make footprint-compact` |
 | bump feed points that sign-off reads equal to the flow's | 78 points equal to `signoff/outline_full.toml` | | 75 points equal to `signoff/outline_compact.toml` | `make feed-points-full`, `feed-points-compact` |
-| global-route overflow at most 19 tracks, no overflowing gcell farther into a channel than at a store's pin edge | 9 tracks in the first global route, 7 before detailed routing, none in a channel | | 16 and 15 tracks, four gcells reaching 0.144 um past the mask store's pin edge | the layout flow's overflow gate |
+| global-route overflow at most 19 tracks, no overflowing gcell farther into a channel than at a store's pin edge | 9 tracks in the first global route, 7 before detailed routing, none in a channel | | 8 tracks in the first global route, 14 in the second complete route before detailed routing, three gcells reaching 0.144 um past the mask store's pin edge | the layout flow's overflow gate |
 | signals on M1-M7, M8 and M9 power only | signals on M2-M7, 0 nets above M7, 0 router violations, DRC and LVS pass | | signals on M2-M7, 0 router violations, DRC and LVS pass | sign-off routing, drc, lvs |
-| static IR drop 2.4% per rail at the busy power, no higher than release 3.0's | VDD 1.66%, VSS 1.95% (release 3.0: 1.72%, 2.00%) | VDD 1.85%, VSS 2.16% (1.91%, 2.23%) | VDD 1.81%, VSS 1.619% (1.828%, 1.620%) | sign-off ir |
-| power over the window in which every engine runs | 49.26 mW, `macro_power_mw` 36.05 mW (estimates) | 54.74 mW, `macro_power_mw` 40.10 mW | 49.19 mW, `macro_power_mw` 36.06 mW | sign-off power |
-| core-to-ctrl clock offset within the 30 ps the constraints allow | ctrl minus core +12.5 ps SS, +11.9 ps TT, +11.6 ps FF | | ctrl minus core +14.2 ps SS, +13.5 ps TT, +13.7 ps FF | layout flow's skew report |
+| static IR drop 2.4% per rail at the busy power, no higher than release 3.0's | VDD 1.66%, VSS 1.95% (release 3.0: 1.72%, 2.00%) | VDD 1.85%, VSS 2.16% (1.91%, 2.23%) | VDD 1.78%, VSS 1.49% (1.83%, 1.62%) | sign-off ir |
+| power over the window in which every engine runs | 49.26 mW, `macro_power_mw` 36.05 mW (estimates) | 54.74 mW, `macro_power_mw` 40.10 mW | 48.69 mW, `macro_power_mw` 36.06 mW | sign-off power |
+| core-to-ctrl clock offset within the 30 ps the constraints allow | ctrl minus core +12.5 ps SS, +11.9 ps TT, +11.6 ps FF | | ctrl minus core +7.7 ps SS, +8.8 ps TT, +9.5 ps FF | layout flow's skew report |
 | 16 scan chains balanced within one flop, lockup latches between clocks | chains of 858 to 859 flops, three lockup latches on chain 15, which crosses core, ctrl and TCK | | chains of 858 to 859 flops, three lockup latches on chain 15 | `make final-check`, `scan_summary.tsv` |
-| spare cells for metal-only fixes, within about 30 um of every unit's cells, off the chains | 33 fixed groups of 20 cells, inputs tied low, outputs open, every cell free, with the farthest unit cell 26.3 um from a group | | 33 groups, farthest unit cell 22.9 um from a group | `make final-check` |
-| scan shift, BIST and the reset check on the routed netlist | flush of all 16 chains and one capture pass (2,903 registers changed, none unknown, all as predicted), all eight BIST pass bits and a stuck cell failing its macro alone, no control output unknown after reset | BIST at 1 GHz by mbist slack | flush and capture (1,236 registers changed, none unknown), all eight BIST pass bits and a stuck cell failing its macro alone | `make scan-sim`, `bist-sim`, `xcheck`, `scan-sim-compact`, `bist-sim-compact` |
+| spare cells for metal-only fixes, within about 30 um of every unit's cells, off the chains | 33 fixed groups of 20 cells, inputs tied low, outputs open, every cell free, with the farthest unit cell 26.3 um from a group | | 33 groups, farthest unit cell 23.2 um from a group | `make final-check` |
+| scan shift, BIST and the reset check on the routed netlist | flush of all 16 chains and one capture pass (2,903 registers changed, none unknown, all as predicted), all eight BIST pass bits and a stuck cell failing its macro alone, no control output unknown after reset | BIST at 1 GHz by mbist slack | flush and capture (2,234 registers changed, none unknown), all eight BIST pass bits and a stuck cell failing its macro alone | `make scan-sim`, `bist-sim`, `xcheck`, `scan-sim-compact`, `bist-sim-compact` |
 | testbench on RTL and netlists, coverage, mutants, with the clock-gate bench | every run passes at 1,111 ps on the RTL, the synthesized and the routed netlist (bench 17 of 17, gatesim 24 of 24 items), 99.70% of lines and 99.23% of branches, 29 of 30 and 19 of 20 mutants caught; the clock-gate bench finds 49 gates, each closed while idle and each new one pulsing less than its clock | the same at 1,000 ps | the same at 1,111 ps | sign-off bench, gatesim, coverage, mutants, `make gate-bench` |
 | release 3.0's function, `ID` `56524402`, IDCODE `2A5D0001` | the `events` and `registers` runs of the locked bench pass; each changed module proved equal to release 3.0's with each new gate as its enable | pass | pass | sign-off bench, `make gate-equivalence` |
 | the routed netlist equal to the synthesized netlist and to the RTL | equiv 6 of 6, rtl 7 of 7 items | the same | the same | sign-off equiv, rtl |
-| hand-off views, with a routed database OpenROAD reads | every view written and checked in `build/handoff/900mhz/`, the SDCs' slack in sta within 6.2 ps (setup) and 0.2 ps (hold) of sign-off's | the same in `build/handoff/1ghz/`, within 6.2 and 0.2 ps (setup +19.9 ps at SS against sign-off's +26.0 ps) | every view written and checked in `build/handoff/compact/`, within 8.3 ps (setup) and 0.6 ps (hold) | `make handoff-900mhz`, `handoff-1ghz`, `handoff-compact` |
+| hand-off views, with a routed database OpenROAD reads | every view written and checked in `build/handoff/900mhz/`, the SDCs' slack in sta within 6.2 ps (setup) and 0.2 ps (hold) of sign-off's | the same in `build/handoff/1ghz/`, within 6.2 and 0.2 ps (setup +19.9 ps at SS against sign-off's +26.0 ps) | every view written and checked in `build/handoff/compact/`, within 6.3 ps (setup) and 0.8 ps (hold) | `make handoff-900mhz`, `handoff-1ghz`, `handoff-compact` |
 
 ## What is closed and what is open
 
@@ -79,23 +83,22 @@ Closed for release 4.0:
 - the specification (`doc/spec.rst`, with section "Release 4.0: power recovery": the breakdown before and after, and the clock gates as built), interface (`doc/interface.rst`), review table with rows DR-41 to DR-45 (`doc/design_review.rst`), integration notes with each configuration's power for the chip's budget (`doc/integration.rst`) and release notes (`doc/release.rst`), each with release 4.0
 - the breakdown of release 3.0's standard-cell power by group, unit, kind of cell and bank, with the share of flip-flops that take a new value and the levers ranked (run 23, `make power-breakdown-NAME`, seen to fail on a bad table)
 - the RTL: 28 clock gates on banks that hold their value, each with the bank's existing load enable and `scan_en`, proved equal to release 3.0's module by module with each gate as its enable (`make gate-equivalence`, seen to fail on a wrong enable), and the clock-gate bench with every gate on its list (its census seen to fail on a gate left off)
-- the layout of both outlines from committed scripts: hold repaired by path class with a routed stage on both outlines, threshold recovery, the band above the stores, and the overflow gate before detailed routing (seen to fail on `tests/cases/overflow_bad` and in six trials of run 24)
+- the layout of both outlines from committed scripts: hold repaired by path class with a routed stage on both outlines, threshold recovery, the band above the stores, the overflow gate before detailed routing (seen to fail on `tests/cases/overflow_bad`, `tests/cases/overflow_rerouted_bad`, in six trials of run 24 and in trial t8 of run 26), and on the derivative the survivor memories at release 3.0's places, a second complete global route after the repairs and one more M5 strap pair (run 26)
 - the floorplan check with each outline fixed and an upper utilization bound, the derivative's footprint check against release 3.0 (`make footprint-compact`, nine bad cases), and its committed feed points (`make feed-points-compact`)
-- release 4.0's full outline: in run 25, `make release` from a clean checkout of 1bfae40, SIGNOFF PASS under the release bars at both grades with 29 checks each and every full-outline step, `make footprint` against release 1.0 among them, with a new base checksum of its final DEF (`eco/release_4_0.md5`)
+- release 4.0: in run 27, `make release` from a clean checkout of 1eadf9c, SIGNOFF PASS under the release bars for `vrd`, `vrd_1ghz` and `vrd_compact` with 29 checks each and all 30 steps, `make footprint` against release 1.0 and `make footprint-compact` against release 3.0 among them, with new base checksums of both final DEFs (`eco/release_4_0.md5`, `eco/compact_4_0.md5`)
 - releases 1.0 to 3.0, each built by its own release run from its own commit, with the commands above to rebuild them
 
 `signoff/pending` does not exist, since no check is open.
 
 Open and known weaknesses:
 
-- Release 4.0 is not released. Run 25's derivative passed its sign-off under the release bars, but its footprint check failed on engine 1's survivor memory, 1.92 um north of release 3.0's place, because the derivative places each survivor memory at the middle of its engine's area and the smaller engine moved it. Holding both survivor memories at release 3.0's lower edges (`VRD_SURVIVOR_Y = 16.176 179.520` in `flow/compact.mk`) is the fix. A first trial of it after run 25 (t8, on the same netlist) left one overflowing gcell 9.8 um inside the bank channel before detailed routing, so the overflow gate stopped it, and the change is not committed. The derivative then needs a layout that passes the gate, its whole sign-off runs with the record, a new `eco/compact_4_0.md5` and the release run again.
-- Setup at 1 GHz is +26.0 ps, 1 ps above release 4.0's floor of +25 ps, on the paths from the ACS metrics into the first search level, whose capture registers now sit behind the `launch` gate. Run 24 saw these paths at +46.2, +20.9 and +26.0 ps in three builds, so a rebuild with any change to the layout inputs can fall under the floor. The hand-off SDCs read these paths 6.2 ps lower, +19.9 ps at SS, because the router's extraction gives more capacitance than sign-off's, so a top level timed with the hand-off views sees less than the floor. At 900 MHz setup is +137.0 ps (+140.5 on the compact derivative).
-- Hold is +11.8 ps at FF on the full outline (+12.1 on the derivative), against the floor of +10 ps. The full outline has 3,036 hold buffers against release 3.0's 1,817: the new gates put banks on clocks that arrive at different times, and internal paths between them took 1,135 buffers (0.18 mW). The derivative's routed stage, which added 1,929 in release 3.0, now pads only the ends under its margin, and the derivative has 2,747 hold buffers against 4,387.
-- Global routing overflows close to the gate's 19 tracks on the derivative (16 and 15 tracks). In run 24 the same settings gave 12 to 35 tracks from one netlist to the next, always around the mask store's north end, where nets cross the store on M6. A change of the netlist can therefore stop the derivative's layout at the gate, which then needs a floorplan trial of its own. The full outline has 9 and 7 tracks.
+- Setup at 1 GHz is +26.0 ps, 1 ps above release 4.0's floor of +25 ps, on the paths from the ACS metrics into the first search level, whose capture registers now sit behind the `launch` gate. Run 24 saw these paths at +46.2, +20.9 and +26.0 ps in three builds, so a rebuild with any change to the layout inputs can fall under the floor. The hand-off SDCs read these paths 6.2 ps lower, +19.9 ps at SS, because the router's extraction gives more capacitance than sign-off's, so a top level timed with the hand-off views sees less than the floor. At 900 MHz setup is +137.0 ps (+145.4 on the compact derivative).
+- Hold is +11.8 ps at FF on the full outline (+11.4 on the derivative), against the floor of +10 ps. The full outline has 3,036 hold buffers against release 3.0's 1,817: the new gates put banks on clocks that arrive at different times, and internal paths between them took 1,135 buffers (0.18 mW). The derivative's routed stage, which added 1,929 in release 3.0, now pads only the ends under its margin, and the derivative has 2,497 hold buffers (115 on port paths, 1,578 on scan shift, 804 internal) against 4,387.
+- The derivative's global routing passes the overflow gate only with its second complete route after the repairs (8 and 14 tracks). With the survivor memories at release 3.0's places, the incremental route after the hold repair left one overflowing gcell 9.8 um inside the bank channel between banks 1 and 3 (trial t8 of run 26), and in run 24 the same settings gave 12 to 35 tracks from one netlist to the next, always around the mask store's north end, where nets cross the store on M6. A change of the netlist can therefore stop the derivative's layout at the gate, which then needs a floorplan trial of its own. The full outline keeps the incremental route, with 9 and 7 tracks.
 - Three banks keep their clocks for a stated reason: the soft-symbol store's read register (its gate overflowed the bank channel), the pin flags (a gate would need a new decode of the step address) and the ACS metrics (a new value in over a quarter of the cycles). Smaller cluster drivers raised the clock tree's power and were not taken (run 24). No data gating is used, since the paths that it would serve bind 1 GHz.
 - Power and IR rest on the locked macro estimates (5 and 3 mW at 900 MHz, 5.56 and 3.34 mW at 1 GHz) and on the memories' typical-only timing views, which the constraints derate by 10%.
 - `make gate-equivalence` takes release 3.0's modules from the history, so it runs in `make signoff` and `make release` but not in `make ci`, whose checkout may hold no history. A wrong enable on the engine's symbol buffer gate ends that proof with no answer (exit 2), which fails the step, rather than with a counterexample.
-- The full outline's survivor memories stand at release 1.0's places only because `VRD_SURVIVOR_Y` in `flow/config.mk` holds their lower edges there.
+- The survivor memories stand at release 1.0's places (full outline) and release 3.0's (derivative) only because `VRD_SURVIVOR_Y` in `flow/config.mk` and `flow/compact.mk` holds their lower edges there.
 - The cell count is 1.4 times the requirements' estimate at two engines (runs 10 and 18), and the RS decoder does not fit the channel between the east stores, so it stands above the stores (run 11, run 20).
 - The full outline's bump array must stand 25 um north of the die's centre, with the pads of its south and north rows reaching 5.3 um beyond the die. The compact derivative's array is centred, and two of its bumps stand over or at the keep-out, where they feed M8 and M9 alone (`doc/integration.rst`).
 - The compact derivative is signed off at 900 MHz only. It is laid out at the 1 GHz grade's clocks like the full outline, but not judged at 1 GHz.
@@ -113,8 +116,8 @@ You need the installed tools named in `tools/README.rst` and the sign-off comman
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks of the full outline's two configurations, coverage and mutants at 900 MHz, the reset check, the clock-gate bench with its census case, the power breakdown's bad case, the full outline's layout flow through global placement at the 1 GHz grade, the equivalence check, `signoff --early` with both configurations and the floorplan check, then the compact derivative's placement, its lock and design checks, `signoff --early` on its placement, its floorplan check and its pin order check. It runs every step even after a failure (949 s, 13 of 13 steps, in a trial of 1bfae40 from a clean clone with an empty home folder, beside the last half hour of run 25). CI places both outlines. |
-| `make release` | `make signoff` with `signoff run --release`, under which no item may stand open and extra benches do not count, for both grades of the full outline and for the compact derivative. `make release GRADES=900mhz` releases the specification's grade alone, and `make release OUTLINES=full` the full outline alone. Run 25 took 110 minutes at `SIGNOFF_JOBS=10`, with a CI trial beside its last half hour. Sign-off compares its figures with `runs/signoff.csv`, so after a change that moves them, run `make signoff-run-900mhz signoff-run-1ghz signoff-run-compact SIGNOFF_FLAGS=--record` and commit the file first. |
+| `make ci` | the test command: sign-off's lock, design and bench checks of the full outline's two configurations, coverage and mutants at 900 MHz, the reset check, the clock-gate bench with its census case, the power breakdown's bad case, the full outline's layout flow through global placement at the 1 GHz grade, the equivalence check, `signoff --early` with both configurations and the floorplan check, then the compact derivative's placement, its lock and design checks, `signoff --early` on its placement, its floorplan check and its pin order check. It runs every step even after a failure (889 s, 13 of 13 steps, in a trial of 46540af, whose scripts are the release's, from a clean clone with an empty home folder, beside the first sign-off of run 27). CI places both outlines. |
+| `make release` | `make signoff` with `signoff run --release`, under which no item may stand open and extra benches do not count, for both grades of the full outline and for the compact derivative. `make release GRADES=900mhz` releases the specification's grade alone, and `make release OUTLINES=full` the full outline alone. Run 27 took 85 minutes at `SIGNOFF_JOBS=10`. Sign-off compares its figures with `runs/signoff.csv`, so after a change that moves them, run `make signoff-run-900mhz signoff-run-1ghz signoff-run-compact SIGNOFF_FLAGS=--record` and commit the file first. |
 | `make signoff` | the layout of each outline from the committed scripts, the reset check, the clock-gate bench and the gate equivalence against release 3.0, then on the full outline its feed points, the whole sign-off run of each grade in `GRADES` one after the other with its power breakdown, the scan and BIST simulations, the floorplan check, the drop map, the skew report and hand-off views of each grade, the footprint check and its final DEF against `eco/release_4_0.md5`, and on the compact derivative its feed points, its whole sign-off run with its power breakdown, drop map, scan and BIST simulations, floorplan, pin order and skew checks, hand-off views, its footprint against release 3.0's and its final DEF against `eco/compact_4_0.md5`. It names every failed step |
 | `make signoff-run-GRADE` | one grade's whole sign-off run (`signoff-run-900mhz` with `signoff/vrd.toml`, `signoff-run-1ghz` with `signoff/vrd_1ghz.toml`), with its report in `build/signoff/vrd/` or `build/signoff/vrd_1ghz/`; `signoff-run-compact` runs `signoff/vrd_compact.toml` into `build/signoff/vrd_compact/` |
 | `make skew-report-GRADE` | the clock tree arrivals of the routed layout at SS, TT and FF under that grade's constraints, with ctrl and TCK against core |
