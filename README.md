@@ -116,7 +116,7 @@ You need the installed tools named in `tools/README.rst` and the sign-off comman
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks of the full outline's two configurations, coverage and mutants at 900 MHz, the reset check, the clock-gate bench with its census case, the power breakdown's bad case, the full outline's layout flow through global placement at the 1 GHz grade, the equivalence check, `signoff --early` with both configurations and the floorplan check, then the compact derivative's placement, its lock and design checks, `signoff --early` on its placement, its floorplan check and its pin order check. It runs every step even after a failure (889 s, 13 of 13 steps, in a trial of 46540af, whose scripts are the release's, from a clean clone with an empty home folder, beside the first sign-off of run 27). CI places both outlines. |
+| `make ci` | the test command: sign-off's lock, design and bench checks of the full outline's two configurations, coverage and mutants at 900 MHz, the reset check, the clock-gate bench with its census case, the power breakdown's bad case, the full outline's layout flow through global placement at the 1 GHz grade, the equivalence check, `signoff --early` with both configurations and the floorplan check, then the compact derivative's placement, its lock and design checks, `signoff --early` on its placement, its floorplan check and its pin order check. It runs every step even after a failure (801 s, 13 of 13 steps, in a trial of 92d483c from a clean clone with an empty home folder, with nothing else running; a trial of 46540af beside run 27's first sign-off took 889 s). CI places both outlines. |
 | `make release` | `make signoff` with `signoff run --release`, under which no item may stand open and extra benches do not count, for both grades of the full outline and for the compact derivative. `make release GRADES=900mhz` releases the specification's grade alone, and `make release OUTLINES=full` the full outline alone. Run 27 took 85 minutes at `SIGNOFF_JOBS=10`. Sign-off compares its figures with `runs/signoff.csv`, so after a change that moves them, run `make signoff-run-900mhz signoff-run-1ghz signoff-run-compact SIGNOFF_FLAGS=--record` and commit the file first. |
 | `make signoff` | the layout of each outline from the committed scripts, the reset check, the clock-gate bench and the gate equivalence against release 3.0, then on the full outline its feed points, the whole sign-off run of each grade in `GRADES` one after the other with its power breakdown, the scan and BIST simulations, the floorplan check, the drop map, the skew report and hand-off views of each grade, the footprint check and its final DEF against `eco/release_4_0.md5`, and on the compact derivative its feed points, its whole sign-off run with its power breakdown, drop map, scan and BIST simulations, floorplan, pin order and skew checks, hand-off views, its footprint against release 3.0's and its final DEF against `eco/compact_4_0.md5`. It names every failed step |
 | `make signoff-run-GRADE` | one grade's whole sign-off run (`signoff-run-900mhz` with `signoff/vrd.toml`, `signoff-run-1ghz` with `signoff/vrd_1ghz.toml`), with its report in `build/signoff/vrd/` or `build/signoff/vrd_1ghz/`; `signoff-run-compact` runs `signoff/vrd_compact.toml` into `build/signoff/vrd_compact/` |
