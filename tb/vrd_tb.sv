@@ -48,6 +48,10 @@ module vrd_tb;
   localparam int NUM_ENGINES = vrd_pkg::NUM_ENGINES;
   localparam int NUM_MACROS = vrd_pkg::NUM_MACROS;
   localparam logic [NUM_MACROS-1:0] PASS_ALL = '1;
+  // BIST_STATUS holds accepted, done and one pass bit for each macro, and at least the eleven bits of
+  // three engines
+  localparam int STATUS_BITS = (NUM_MACROS > 9) ? NUM_MACROS + 2 : 11;
+  typedef logic [STATUS_BITS-1:0] bist_status_t;
 
   // Cycle table at two engines: cycles from the engine start to the first step, and from the last
   // step to done, for the first segment and for the last one at depths 1 to 5
@@ -1088,6 +1092,13 @@ module vrd_tb;
     end
   end
 
+  // Watch the TDO driver. IEEE 1149.1 changes it only on the falling edge of TCK, so tdo_en must
+  // never move while TCK is high, except asynchronously under trst_n.
+  always @(tdo_en) begin
+    if (trst_n === 1'b1 && tck === 1'b1)
+      error("tdo_en changed while TCK was high; IEEE 1149.1 changes the TDO driver only on the falling edge of TCK");
+  end
+
   task automatic tap_scan(input int op, input int length, input logic [31:0] data_in, output logic [31:0] data_out);
     tap_op = op;
     tap_length = length;
@@ -1278,19 +1289,19 @@ module vrd_tb;
   endfunction
 
   // BIST_STATUS of an accepted run; the pass bits of absent macros read 0
-  function automatic logic [10:0] bist_answer(input logic [NUM_MACROS-1:0] pass);
-    return 11'({pass, 2'b11});
+  function automatic bist_status_t bist_answer(input logic [NUM_MACROS-1:0] pass);
+    return bist_status_t'({pass, 2'b11});
   endfunction
 
-  task automatic bist_status(output logic [10:0] status);
+  task automatic bist_status(output bist_status_t status);
     logic [31:0] value;
     tap_select(IR_BIST_STATUS);
-    tap_scan(TAP_SCAN_DR, 11, 32'h0, value);
-    status = value[10:0];
+    tap_scan(TAP_SCAN_DR, STATUS_BITS, 32'h0, value);
+    status = value[STATUS_BITS-1:0];
   endtask
 
   // Poll BIST_STATUS until done; every read before the answer must be all zero
-  task automatic bist_wait_answer(input int timeout_cycles, output logic [10:0] status);
+  task automatic bist_wait_answer(input int timeout_cycles, output bist_status_t status);
     longint deadline;
     deadline = core_cycle + 64'(timeout_cycles);
     forever begin
@@ -1797,14 +1808,14 @@ module vrd_tb;
   // Reset each domain alone in mid-traffic, with an access in the first cycle after each release
   task automatic run_resets();
     logic [31:0] value;
-    logic [10:0] status;
+    bist_status_t status;
     longint deadline;
     longint reset_cycle;
     longint active_cycle;
     int next_entry;
     int e;
 
-    watchdog_cycles = 200000;
+    watchdog_cycles = 360000;
     load_case("short");
     for (int f = 0; f < 5 && f < frame_count; f++) queue_frame(f, 1'b1, frame_limit[f]);
     release_core_with_traffic();
@@ -1930,6 +1941,75 @@ module vrd_tb;
     wait_idle(20000, "the frame after BIST");
     check_counters("after TAP reset");
 
+    // Request again after a TAP reset while the interrupted run goes on. The request is refused,
+    // or answered by a run of its own after that run, never with the interrupted run's result.
+    progress("BIST request after a TAP reset, during the interrupted run");
+    if (!ctrl_shadow[0]) reg_write(REG_CTRL, ctrl_shadow | 32'h1);
+    bist_request();
+    deadline = core_cycle + 2000;
+    do begin
+      read_status(value);
+      check_deadline(deadline, "BIST_ACTIVE");
+    end while ((value[3:0] & STATUS_BIST_ACTIVE) == 4'b0);
+    active_cycle = core_cycle;
+    while (core_cycle < active_cycle + 200) @(posedge core_clk);
+    tap_reset_and_check(2);
+    bist_request();
+    reset_cycle = core_cycle;
+    deadline = core_cycle + 6000;
+    @(negedge core_clk);
+    while (!s_axis_sym_tready) begin
+      @(negedge core_clk);
+      check_deadline(deadline, "the interrupted BIST run to finish");
+    end
+    if (core_cycle <= reset_cycle + 1) error("BIST run stopped by the TAP reset");
+    reset_cycle = core_cycle;
+    bist_wait_answer(12000, status);
+    if (status == bist_answer(PASS_ALL)) begin
+      if (core_cycle < reset_cycle + 2000)
+        error($sformatf("the request made after a TAP reset was answered %03h %0d cycles after the interrupted run ended, with no run of its own",
+                        status, core_cycle - reset_cycle));
+    end
+    else if (status != 11'b10) begin
+      error($sformatf("the request made after a TAP reset was answered %03h, expected refused (002) or a run of its own", status));
+    end
+    progress($sformatf("request after the TAP reset answered %03h, %0d cycles after the interrupted run ended", status,
+                       core_cycle - reset_cycle));
+
+    // Reset the core in the cycles between the end of a BIST run and the TAP taking its answer.
+    // The request is still answered: refused, or with the finished run's result.
+    progress("core reset at the BIST answer");
+    for (int delay = 0; delay <= 44; delay = delay + 4) begin
+      bist_request();
+      deadline = core_cycle + 4000;
+      @(negedge core_clk);
+      while (s_axis_sym_tready) begin
+        @(negedge core_clk);
+        check_deadline(deadline, "the BIST run to start");
+      end
+      deadline = core_cycle + 6000;
+      while (!s_axis_sym_tready) begin
+        @(negedge core_clk);
+        check_deadline(deadline, "the end of the BIST run");
+      end
+      core_reset_pulse(core_cycle + 64'(delay), 40);
+      deadline = core_cycle + 12000;
+      do begin
+        bist_status(status);
+      end while (!status[1] && core_cycle < deadline);
+      if (!status[1])
+        error($sformatf("core reset %0d cycles after a BIST run ended: BIST_STATUS still %03h 12,000 cycles later, so the request was never answered",
+                        delay, status));
+      else if (status != 11'b10 && status != bist_answer(PASS_ALL))
+        error($sformatf("core reset %0d cycles after a BIST run ended: BIST_STATUS %03h, neither refused (002) nor the run's result (%03h)",
+                        delay, status, bist_answer(PASS_ALL)));
+      progress($sformatf("core reset %0d cycles after a BIST run ended: BIST_STATUS %03h", delay, status));
+      bist_request();
+      bist_wait_answer(8000, status);
+      if (status != bist_answer(PASS_ALL)) error($sformatf("BIST after a core reset at the answer: status %03h", status));
+    end
+    check_counters("after the core resets at the BIST answer");
+
     // Reset the core for the shortest time allowed while the engines divide t0 at the start of a
     // pass. The frames after it must leave with the cycle table's latency.
     progress("core reset while the engines start");
@@ -2024,8 +2104,12 @@ module vrd_tb;
     logic [7:0] read_only [8];
     longint write_cycle;
     longint deadline;
+    longint target;
+    longint read_cycle;
+    int judged;
+    int e;
 
-    watchdog_cycles = 80000;
+    watchdog_cycles = 160000;
     load_case("short");
     core_release();
 
@@ -2181,12 +2265,55 @@ module vrd_tb;
       if (value[2:1] != 2'b0) error($sformatf("IRQ_STATUS reads %0h after a good frame", value));
     end
     check_counters("registers");
+
+    // Read STATUS around the edge at which a decoded frame enters the output queue, 8 cycles before
+    // its first output beat. From that edge to its status beat the frame is queued or being sent, so
+    // OUTPUT_BUSY must read 1. The first beat is offered on either phase of the ctrl clock.
+    if (NUM_ENGINES == 2) begin
+      progress("STATUS at the output queue");
+      load_case("timing");
+      judged = 0;
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int offset = -14; offset <= -2; offset++) begin
+          e = entry_count;
+          sym_hold = 1'b1;
+          queue_frame(0, 1'b1, frame_limit[0]);
+          deadline = core_cycle + 4000;
+          while (cfg_entry <= e) begin
+            @(posedge core_clk);
+            check_deadline(deadline, "CTRL for a STATUS probe frame");
+          end
+          @(posedge core_clk);
+          if (core_cycle % 2 != parity) @(posedge core_clk);
+          sym_hold = 1'b0;
+          deadline = core_cycle + 6000;
+          while (entry_last_accept[e] < 0) begin
+            @(posedge core_clk);
+            check_deadline(deadline, "the last beat of a STATUS probe frame");
+          end
+          target = entry_last_accept[e] + 64'(table_latency(1, 1, -1) + offset);
+          while (core_cycle < target) @(posedge core_clk);
+          read_status(value);
+          read_cycle = axil_ar_cycle;
+          wait_idle(20000, "a STATUS probe frame");
+          if (read_cycle >= entry_out_first[e] - 8 && read_cycle <= entry_out_first[e] + 20) begin
+            judged = judged + 1;
+            if ((value[3:0] & STATUS_OUTPUT_BUSY) == 4'b0)
+              error($sformatf("STATUS reads %0h with its address taken %0d cycles before the first output beat, while the frame is in the output queue",
+                              value, entry_out_first[e] - read_cycle));
+          end
+        end
+      end
+      if (judged == 0) fail("bench: no STATUS probe fell in the output queue");
+      progress($sformatf("STATUS at the output queue: %0d reads judged", judged));
+      check_counters("STATUS at the output queue");
+    end
   endtask
 
   // BIST through the TAP: refusal during traffic, a run when idle, a core reset during a run
   task automatic run_bist();
     logic [31:0] value;
-    logic [10:0] status;
+    bist_status_t status;
     logic [31:0] captured;
     logic [3:0] ir_capture;
     longint deadline;
@@ -2368,7 +2495,7 @@ module vrd_tb;
 
   // BIST with the macro models that +sram_fault names faulted
   task automatic run_bist_fault();
-    logic [10:0] status;
+    bist_status_t status;
     string fault;
     logic [NUM_MACROS-1:0] expected_pass;
 
