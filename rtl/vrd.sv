@@ -194,7 +194,7 @@ module vrd
   logic       tap_bist_ack;
   logic       bist_accepted;
   logic       bist_done;
-  logic [8:0] bist_pass;
+  logic [BIST_PASS_BITS-1:0] bist_pass;
   logic       core_idle;
 
   assign core_idle = input_idle & pass_idle & output_idle;

@@ -14,7 +14,7 @@ module vrd_mbist_ctrl
   output logic                  ack,
   output logic                  accepted,
   output logic                  done,
-  output logic [8:0]            pass
+  output logic [BIST_PASS_BITS-1:0] pass
 );
 
   typedef enum logic [2:0] {
@@ -36,6 +36,9 @@ module vrd_mbist_ctrl
   logic       gated_clk;
   logic       req_seen;
   logic       claim;
+  logic       withdrawn;
+  logic       answered;
+  logic       answer_kept;
   logic [2:0] element;
   logic [7:0] count;
   logic       phase;
@@ -49,18 +52,26 @@ module vrd_mbist_ctrl
   logic       cmd_write;
   logic [7:0] cmd_address;
   logic       cmd_data;
-  logic [8:0] macro_pass;
+  logic [BIST_PASS_BITS-1:0] macro_pass;
 
-  // Gate the clock while idle and no request is raised
+  // Gate the clock while idle and the request is low and seen low
   vrd_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      ((state != IDLE) | req | bist_active | rst),
+    .enable      ((state != IDLE) | req | req_seen | bist_active | rst),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
   // Take a rising request only while the core is idle
   assign claim = req & ~req_seen & core_idle;
+
+  // Answer a run only if its request stayed raised. A TAP reset lowers the request, and a request
+  // raised after it must not take this run's result.
+  assign answered = ~withdrawn & req;
+
+  // Keep a given answer through a core reset until the TAP lowers its request, because the TAP
+  // samples the result for up to two TCK periods after the acknowledge that it sees
+  assign answer_kept = (state == ANSWER) & req;
 
   // Decode the current operation
   assign single_op = (element == 3'd0) | (element == LAST_ELEMENT);
@@ -71,7 +82,7 @@ module vrd_mbist_ctrl
 
   // Sequence the request, the run and the answer
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
+    if (rst & ~answer_kept) begin
       state <= IDLE;
       req_seen <= req;
       element <= '0;
@@ -93,8 +104,10 @@ module vrd_mbist_ctrl
         CLAIM: begin
           if (core_idle) begin
             state <= RUN;
-          end else begin
+          end else if (req) begin
             state <= ANSWER;
+          end else begin
+            state <= IDLE;
           end
         end
         RUN: begin
@@ -114,7 +127,7 @@ module vrd_mbist_ctrl
         DRAIN: begin
           count <= count + 8'd1;
           if (count == DRAIN_CYCLES - 8'd1) begin
-            state <= ANSWER;
+            state <= answered ? ANSWER : IDLE;
           end
         end
         ANSWER: begin
@@ -141,6 +154,17 @@ module vrd_mbist_ctrl
       bist_active <= core_idle;
     end else if (state == DRAIN) begin
       bist_active <= (count != DRAIN_CYCLES - 8'd1);
+    end
+  end
+
+  // Note a request that falls during a claim or a run
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      withdrawn <= 1'b0;
+    end else if (state == IDLE) begin
+      withdrawn <= 1'b0;
+    end else if (~req & (state != ANSWER)) begin
+      withdrawn <= 1'b1;
     end
   end
 
@@ -176,7 +200,7 @@ module vrd_mbist_ctrl
   assign cmd.data = cmd_data;
 
   // Report absent macros as failing
-  for (genvar m = 0; m < 9; m++) begin : g_pass
+  for (genvar m = 0; m < BIST_PASS_BITS; m++) begin : g_pass
     if (m < NUM_MACROS) begin : g_present
       assign macro_pass[m] = ~fail[m];
     end else begin : g_absent
@@ -186,7 +210,7 @@ module vrd_mbist_ctrl
 
   // Hold the answer until the request falls
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
+    if (rst & ~answer_kept) begin
       ack <= 1'b0;
       accepted <= 1'b0;
       done <= 1'b0;
@@ -202,7 +226,7 @@ module vrd_mbist_ctrl
           end
         end
         CLAIM: begin
-          if (~core_idle) begin
+          if (~core_idle & req) begin
             ack <= 1'b1;
             accepted <= 1'b0;
             done <= 1'b1;
@@ -210,7 +234,7 @@ module vrd_mbist_ctrl
           end
         end
         DRAIN: begin
-          if (count == DRAIN_CYCLES - 8'd1) begin
+          if ((count == DRAIN_CYCLES - 8'd1) & answered) begin
             ack <= 1'b1;
             accepted <= 1'b1;
             done <= 1'b1;

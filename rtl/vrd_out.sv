@@ -91,7 +91,10 @@ module vrd_out
   logic [7:0]                lane_send;
 
   assign idle = ~active & ~frame_done;
-  assign busy = ~idle;
+
+  // Count a frame in the pass controller's queue as busy, since it leaves the input slot a cycle
+  // before this stage takes it
+  assign busy = ~idle | frame_valid;
 
   vrd_clock_gate u_clock_gate (
     .clk         (clk),

@@ -5,6 +5,10 @@ package vrd_pkg;
   // Size
   parameter int NUM_ENGINES = 2;
   parameter int NUM_MACROS = 6 + NUM_ENGINES;
+
+  // BIST answer: a pass bit for each macro, and at least the nine of three engines
+  parameter int BIST_PASS_BITS = (NUM_MACROS > 9) ? NUM_MACROS : 9;
+  parameter int BIST_STATUS_BITS = BIST_PASS_BITS + 2;
   parameter int MAX_DEPTH = 5;
 
   // Frame geometry

@@ -1,6 +1,8 @@
 // IEEE 1149.1 test access port
 
-module vrd_tap (
+module vrd_tap
+  import vrd_pkg::*;
+(
   input  logic       tck,
   input  logic       trst_n,
   input  logic       tms,
@@ -11,7 +13,7 @@ module vrd_tap (
   input  logic       bist_ack,
   input  logic       bist_accepted,
   input  logic       bist_done,
-  input  logic [8:0] bist_pass
+  input  logic [BIST_PASS_BITS-1:0] bist_pass
 );
 
   // Controller states
@@ -41,7 +43,6 @@ module vrd_tap (
 
   tap_state_t  state;
   tap_state_t  next_state;
-  logic        shifting;
   logic [3:0]  ir;
   logic [3:0]  ir_shift;
   logic [31:0] dr_shift;
@@ -52,7 +53,7 @@ module vrd_tap (
   logic        request_update;
   logic        request_move;
   logic        pending;
-  logic [10:0] status;
+  logic [BIST_STATUS_BITS-1:0] status;
 
   // Follow TMS through the controller
   always_comb begin
@@ -77,18 +78,15 @@ module vrd_tap (
     endcase
   end
 
-  // Register the state and the output enable, both reset by trst_n
+  // Register the state
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
-      shifting <= 1'b0;
     end else begin
       state <= next_state;
-      shifting <= (next_state == SHIFT_DR) | (next_state == SHIFT_IR);
     end
   end
 
-  assign tdo_en = shifting;
   assign in_reset = (state == TEST_LOGIC_RESET);
 
   // Shift and update the instruction
@@ -122,8 +120,8 @@ module vrd_tap (
         dr_capture = '0;
       end
       IR_BIST_STATUS: begin
-        dr_length = 6'd11;
-        dr_capture = {21'd0, status};
+        dr_length = 6'(BIST_STATUS_BITS);
+        dr_capture = 32'(status);
       end
       default: begin
         dr_length = 6'd1;
@@ -153,7 +151,15 @@ module vrd_tap (
     end
   end
 
-  // Drive TDO from the falling edge
+  // Enable and drive TDO from the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo_en <= 1'b0;
+    end else begin
+      tdo_en <= (state == SHIFT_DR) | (state == SHIFT_IR);
+    end
+  end
+
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tdo <= 1'b0;

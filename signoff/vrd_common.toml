@@ -85,19 +85,19 @@ reason = "the block has no reset bypass, so the test modes keep the vrd_sync of 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.bist_req"]
-reason = "the TAP holds the request of the four-phase handshake until it sees the acknowledge, and the request enters the core through u_bist_req_sync"
+reason = "the TAP holds the request of the four-phase handshake until it sees the acknowledge or a TAP reset clears it, and the request enters the core through u_bist_req_sync. After a TAP reset the request stays low for at least five TCK periods, the path from Test-Logic-Reset to the next Update-DR, so the core sees it fall and ignores the interrupted run's result"
 
 # BIST acknowledge into the TAP
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.ack"]
-reason = "the core holds the acknowledge of the four-phase handshake until the request falls, and the acknowledge enters the TAP through u_bist_ack_sync"
+reason = "the core holds the acknowledge of the four-phase handshake until the request falls, through a core reset too, and the acknowledge enters the TAP through u_bist_ack_sync"
 
 # BIST result into the TAP
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.accepted", "u_mbist.done", "u_mbist.pass"]
-reason = "the core sets the result before it raises the acknowledge and holds it until the acknowledge falls, and the TAP status register loads it only while the synchronized acknowledge is high"
+reason = "the core changes the result only on the edge that raises the acknowledge, or in a core reset, which keeps an answer whose request is still high. The TAP status register loads the result only while its own request and the synchronized acknowledge are both high, and the TAP raises a request only after the synchronized acknowledge has fallen, so every load sees the answer to that request, set at least two TCK edges before"
 
 # TAP reset
 [[crossing]]
@@ -106,11 +106,6 @@ from = ["trst_n"]
 reason = "trst_n resets the TAP controller, the instruction register and the BIST request and status registers asynchronously, in assertion and release, with no synchronizer. TMS is held at 1 while trst_n is released, so the controller stays in Test-Logic-Reset whichever TCK edge first sees the release"
 
 # Coverage exclusions
-[[coverage.exclude]]
-module = "vrd_mbist_ctrl"
-text = ["end else if (req) begin"]
-reason = "the sequencer's clock gate is closed in IDLE while the request is low, so IDLE is clocked without a claim only with the request high, and only scan_en, which the functional bench holds low, could clock it otherwise"
-
 [[coverage.exclude]]
 module = "vrd_pass_ctrl"
 text = ["default: begin"]
