@@ -61,6 +61,10 @@ synth: $(SYNTH_DIR)/vrd.v
 bench:
 	bash tb/run.sh
 
+# BIST and a stuck survivor cell at three and four engines, whose BIST_STATUS is longer
+bench-engines:
+	bash scripts/bench_engines.sh
+
 model:
 	python3 model/test_model.py
 	python3 model/gen_cases.py
@@ -198,7 +202,7 @@ FULL_STEPS = feed-points-full $(addprefix signoff-run-,$(GRADES)) \
 COMPACT_STEPS = feed-points-compact signoff-run-compact power-breakdown-$(COMPACT_NAME) drop-map-compact \
   scan-sim-compact bist-sim-compact \
   final-check-compact pin-order-compact skew-report-compact handoff-compact footprint-compact compact-base
-SIGNOFF_STEPS = xcheck gate-equivalence gate-bench $(if $(filter full,$(OUTLINES)),$(FULL_STEPS)) $(if $(filter compact,$(OUTLINES)),$(COMPACT_STEPS))
+SIGNOFF_STEPS = xcheck gate-equivalence gate-bench bench-engines $(if $(filter full,$(OUTLINES)),$(FULL_STEPS)) $(if $(filter compact,$(OUTLINES)),$(COMPACT_STEPS))
 
 signoff: signoff-inputs layout | $(BUILD)
 	$(call run-steps,$(SIGNOFF_STEPS),signoff)
@@ -438,7 +442,7 @@ echo "$$passed passed, $$failed failed"; \
 [ $$failed -eq 0 ]
 endef
 
-CI_STEPS := signoff-quick signoff-quick-1ghz xcheck gate-bench power-breakdown-bad place equivalence \
+CI_STEPS := signoff-quick signoff-quick-1ghz xcheck gate-bench bench-engines power-breakdown-bad place equivalence \
   early check-floorplan place-compact signoff-quick-compact early-compact check-floorplan-compact
 
 ci: | $(BUILD)
@@ -477,7 +481,7 @@ clean:
 
 FORCE:
 
-.PHONY: power-views signoff-inputs synth equivalence bench model xcheck scan-sim bist-sim place unit-maps early \
+.PHONY: power-views signoff-inputs synth equivalence bench bench-engines model xcheck scan-sim bist-sim place unit-maps early \
   check-floorplan layout signoff signoff-run release final-check skew-report signoff-quick signoff-quick-1ghz handoff \
   handoff-check-bad compare-handoff compare-handoff-bad ci clean FORCE footprint footprint-bad place-compact \
   early-compact check-floorplan-compact final-check-compact scan-sim-compact bist-sim-compact skew-report-compact \

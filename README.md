@@ -135,6 +135,7 @@ You need the installed tools named in `tools/README.rst` and the sign-off comman
 | `make drop-map-full`, `make drop-map-compact` | sign-off's static drop of each outline drawn per rail with the feed points and macros, and the worst point of each rail, in `build/images/` |
 | `make scan-sim`, `make bist-sim`, `make xcheck` | the scan and BIST simulations on the full outline's routed netlist (`scan-sim-compact`, `bist-sim-compact` on the derivative's), and the four-state reset check of the RTL, which serves both outlines |
 | `make bench` | the testbench's runs in Verilator |
+| `make bench-engines` | the testbench's `bist` run, and its `bist_fault` run with a stuck cell in the last engine's survivor memory, at three and four engines, whose BIST_STATUS has 11 and 12 bits (`scripts/bench_engines.sh`) |
 | `make model` | the model's self-test, then the test cases in `tests/cases/` |
 | `make synth`, `make place`, `make place-compact` | synthesis, and each outline's layout through global placement |
 | `make unit-maps` | the placed and the routed layout drawn with each unit in its own colour, with each unit's cells, area and extent |
