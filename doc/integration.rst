@@ -57,13 +57,13 @@ Resets
 
 ``core_rst_n`` and ``ctrl_rst_n`` are active low and synchronized inside the block, so you may assert and release them at any time. Hold each low for at least four cycles of its clock. ``trst_n`` resets the TAP asynchronously, in assertion and in release, and you must hold ``tms`` at 1 while you release it. The three resets are independent, and no port accepts a transfer while the logic behind it is in reset.
 
-==============  ==================================================================================================
-reset alone     effect (the specification, section "Resets")
-==============  ==================================================================================================
-``core_rst_n``  Every frame in the block is dropped, and a frame on the output stops without ``tlast``. A BIST run stops. The counters restart from zero. The ctrl registers, ``IRQ_STATUS`` among them, keep their values.
-``ctrl_rst_n``  The registers return to their reset values, so ``CTRL.ENABLE`` is 0 and no new frame starts. Frames already started finish. ``irq`` is low, and AXI4-Lite transfers in flight are lost.
-``trst_n``      The TAP returns to Test-Logic-Reset with IDCODE selected, and its request and status are cleared. A BIST run in progress finishes, and its answer is ignored.
-==============  ==================================================================================================
+================================================================  ==================================================================================================
+reset alone                                                       effect (the specification, section "Resets")
+================================================================  ==================================================================================================
+``core_rst_n``                                                    Every frame in the block is dropped, and a frame on the output stops without ``tlast``. A BIST run stops, and an outstanding request is answered as refused once the reset ends, unless its answer was already given. The counters restart from zero. The ctrl registers, ``IRQ_STATUS`` among them, keep their values.
+``ctrl_rst_n``                                                    The registers return to their reset values, so ``CTRL.ENABLE`` is 0 and no new frame starts. Frames already started finish. ``irq`` is low, and AXI4-Lite transfers in flight are lost.
+TAP reset (``trst_n``, or Test-Logic-Reset entered through TMS)   The TAP returns to Test-Logic-Reset with IDCODE selected, and its request and status are cleared. A BIST run in progress finishes, and its answer is ignored. A request made before that run ends is refused when it ends.
+================================================================  ==================================================================================================
 
 The frame processor must discard a partial frame when it sees the channel's core reset.
 
@@ -111,7 +111,7 @@ instruction    code    data register
 =============  ======  ==========================================================================
 IDCODE         0001    32 bits, ``2A5D0001`` (hex) in releases 1.1 and 2.0 and ``1A5D0001`` in 1.0, selected after reset
 BIST_CTRL      1000    1 bit, where an Update-DR with 1 requests a BIST run
-BIST_STATUS    1001    11 bits: bit 0 accepted, bit 1 done, bits 9:2 the pass bit of macros 0 to 7, bit 10 0
+BIST_STATUS    1001    11 bits (12 at four engines): bit 0 accepted, bit 1 done, bit 2 + m the pass bit of macro m, bit 10 0 at two engines
 BYPASS         1111    1 bit, which every other code selects too
 =============  ======  ==========================================================================
 
@@ -122,7 +122,7 @@ To run BIST:
 3. Load BIST_STATUS and read it until done is 1. It reads all zero until the answer arrives, and a run takes about 2,600 core cycles.
 4. Accepted 1 with done 1 gives one pass bit for each macro. Accepted 0 with done 1 means the block was not idle and refused the run.
 
-Macros 0 to 3 are the soft-symbol banks, 4 the decoded-bit store, 5 the mask store, and 6 and 7 the survivor memories of engines 0 and 1. While a run lasts ``s_axis_sym_tready`` stays low, and afterwards the block is empty.
+Macros 0 to 3 are the soft-symbol banks, 4 the decoded-bit store, 5 the mask store, and 6 and 7 the survivor memories of engines 0 and 1 (6 + e for engine e at other engine counts). While a run lasts ``s_axis_sym_tready`` stays low, and afterwards the block is empty.
 
 Spare cells
 -----------

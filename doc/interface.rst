@@ -65,7 +65,7 @@ Ports
    * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``
      - 
      - TCK
-     - IEEE 1149.1 test access port; ``tdo`` changes on the falling edge of ``tck``, ``tdo_en`` is high in Shift-DR and Shift-IR
+     - IEEE 1149.1 test access port; ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``, and ``tdo_en`` is high from the falling edge after the controller enters Shift-DR or Shift-IR to the falling edge after it leaves
    * - ``test_mode``
      - in
      -
@@ -82,7 +82,7 @@ Ports
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses. Unlisted bits read 0.
+Registers are 32 bits wide at byte addresses. Address bits 1:0 are ignored. Unlisted bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +103,7 @@ Registers are 32 bits wide at byte addresses. Unlisted bits read 0.
    * - 0x08
      - ``STATUS``
      - RO
-     - [0] ``INPUT_BUSY``: a frame is being received or a slot is full; [1] ``DECODING``: a pass is running; [2] ``OUTPUT_BUSY``: a frame is queued or being sent; [3] ``BIST_ACTIVE``
+     - [0] ``INPUT_BUSY``: a frame is being received or a slot is full; [1] ``DECODING``: a frame's passes are running, the mask builds between them included; [2] ``OUTPUT_BUSY``: a frame is queued or being sent, from the edge at which it enters the output queue to its status beat; [3] ``BIST_ACTIVE``
    * - 0x0C
      - ``IRQ_STATUS``
      - W1C
@@ -115,7 +115,7 @@ Registers are 32 bits wide at byte addresses. Unlisted bits read 0.
    * - 0x14
      - ``FRAMES_IN``
      - RO
-     - frames accepted since the core reset
+     - frames accepted since the core reset, counted one core cycle after the frame's last beat is accepted
    * - 0x18
      - ``FRAMES_OUT``
      - RO
@@ -131,7 +131,7 @@ Registers are 32 bits wide at byte addresses. Unlisted bits read 0.
    * - 0x24, 0x28
      - ``LAST_STATUS_LO``, ``LAST_STATUS_HI``
      - RO
-     - bits 31:0 and 63:32 of the last status beat sent
+     - bits 31:0 and 63:32 of the last status beat sent, reset 0
 
 A write that would set ``DEPTH`` outside 1 to 5 or ``PASS_LIMIT`` outside 1 to 4 changes nothing and answers SLVERR. A write to a read-only or unmapped address changes nothing and answers SLVERR. A read of an unmapped address returns 0 with SLVERR. Bytes whose ``WSTRB`` bit is low keep their value. The counters, ``STATUS`` and ``LAST_STATUS`` belong to the core domain and restart at a core reset. ``CTRL``, ``IRQ_ENABLE`` and ``IRQ_STATUS`` belong to the ctrl domain and restart at a ctrl reset.
 
@@ -147,13 +147,13 @@ Where requests meet
    * - AXI4-Lite write and read in the same cycle
      - Both complete. A read of the register being written returns the old value.
    * - Write address and write data
-     - May arrive in either order or together. The write takes effect when both have arrived.
+     - May arrive in either order or together. The write takes effect on the ctrl edge after both have arrived, the one that raises ``bvalid``.
    * - An event and a clearing write to ``IRQ_STATUS`` in the same cycle
      - The event's bit stays set.
    * - The frame-done and frame-failed events of one failed frame
      - Both reach the registers in the same ctrl cycle, and only ``FRAME_FAILED`` is set. The events of two frames never meet, because frames leave at least 29 output beats apart.
    * - ``CTRL`` written while frames are in the block
-     - Each frame keeps the depth, pass limit and enable taken at its first beat. Only frames whose first beat comes later see the new value.
+     - Each frame keeps the depth, pass limit and enable taken at its first beat. A first beat accepted on the edge at which the write takes effect, or earlier, takes the old value. Only frames whose first beat comes later see the new value.
    * - Input stage and engines on one soft-symbol bank
      - The input stage's write goes first. The engine's read waits a cycle. The order of reads among engines rotates, here and at the mask store, from the engine after the last winner. It decides which engine takes its first step first in a pass, and so shows in the latency (the specification's exact cycle counts), but the data sent does not depend on it.
    * - Engines, RS decoder, pin builder and output stage on the decoded-bit store
@@ -166,8 +166,12 @@ Where requests meet
      - Accepted: ``s_axis_sym_tready`` stays low until the run ends, then BIST_STATUS reads accepted 1, done 1 and the pass bit of each macro.
    * - A new BIST request before the last one was answered
      - It waits and is sent after the answer. BIST_STATUS reads 0 until its own answer.
+   * - A BIST request after a TAP reset, while the interrupted run goes on
+     - Refused when that run ends. The interrupted run's result is never read.
+   * - A core reset while a BIST request is outstanding
+     - A given answer keeps its value through the reset and is read. A request not yet answered is refused once the reset ends. The next request on an idle block starts a run.
    * - Symbol beats offered during a core reset
-     - Not accepted: ``s_axis_sym_tready`` is low during reset and in the first cycles after it.
+     - Not accepted: ``s_axis_sym_tready`` is low during reset and for two core cycles after ``core_rst_n`` rises.
 
 Changes in release 1.1
 ----------------------

@@ -84,7 +84,7 @@ Mask store
 Frame and pass sequence
 -----------------------
 
-The input stage fills one of two frame slots while the other is decoded. It takes the depth, the pass limit and the enable from ``CTRL`` when it accepts the first beat of a frame, and keeps them with the slot, so a register write never changes a frame that has started. It starts a frame only while ``CTRL.ENABLE`` is set, and only into an empty slot. It checks the length: a beat with ``tlast`` before beat N/4 ends the frame as a length error, and so does beat N/4 without ``tlast``, after which every beat up to and including the next ``tlast`` is dropped. A frame with a length error is discarded, its slot stays empty, ``LEN_ERRORS`` counts it and ``IRQ_STATUS.LEN_ERR`` is set.
+The input stage fills one of two frame slots while the other is decoded. It takes the depth, the pass limit and the enable from ``CTRL`` when it accepts the first beat of a frame, and keeps them with the slot, so a register write never changes a frame that has started. It starts a frame only while ``CTRL.ENABLE`` is set, and only into an empty slot. A first beat offered while ``ENABLE`` is 0 waits with ``s_axis_sym_tready`` low. It checks the length: a beat with ``tlast`` before beat N/4 ends the frame as a length error, and so does beat N/4 without ``tlast``, after which every beat up to and including the next ``tlast`` is dropped. A frame with a length error is discarded, its slot stays empty, ``LEN_ERRORS`` counts it one core cycle after the beat that ends it (the early ``tlast``, or beat N/4), and ``IRQ_STATUS.LEN_ERR`` is set.
 
 The input stage holds ``s_axis_sym_tready`` low on a frame's last beat until the pass controller starts that frame's first pass. It starts a pass when no pass is running and a half of the decoded-bit store is free. A frame therefore never waits for another after its last symbol is accepted, and the latency bound holds for back-to-back four-pass frames.
 
@@ -142,17 +142,19 @@ RS decoder
 
 The RS decoder reads the decoded-bit store once per pass, four code bytes (32 bits) per cycle, derandomizes them with its own generator, converts them from the dual basis to the conventional one, and updates the 32 syndromes of every codeword of the frame in one sweep. It then runs, for each codeword that it decodes and whose syndromes are not all zero, an inversionless Berlekamp-Massey key equation, a Chien search of four positions per cycle and Forney's formula, overlapping one codeword's key equation with the previous one's Chien search. A codeword fails when the register length L of its Berlekamp-Massey run exceeds 16, or when the Chien search finds a number of roots other than L. The status beat counts the roots found as the symbols corrected, and 0 for a codeword whose syndromes were already zero. The decoder writes each correction back as a read-modify-write of one store word, with the error value converted back to the dual basis.
 
-The sweep appends a zero symbol to every codeword, so the syndromes belong to the codeword rotated by one position and the Chien search starts at the first root. The key equation runs two cycles per iteration with one bank of multipliers shared between the discrepancy and the update. Corrections wait in a 16-entry queue and are written back only when their codeword succeeds, each as a three-cycle read-modify-write that overlaps the next codeword's key equation.
+The sweep appends a zero symbol to every codeword, so the syndromes belong to the codeword rotated by one position and the Chien search starts at the first root. The key equation runs two cycles per iteration with one bank of multipliers shared between the discrepancy and the update. Corrections wait in a 16-entry queue and are committed only when their codeword's search ends. Each is written back as a three-cycle read-modify-write, and the Forney stage issues a root only while the queue has room. When a codeword's roots lie in its first symbols, its Chien search therefore waits for the previous codeword's write-back, three cycles a correction.
 
-=================================================  ==========================  ==============
-step                                               cycles at I = 5             budget
-=================================================  ==========================  ==============
+=================================================  ====================================  ==============
+step                                               cycles at I = 5                       budget
+=================================================  ====================================  ==============
 sweep of 1,275 bytes at 4 bytes per cycle          320 groups, done at 333
 key equation, 32 iterations and Ω, per codeword    81, one every 82
-Chien and Forney, 64 groups per codeword           67 to 69, overlapped
+Chien and Forney, 64 groups per codeword           67 to 69, more behind a write-back
 write-back after the last search                   49 to 51
-one RS run, 16 errors in every codeword            861 to 864                  1,600
-=================================================  ==========================  ==============
+one RS run, 16 errors in every codeword            860 to 988                            1,600
+=================================================  ====================================  ==============
+
+An RS run is longest with the errors in the first 16 symbols of every codeword.
 
 Pin builder
 -----------
@@ -226,15 +228,18 @@ instruction    code      data register
 =============  ========  ==========================================================================
 IDCODE         0001      32 bits, ``2A5D0001`` (hex); selected after reset
 BIST_CTRL      1000      1 bit: an Update-DR with 1 makes a new BIST request
-BIST_STATUS    1001      11 bits: bit 0 accepted, bit 1 done, bits 9:2 pass of macro 0 to 7, bit 10 zero
+BIST_STATUS    1001      11 bits at two and three engines, 12 at four: bit 0 accepted, bit 1 done,
+                         bit 2 + m the pass bit of macro m
 BYPASS         1111      1 bit; every other code selects it too
 =============  ========  ==========================================================================
 
-``trst_n`` resets the TAP controller, the instruction register and the BIST request and status registers asynchronously, in assertion and release. You hold TMS at 1 while you release ``trst_n``, as IEEE 1149.1 recommends, so that the next state is Test-Logic-Reset whatever edge first sees the release. These flip-flops are non-scan, because no ASAP7 scan flip-flop has an asynchronous reset. ``tdo`` changes on the falling edge of TCK, from a non-scan falling-edge flip-flop, and ``tdo_en`` is high in Shift-DR and Shift-IR.
+The instruction register captures 0001, and BIST_CTRL captures 0.
 
-A BIST request is a four-phase handshake. The TAP raises ``req``. The core answers by raising ``ack`` with its result held stable, the TAP takes the result and lowers ``req``, and the core lowers ``ack``. The core starts a run only on a rising edge of ``req`` seen after its own reset and only when it is idle: both soft-symbol slots empty, no frame being received, no pass running, no frame queued or being sent. Otherwise it refuses, and answers at once with accepted 0 and done 1. A run takes about 2,600 cycles. A request made while one is outstanding waits and is sent after it. From the Update-DR of a request until its answer, BIST_STATUS reads all zero, so a status can never belong to an earlier run.
+``trst_n`` resets the TAP controller, the instruction register and the BIST request and status registers asynchronously, in assertion and release. You hold TMS at 1 while you release ``trst_n``, as IEEE 1149.1 recommends, so that the next state is Test-Logic-Reset whatever edge first sees the release. These flip-flops are non-scan, because no ASAP7 scan flip-flop has an asynchronous reset. ``tdo`` and ``tdo_en`` change on the falling edge of TCK, each from a non-scan falling-edge flip-flop. ``tdo_en`` rises on the falling edge after the controller enters Shift-DR or Shift-IR and falls on the falling edge after it leaves.
 
-During a run, ``s_axis_sym_tready`` is low and the BIST-active register (``bist_active`` in ``vrd_mbist_ctrl``) owns every macro port while ``test_mode`` is low. With ``test_mode`` high every macro keeps its functional ports, so a run then writes nothing and every macro fails. March C- runs on all eight macros in parallel: ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0), with all-zero and all-one words. The 128-word memories take part only in steps whose address is below 128. Macro numbers are 0 to 3 for the soft-symbol banks, 4 for the decoded-bit store, 5 for the mask store, and 6 and 7 for the survivor memories of engines 0 and 1. Pass bit 10 belongs to no macro at two engines and reads 0, as it would for a failing macro. After a run both slots and both halves are empty, and the mask is ignored by the next frame's first pass.
+A BIST request is a four-phase handshake. The TAP raises ``req``. The core answers by raising ``ack`` with its result held stable, the TAP takes the result and lowers ``req``, and the core lowers ``ack``. The core starts a run only on a rising edge of ``req`` seen after its own reset and only when it is idle: both soft-symbol slots empty, no frame being received, no pass running, no frame queued or being sent. Otherwise it refuses, and answers at once with accepted 0 and done 1. A run takes about 2,600 cycles. A request made while one is outstanding waits and is sent after it. From the Update-DR of a request until its answer, BIST_STATUS reads all zero, so a status can never belong to an earlier run. The core answers a run only if the request stayed raised throughout it. After a TAP reset the request stays low for at least five TCK periods, so the core always sees it fall, and a request raised while the interrupted run goes on is refused when that run ends.
+
+During a run, ``s_axis_sym_tready`` is low and the BIST-active register (``bist_active`` in ``vrd_mbist_ctrl``) owns every macro port while ``test_mode`` is low. With ``test_mode`` high every macro keeps its functional ports, so a run then writes nothing and every macro fails. March C- runs on all 6 + E macros in parallel: ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0), with all-zero and all-one words. The 128-word memories take part only in steps whose address is below 128. Macro numbers are 0 to 3 for the soft-symbol banks, 4 for the decoded-bit store, 5 for the mask store, and 6 + e for the survivor memory of engine e. At two engines BIST_STATUS bit 10 belongs to no macro and reads 0, as it would for a failing macro. After a run both slots and both halves are empty, and the mask is ignored by the next frame's first pass.
 
 Resets
 ------
@@ -242,11 +247,11 @@ Resets
 ``core_rst_n``, ``ctrl_rst_n`` and ``trst_n`` are independent. No port accepts a transfer while the logic behind it is in reset.
 
 core reset
-   Every frame in the block is dropped: the slots and halves are emptied and a frame on the output stops without ``tlast``. The frame processor must discard a partial frame when it sees the channel's core reset. A BIST run stops, and an outstanding request is answered as refused once the reset ends. The counters restart from zero. Registers in the ctrl domain, ``IRQ_STATUS`` among them, keep their values, and the reset raises no event.
+   Every frame in the block is dropped: the slots and halves are emptied and a frame on the output stops without ``tlast``. The frame processor must discard a partial frame when it sees the channel's core reset. A BIST run stops, and an outstanding request is answered as refused once the reset ends. An answer already given keeps its value and its acknowledge through the reset until the TAP has taken it, so a request whose run finished before the reset reads that run's result. The counters restart from zero. Registers in the ctrl domain, ``IRQ_STATUS`` among them, keep their values, and the reset raises no event.
 ctrl reset
-   The registers return to their reset values, so ``CTRL.ENABLE`` is 0 and no new frame starts. Frames already started finish with the settings they captured. ``irq`` is low. AXI4-Lite transfers in flight are lost.
-TAP reset
-   The TAP returns to Test-Logic-Reset with IDCODE selected, and its request and status are cleared. A BIST run in progress finishes, and its answer is ignored.
+   The registers return to their reset values, so ``CTRL.ENABLE`` is 0 and no new frame starts. Frames already started finish with the settings they captured. ``irq`` is low. AXI4-Lite transfers in flight are lost. An event that arrives during the reset is lost, and the counters still count its frame.
+TAP reset (``trst_n``, or Test-Logic-Reset entered through TMS)
+   The TAP returns to Test-Logic-Reset with IDCODE selected, and its request and status are cleared. A BIST run in progress finishes, and its answer is ignored. A request made before that run ends is refused when it ends, and a later one starts a run of its own.
 
 Clocks and modes
 ----------------
