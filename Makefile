@@ -202,7 +202,7 @@ FULL_STEPS = feed-points-full $(addprefix signoff-run-,$(GRADES)) \
 COMPACT_STEPS = feed-points-compact signoff-run-compact power-breakdown-$(COMPACT_NAME) drop-map-compact \
   scan-sim-compact bist-sim-compact \
   final-check-compact pin-order-compact skew-report-compact handoff-compact footprint-compact compact-base
-SIGNOFF_STEPS = xcheck gate-equivalence gate-bench bench-engines $(if $(filter full,$(OUTLINES)),$(FULL_STEPS)) $(if $(filter compact,$(OUTLINES)),$(COMPACT_STEPS))
+SIGNOFF_STEPS = xcheck gate-equivalence gate-bench bist-handshake bench-engines $(if $(filter full,$(OUTLINES)),$(FULL_STEPS)) $(if $(filter compact,$(OUTLINES)),$(COMPACT_STEPS))
 
 signoff: signoff-inputs layout | $(BUILD)
 	$(call run-steps,$(SIGNOFF_STEPS),signoff)
@@ -442,7 +442,7 @@ echo "$$passed passed, $$failed failed"; \
 [ $$failed -eq 0 ]
 endef
 
-CI_STEPS := signoff-quick signoff-quick-1ghz xcheck gate-bench bench-engines power-breakdown-bad place equivalence \
+CI_STEPS := signoff-quick signoff-quick-1ghz xcheck gate-bench bist-handshake bench-engines power-breakdown-bad place equivalence \
   early check-floorplan place-compact signoff-quick-compact early-compact check-floorplan-compact
 
 ci: | $(BUILD)
@@ -525,3 +525,28 @@ gate-bench-census-bad: $(GATE_BENCH)
 	@echo "gate-bench-census-bad: the census failed without $$(cat $(GATE_CENSUS_BAD)/dropped.txt), as it must: $$(cat $(GATE_CENSUS_BAD)/expected.txt)"
 
 .PHONY: gate-bench gate-bench-census-bad
+
+# BIST handshake testbench
+# The TAP and the BIST sequencer with their two synchronizers, on their own, under TAP and core
+# resets swept over a run and its answer
+HANDSHAKE_BENCH_DIR := $(BUILD)/bist_handshake
+HANDSHAKE_BENCH := $(HANDSHAKE_BENCH_DIR)/obj/vrd_bist_handshake_tb
+HANDSHAKE_BENCH_SECONDS := 300
+
+$(HANDSHAKE_BENCH): $(RTL_FILES) $(wildcard rtl/macros/*.sv) tb/vrd_bist_handshake_tb.sv | $(BUILD)
+	@[ -n "$(GATE_BENCH_CELL)" ] || { echo "bist-handshake: no model of ICGx1_ASAP7_75t_R in the platform"; exit 1; }
+	@mkdir -p $(HANDSHAKE_BENCH_DIR)
+	@echo "bist-handshake: building vrd_bist_handshake_tb, log in $(HANDSHAKE_BENCH_DIR)/build.log"
+	@verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module vrd_bist_handshake_tb \
+	  -Mdir $(HANDSHAKE_BENCH_DIR)/obj -o vrd_bist_handshake_tb $(RTL_FILES) $(wildcard rtl/macros/*.sv) $(GATE_BENCH_CELL) \
+	  tb/vrd_bist_handshake_tb.sv > $(HANDSHAKE_BENCH_DIR)/build.log 2>&1 || { tail -30 $(HANDSHAKE_BENCH_DIR)/build.log; exit 1; }
+
+bist-handshake: $(HANDSHAKE_BENCH)
+	@echo "bist-handshake: running, log in $(HANDSHAKE_BENCH_DIR)/run.log"
+	@status=0; timeout $(HANDSHAKE_BENCH_SECONDS) $(HANDSHAKE_BENCH) > $(HANDSHAKE_BENCH_DIR)/run.log 2>&1 || status=$$?; \
+	grep -E '^\[.*(trials|ERROR)|^[0-9]+ trials|BENCH' $(HANDSHAKE_BENCH_DIR)/run.log; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(HANDSHAKE_BENCH_DIR)/run.log | grep -v '^$$' | tail -n 1)" != "BENCH PASS" ] \
+	    || grep -q 'BENCH FAIL' $(HANDSHAKE_BENCH_DIR)/run.log; then \
+	  echo "bist-handshake: FAIL (exit $$status)"; exit 1; fi
+
+.PHONY: bist-handshake

@@ -116,9 +116,9 @@ You need the installed tools named in `tools/README.rst` and the sign-off comman
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks of the full outline's two configurations, coverage and mutants at 900 MHz, the reset check, the clock-gate bench with its census case, the power breakdown's bad case, the full outline's layout flow through global placement at the 1 GHz grade, the equivalence check, `signoff --early` with both configurations and the floorplan check, then the compact derivative's placement, its lock and design checks, `signoff --early` on its placement, its floorplan check and its pin order check. It runs every step even after a failure (801 s, 13 of 13 steps, in a trial of 92d483c from a clean clone with an empty home folder, with nothing else running; a trial of 46540af beside run 27's first sign-off took 889 s). CI places both outlines. |
+| `make ci` | the test command: sign-off's lock, design and bench checks of the full outline's two configurations, coverage and mutants at 900 MHz, the reset check, the clock-gate bench with its census case, the BIST handshake bench, the power breakdown's bad case, the full outline's layout flow through global placement at the 1 GHz grade, the equivalence check, `signoff --early` with both configurations and the floorplan check, then the compact derivative's placement, its lock and design checks, `signoff --early` on its placement, its floorplan check and its pin order check. It runs every step even after a failure (801 s, 13 of 13 steps, in a trial of 92d483c from a clean clone with an empty home folder, with nothing else running; a trial of 46540af beside run 27's first sign-off took 889 s). CI places both outlines. |
 | `make release` | `make signoff` with `signoff run --release`, under which no item may stand open and extra benches do not count, for both grades of the full outline and for the compact derivative. `make release GRADES=900mhz` releases the specification's grade alone, and `make release OUTLINES=full` the full outline alone. Run 27 took 85 minutes at `SIGNOFF_JOBS=10`. Sign-off compares its figures with `runs/signoff.csv`, so after a change that moves them, run `make signoff-run-900mhz signoff-run-1ghz signoff-run-compact SIGNOFF_FLAGS=--record` and commit the file first. |
-| `make signoff` | the layout of each outline from the committed scripts, the reset check, the clock-gate bench and the gate equivalence against release 3.0, then on the full outline its feed points, the whole sign-off run of each grade in `GRADES` one after the other with its power breakdown, the scan and BIST simulations, the floorplan check, the drop map, the skew report and hand-off views of each grade, the footprint check and its final DEF against `eco/release_4_0.md5`, and on the compact derivative its feed points, its whole sign-off run with its power breakdown, drop map, scan and BIST simulations, floorplan, pin order and skew checks, hand-off views, its footprint against release 3.0's and its final DEF against `eco/compact_4_0.md5`. It names every failed step |
+| `make signoff` | the layout of each outline from the committed scripts, the reset check, the clock-gate bench, the BIST handshake bench and the gate equivalence against release 3.0, then on the full outline its feed points, the whole sign-off run of each grade in `GRADES` one after the other with its power breakdown, the scan and BIST simulations, the floorplan check, the drop map, the skew report and hand-off views of each grade, the footprint check and its final DEF against `eco/release_4_0.md5`, and on the compact derivative its feed points, its whole sign-off run with its power breakdown, drop map, scan and BIST simulations, floorplan, pin order and skew checks, hand-off views, its footprint against release 3.0's and its final DEF against `eco/compact_4_0.md5`. It names every failed step |
 | `make signoff-run-GRADE` | one grade's whole sign-off run (`signoff-run-900mhz` with `signoff/vrd.toml`, `signoff-run-1ghz` with `signoff/vrd_1ghz.toml`), with its report in `build/signoff/vrd/` or `build/signoff/vrd_1ghz/`; `signoff-run-compact` runs `signoff/vrd_compact.toml` into `build/signoff/vrd_compact/` |
 | `make skew-report-GRADE` | the clock tree arrivals of the routed layout at SS, TT and FF under that grade's constraints, with ctrl and TCK against core |
 | `make handoff-GRADE`, `make handoff-compact` | the grade's hand-off views in `build/handoff/GRADE/`: the routed database for the router and for OpenROAD, the DEF, GDS, LEF with supply pins, netlist, SPEF at SS, TT and FF, a timing model for each mode at each corner, each mode's SDC at the grade's clocks with every value resolved, and the scan chain files, pin order, bump feed points and spare groups, with the SDCs' slack against that grade's sign-off report; `handoff-compact` writes the compact derivative's views into `build/handoff/compact/` |
@@ -127,6 +127,7 @@ You need the installed tools named in `tools/README.rst` and the sign-off comman
 | `make feed-points-full`, `make feed-points-compact` | the flow's bump feed points against the committed ones that sign-off reads (`signoff/outline_full.toml`, `signoff/outline_compact.toml`) |
 | `make power-breakdown-NAME` | standard-cell power of the sign-off run in `build/signoff/NAME/` by unit, kind of cell and register bank, with the flip-flops' clock and load shares and the hold buffers by class (`scripts/power_breakdown.py`) |
 | `make gate-equivalence`, `make gate-bench` | each module with new clock gates against release 3.0's, with each gate as its enable (needs the history), and the clock-gate bench |
+| `make bist-handshake` | the BIST handshake bench in Verilator: the TAP and the BIST sequencer with their two synchronizers on their own, under TAP resets through a run and its answer and core resets at every cycle from the request to the run's start and around its answer. Every request must be answered once, refused or with its own run's pass bits, and the next request on an idle block must run (log in `build/bist_handshake/`) |
 | `make -f tools/pnr.mk hold-classes HOLD_DB=... HOLD_WIRES=...` | the hold endpoints under 10 to 17 ps at FF by class (port, scan shift, internal) on a database of the layout |
 | `make compare-handoff` | a metal-only change's hand-off views (`build/eco/handoff`) against its base's (`build/handoff/1ghz`), failing when the abstract or the pin order differs or a view is missing, after its bad folders |
 | `make eco` | the ECO stage of a metal-only change on the routed database in `build/flow/` (`eco/README.rst`), with its results in `build/eco/` |
