@@ -31,14 +31,15 @@ export VRD_REGION_DENSITY = 0.7
 export VRD_RS_DENSITY = 0.78
 export VRD_STORE_GAP = 8
 
-# Global routing again after the repairs on the global routes. Their
-# incremental routes route only the nets that changed, and with the survivor
-# memories at release 3.0's places one such route overflowed a gcell inside
-# the bank channel where the first route had none. The second complete
-# route negotiates every net again, and the gate before detailed routing
-# judges it with the first (run 26).
-export VRD_GRT_REROUTE = 1
-export POST_GLOBAL_ROUTE_TCL = $(COMPACT_SETTINGS_DIR)/grt_reroute.tcl
+# Keep the incremental routes after the repairs on the global routes. On the
+# mended netlist they keep the first route's 11 tracks of overflow, while a
+# second complete route of every net overflowed 21 gcells around the mask
+# store, more than the gate before detailed routing allows (run 28). Run 26's
+# netlist needed that second route, because one incremental route overflowed
+# a gcell inside the bank channel: set VRD_GRT_REROUTE = 1 with
+# POST_GLOBAL_ROUTE_TCL = $(COMPACT_SETTINGS_DIR)/grt_reroute.tcl to route so
+# again.
+export VRD_GRT_REROUTE = 0
 
 # One more M5 pair over the first sites of the rows that begin at the east
 # bank column, whose rails ran 4.5 um to the nearest VSS strap (run 26)
