@@ -323,7 +323,7 @@ power-breakdown-bad: | $(BUILD)
 
 # The compact derivative's final DEF against the checksum that its release recorded, as the base of
 # a later metal-only change
-COMPACT_BASE_MD5 := eco/compact_4_0.md5
+COMPACT_BASE_MD5 := eco/compact_4_1.md5
 compact-base:
 	@echo "compact-base: checking $(COMPACT_FLOW)/final.def against $$(cut -d' ' -f1 $(COMPACT_BASE_MD5))"
 	cd $(COMPACT_FLOW) && md5sum --check --strict $(CURDIR)/$(COMPACT_BASE_MD5)

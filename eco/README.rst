@@ -60,13 +60,14 @@ The ECO stage
 -------------
 
 ``tools/eco.mk`` and the ``flow/eco_*.tcl`` scripts stay for the next metal-only change. Its base is
-release 4.0's routed layout of the full outline, whose final DEF checksum ``release_4_0.md5`` holds, and
+release 4.1's routed layout of the full outline, whose final DEF checksum ``release_4_1.md5`` holds, and
 its reference is the head's synthesis of the changed RTL. ``flow/eco_edit.tcl`` holds release 1.1's
-edit, which the next change replaces with its own. ``release_1_0.md5`` is the checksum that release
-1.1's ECO checked, and ``release_2_0.md5`` the base of releases 2.0 and 3.0's full outline.
+edit, which the next change replaces with its own, and which runs as release 1.1's ECO at commit
+ea90fdf. ``release_1_0.md5`` is the checksum that release 1.1's ECO checked, ``release_2_0.md5`` the
+base of releases 2.0 and 3.0's full outline, and ``release_4_0.md5`` that of release 4.0.
 
-The compact derivative has a base of its own. ``compact_4_0.md5`` holds the checksum of release 4.0's
+The compact derivative has a base of its own. ``compact_4_1.md5`` holds the checksum of release 4.1's
 final DEF in ``build/flow_compact/``, which ``make compact-base`` checks in every whole sign-off, and
-``compact_3_0.md5`` that of release 3.0. A metal-only change of the derivative starts from that DEF. ``tools/eco.mk`` reads
+``compact_3_0.md5`` and ``compact_4_0.md5`` those of releases 3.0 and 4.0. A metal-only change of the derivative starts from that DEF. ``tools/eco.mk`` reads
 ``build/flow/`` today, so such a change first needs its base and checksum pointed at the derivative's
 folder.
