@@ -2,7 +2,7 @@
 
 package require json
 
-set options [dict merge {rtl rtl threads 4 wall 1800 modules {}} $argv]
+set options [dict merge {rtl rtl threads 4 wall 1800 modules {} mend {} mend_files {}} $argv]
 foreach key {release out} {
   if {![dict exists $options $key]} {
     puts stderr "gate_equivalence.tcl: give '$key'"
@@ -35,6 +35,26 @@ foreach name [dict get [json::json2dict [exec git show $commit:design.json]] fil
     exit 2
   }
   lappend release_files $copy
+}
+
+# Take the files of a later RTL mend into the release's side, so that the proof compares the clock
+# gates alone. Each such file must be the release's own until the mend, or the mend would hide a
+# change of the gates.
+set mend [dict get $options mend]
+foreach name [dict get $options mend_files] {
+  if {[catch {exec git rev-parse --verify --quiet $mend^{commit}} mend_commit]} {
+    puts "gate_equivalence: FAIL: commit $mend of the mend is not in this repository ($mend_commit)"
+    exit 2
+  }
+  if {[catch {exec git diff --quiet $commit $mend_commit^ -- $name}]} {
+    puts "gate_equivalence: FAIL: $name changed between the release and the mend's parent, so the mend cannot stand in for it"
+    exit 2
+  }
+  if {[catch {exec git show $mend_commit:$name > $out/release_rtl/[file tail $name]} message]} {
+    puts "gate_equivalence: FAIL: $name of the mend cannot be read ($message)"
+    exit 2
+  }
+  puts "gate_equivalence: $name from the mend, commit $mend_commit, on the release's side"
 }
 
 # Take the head's sources from the given folder, in the order of design.json

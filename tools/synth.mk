@@ -74,16 +74,20 @@ $(EQCHECK_DIR):
 
 .PHONY: synth-engines
 
-# Prove each module that gained clock gates equal to release 3.0's, with the gates as enables
+# Prove each module that gained clock gates equal to release 3.0's, with the gates as enables. The
+# release's side takes the files of release 4.1's RTL mend, which release 4.0 had left as release
+# 3.0's, so that the mend's function changes are on both sides.
 GATE_RELEASE := 00599fe
+GATE_MEND := c4827ee
+GATE_MEND_FILES := rtl/vrd_pkg.sv rtl/vrd_tap.sv rtl/vrd_mbist_ctrl.sv rtl/vrd_out.sv
 GATE_DIR := $(BUILD)/gate_equivalence
 GATE_BAD := tests/cases/gate_enable_bad
 
 gate-equivalence: gate-equivalence-bad
 	@mkdir -p $(GATE_DIR)
 	@echo "gate-equivalence: the changed modules against release $(GATE_RELEASE), log in $(GATE_DIR)/run.log"
-	@tclsh tools/gate_equivalence.tcl release $(GATE_RELEASE) out $(GATE_DIR)/modules threads $(THREADS) wall 900 \
-	  2>&1 | tee $(GATE_DIR)/run.log; exit $${PIPESTATUS[0]}
+	@tclsh tools/gate_equivalence.tcl release $(GATE_RELEASE) mend $(GATE_MEND) mend_files "$(GATE_MEND_FILES)" \
+	  out $(GATE_DIR)/modules threads $(THREADS) wall 900 2>&1 | tee $(GATE_DIR)/run.log; exit $${PIPESTATUS[0]}
 
 # The proof must find a copy of the RTL with one wrong gate enable not equivalent
 gate-equivalence-bad: | $(BUILD)
@@ -94,7 +98,8 @@ gate-equivalence-bad: | $(BUILD)
 	@if cmp -s rtl/vrd_traceback.sv $(GATE_DIR)/bad_rtl/vrd_traceback.sv; then \
 	  echo "gate-equivalence-bad: $(GATE_BAD)/enable.sed changed nothing in rtl/vrd_traceback.sv"; exit 1; fi
 	@echo "gate-equivalence-bad: vrd_traceback with a wrong enable on u_dec_data_gate, log in $(GATE_DIR)/bad.log"
-	@status=0; tclsh tools/gate_equivalence.tcl release $(GATE_RELEASE) out $(GATE_DIR)/bad rtl $(GATE_DIR)/bad_rtl \
+	@status=0; tclsh tools/gate_equivalence.tcl release $(GATE_RELEASE) mend $(GATE_MEND) mend_files "$(GATE_MEND_FILES)" \
+	  out $(GATE_DIR)/bad rtl $(GATE_DIR)/bad_rtl \
 	  modules vrd_traceback threads $(THREADS) wall 900 > $(GATE_DIR)/bad.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -qxF -- "$$(cat $(GATE_BAD)/expected.txt)" $(GATE_DIR)/bad.log; then \
 	  cat $(GATE_DIR)/bad.log; echo "gate-equivalence-bad: the proof did not fail as expected (exit $$status)"; exit 1; fi
