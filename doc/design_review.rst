@@ -322,5 +322,50 @@ The plan's section on release 4.0 was reviewed as well (specification, section "
    * - DR-45
      - The overflow gate "none in a bank or store channel" fails release 3.0's own layouts, whose overflowing gcells reach past the mask store's pin edge into the store channel.
      - low
-     - Detailed routing starts only with at most 19 tracks of overflow, in the first global route and in the last one before it, and with no overflowing gcell more than 0.2 um past a store's pin edge into a channel. Release 3.0's gcells at the pin edge reach 0.144 um (derivative) and 0.186 um (full). On the derivative the last route is a second complete global route after the repairs, since an incremental route after the hold repair put one overflowing gcell 9.8 um inside the bank channel (run 26).
+     - Detailed routing starts only with at most 19 tracks of overflow, in the first global route and in the last one before it, and with no overflowing gcell more than 0.2 um past a store's pin edge into a channel. Release 3.0's gcells at the pin edge reach 0.144 um (derivative) and 0.186 um (full). On both outlines the last route is the incremental one after the last repair. Run 26's derivative netlist needed a second complete route after the repairs, because an incremental route put one overflowing gcell 9.8 um inside the bank channel, but on the mended netlist of release 4.1 that second route overflowed 21 tracks and the incremental routes kept 11 (run 28), so it is an option of the settings and no longer used.
      - ``scripts/overflow_gate.py`` in every layout, seen to fail on ``tests/cases/overflow_bad`` and ``tests/cases/overflow_rerouted_bad``, on six trials of run 24 and on trial t8 of run 26, with the overflow maps of run 24.
+
+Review of release 4.1, the RTL mend
+-----------------------------------
+
+Release 4.1 mends five faults of release 4.0's RTL, each shown at the ports by the locked top-level testbench, and lays both outlines out again. Run 28 holds the layouts and the whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-46
+     - A TAP reset during a BIST run, then a new request while that run went on. The TAP reset cleared the request, the next Update-DR raised it again at once, and the sequencer, which never looked at the request during a run, answered it with the interrupted run's result (BIST_STATUS 3FF about 400 cycles after the run ended).
+     - high
+     - The sequencer answers a run only if its request stayed raised throughout it. A request made while the interrupted run goes on is refused when that run ends, and a later one runs. After a TAP reset the request stays low for at least five TCK periods, so the core sees it fall.
+     - The top-level testbench's ``resets`` run, and ``make bist-handshake`` with 108 TAP-reset trials by ``trst_n`` and by TMS, which fails 16 of them on release 4.0's RTL.
+   * - DR-47
+     - A core reset 4 to 44 cycles after a run's answer. The reset cleared the acknowledge and the result while the TAP's synchronized copy still read the acknowledge, so the TAP loaded the cleared result (or a mix of the two) and dropped its request, and BIST_STATUS read 000 for good. A reset that ended as the request fell left the sequencer's clock gate closed with the request seen high, so the next request on an idle block was refused.
+     - high
+     - A core reset keeps an answer whose request is still high until the TAP lowers the request. The sequencer's clock gate also opens while the registered request is high, so a fall in the cycle the reset ends is sampled.
+     - The ``resets`` run (a 40-cycle core reset 0 to 44 cycles after a run's end), and ``make bist-handshake`` with 407 core-reset trials at every cycle from the request to the run's start and around the answer, which fails 54 of them on release 4.0's RTL.
+   * - DR-48
+     - ``tdo_en`` came from a rising-edge flip-flop, so the pad was released on the rising edge at which the tester samples the last bit and drove a stale bit for half a cycle on entry.
+     - medium
+     - ``tdo_en`` comes from a falling-edge flip-flop of the controller's state, as ``tdo`` does.
+     - The testbench's TDO monitor in all twelve runs, which failed every run on release 4.0's RTL, and the netlist runs of both routed layouts.
+   * - DR-49
+     - STATUS read 0 for one core cycle while a decoded frame waited in the output queue, so firmware that takes STATUS 0 as an empty block could reset the core and lose the frame.
+     - medium
+     - ``OUTPUT_BUSY`` includes a frame in the pass controller's queue.
+     - The ``registers`` run, which reads STATUS at each cycle around the output queue on both ctrl phases.
+   * - DR-50
+     - At four engines, which the package allows, macro 9 had no pass bit, and BIST_STATUS read every macro passing with a stuck cell in engine 3's survivor memory.
+     - low
+     - Every macro has its pass bit at every engine count: BIST_STATUS has 11 bits at two and three engines and 12 at four.
+     - ``make bench-engines``, BIST and a stuck survivor cell at three and four engines, which fails at four on release 4.0's RTL.
+   * - DR-51
+     - The clock-gate equivalence compared the flattened top with release 3.0's RTL, so the mend's function change in modules without new gates failed it.
+     - low
+     - The release's side takes the four mended files from the mend's commit, after a guard shows that each was release 3.0's own until the mend.
+     - ``make gate-equivalence``, with its wrong-enable case, and the guard seen to fail on a file that release 4.0 changed.

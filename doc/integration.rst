@@ -540,3 +540,32 @@ What you must change
 - Timing: use release 4.0's SDCs and timing models. The port budgets, clocks and modes are unchanged.
 - Power: take the figures above for your budget.
 
+Release 4.1
+-----------
+
+Release 4.1 mends five faults of release 4.0's RTL in the TAP, the BIST sequencer and the output stage. Your BIST procedure and firmware see these differences:
+
+- After a TAP reset, a BIST request made while the interrupted run still goes on reads refused (accepted 0, done 1) once that run ends. Request again to run BIST.
+- A core reset no longer loses a BIST answer. An answer already given is read as it was, and a request not yet answered reads refused once the reset ends.
+- ``tdo_en`` rises on the falling edge of TCK after the controller enters Shift-DR or Shift-IR and falls on the falling edge after it leaves.
+- ``STATUS.OUTPUT_BUSY`` is set from the edge at which a decoded frame enters the output queue, so ``STATUS`` never reads 0 while a frame is in the block.
+
+The outlines, pins, bumps, keep-out, macros, straps and abstract stay those of each outline, and ``make footprint`` and ``make footprint-compact`` pass against release 1.0 and release 3.0. ``ID`` and IDCODE stay those of release 4.0. The figures below come from run 28, the whole sign-off of the new layouts (run record "Run 28: the RTL mend of release 4.1, new layouts and the whole sign-off").
+
+==========================  =============  ====================  ===============  ============
+configuration               busy power     of it, the memories   standard cells   leakage
+                                           (estimates)
+==========================  =============  ====================  ===============  ============
+``vrd`` (full, 900 MHz)     49.03 mW       36.06 mW              12.97 mW         0.271 mW
+``vrd_1ghz`` (full, 1 GHz)  54.48 mW       40.10 mW              14.38 mW         0.271 mW
+``vrd_compact`` (900 MHz)   49.47 mW       36.07 mW              13.40 mW         0.292 mW
+==========================  =============  ====================  ===============  ============
+
+The static drop at that power is VDD 1.66% and VSS 1.94% on the full outline at 900 MHz, 1.84% and 2.16% at 1 GHz, and 1.77% and 1.49% on the compact derivative, within the 2.4% per rail of section "Power".
+
+What you must change:
+
+- Masks: every layer of the block is new on both outlines.
+- Scan: the 16 chains were stitched again from the new placement, with the same ports, so generate the patterns from release 4.1's ``scan_chains.tsv`` of each outline.
+- Identification: your chip's own IDCODE and revision must tell release 4.1's mask sets from release 4.0's, and the tester selects the scan patterns by them.
+- Timing: use release 4.1's SDCs and timing models. The port budgets, clocks and modes are unchanged.

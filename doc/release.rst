@@ -1,7 +1,7 @@
 Veery-VRD release notes
 =======================
 
-Veery-VRD is one channel of the gateway chip's CCSDS telemetry decoder, a flat ASAP7 block of 161.244 x 255.420 um that the chip places four times. Release 1.0 is the signed-off block that the chip was built with, at 900 MHz. Release 1.1 changes it on metal and via masks alone, so that the chip keeps its base masks. Release 2.0 lays release 1.1's function out again so that it signs off at a 1 GHz speed grade as well as at 900 MHz, with release 1.0's outline, pins and bumps. Release 3.0 keeps release 2.0 as the full outline and adds a compact derivative of 148.176 x 234.360 um at 900 MHz, for a chip that gives its four copies smaller slots. Release 4.0, not yet released, keeps release 3.0's function, outlines and grades, and draws at least 10% less standard-cell power in the busy window in each configuration.
+Veery-VRD is one channel of the gateway chip's CCSDS telemetry decoder, a flat ASAP7 block of 161.244 x 255.420 um that the chip places four times. Release 1.0 is the signed-off block that the chip was built with, at 900 MHz. Release 1.1 changes it on metal and via masks alone, so that the chip keeps its base masks. Release 2.0 lays release 1.1's function out again so that it signs off at a 1 GHz speed grade as well as at 900 MHz, with release 1.0's outline, pins and bumps. Release 3.0 keeps release 2.0 as the full outline and adds a compact derivative of 148.176 x 234.360 um at 900 MHz, for a chip that gives its four copies smaller slots. Release 4.0 keeps release 3.0's function, outlines and grades, and draws at least 10% less standard-cell power in the busy window in each configuration. Release 4.1 mends five faults of release 4.0's RTL that show at the ports, in the BIST handshake across resets, the TDO enable, ``OUTPUT_BUSY`` and the BIST pass bits at four engines, on new layouts of both outlines.
 
 Releases and commits
 --------------------
@@ -11,6 +11,7 @@ The repository holds no tag, so each release is named by its commit:
 =======  ==========  ======================================  ===================================
 release  commit      built by                                release run
 =======  ==========  ======================================  ===================================
+4.0      68bedb7     ``make release``, both outlines         run 27, of commit 1eadf9c
 3.0      00599fe     ``make release``, both outlines         run 22, of commit af68ec1
 2.0      e651c6f     ``make release``, both grades           run 19, of commit f2ebd66
 1.1      ea90fdf     ``make release-1.1``                    run 16, of commit 677ba3a
@@ -26,6 +27,46 @@ If you want a tag, make an annotated one on the release's commit:
 For release 1.1 the command is ``git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"``. For release 2.0 it is ``git tag -a v2.0 e651c6f -m "Veery-VRD release 2.0"``, for release 3.0 ``git tag -a v3.0 00599fe -m "Veery-VRD release 3.0"`` and for release 4.0 ``git tag -a v4.0 68bedb7 -m "Veery-VRD release 4.0"``.
 
 Each release builds from its own commit. At release 4.0's commit, 68bedb7, and at the head, ``make release`` signs the full outline off at both grades and the compact derivative at 900 MHz, ``make release GRADES=900mhz`` the full outline at the specification's grade alone, and ``make release OUTLINES=full`` the full outline alone. To rebuild an earlier release, clone the repository afresh with no lock folder beside the checkout, check out the release's commit and run the command of the table there. Sign-off's lock check then has nothing to compare, and the limits are that commit's own copies, which equalled the locked limits of their time. At 00599fe, ``make release`` builds release 3.0 and at e651c6f release 2.0. At 6e08d14, ``make release`` builds release 1.0. At ea90fdf, ``make release-1.1`` builds release 1.0's layout first, checks its final DEF against the checksum recorded for release 1.0, and makes the change on it.
+
+Release 4.1
+-----------
+
+Release 4.1 has release 4.0's outlines, grades, pins, bumps, macros and cycle counts, and the same ``ID`` and IDCODE. Its RTL mends five faults that show at the ports, each found by the top-level testbench (specification, sections "Test access port and memory BIST" and "Resets", and the interface description):
+
+- A BIST request made after a TAP reset, while the interrupted run still went on, was answered with that run's result. The core now answers a run only if its request stayed raised throughout it, and refuses a request made during the interrupted run when that run ends.
+- A core reset just after a run's answer cleared the result while the TAP still saw the acknowledge, so the request was left unanswered (BIST_STATUS 000 for good), or took a cleared or mixed value. A reset that ended as the request fell left the next request on an idle block refused. The core now keeps a given answer through a core reset until the TAP has taken it, and samples a falling request as its reset ends.
+- ``tdo_en`` changed on the rising edge of TCK. It now changes on the falling edge, as IEEE 1149.1 asks and as ``tdo`` does.
+- ``STATUS`` read 0 for one core cycle while a decoded frame waited in the output queue. ``OUTPUT_BUSY`` now covers the queue.
+- At four engines, which the package allows, BIST_STATUS had no pass bit for macro 9. It now has a pass bit for every macro, 11 bits at two and three engines and 12 at four.
+
+Both outlines were synthesized, placed, routed and stitched again, so every mask layer is new. The compact derivative keeps the incremental global routes after the repairs, because the second complete route of release 4.0 overflowed on the new netlist (run 28). The scan chains, the chain files and the capture patterns are new, and the hand-off views are those of the new layouts.
+
+=============================  =================  =================  ===================
+item                           ``vrd``            ``vrd_1ghz``       ``vrd_compact``
+=============================  =================  =================  ===================
+standard-cell power, 4.0       13.206 mW          14.639 mW          12.632 mW
+standard-cell power, 4.1       12.970 mW          14.380 mW          13.398 mW
+bound (90% of 3.0's)           14.97 mW           16.60 mW           14.95 mW
+leakage, 4.0 and 4.1           0.302, 0.271       0.302, 0.271       0.275, 0.292 mW
+setup at SS, 4.0 and 4.1       +137.0, +152.8     +26.0, +41.8 ps    +145.4, +121.4 ps
+hold at FF, 4.0 and 4.1        +11.8, +11.9 ps    +11.8, +11.9 ps    +11.4, +12.9 ps
+drop VDD / VSS, 4.1            1.66% / 1.94%      1.84% / 2.16%      1.77% / 1.49%
+placed cell area, 4.0 and 4.1  11,682, 11,662                        11,569, 11,687 um2
+=============================  =================  =================  ===================
+
+The figures are those of run 28, the whole sign-off with the record on the layouts of 80be29f.
+
+What you must change is in the integration notes, section "Release 4.1": the new masks and scan patterns, and the chip's own IDCODE and revision to select them, since ``ID`` and IDCODE stay those of release 4.0.
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The weaknesses of release 4.0 below still hold, but for the first two, which release 4.1 changes:
+
+- The compact derivative's setup at SS is +121.4 ps, 1.4 ps above the +120 ps floor, on the output path from the BIST-active register to ``s_axis_sym_tready`` in capture mode. The full outline reads +152.8 ps at 900 MHz and +41.8 ps at 1 GHz.
+- Hold at FF is +11.9 ps on the full outline and +12.9 ps on the derivative, against the +10 ps floor, with 2,534 and 2,881 hold buffers.
+- The full outline's first global route has 19 tracks of overflow, the overflow gate's bound, and the derivative's 11. A change of the netlist can stop either layout at the gate.
+- The derivative draws 0.77 mW more standard-cell power than release 4.0's derivative, within its bound.
 
 Release 4.0
 -----------
