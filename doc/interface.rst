@@ -199,3 +199,31 @@ Release 1.1 changed the two identification values and one interrupt condition of
      - set alone
 
 ``FRAMES_OUT``, ``FRAMES_FAILED``, ``LAST_STATUS`` and the status beat did not change, so you count good frames as ``FRAMES_OUT`` minus ``FRAMES_FAILED`` in either release. A testbench that checks ``IRQ_STATUS`` after a failed frame, or checks ``ID`` or IDCODE, must expect the value of the release it runs against.
+
+Changes in release 4.1
+----------------------
+
+Release 4.1 changed four behaviours of release 4.0, and the tables above give release 4.1's. Ports, addresses, reset values, ``ID`` and IDCODE are the same in both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - item
+     - release 4.0
+     - release 4.1
+   * - BIST request after a TAP reset, while the interrupted run goes on
+     - answered with the interrupted run's result
+     - refused when that run ends
+   * - core reset just after a BIST answer, before the TAP takes it
+     - the request can stay unanswered, or read a cleared value
+     - the answer is read as it was given
+   * - ``tdo_en``
+     - changes on the rising edge of ``tck``
+     - changes on the falling edge of ``tck``
+   * - ``STATUS`` while a frame waits in the output queue
+     - reads 0 for one core cycle
+     - ``OUTPUT_BUSY`` reads 1
+   * - BIST_STATUS at four engines
+     - 11 bits, no pass bit for macro 9
+     - 12 bits, a pass bit for every macro

@@ -11,6 +11,9 @@ The repository holds no tag, so each release is named by its commit:
 =======  ==========  ======================================  ===================================
 release  commit      built by                                release run
 =======  ==========  ======================================  ===================================
+4.1      the commit  ``make release``, both outlines         run 29, of commit 55c8655
+         adding
+         run 29
 4.0      68bedb7     ``make release``, both outlines         run 27, of commit 1eadf9c
 3.0      00599fe     ``make release``, both outlines         run 22, of commit af68ec1
 2.0      e651c6f     ``make release``, both grades           run 19, of commit f2ebd66
@@ -24,9 +27,9 @@ If you want a tag, make an annotated one on the release's commit:
 
    git tag -a v1.0 6e08d14 -m "Veery-VRD release 1.0"
 
-For release 1.1 the command is ``git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"``. For release 2.0 it is ``git tag -a v2.0 e651c6f -m "Veery-VRD release 2.0"``, for release 3.0 ``git tag -a v3.0 00599fe -m "Veery-VRD release 3.0"`` and for release 4.0 ``git tag -a v4.0 68bedb7 -m "Veery-VRD release 4.0"``.
+For release 1.1 the command is ``git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"``. For release 2.0 it is ``git tag -a v2.0 e651c6f -m "Veery-VRD release 2.0"``, for release 3.0 ``git tag -a v3.0 00599fe -m "Veery-VRD release 3.0"``, for release 4.0 ``git tag -a v4.0 68bedb7 -m "Veery-VRD release 4.0"``, and for release 4.1 the same on the commit that adds run 29's record, which the README names.
 
-Each release builds from its own commit. At release 4.0's commit, 68bedb7, and at the head, ``make release`` signs the full outline off at both grades and the compact derivative at 900 MHz, ``make release GRADES=900mhz`` the full outline at the specification's grade alone, and ``make release OUTLINES=full`` the full outline alone. To rebuild an earlier release, clone the repository afresh with no lock folder beside the checkout, check out the release's commit and run the command of the table there. Sign-off's lock check then has nothing to compare, and the limits are that commit's own copies, which equalled the locked limits of their time. At 00599fe, ``make release`` builds release 3.0 and at e651c6f release 2.0. At 6e08d14, ``make release`` builds release 1.0. At ea90fdf, ``make release-1.1`` builds release 1.0's layout first, checks its final DEF against the checksum recorded for release 1.0, and makes the change on it.
+Each release builds from its own commit. At release 4.0's commit, 68bedb7, at release 4.1's and at the head, ``make release`` signs the full outline off at both grades and the compact derivative at 900 MHz, ``make release GRADES=900mhz`` the full outline at the specification's grade alone, and ``make release OUTLINES=full`` the full outline alone. To rebuild an earlier release, clone the repository afresh with no lock folder beside the checkout, check out the release's commit and run the command of the table there. Sign-off's lock check then has nothing to compare, and the limits are that commit's own copies, which equalled the locked limits of their time. At 00599fe, ``make release`` builds release 3.0 and at e651c6f release 2.0. At 6e08d14, ``make release`` builds release 1.0. At ea90fdf, ``make release-1.1`` builds release 1.0's layout first, checks its final DEF against the checksum recorded for release 1.0, and makes the change on it.
 
 Release 4.1
 -----------
@@ -54,7 +57,17 @@ drop VDD / VSS, 4.1            1.66% / 1.94%      1.84% / 2.16%      1.77% / 1.4
 placed cell area, 4.0 and 4.1  11,682, 11,662                        11,569, 11,687 um2
 =============================  =================  =================  ===================
 
-The figures are those of run 28, the whole sign-off with the record on the layouts of 80be29f.
+The figures are those of run 28, the whole sign-off with the record on the layouts of 80be29f, and run 29 gave the same.
+
+Release run
+~~~~~~~~~~~
+
+Run 29 was ``make release SIGNOFF_JOBS=10`` from a clean checkout of 55c8655 with an empty build folder, both outlines and both grades. It took 109 minutes, passed the record check against run 28's figures, and its final DEFs have the MD5 sums of ``eco/release_4_1.md5`` and ``eco/compact_4_1.md5``::
+
+   SIGNOFF PASS vrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vrd_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vrd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   32 passed, 0 failed
 
 What you must change is in the integration notes, section "Release 4.1": the new masks and scan patterns, and the chip's own IDCODE and revision to select them, since ``ID`` and IDCODE stay those of release 4.0.
 

@@ -39,3 +39,4 @@ One row per run that decided something. Figures are at the SS corner with the co
 | [26](r26_compact_places.rst) the derivative's survivor memories at release 3.0's places: trial t8 stopped by the overflow gate (a gcell inside the bank channel after the incremental route of the hold repair), a second complete global route after the repairs (t9, VSS drop 1.6681% above release 3.0's), one more M5 pair at the east bank column (t10); whole sign-off of the derivative with the record: SIGNOFF PASS `vrd_compact`, footprint against release 3.0 passes | 8ab5ded, f8ba654, 4185507 (scripts), 1eadf9c (record) | the derivative's layout, whole sign-off with the record, hand-off and footprint | +145.4 ps (compact, sign-off) | 0 | +11.4 ps (sign-off) | 8 / 14 tracks (first / second route) | 0 | 12.632 mW standard cells; cell area 11,569 um2; drop 1.7797% / 1.4898% |
 | [27](r27_release_4_0.rst) release run of release 4.0: `make release` from a clean checkout, both outlines, SIGNOFF PASS under the release bars for `vrd`, `vrd_1ghz` and `vrd_compact` with 29 checks each, all 30 steps, `footprint` and `footprint-compact` among them; release 4.0 is released | 1eadf9c | both layouts, three sign-offs with the release bars, the project's steps and hand-off on each | +137.0 / +26.0 / +145.4 ps | 0 | +11.8 / +11.4 ps | 9 / 14 tracks (last route, full / compact) | 0 | 13.206 / 14.639 / 12.632 mW standard cells; cell area 11,682 / 11,569 um2 |
 | [28](r28_rtl_mend_4_1.rst) RTL mend of release 4.1 (BIST handshake across resets, TDO enable, OUTPUT_BUSY, BIST pass bits at four engines) with the BIST handshake bench and the BIST runs at three and four engines; new layouts of both outlines, the derivative with the incremental global routes (its second complete route overflowed 21 tracks); whole sign-off with the record, SIGNOFF PASS `vrd`, `vrd_1ghz`, `vrd_compact` with 28 checks each, 32 of 32 steps | 80be29f | whole sign-off | +152.8 / +41.8 / +121.4 ps (sign-off) | 0 | +11.9 / +11.9 / +12.9 ps (sign-off) | 19 and 14 tracks full, 11 and 11 compact | 0 | 11,662 um2 full, 11,687 um2 compact |
+| [29](r29_release_4_1.rst) release run of release 4.1: `make release` from a clean checkout, both outlines, SIGNOFF PASS under the release bars for `vrd`, `vrd_1ghz` and `vrd_compact` with 29 checks each, all 32 steps, both final DEFs at their base checksums; release 4.1 is released | 55c8655 | release | +152.8 / +41.8 / +121.4 ps (sign-off) | 0 | +11.9 / +11.9 / +12.9 ps (sign-off) | as run 28 | 0 | as run 28 |
