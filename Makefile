@@ -105,8 +105,14 @@ $(GRADE_DESIGN_1ghz): design.json constraints/grades.tcl scripts/grade_design.py
 # Inputs that every sign-off run reads besides the layout
 signoff-inputs: power-views $(GRADE_DESIGN_1ghz)
 
+# Run the grades side by side, each into its own log, and print the logs once all have ended
 early: signoff-inputs $(PLACE_FIRST)
-	$(foreach grade,$(GRADES),signoff run $(GRADE_CONFIG_$(grade)) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) &&) true
+	@mkdir -p $(BUILD)/early
+	@status=0; \
+	$(foreach grade,$(GRADES),signoff run $(GRADE_CONFIG_$(grade)) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) \
+	  > $(BUILD)/early/$(grade).log 2>&1 & pid_$(grade)=$$!;) \
+	$(foreach grade,$(GRADES),wait $$pid_$(grade) || status=1; cat $(BUILD)/early/$(grade).log;) \
+	exit $$status
 
 early-compact: signoff-inputs $(if $(ALREADY_PLACED),,place-compact)
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --early $(COMPACT_PLACED_DEF)
