@@ -11,9 +11,7 @@ The repository holds no tag, so each release is named by its commit:
 =======  ==========  ======================================  ===================================
 release  commit      built by                                release run
 =======  ==========  ======================================  ===================================
-4.1      the commit  ``make release``, both outlines         run 29, of commit 55c8655
-         adding
-         run 29
+4.1      ff98bdd     ``make release``, both outlines         run 29, of commit 55c8655
 4.0      68bedb7     ``make release``, both outlines         run 27, of commit 1eadf9c
 3.0      00599fe     ``make release``, both outlines         run 22, of commit af68ec1
 2.0      e651c6f     ``make release``, both grades           run 19, of commit f2ebd66
@@ -27,14 +25,14 @@ If you want a tag, make an annotated one on the release's commit:
 
    git tag -a v1.0 6e08d14 -m "Veery-VRD release 1.0"
 
-For release 1.1 the command is ``git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"``. For release 2.0 it is ``git tag -a v2.0 e651c6f -m "Veery-VRD release 2.0"``, for release 3.0 ``git tag -a v3.0 00599fe -m "Veery-VRD release 3.0"``, for release 4.0 ``git tag -a v4.0 68bedb7 -m "Veery-VRD release 4.0"``, and for release 4.1 the same on the commit that adds run 29's record, which the README names.
+For release 1.1 the command is ``git tag -a v1.1 ea90fdf -m "Veery-VRD release 1.1"``. For release 2.0 it is ``git tag -a v2.0 e651c6f -m "Veery-VRD release 2.0"``, for release 3.0 ``git tag -a v3.0 00599fe -m "Veery-VRD release 3.0"``, for release 4.0 ``git tag -a v4.0 68bedb7 -m "Veery-VRD release 4.0"``, and for release 4.1 ``git tag -a v4.1 ff98bdd -m "Veery-VRD release 4.1"``.
 
-Each release builds from its own commit. At release 4.0's commit, 68bedb7, at release 4.1's and at the head, ``make release`` signs the full outline off at both grades and the compact derivative at 900 MHz, ``make release GRADES=900mhz`` the full outline at the specification's grade alone, and ``make release OUTLINES=full`` the full outline alone. To rebuild an earlier release, clone the repository afresh with no lock folder beside the checkout, check out the release's commit and run the command of the table there. Sign-off's lock check then has nothing to compare, and the limits are that commit's own copies, which equalled the locked limits of their time. At 00599fe, ``make release`` builds release 3.0 and at e651c6f release 2.0. At 6e08d14, ``make release`` builds release 1.0. At ea90fdf, ``make release-1.1`` builds release 1.0's layout first, checks its final DEF against the checksum recorded for release 1.0, and makes the change on it.
+Each release builds from its own commit. At release 4.0's commit, 68bedb7, at release 4.1's, ff98bdd, and at the head, ``make release`` signs the full outline off at both grades and the compact derivative at 900 MHz, ``make release GRADES=900mhz`` the full outline at the specification's grade alone, and ``make release OUTLINES=full`` the full outline alone. To rebuild an earlier release, clone the repository afresh with no lock folder beside the checkout, check out the release's commit and run the command of the table there. Sign-off's lock check then has nothing to compare, and the limits are that commit's own copies, which equalled the locked limits of their time. At 00599fe, ``make release`` builds release 3.0 and at e651c6f release 2.0. At 6e08d14, ``make release`` builds release 1.0. At ea90fdf, ``make release-1.1`` builds release 1.0's layout first, checks its final DEF against the checksum recorded for release 1.0, and makes the change on it.
 
 Release 4.1
 -----------
 
-Release 4.1 has release 4.0's outlines, grades, pins, bumps, macros and cycle counts, and the same ``ID`` and IDCODE. Its RTL mends five faults that show at the ports, each found by the top-level testbench (specification, sections "Test access port and memory BIST" and "Resets", and the interface description):
+Release 4.1 is commit ff98bdd, which adds its release run's record. It has release 4.0's outlines, grades, pins, bumps, macros and cycle counts, and the same ``ID`` and IDCODE. Its RTL mends five faults that show at the ports, each found by the top-level testbench (specification, sections "Test access port and memory BIST" and "Resets", and the interface description):
 
 - A BIST request made after a TAP reset, while the interrupted run still went on, was answered with that run's result. The core now answers a run only if its request stayed raised throughout it, and refuses a request made during the interrupted run when that run ends.
 - A core reset just after a run's answer cleared the result while the TAP still saw the acknowledge, so the request was left unanswered (BIST_STATUS 000 for good), or took a cleared or mixed value. A reset that ended as the request fell left the next request on an idle block refused. The core now keeps a given answer through a core reset until the TAP has taken it, and samples a falling request as its reset ends.
